@@ -1,0 +1,208 @@
+Design review
+=============
+
+The plan was read by engineers who had no part in it, with the requirements
+and nothing else. Each worked concrete cases through it and reported only
+faults that they could show with a failing case. A second reading of the plan
+and the requirements added cases S1 to S6. Every finding was checked against
+the plan, and the plan, now the specification, was changed as the fix column
+says. The last column names the run or assertion that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With a clipped event every 500 cycles, the fitter also served every
+       unclipped event and its bound left out the hand-over, so about 521
+       busy cycles fell into each 500-cycle window and the backlog grew until
+       the linker dropped events.
+     - Unclipped events go to a separate peak reporter that reads in window
+       cycles the fitter leaves idle. The fitter's bound is its occupancy per
+       clipped event, hand-over and lost row-write cycles included.
+     - workload run: ``events_dropped`` 0, ``fit_cycles_max`` within
+       1,500 / FIT_LANES
+   * - R2
+     - high
+     - A plain Gauss-Newton pass needs about twelve products a sample, about
+       1,534 products for two passes and the start over 59 samples, against
+       1,500 multiplier slots at 3 lanes, before the solves.
+     - The fit uses the separable spot. Row and column factors are tabulated
+       once a pass and row sums are finished with the row factor, so a sample
+       costs two or three products. The specification gives the cycle table
+       for 2, 3 and 4 lanes.
+     - fitter occupancy assertion; fit_worst run with a 60-sample event
+   * - R3
+     - medium
+     - Choosing FIT_LANES by cell count can give 2 lanes (750 cycles an
+       event) while the workload still sends a clipped event every 500
+       cycles, so events back up.
+     - The bound and the workload spacing are both 1,500 / FIT_LANES, read
+       from the capability register. The limits hold the product of cycles
+       and lanes.
+     - workload run at the built lane count; cycle table at 2, 3 and 4
+   * - R4
+     - high
+     - With bins as the shifted angle modulo 256, a spot at 1,000 and another
+       at 3,048 (shift 3) share a bin and link. A spot at 0x12FF then 0x1300,
+       or 0xFFFF then 0x0000, splits over two bins. Rows anchored on moving
+       samples cannot be placed by the fitter.
+     - The descriptor holds the full event angle. A row looks up its own and
+       the nearer neighbouring bin and joins only within a tolerance of at
+       most 7, compared modulo 2^16. The bin shift is at least 4, so the
+       tolerance is under half a bin. Each row keeps its peak angle's low
+       four bits in the window word's spare bits.
+     - link run: bin edges, angle wrap, spots 2,048 and 4,096 apart
+   * - R5
+     - high
+     - Reset clears flip-flops but not the SRAMs. The first sweep after
+       power-up reads random descriptors, sends false events and frees rows
+       twice. In four-state simulation ``evt_valid`` goes unknown.
+     - After every core reset the linker writes all 256 descriptors invalid
+       before it takes a row, and the detector starts at the first track
+       boundary after that.
+     - core_reset run in mid-traffic; four-state reset simulation
+   * - R6
+     - high
+     - A core reset while the APB side is taking the acknowledge completes a
+       read with 0 and no error. An APB reset after the core has taken the
+       request turns a write into a read of address 0 or a write of mixed
+       bits.
+     - The held address, data, direction and read data are not cleared by
+       either reset. A core-reset flag reaches the APB domain at once, and an
+       access that completes while it is set ends with ``apb_pslverr``.
+     - core_reset and apb_reset runs with the reset at each handshake phase
+   * - R7
+     - high
+     - A dark collector never reaches 4,096 qualified samples, so the engine
+       waits on it for ever and the other collectors are never recalibrated.
+     - A turn ends after CAL_TURN_TRACKS tracks. The sums are discarded, a
+       time-out is counted and the next collector is served.
+     - regression run with a dark and a saturated collector
+   * - R8
+     - medium
+     - Threshold, gain and offset are used at stages 1, 2 and 4. One
+       pending-to-active switch gives the samples between stages 2 and 4 the
+       old gain and the new offset.
+     - Two active banks per collector, with a bank bit carried by each sample
+       through stages 1 to 4.
+     - merge run, sample by sample against the model
+   * - R9
+     - medium
+     - The sweep reads bin b, yields to a row update for b, and both see a
+       stale event. The row writes a new event and the sweep then invalidates
+       it, or both close the stale event and its rows are freed twice.
+     - Sweep steps and row updates share one read-modify-write pipeline with
+       a same-address interlock. A row update that meets a stale event closes
+       it first, so each descriptor is decided once a track.
+     - link run with rows arriving under the sweep
+   * - R10
+     - medium
+     - About ten events close in one sweep, and a queue shallower than that
+       drops clipped events that the fitter had a whole track to serve.
+     - A full queue holds the linker's read-modify-write pipeline, which only
+       delays linking. The queues hold 8 events each.
+     - workload run with bursts of closes at boundaries; backpressure run
+   * - R11
+     - medium
+     - Changing the detector's collector, the bin shift or the widths while
+       events are open mixes collectors, remaps bins under open descriptors,
+       or fits one event with two widths.
+     - Detector select, peak threshold, bin shift and tolerance are shadowed
+       and applied at a track boundary after every open event is closed. The
+       fitter latches the widths when it accepts an event.
+     - config run with events open
+   * - R12
+     - medium
+     - Above a 320 um merge band the fitter bands had about 366 x 784 um
+       against about 164,000 um2 of logic each, and one delay cell per SRAM
+       input pin does not cover its hold time.
+     - The merge band is about 200 um high and the band heights come from the
+       synthesized areas. Two delay cells per SRAM data and address pin are
+       budgeted.
+     - first placement: density per band from the floorplan check
+   * - R13
+     - medium
+     - Each SRAM's VDD! pin covers only the lower third of its height. Metal5
+       stripes at a coarse pitch can miss it on some macro.
+     - A macro grid puts Metal5 straps over every supply pin of every macro,
+       found by query and following R0 or MX. VDDARRAY! joins VDD.
+     - flow check for unconnected supplies; sign-off grid and LVS
+   * - R14
+     - low
+     - The APB domain holds about 100 flip-flops, so eight equal chains
+       would mix clocks.
+     - Seven chains on core_clk and one on apb_clk.
+     - scan shift simulation through every chain
+   * - R15
+     - low
+     - With ``scan_out`` tied low in the RTL and driven by the chains after
+       stitching, the outputs differ even with scan off.
+     - No change to the design. The scan ports are listed as inserted after
+       synthesis, equivalence holds ``scan_en`` at 0 and leaves the scan
+       outputs out, and the scan shift simulation covers them.
+     - equivalence after stitching; scan shift simulation
+   * - S1
+     - high
+     - With a bin shift of 4, peaks at angles 96 and 111 (or 4,200) on one
+       track share bin 6. The second cannot join the first, which was
+       extended on this track, so it opened a new event over it. The first
+       was lost with its window rows, and after 256 such losses every row was
+       dropped.
+     - A live descriptor is never overwritten. A new event takes its home
+       bin or the next one, and the lookup reads both places. When neither
+       is free the row is dropped, counted and its window row released.
+     - link run with two peaks in one bin on one track
+   * - S2
+     - high
+     - A later, larger peak within 12 samples joined the previous row
+       although it was not stored in it, and a chain of such peaks could go
+       on without end. The reporter read only the peak word and could report
+       the smaller peak.
+     - A peak is strictly above the six samples before it and at least the
+       six after it, so peaks are at least 7 samples apart and every peak
+       writes its own row with the peak at row sample 5. The detector and
+       linker are budgeted for one row every 7 cycles.
+     - link and workload runs against the model
+   * - S3
+     - medium
+     - Gain and offset need two APB writes. A track boundary between them
+       copies the new gain with the old offset, and that whole track is off.
+     - A GAIN_c write goes to a staging register, and the OFFSET_c write
+       moves both into the pending set in one cycle.
+     - merge run; registers run
+   * - S4
+     - medium
+     - The core-reset flag came from a reset synchronizer that asserts at
+       once, and was used as data in the running APB domain. Bridge flops
+       could disagree or go metastable, hanging the bus.
+     - The flag passes through two further apb_clk flip-flops before any
+       bridge logic or APB output uses it. Its asynchronous assertion only
+       catches short pulses.
+     - core_reset run; crossing check
+   * - S5
+     - medium
+     - A clipped event seen on one track only has all its samples at one
+       across-track position, so the 3 x 3 normal matrix is singular and the
+       amplitude is arbitrary.
+     - A one-row event holds the across-track centre at its row and solves
+       for amplitude and scan centre only. Any other singular system gives a
+       flagged result (``fitted`` = 0).
+     - fit_worst run with a one-row clipped event
+   * - S6
+     - medium
+     - The 2-bit track tag wraps when a sweep stays paused for several tracks
+       behind a full queue, and a row then joins an event from four tracks
+       earlier.
+     - A marker is taken only when the previous sweep has ended, so tags
+       never span more than three tracks. Rows behind it wait in the input
+       queue and are dropped and counted when it is full. A marker that had
+       to be held past a second boundary carries ``gap``, and every open
+       event closes before the new track links.
+     - backpressure run with the event port held for several tracks
