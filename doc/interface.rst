@@ -123,27 +123,27 @@ with ``apb_pslverr`` = 1 and read data 0, and changes nothing. A write to a
 read-only register is ignored and completes without error, except where the
 table says that it clears a counter.
 
-========  ================  ======  ============  ==============================================
-Offset    Name              Access  Reset         Fields
-========  ================  ======  ============  ==============================================
-0x000     CAPABILITY        RO      see fields    [3:0] fitter lanes (FIT_LANES), [7:4] collectors = 4
-0x004     CONTROL           RW      0x0000_0000   [0] cal_enable, [1] detect_enable
-0x008     STATUS            RO      0             [0] descriptors_ready, [2:1] cal_collector, [3] fitter_busy
-0x010     DETECT_CONFIG     RW (s)  0x0000_0450   [1:0] collector, [7:4] bin_shift (4 to 8), [10:8] tolerance
-0x014     PEAK_THRESHOLD    RW (s)  0x0000_2000   [19:0] peak threshold
-0x018     FIT_SHAPE         RW      0x8000_2000   [15:0] kx, [31:16] ky (unsigned Q0.16, 1/(2 sigma^2))
-0x01C     CAL_FLOOR         RW      0x0000_0100   [13:0] low-gain floor for qualified samples
-0x020     CAL_TURN_TRACKS   RW      0x0000_0008   [7:0] tracks per turn before a time-out (0 means 256)
-0x030     DROP_COUNT        RO/C    0             [15:0] rows or events dropped by the detector or linker
-0x034     CAL_UPDATES       RO/C    0             [15:0] solves that loaded a pending set
-0x038     CAL_ERRORS        RO/C    0             [15:0] solves with a zero or negative denominator
-0x03C     CAL_TIMEOUTS      RO/C    0             [15:0] turns ended by the track limit
-0x040     EVENT_COUNT       RO/C    0             [15:0] event records handed to the output queue
-0x044     FIT_CYCLES_MAX    RO/C    0             [15:0] longest fitter occupancy by one clipped event
-0x100+16c THRESHOLD_c       RW      0x0000_3800   [13:0] pending threshold of collector c
-0x104+16c GAIN_c            RW      0x0001_0000   [17:0] write: staged gain; read: pending gain
-0x108+16c OFFSET_c          RW      0x0000_0000   [15:0] write: offset, and commit; read: pending offset
-========  ================  ======  ============  ==============================================
+==========  ================  ======  ============  ==============================================
+Offset      Name              Access  Reset         Fields
+==========  ================  ======  ============  ==============================================
+0x000       CAPABILITY        RO      see fields    [3:0] fitter lanes (FIT_LANES), [7:4] collectors = 4
+0x004       CONTROL           RW      0x0000_0000   [0] cal_enable, [1] detect_enable
+0x008       STATUS            RO      0             [0] descriptors_ready, [2:1] cal_collector, [3] fitter_busy
+0x010       DETECT_CONFIG     RW (s)  0x0000_0450   [1:0] collector, [7:4] bin_shift (4 to 8), [10:8] tolerance
+0x014       PEAK_THRESHOLD    RW (s)  0x0000_2000   [19:0] peak threshold
+0x018       FIT_SHAPE         RW      0x8000_2000   [15:0] kx, [31:16] ky (unsigned Q0.16, 1/(2 sigma^2))
+0x01C       CAL_FLOOR         RW      0x0000_0100   [13:0] low-gain floor for qualified samples
+0x020       CAL_TURN_TRACKS   RW      0x0000_0008   [7:0] tracks per turn before a time-out (0 means 256)
+0x030       DROP_COUNT        RO/C    0             [15:0] rows or events dropped by the detector or linker
+0x034       CAL_UPDATES       RO/C    0             [15:0] solves that loaded a pending set
+0x038       CAL_ERRORS        RO/C    0             [15:0] solves with a zero or negative denominator
+0x03C       CAL_TIMEOUTS      RO/C    0             [15:0] turns ended by the track limit
+0x040       EVENT_COUNT       RO/C    0             [15:0] event records handed to the output queue
+0x044       FIT_CYCLES_MAX    RO/C    0             [15:0] longest fitter occupancy by one clipped event
+0x100+16c   THRESHOLD_c       RW      0x0000_3800   [13:0] pending threshold of collector c
+0x104+16c   GAIN_c            RW      0x0001_0000   [17:0] write: staged gain; read: pending gain
+0x108+16c   OFFSET_c          RW      0x0000_0000   [15:0] write: offset, and commit; read: pending offset
+==========  ================  ======  ============  ==============================================
 
 (s) marks a shadowed register: a write is held until the next track boundary
 at the detector, where every open event is closed first and the new value then

@@ -12,12 +12,12 @@ block is built.
 Clocks, resets and modes
 ------------------------
 
-==========  ==========  ==================  ====================================
-Clock       Port        Period              Domain
-==========  ==========  ==================  ====================================
-core_clk    ``clk``     7.142 ns (140 MHz)  every unit except the APB bridge
-apb_clk     ``apb_clk`` 20 ns (50 MHz)      the APB side of the bridge
-==========  ==========  ==================  ====================================
+==========  ============  ==================  ====================================
+Clock       Port          Period              Domain
+==========  ============  ==================  ====================================
+core_clk    ``clk``       7.142 ns (140 MHz)  every unit except the APB bridge
+apb_clk     ``apb_clk``   20 ns (50 MHz)      the APB side of the bridge
+==========  ============  ==================  ====================================
 
 The two clocks are asynchronous. Each has its own reset, released through a
 two-flop reset synchronizer (``gss_reset_sync``) in its own domain and
@@ -101,7 +101,7 @@ track markers to the linker. It takes row releases from the linker, the
 reporter and the fitter, one pointer each per cycle.
 
 ``gss_linker`` takes rows and markers from the detector, drives the
-descriptor RAM port (``desc_men``, ``desc_wen``, ``desc_addr``,
+descriptor RAM port (``desc_enable``, ``desc_write``, ``desc_addr``,
 ``desc_wdata[63:0]``, ``desc_rdata[63:0]``) and holds the clipped-event
 queue (read by the fitter) and the unclipped-event queue (read by the
 reporter), each with valid/ready. It outputs ``descriptors_ready``, a drop
@@ -236,15 +236,60 @@ DROP_COUNT counts one, when no window row is free or when the linker's input
 queue has fewer than two free entries.
 
 At every stage-5 track boundary, once ``descriptors_ready`` is 1, the
-detector sends the linker a marker with the new track number. If the
-shadowed registers were written (``config_changed``), the detector takes
-their new values at this boundary: the collector and threshold apply to the
-new track at once, and the marker carries ``flush`` with the new bin shift
-and tolerance. A marker always has room, since a row leaves one entry free.
-If it still finds the queue full, the detector keeps one owed marker (the
-latest track, its flush and configuration, and a ``gap`` flag when a second
-boundary came before it was sent) and drops the rows of that track until the
-marker is sent.
+detector sends the linker a marker with the new track number and the active
+bin shift and tolerance. If the shadowed registers were written
+(``config_changed``), the detector takes their new values at this boundary:
+the collector and threshold apply to the new track at once, and the marker
+carries ``flush``. A marker always has room, since a row leaves one entry
+free. If it still finds the queue full, the detector keeps one owed marker
+(the latest track, its flush and configuration, and a ``gap`` flag when a
+second boundary came before it was sent) and drops the rows of that track
+until the marker is sent.
+
+=========  =====================  =====================================
+Field      Row                    Marker
+=========  =====================  =====================================
+marker     0                      1
+value      peak angle             new track
+pointer    window row             0
+clipped    row's clipped flag     0
+flush      0                      shadowed registers taken
+gap        0                      a boundary was missed
+bin_shift  0                      active DETECT_CONFIG bin shift, as written
+tolerance  0                      active DETECT_CONFIG tolerance
+=========  =====================  =====================================
+
+Detector pipeline
+~~~~~~~~~~~~~~~~~
+
+Let a sample be at stage 5 in cycle t. In cycle t the detector selects its
+collector and registers it. In cycle t+1 the sample is compared with the six
+samples before it in its track. Each compare serves twice: it is one of the
+new sample's left tests and one of the right tests of the older sample, so
+sample i has all twelve tests when sample i+6 arrives, and the threshold test
+is made beside them. A peak found in cycle t+1 is written to window memory
+and pushed to the linker in cycle t+2. A row is therefore written two cycles
+after its last sample, i+6, was at stage 5. The twelve row samples are taken
+straight from the detector's sample window, so the write needs no extra
+cycle.
+
+A boundary sample that takes new shadowed values already uses the new
+collector in cycle t, because the collector select bypasses the shadow in that
+cycle, and ``config_taken`` is 1 in that cycle. Its marker is pushed in cycle
+t+2 when ``link_room_marker`` is 1, and is owed from then on otherwise. The
+last row of the old track is written in cycle t+1 at the latest and the first
+row of the new track in cycle t+14 at the earliest, so rows and markers never
+meet in one cycle. A row whose write cycle falls while a marker is owed,
+including the cycle in which it is sent, is dropped.
+
+The free-row map has one bit a window row, and all rows are free after reset.
+A write takes its row at the end of its cycle, and a release frees its row at
+the end of the cycle in which it is presented. We encode the lowest free row
+into a register every cycle to keep the 256-bit search out of the write
+cycle, so a row written in cycle t goes to the lowest row that was free at the
+start of cycle t-1. Releases presented in cycles t-1 and t are not seen by
+that write. Releasing a row that is already free, or one row on two ports in
+one cycle, is an error and is caught by assertions.
 
 Descriptors
 ~~~~~~~~~~~
@@ -271,6 +316,11 @@ are taken as the nearer end), and the home bin of angle a is
 ``a mod w < w/2`` and h(a)+1 otherwise. An event of angle A is stored at
 h(A) or h(A)+1 (modulo 256).
 
+A 2-bit tag only tells tracks apart while they are consecutive. A marker
+whose track is not T+1 (modulo 2^16) is therefore taken as a ``gap``, so that
+no event of an earlier track is ever read as current or previous. The first
+marker after a reset is never taken as a gap, since no event is open then.
+
 Row update
 ~~~~~~~~~~
 
@@ -284,7 +334,7 @@ number (modulo 2^16). Because the tolerance is at most 7 and a bin at least
 * If events match, the row joins the one with the smallest ``|a - A|``, the
   first in address order (from the lowest address read, modulo 256) on a
   tie. Its pointer goes into the next row slot, the row count grows by one,
-  the tag becomes T and the clipped flag takes the row's.
+  the tag becomes T and the row's clipped flag is ORed into the event's.
 * Otherwise the row opens a new event at h(a), or at h(a)+1 if h(a) is not
   free. A descriptor is free when it is invalid or stale. A stale event in
   the chosen descriptor is closed first. The new event has one row, tag T,
@@ -300,25 +350,108 @@ Sweep
 ~~~~~
 
 Each marker starts a sweep of addresses 0 to 255 in order once the previous
-sweep has ended. With the marker the linker sets T to the new track (and,
-with ``flush``, the new bin shift and tolerance). The sweep closes every
-stale event and every event with 5 rows. With ``gap`` the linker first closes
-every open event before it takes any row of the new track. Rows behind the
-marker are linked while the sweep runs. Row updates and sweep steps share one
-read-modify-write pipeline with a same-address interlock, so the result is
-that of some serial order of the two, and each descriptor is decided once a
-track. The records that leave do not depend on that order.
+sweep has ended. With the marker the linker sets T to the new track and takes
+the bin shift and tolerance that it carries. The sweep closes every stale
+event and every event with 5 rows. With ``gap`` the sweep closes every open
+event, T keeps the old track until the sweep ends, and no row of the new
+track is taken before then. Rows behind any other marker are linked while the
+sweep runs. Row updates and sweep steps share one read-modify-write pipeline
+with a same-address interlock, so the result is that of some serial order of
+the two, and each descriptor is decided once a track. The records that leave
+do not depend on that order.
 
 Closing an event puts it into the clipped queue or the unclipped queue
 (depth 8 each) and writes its descriptor invalid. The event's first track is
 its last extended track minus (rows - 1), with the last extended track
-rebuilt from the tag and the linker's track. When the queue that an event
-needs is full, the whole read-modify-write pipeline waits, so a full queue
-delays linking but changes no decision. The wait reaches the detector only
-through its input queue, as counted drops.
+rebuilt from the tag and the linker's track. A full queue delays linking but
+changes no decision, and the wait reaches the detector only through its
+input queue, as counted drops.
 
 After every core reset the linker writes all 256 descriptors invalid, one a
 cycle, and then raises ``descriptors_ready``.
+
+Linker pipeline
+~~~~~~~~~~~~~~~
+
+The descriptor port is driven from registers. A read issued in cycle t
+(``desc_enable`` = 1 and ``desc_write`` = 0 in that cycle) returns its data
+late in cycle t+1, straight into the capture register, and the data are used
+in cycle t+2. A write in cycle t is seen by a read issued in cycle t+1.
+Each cycle an arbiter picks the access for the next cycle, in this order:
+
+========  ===========================================================
+Priority  Access
+========  ===========================================================
+1         descriptor clear after reset
+2         the decision of the row in flight, which writes or leaves the
+          port idle
+3         the next read of the row in flight
+4         the write of the oldest sweep step that closes an event
+5         the next sweep read
+========  ===========================================================
+
+One row is in flight at a time. A row taken from the input queue in cycle L
+reads its three descriptors in cycles L+2 to L+4, in address order, and
+decides in cycle L+6, when its third descriptor becomes usable. Its write
+goes out in cycle L+7, and the next row is taken in cycle L+6. A row that
+drops releases its window row on ``release_valid`` and ``release_ptr`` and
+pulses ``drop`` in cycle L+7.
+
+A sweep step reads one descriptor and decides when the data are usable. A
+step that closes an event waits in a buffer of four for a write cycle and for
+room in its queue, and leaves with its write. Up to four steps are in flight
+between their read and their end, and without rows the sweep reads one
+address a cycle.
+
+The interlock works on addresses. The sweep steps in flight cover the
+addresses from the oldest unfinished step up to the sweep pointer. A row
+does not read an address in that range, and it tests against the lower end
+of the previous cycle, which is never higher than the present one. The
+sweep does not read any of the three addresses of the row in flight, from the
+row's load to its write. A row that finds a sweep step on one of its
+addresses waits for it, at most four cycles. The sweep waits for the row.
+
+A closed event enters a push register in the cycle of its write and its
+queue one cycle later, and the room test of the queue counts it. A row
+decision that needs a queue without room waits and keeps the port idle, so
+no other access goes ahead until the queue takes the event. A sweep step
+that needs a full queue waits in its buffer, and the rows go on.
+
+The sweep pointer and the close buffer (about 300 flip-flops) run on a clock
+gated with ``gss_clock_gate``, enabled while a sweep or the clear runs and
+forced on by ``scan_en``. They would otherwise see a clock in every cycle of
+a track, most of which passes after the sweep has ended.
+
+Throughput and sweep time
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row holds the port for four of its six cycles, so with rows at the
+detector's full rate of one in 7 cycles the sweep has three port cycles in
+seven. The figures below were measured in the linker unit testbench with the
+event queues taking every event. Cycle F is the first rising edge of ``clk``
+at which the synchronized reset is released.
+
+===========================================  ====================================
+Case                                         Figure
+===========================================  ====================================
+row, load to decision                        6 cycles, up to 10 behind sweep steps
+rows that never drop for lack of room        one every 6 cycles
+sweep without rows                           256 cycles, plus one for each event
+                                             closed, plus 5
+sweep under rows at one in 7 cycles          about 7/3 x (256 + events closed),
+                                             1,175 cycles with 256 closed
+sweep held by rows that follow its front     one step a row, 1,910 cycles at most
+                                             seen
+descriptor clear                             ``descriptors_ready`` is 1 after
+                                             edge F+256
+===========================================  ====================================
+
+A sweep that has not ended when the next marker reaches the head of the
+input queue holds that marker and the rows behind it, so the detector drops
+rows. With the event queues taking every event, tracks of at least 2,000
+valid samples always see their sweep end before the next boundary. Rows that
+advance by less than one bin a row cannot hold the sweep at their pace, and
+for them tracks of 1,250 valid samples are enough.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
