@@ -187,12 +187,28 @@ ends, and the outcome of a reset that cuts an APB access, are given in the
 specification's sections on the merge pipeline and the APB bridge, and
 summarised in the table below.
 
-.. The table below is completed by the units' authors as the RTL is written.
+.. Each unit's author keeps its rows in step with the RTL.
 
-=========================================  =================================================
-After                                      First transfer accepted
-=========================================  =================================================
-``rst_n`` rises before clk edge E0         the sample presented before edge E0+2 is the first one taken
-``rst_n`` rises                            APB accesses end without error from apb_clk edge ... on
-``apb_rst_n`` rises before apb edge A0     the first access phase accepted is at edge ...
-=========================================  =================================================
+==============================================  ============================================================
+Event                                           Outcome
+==============================================  ============================================================
+``rst_n`` rises before clk edge E0              the sample presented before edge E0+2 is the first one taken
+``rst_n`` rises before apb_clk edge B0          an access phase sampled at edge B0+4 or later completes
+                                                normally, and one sampled at B0+3 or earlier ends with
+                                                ``apb_pslverr`` = 1
+``apb_rst_n`` rises before apb_clk edge A0      the first access phase accepted is at edge A0+4, and an
+                                                earlier one is held with ``apb_pready`` = 0 until then
+``rst_n`` pulse                                 must be at least 80 ns long
+``rst_n`` low                                   the APB port keeps answering, as in the table of outcomes
+                                                above
+``apb_rst_n`` low                               the APB port accepts nothing, and the core keeps running
+                                                on its register values
+``rst_n`` falls, request not yet served         the access is not performed and ends with
+                                                ``apb_pslverr`` = 1 and ``apb_prdata`` = 0
+``rst_n`` falls, access acknowledged            the access was performed and ends either normally or with
+                                                ``apb_pslverr`` = 1 and ``apb_prdata`` = 0
+``rst_n`` falls, acknowledge seen               the access has already been answered normally
+``apb_rst_n`` falls, request not yet taken      the access is not performed and not answered
+``apb_rst_n`` falls, request taken by the core  the access is performed once as held, and is not answered
+                                                unless the answer was already on the port
+==============================================  ============================================================

@@ -21,7 +21,8 @@ apb_clk     ``apb_clk``   20 ns (50 MHz)      the APB side of the bridge
 
 The two clocks are asynchronous. Each has its own reset, released through a
 two-flop reset synchronizer (``gss_reset_sync``) in its own domain and
-bypassed when ``scan_mode`` is 1. Every flip-flop has an asynchronous reset.
+bypassed when ``scan_mode`` is 1. Every flip-flop has an asynchronous reset,
+except the held registers of the APB bridge (see below).
 
 There are two timing modes. In ``func`` both ``scan_en`` and ``scan_mode`` are
 0. In ``scan_shift`` both are 1 and both clocks run at 20 ns. Setup
@@ -509,8 +510,160 @@ the three passes, singular cases, and the cycle table for 2, 3 and 4 lanes.)
 APB bridge and register file
 ----------------------------
 
-(To be written with the bridge RTL: the four-phase handshake, the core-reset
-flag, and the exact first cycles after each reset.)
+The registers live in the core domain, so every APB access crosses the clock
+boundary twice. ``gss_apb`` is the APB half of the bridge and runs on
+``apb_clk``. ``gss_regs`` is the core half and holds the register file. Only
+levels cross between them, and the words that go with each level are read
+only while that level says they are stable.
+
+Handshake
+~~~~~~~~~
+
+When an access phase finds the bridge idle, ``gss_apb`` copies the address,
+write data and direction into its held registers and raises ``req`` at the
+same edge. ``gss_regs`` sees the request through ``gss_sync`` and serves it in
+one cycle. It performs the write or selects the read data, loads its held read
+data and error, and raises ``ack``. The APB half sees ``ack`` through its own
+``gss_sync``, answers with ``apb_pready`` for one cycle and lowers ``req``. The
+core lowers ``ack`` when it sees ``req`` low, and the APB half takes the next
+access once it has seen ``ack`` low. ``apb_prdata``, ``apb_pready`` and
+``apb_pslverr`` come straight from flip-flops, because the APB outputs have
+to leave 9 ns before the next ``apb_clk`` edge.
+
+At 140 MHz and 50 MHz an access that finds the bridge idle spends 5 or 6
+``apb_clk`` cycles in its access phase. An access that follows another
+closely can wait one cycle more while the previous acknowledge falls.
+
+The held address, data and direction on the APB side and the held read data
+and error on the core side have no reset. Each word is loaded only at the
+edge that raises its level, and the other side reads it at least two of its
+own cycles after that, so the timing constraints can bound these paths with a
+maximum delay of one period of the receiving clock. Because a reset never
+clears them, a reset in the middle of a handshake can cancel an access but
+never turn it into an access with another address, direction or data.
+
+The reset sections below refer to these phases of one access:
+
+====================  =============================================================
+Phase                 State
+====================  =============================================================
+request raised        ``req`` is 1 and the core synchronizer has not taken it
+seen by the core      the core synchronizer has taken the request, not yet served
+acknowledged          the access is served and ``ack`` is 1, not yet seen by the APB half
+acknowledge seen      the APB half has answered and lowered ``req``, ``ack`` is still 1
+====================  =============================================================
+
+Core-reset flag
+~~~~~~~~~~~~~~~
+
+A ``gss_reset_sync`` on ``apb_clk``, reset by the ``rst_n`` port, asserts as
+soon as ``rst_n`` falls and releases two ``apb_clk`` edges after it rises. Its
+output then goes through two more ``apb_clk`` flip-flops before any bridge
+logic uses it, because its assertion is asynchronous to ``apb_clk``. While the
+resulting flag is set, an access phase that finds the bridge idle is answered
+in the next cycle with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and no
+request is raised. An access that is waiting for its acknowledge when the flag
+rises is ended the same way and its request is withdrawn. The bridge acts on
+the flag from the third ``apb_clk`` edge after ``rst_n`` falls.
+
+The core half never serves a request that was raised before its own reset
+ended. Its request synchronizer carries the inverted level, so it reads
+"request present" straight after reset, and the core serves nothing until it
+has seen the request low once.
+
+``rst_n`` must be held low for at least 80 ns (four ``apb_clk`` periods). In
+the two ``apb_clk`` cycles before the flag arrives the APB half can still
+accept an access. With a very short pulse the core domain has already left
+reset and seen ``req`` low when that request reaches it, so it serves the
+access while the APB half ends it with an error. We reproduced this in
+simulation with a 2 ns pulse. In the worst alignment of the two clocks the
+fault needs a pulse shorter than about 26 ns, so 80 ns leaves a wide margin.
+With a longer pulse the core synchronizer sees that request high when it
+leaves reset, waits for it to fall and never serves it.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from the first ``apb_clk`` edge after the reset input rises
+with its recovery time met. A0 is that edge for ``apb_rst_n`` and B0 for
+``rst_n``.
+
+While ``apb_rst_n`` is low the bridge accepts nothing and ``apb_pready`` is 0.
+After ``apb_rst_n`` rises before A0, ``u_apb_reset`` releases the APB half
+after A0+1. The acknowledge synchronizer in ``gss_apb`` also carries the
+inverted level, so it resets to "acknowledge high". The bridge therefore never
+raises a request while the core may still hold the acknowledge of an access
+that the reset cut. The real level is in the synchronizer after A0+3, and the
+first access phase is accepted at edge A0+4. An access phase presented
+earlier, even in the first cycle after the reset, is held with ``apb_pready``
+= 0 until then and completes normally.
+
+After ``rst_n`` rises before B0, the flag clears after B0+3. An access phase
+sampled at B0+3 or earlier ends with ``apb_pslverr`` = 1. One sampled at B0+4
+or later is passed to the core and completes normally. The core half is
+ready well before that request reaches it. Its own reset releases at the
+second ``clk`` edge after the rise, and it has seen ``req`` low and is ready
+by the fifth, within about 36 ns.
+
+Resets during an access
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset that falls during an access has these outcomes. A core reset then
+returns every register to its reset value, whether or not the access was
+served before it.
+
+=====================  ==================================================  ================================================
+Phase at the reset     ``rst_n`` falls                                     ``apb_rst_n`` falls
+=====================  ==================================================  ================================================
+before the request     if the access is accepted before the flag           the access is not served and not answered
+                       arrives, it is not served and ends with
+                       ``apb_pslverr`` = 1
+request raised         not served, ends with ``apb_pslverr`` = 1           not served and not answered
+seen by the core       not served, ends with ``apb_pslverr`` = 1           served once as held, not answered
+acknowledged           served, and ends either normally with its read      served once as held, not answered
+                       data (when ``ack`` reaches the APB half before
+                       the flag) or with ``apb_pslverr`` = 1 and
+                       ``apb_prdata`` = 0
+acknowledge seen       already answered normally                           served, and the answer is cut if
+                                                                           ``apb_pready`` was still pending
+=====================  ==================================================  ================================================
+
+Note that an APB master which does not see an APB reset and keeps its access
+phase will have that access accepted again at A0+4, as a new access.
+
+Each reset alone leaves the other domain working. During an APB reset the
+core keeps running on its register values and its counters keep counting.
+During a core reset the APB half answers every access with
+``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and it never waits on the core.
+
+Register file
+~~~~~~~~~~~~~
+
+The register file follows the register map of the interface document. The
+address is decoded from ``hold_addr[11:2]``, and a served access that matches
+no register returns ``ack_error`` with read data 0 and writes nothing.
+
+The coefficient registers hold a staged gain and a pending set for each
+collector. A write to GAIN_c goes to the staged gain. A write to OFFSET_c
+copies the staged gain and the written offset into the pending set at the
+same edge and takes priority over ``upd_valid`` for that collector, so the
+regression result of that cycle is dropped. The pending sets drive the merge
+pipelines directly and change only at the end of a cycle, so a track boundary
+in the cycle of a write copies the values from before the write.
+
+DETECT_CONFIG and PEAK_THRESHOLD drive the detector with their written values,
+and a write to either sets ``config_changed``. The detector takes the values
+at its next boundary and pulses ``config_taken``, which clears the flag. A
+write in the cycle of ``config_taken`` leaves the flag set, because the
+detector took the values from before that write. The bin shift is stored as
+written, and the linker takes an out-of-range value as the nearer end.
+
+The five counters kept here are 16-bit saturating adders. DROP_COUNT adds
+``drop_detector`` and ``drop_linker``, so two drops in one cycle count two. A
+write to a counter clears it and wins over an increment in the same cycle.
+FIT_CYCLES_MAX is kept by the fitter, and a write to it gives the fitter one
+``fit_cycles_clear`` pulse. CAPABILITY reads ``FIT_LANES`` from ``gss_pkg``
+and 4 collectors.
 
 Memories
 --------

@@ -1,3 +1,4 @@
+// Two-flop synchronizer for level signals
 module gss_sync #(
   parameter int WIDTH = 1
 ) (
@@ -6,4 +7,17 @@ module gss_sync #(
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= '0;
+      q    <= '0;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
 endmodule
