@@ -90,8 +90,10 @@ says. The last column names the run or assertion that covers the finding.
      - Threshold, gain and offset are used at stages 1, 2 and 4. One
        pending-to-active switch gives the samples between stages 2 and 4 the
        old gain and the new offset.
-     - Two active banks per collector, with a bank bit carried by each sample
-       through stages 1 to 4.
+     - Each coefficient changes exactly when the boundary sample reaches the
+       stage that uses it. Threshold and gain are single registers loaded at
+       the boundary, and the offset has two banks with a bank bit carried by
+       each sample from stage 1 to stage 4.
      - merge run, sample by sample against the model
    * - R9
      - medium

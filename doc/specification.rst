@@ -136,25 +136,97 @@ pins, and ``u_position`` carries valid and position beside them with the
 same seven stages, so a sample captured at edge k is at the outputs after
 edge k+6 and is taken by the receiver at edge k+7.
 
+The work of stage s is done on the stage-s registers, and its result is
+written into the registers of stage s+1. Stage 1 is therefore a plain capture
+of the pins followed by a short compare, and stage 7 is the output register,
+with no logic between it and the pins.
+
 =====  ======================================================================
 Stage  Work
 =====  ======================================================================
-1      capture at the west edge; boundary detection; bank select; ``hi < T``
+1      capture at the west edge, boundary detection, threshold select,
+       ``hi < T`` and the clipped flag
 2      ``lo`` times gain as two partial products (gain bits 8:0 and 17:9)
-3      sum of the partial products into the 32-bit product (Q20.12)
-4      add ``O * 1024`` and the rounding half 2048 (signed, 34 bits)
-5      shift right by 12, saturate to 0 .. 2^20-1, select ``hi`` or the
-       scaled value, clipped flag
+3      sum of the partial products, keeping product bits 31:10
+4      add ``O`` and the rounding half in units of 1024, keeping bits 33:12
+       of the sum (signed, 22 bits)
+5      saturate to 0 .. 2^20-1, select ``hi`` or the scaled value
 6      transport towards the east edge
 7      output register at the east edge
 =====  ======================================================================
 
-The bank bit of a sample is chosen at stage 1 and travels with it to stage
-4, so the threshold (stage 1), gain (stage 2) and offset (stage 4) all come
-from the sample's own bank. At a boundary sample the stage-1 compare uses the
-pending threshold directly, and the pending set is written into the idle bank
-at the end of that cycle. The select and the clipped flag travel from stage 1
-with the sample.
+The low ten product bits are not kept, because the offset term
+``O * 1024 + 2048`` is a multiple of 1024 and they can't change the result
+of the shift by 12. For the same reason the low partial product keeps only
+its bits 22:9, since nothing is added below bit 9 and those bits can't carry.
+Stage 4 forms ``(P >> 10) + O + 2``, which is the full sum divided by 1024
+exactly, and drops its two low bits. The offset banks hold ``O + 2`` (17
+bits), so this is an add of two operands. Stage 5 gives 0 when that value is
+negative, 2^20-1 when its bit 20 is set, and bits 19:0 otherwise. For
+example, ``lo`` = 1000 with G = 0x10400 (16.25) and O = -14 (-3.5) gives
+P = 66,560,000, a stage-4 value of 65,000 - 14 + 2 = 64,988 and an
+intensity of 16,247.
+
+Registers are named after their stage (``s<k>_<what>``) so that the
+placement script can find each stage by name, and the bits of one register
+are kept in one vector.
+
+=====  ======================================================================  ====
+Stage  Registers                                                               Bits
+=====  ======================================================================  ====
+1      ``s1_hi``, ``s1_lo``                                                    28
+2      ``s2_hi``, ``s2_lo``, ``s2_use_high``, ``s2_clipped``                   30
+3      ``s3_hi``, ``s3_partial_low``, ``s3_partial_high``, ``s3_use_high``,    54
+       ``s3_clipped``, ``s3_bank``
+4      ``s4_hi``, ``s4_product``, ``s4_use_high``, ``s4_clipped``,             39
+       ``s4_bank``
+5      ``s5_hi``, ``s5_sum``, ``s5_use_high``, ``s5_clipped``                  38
+6      ``s6_intensity``                                                        20
+7      ``s7_intensity`` (drives ``mrg_intensity``)                             20
+=====  ======================================================================  ====
+
+``u_position`` has the registers ``s1_valid`` to ``s7_valid`` and ``s1_pos``
+to ``s7_pos``, and ``s2_boundary`` to ``s5_boundary``. It also keeps the last
+valid track and a flag that a valid sample has arrived since reset, both
+loaded by every valid stage-1 sample. ``s1_boundary`` is 1 only for a valid
+sample.
+
+The outputs ``s1_use_high`` and ``s5_intensity`` are combinational.
+``s1_use_high`` follows ``s1_boundary`` through the threshold select and
+compare, so it settles late in the cycle, and ``s5_intensity`` comes out of
+the saturation and select of stage 5. Their readers should register them
+before any further logic. ``s1_hi``, ``s1_lo``, ``s5_clipped`` and
+``mrg_intensity`` come straight from registers.
+
+Coefficients
+~~~~~~~~~~~~
+
+The threshold is used at stage 1, the gain at stage 2 and the offset at
+stage 4, and each must come from the set of the sample's own track. At a
+boundary sample the stage-1 compare uses ``pend_threshold`` directly, and the
+pending set is loaded at the end of that cycle. A sample carries its bank bit
+to stage 4, so it never mixes coefficients of two sets.
+
+We keep two banks only for the offset. In the cycle after a boundary the
+sample at stage 2 is the boundary sample itself, so no sample in flight still
+needs the old threshold or gain. The boundary therefore loads the pending
+threshold and gain into one register each (``active_threshold`` and
+``active_gain``), and the idle bank of the other two coefficients would never
+be read. The offset is read two stages later, while the last samples of the
+old track are still in stages 3 and 4. The boundary loads the pending offset
+into the idle bank of ``bank_offset`` and makes it active (``active_bank``).
+The bank bit enters the pipeline at stage 3 and reaches stage 4 with the
+sample. The intensities at the pins are the same as with two full banks.
+
+The pipeline itself needs consecutive boundaries to be at least two cycles
+apart. The interface's rule of four valid samples covers this.
+
+After a core reset the coefficient registers hold the reset values of
+THRESHOLD_c, GAIN_c and OFFSET_c (0x3800, 0x10000 and 0, kept as 2), the bank
+bit is 0 and all stages are cleared, so ``mrg_valid`` stays 0 until the first
+sample after the reset reaches stage 7. These values are never used by a
+sample, because the first valid sample after a reset is a boundary and loads
+the pending set.
 
 Regression engine
 -----------------
@@ -162,8 +234,9 @@ Regression engine
 The engine serves one collector at a time in the order 0, 1, 2, 3, 0 and so
 on. A turn begins at a track boundary, and the boundary sample is the first
 sample of the turn. When ``cal_enable`` rises the first turn, for collector 0,
-begins at the next boundary. When it falls the turn is abandoned at once and
-the next enable starts again at collector 0.
+begins at the next boundary, which is the first boundary captured at or after
+the edge at which ``cal_enable`` became 1. When it falls the turn is
+abandoned at once and the next enable starts again at collector 0.
 
 A sample of the served collector is qualified when it is valid at stage 1,
 takes the high-gain path (``s1_use_high``) and its low-gain code is at least
@@ -188,16 +261,83 @@ latency: if the 4096th qualified sample was captured at edge k, the pending
 set of that collector holds G and O after edge k+128, and CAL_UPDATES (or
 CAL_ERRORS) counts at that edge. A boundary sample captured at edge k+128 or
 later therefore uses the new set. The next turn, for the next collector,
-begins at the first track boundary captured after edge k+128.
+begins at the first track boundary captured after edge k+128, that is at edge
+k+129 or later. The next collector is served after an error as well.
 
 A turn also ends at the boundary that begins its (CAL_TURN_TRACKS+1)-th track
 when it has not reached 4096 qualified samples. The sums are discarded,
 CAL_TIMEOUTS counts one, and that boundary begins the turn of the next
 collector. With CAL_TURN_TRACKS = 8 a turn that began with track t covers
-tracks t to t+7 at most.
+tracks t to t+7 at most. CAL_TURN_TRACKS is read at each boundary, so a turn
+that has already covered a newly written limit ends at its next boundary.
 
 The engine only reads the stage-1 registers, so it never stalls the merge
 pipeline. The solver is clock-gated between solves.
+
+Cycles and outputs
+~~~~~~~~~~~~~~~~~~
+
+The table gives the cycle of every output of the engine, with k the capture
+edge of the 4096th qualified sample and b the capture edge of a boundary.
+
+==================================  =====================================================
+Event                               Outputs
+==================================  =====================================================
+solve with ``den > 0``              ``upd_valid`` and ``cal_update`` are 1 in the cycle
+                                    before edge k+128, with ``upd_collector``,
+                                    ``upd_gain`` and ``upd_offset``
+solve with ``den <= 0``             ``cal_error`` is 1 in the cycle before edge k+128
+time-out at boundary b              ``cal_timeout`` is 1 in the cycle before edge b+2
+served collector                    ``cal_collector`` moves to the next collector at
+                                    edge k+128 or at the time-out edge b+1, and to 0
+                                    at an edge after a cycle with ``cal_enable`` = 0
+==================================  =====================================================
+
+A solve is dropped when ``cal_enable`` is 0 in any cycle from the stage-1
+cycle of its 4096th sample up to edge k+128. It then loads nothing and counts
+nothing. The pulses are gated with ``cal_enable`` itself, so a disable in the
+last cycle before edge k+128 still drops it. A time-out pulse that has been
+decided is not withdrawn.
+
+Sums and solver
+~~~~~~~~~~~~~~~
+
+The engine qualifies the sample of the served collector and, at a time-out
+boundary, the sample of the next one. Both come straight from the stage-1
+registers, and the time-out decision only picks one of them. The qualified
+sample is captured at edge k+1, its products x*x and x*y are registered at
+edge k+2, and the sums take Sx and Sy at edge k+2 and Sxx and Sxy at edge
+k+3. A turn start clears the sums on the way in. During a solve no turn runs,
+so the solver reads the sums in place.
+
+The solver has one shift-add multiplier, which multiplies Sx by a 26-bit
+operand one bit a cycle, and the serial divider ``gss_divider``, which takes
+``start`` at edge E and has the quotient from edge E+18 on. The edges of a
+solve are as follows.
+
+==============  ========================================================
+Edge            Step
+==============  ========================================================
+k+1             the solve starts and the clock gate opens
+k+3             Sx is loaded into the multiplier
+k+4 .. k+29     Sx times Sx
+k+30            ``den`` is taken and Sy is loaded
+k+31 .. k+56    Sx times Sy
+k+57            ``num`` is taken into the multiplier register
+k+58            the divider starts on ``num * 4096`` and ``den``
+k+76            the quotient is ready (all ones when it overflows)
+k+77            G is taken and loaded into the multiplier
+k+78 .. k+103   G times Sx
+k+104           O is taken, the last edge through the clock gate
+k+127           the result pulses rise
+k+128           the pending set is written and the counters count
+k+129           the solve ends
+==============  ========================================================
+
+The multiplier, its product register, ``den``, G, O and the divider run on a
+clock gated by ``gss_clock_gate`` (test enable on ``scan_en``), which passes
+edges k+2 to k+104 only. The step counter and the pulses stay on the core
+clock.
 
 Event detector and linker
 -------------------------
@@ -504,8 +644,240 @@ event's rows, one a cycle.
 Profile fitter
 ~~~~~~~~~~~~~~
 
-(To be written with the fitter RTL: fixed-point formats, tables, rounding,
-the three passes, singular cases, and the cycle table for 2, 3 and 4 lanes.)
+For each clipped event the fitter fits the spot
+``P * exp(-kx (x-cx)^2 - ky (y-cy)^2)`` to the unclipped samples of the
+event's rows. Sample j (0 to 11) of row r (0 to rows-1) lies at
+``x = offset_r + j - 5`` (-12 to 13) and ``y = r``, with ``offset_r`` the
+row's angle offset. The widths kx and ky come from FIT_SHAPE as it was when
+the fitter accepted the event. Three least-squares passes run over the rows:
+a log-linear pass that gives a first amplitude and centre, then two
+Gauss-Newton steps on amplitude and both centres. The result is the amplitude
+``P``, ``cx`` in ``centre_scan`` and ``cy`` in ``centre_track``. Every
+operation below is on integers, so the result is exact and the reference
+model gives the same bits.
+
+Notation and tables
+^^^^^^^^^^^^^^^^^^^
+
+``a >> s`` is an arithmetic shift (rounding towards minus infinity) and
+``rnd(a, s) = (a + 2^(s-1)) >> s`` rounds half up. ``clamp(a, lo, hi)``
+limits a to the range. Q formats give integer and fraction bits (Q8.8 is a value times 256).
+
+==============  ==========================  ======================================
+Quantity        Format                      Notes
+==============  ==========================  ======================================
+cx              signed Q8.8                 held in -3,072 to 3,328 (x = -12 to 13)
+cy              unsigned Q4.8               held in 0 to 256 (rows-1)
+kx2, ky2        unsigned Q1.16              width in base-2 units
+rkx, rky        unsigned, 2^27 / k          1/(2k) in Q.12
+rkx2, rky2      unsigned                    1/(2 k2) in Q.12
+P               mantissa ``m``, exponent e  ``P = m * 2^(e-19)``, m 2^19 to 2^20, e 0 to 23
+column, row     unsigned Q0.16              factors, 65,536 is 1.0
+lane sums       40-bit signed               saturating
+pass totals     48-bit signed               every term is below 2^39
+quotients       28-bit magnitude and sign   Q16.12 of the scaled ratio, saturating
+alpha           32-bit magnitude and sign   saturating at 2^31-1
+==============  ==========================  ======================================
+
+Two tables of 33 entries, for i = 0 to 32, hold
+``EXP[i] = round(65536 * 2^(-i/32))`` (65,536 down to 32,768) and
+``LOG[i] = round(65536 * log2(1 + i/32))`` (0 up to 65,536), rounded to the
+nearest integer. They are evaluated with linear interpolation:
+
+* ``exp2n(t)`` for t >= 0 in Q.16 is 2^-t in Q0.16. With ``n = t >> 16``,
+  the result is 0 when n >= 17. Otherwise ``i = (t >> 11) mod 32``,
+  ``f = t mod 2048``, ``m = EXP[i] + rnd((EXP[i+1] - EXP[i]) * f, 11)``,
+  and the result is ``m`` for n = 0 and ``rnd(m, n)`` for n >= 1.
+* ``log2s(v)`` for 1 <= v < 2^20 is log2(v) in Q5.16. With ``e`` the
+  position of the leading one of v and ``g = v * 2^(19-e) - 2^19``,
+  ``i = g >> 14`` and ``f = g mod 16384``, the result is
+  ``e * 65536 + LOG[i] + rnd((LOG[i+1] - LOG[i]) * f, 14)``.
+
+=====  =======  =======  ====  =======  =======  ====  =======  =======
+i      EXP      LOG      i     EXP      LOG      i     EXP      LOG
+=====  =======  =======  ====  =======  =======  ====  =======  =======
+0      65536    0        11    51642    27936    22    40693    49472
+1      64132    2909     12    50535    30109    23    39821    51207
+2      62757    5732     13    49452    32234    24    38968    52911
+3      61413    8473     14    48393    34312    25    38133    54584
+4      60097    11136    15    47356    36346    26    37316    56229
+5      58809    13727    16    46341    38336    27    36516    57845
+6      57549    16248    17    45348    40286    28    35734    59434
+7      56316    18704    18    44376    42196    29    34968    60997
+8      55109    21098    19    43425    44068    30    34219    62534
+9      53928    23433    20    42495    45904    31    33486    64047
+10     52773    25711    21    41584    47705    32    32768    65536
+=====  =======  =======  ====  =======  =======  ====  =======  =======
+
+Shape constants
+^^^^^^^^^^^^^^^
+
+When the fitter accepts an event it takes ``k = max(kx, 64)`` (so a spot is
+never wider than about 23 samples), and from it ``kx2 = rnd(k * 94548, 16)``
+(94,548 is log2(e) in Q1.16), ``rkx = min(floor(2^27 / k), 2^28-1)`` and
+``rkx2 = rnd(rkx * 45426, 16)`` (45,426 is ln 2 in Q0.16). ky gives ky2, rky
+and rky2 in the same way.
+
+Pass sums
+^^^^^^^^^
+
+Each pass forms the same nine totals from per-sample values ``p`` and
+weights ``h`` and per-row factors ``F`` and ``F2``. The coordinates are
+taken from a reference point ``(X0, Y0)`` as ``xi = x - X0`` and
+``eta = r - Y0``. For each row the lanes form five sums over the samples that
+the pass uses, each saturated to 40 bits:
+
+* ``T0 = sum p``, ``T1 = sum p * xi``,
+* ``G0 = sum h``, ``G1 = sum h * xi``, ``G2 = sum h * xi^2``.
+
+No row sum can exceed 2^38 in size, so the order of the additions does not
+matter and the limits never act on valid data. The row is then finished with
+``p0 = rnd(F * T0, 16)``, ``p1 = rnd(F * T1, 16)`` and
+``qk = rnd(F2 * Gk, 16)``, and these terms are added to the totals:
+
+=======  ==================  =======  ==================  =======  ==================
+Total    Term                Total    Term                Total    Term
+=======  ==================  =======  ==================  =======  ==================
+b0       p0                  A00      q0                  A02      eta * q0
+b1       p1                  A01      q1                  A12      eta * q1
+b2       eta * p0            A11      q2                  A22      eta^2 * q0
+=======  ==================  =======  ==================  =======  ==================
+
+Solve
+^^^^^
+
+Every pass solves ``A * alpha = b`` for the symmetric matrix A of the totals.
+For a one-row event the pass sets ``A02 = A12 = b2 = 0`` and ``A22 = A00``,
+which holds the third unknown at 0 and leaves the 2x2 fit of amplitude and
+cx. The solve works on block-scaled copies. For a group of values the shift
+is ``s = max(0, L - 23)``, with L the bit length of the OR of their
+magnitudes (the magnitude of a negative value v is taken as ``-v-1``), and
+each value becomes ``v >> s``, which fits in 24 bits. The steps are:
+
+1. Scale the six A values with their shift ``sA`` and the three b values
+   with ``sb``.
+2. Form the six cofactors exactly, ``C00 = A11 A22 - A12^2``,
+   ``C11 = A00 A22 - A02^2``, ``C22 = A00 A11 - A01^2``,
+   ``C01 = A02 A12 - A01 A22``, ``C02 = A01 A12 - A02 A11`` and
+   ``C12 = A01 A02 - A00 A12``. The shift of the group C00, C11, C22
+   scales all six, and the three off-diagonal results are then limited to
+   24-bit signed numbers, a limit that a positive definite system never
+   reaches.
+3. ``D = A00 C00 + A01 C01 + A02 C02``. If D <= 0 the fit fails.
+4. ``N0 = C00 b0 + C01 b1 + C02 b2``, ``N1 = C01 b0 + C11 b1 + C12 b2`` and
+   ``N2 = C02 b0 + C12 b1 + C22 b2``.
+5. ``Qi = min(floor(|Ni| * 2^12 / D), 2^28-1)`` with the sign of Ni.
+6. ``alpha_i = align(Qi, sb - sA - 12 + K)``, where K depends on the pass.
+   ``align(Q, s)`` shifts ``|Q|`` left by s (saturating at 2^31-1) or right by
+   -s (dropping the bits shifted out) and gives the result the sign of Q.
+
+Log-linear pass
+^^^^^^^^^^^^^^^
+
+This pass uses the unclipped samples with nonzero intensity. If there are
+fewer of them than unknowns (three, or two for a one-row event) the fit
+fails. ``X0 = Y0 = 0``, ``F = F2 = 65536``, ``h = 65536`` and
+
+``p = log2s(v) + kx2 * x^2 + ky2 * r^2``,
+
+so the pass fits ``log2(v) + kx2 x^2 + ky2 y^2 = c0 + c1 x + c2 y``. With
+``K = 16``, alpha gives ``c0``, ``c1`` and ``c2`` in Q.16, and then
+
+* ``cx = clamp(rnd(c1 * rkx2, 20), -3072, 3328)``,
+* ``cy = clamp(rnd(c2 * rky2, 20), 0, 256 (rows-1))``, 0 for one row,
+* ``lambda = clamp(c0 + rnd(c1 cx + c2 cy, 9), 0, 24 * 65536 - 1)``, the
+  log2 of the amplitude in Q.16,
+* ``e = lambda >> 16`` and ``m = exp2n(65536 - (lambda mod 65536)) * 16``.
+
+Gauss-Newton passes
+^^^^^^^^^^^^^^^^^^^
+
+Each step linearises the spot at the current amplitude and centres and
+solves for the new amplitude and the two centre steps in the basis ``g``,
+``g xi``, ``g eta``, with ``g = E(x) F(r)`` the spot shape. It uses every
+unclipped sample, zeros included. ``X0 = (cx + 128) >> 8``, ``Y0 = (cy + 128) >> 8``,
+``dx = cx - 256 X0`` and ``dy = cy - 256 Y0``. The column factors for
+x = -12 to 13 and the row factors for r = 0 to 4 are tabulated once a pass:
+
+* ``tx = rnd(kx2 * (256 x - cx)^2, 16)``, ``E(x) = exp2n(tx)``,
+* ``ty = rnd(ky2 * (256 r - cy)^2, 16)``, ``F = exp2n(ty)``,
+  ``F2 = exp2n(2 ty)``.
+
+For a sample of intensity v at x, ``p = rnd(v * E(x), 8)`` and
+``h = rnd(E(x)^2, 16)``. Before the sums the step also forms
+``R = min(floor(2^39 / m), 2^28-1)``, ``gx = rnd(rkx * R, 17)`` and
+``gy = rnd(rky * R, 17)``. With ``K = 31 - e`` the alphas are a0, a1 and a2,
+where a0 is the new amplitude in units of 2^(e-23) and a1 and a2 are the
+centre steps times 2 kx m and 2 ky m in the same units. Then
+
+* ``L = a0 + rnd(a1 dx + a2 dy, 8)``. If L <= 0 the fit fails.
+* ``cx = clamp(cx + rnd(a1 * gx, 30), -3072, 3328)``,
+* ``cy = clamp(cy + rnd(a2 * gy, 30), 0, 256 (rows-1))``, 0 for one row,
+* with ``n`` the bit length of L, ``m = L >> (n - 20)`` (or
+  ``L * 2^(20-n)`` when n < 20) and ``e = e + n - 24``. If e < 0 they become
+  m = 2^19 and e = 0, and if e > 23 they become m = 2^20-1 and e = 23.
+
+Both steps use the same rules, the second starting from the result of the
+first.
+
+Result
+^^^^^^
+
+After the second step the record takes ``amplitude = min(rnd(m * 2^e, 19),
+2^24-1)``, ``centre_scan = cx``, ``centre_track = cy`` and ``fitted = 1``.
+When the fit fails in any pass (too few samples, D <= 0, or L <= 0), the
+record takes ``fitted = 0`` and the largest unclipped sample instead: its
+intensity as amplitude, ``256 x`` as centre_scan and ``256 r`` as
+centre_track, the first in row order and then sample order on a tie. With no
+unclipped sample at all the three fields are 0. The fitter always runs every
+pass, so a failure does not change its timing.
+
+Schedule
+^^^^^^^^
+
+The fitter accepts an event when it is idle and latches the event and
+FIT_SHAPE. Each pass reads the event's rows in order, one read a row, and
+lane l of FIT_LANES takes the samples ``j = l, l + FIT_LANES, ...`` of the
+row in the capture registers, two cycles a sample (the value product and the
+weight product). A row therefore takes ``2 * 12 / FIT_LANES`` cycles, and the
+next row's read is issued two cycles before the row ends, so the lanes run
+without a gap. The solver multiplier finishes each row with its factors
+while the lanes work on the next one. Between the passes the solver forms
+the cofactors, runs the three divisions in parallel (14 cycles, two quotient
+bits a cycle), updates the amplitude and centres, and tabulates the next
+pass, two columns a cycle. The first row of the next pass is read while the
+tables are built. None of this depends on the lane count, so an event of
+``n`` rows takes
+
+``265 + 3 * n * 2 * 12 / FIT_LANES`` cycles
+
+from the cycle in which it is accepted to the cycle in which its result is
+transferred, when no row write takes the port. A row write that meets a
+fitter read delays it by one cycle. The first read of each pass has slack,
+and row writes come at most once in 7 cycles, so writes add at most one cycle
+for each of the other 12 reads of a 5-row event.
+
+=========  ==========================  =============  ===========
+Lanes      5 rows, no row writes       worst case     limit
+=========  ==========================  =============  ===========
+2          445                         457            750
+3          385                         397            500
+4          355                         367            375
+=========  ==========================  =============  ===========
+
+The result is offered with ``result_valid`` and held until ``result_ready``.
+In the cycle after the transfer the fitter is ready for the next event, and
+it releases the event's rows one a cycle (``release_valid``,
+``release_ptr``) while it may already read the next event's rows.
+FIT_CYCLES_MAX holds the longest occupancy seen, counted from the accept
+cycle to the transfer cycle without the cycles in which the result waits for
+``result_ready``. An assertion in the RTL checks each occupancy against
+1,500 / FIT_LANES.
+
+The lanes, tables and solver run on a clock that is gated off while no event
+is held. The capture registers, the read port, the reporter service and the
+control run on the ungated clock. Reporter reads are granted only while the
+fitter has no row read pending or in the capture registers.
 
 APB bridge and register file
 ----------------------------
