@@ -1,0 +1,94 @@
+# Own simulation checks: four-state reset, scan shift and merge latency on netlists
+
+# The including Makefile keeps its default goal
+OWN_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+OWN := build/own
+OWN_SIM := tools/own_sim.sh
+OWN_SIM_SECONDS ?= 300
+OWN_PYTHON := python3 -B
+OWN_VERDICT := $(OWN_PYTHON) tests/own/verdict.py
+
+# Designs by name. Any other name is taken as the path of a netlist.
+OWN_NETLIST_synth ?= build/flow/synth/icicle_gss.v
+OWN_NETLIST_placed ?= build/flow/4_detail_place.v
+OWN_CHAIN_TABLE ?= build/flow/reports/chains.tsv
+own_design = $(if $(filter rtl,$(1)),rtl,$(or $(OWN_NETLIST_$(1)),$(1)))
+
+OWN_XRESET_DESIGNS ?= rtl synth placed
+OWN_LATENCY_DESIGNS ?= synth placed
+OWN_SCAN_DESIGN ?= placed
+
+# The SRAM models start from X in one run and from random words in the other
+OWN_MEMORY_MODEL := SRAM_1P_behavioral_bm_bist
+OWN_MEMORY_SEED ?= 7
+
+OWN_APB := tests/own/gss_own_apb_master.sv
+
+.PHONY: xreset scan-shift netlist-latency own-bad
+
+# four-state reset
+OWN_XRESET_RUNS := $(addprefix own-xreset-,$(OWN_XRESET_DESIGNS))
+.PHONY: $(OWN_XRESET_RUNS)
+
+xreset: $(OWN_XRESET_RUNS)
+
+$(OWN_XRESET_RUNS): own-xreset-%:
+	tests/own/sources.sh $(OWN)/xreset/$*.f $(call own_design,$*) $(OWN_APB) tests/own/gss_xreset_tb.sv
+	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) $(OWN)/xreset/$*-unknown.log gss_xreset_tb $(OWN)/xreset/$*.f +memory=unknown
+	$(OWN_VERDICT) $(OWN)/xreset/$*-unknown.log XRESET
+	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) --random-start $(OWN_MEMORY_MODEL):$(OWN_MEMORY_SEED) \
+	  $(OWN)/xreset/$*-random.log gss_xreset_tb $(OWN)/xreset/$*.f +memory=random
+	$(OWN_VERDICT) $(OWN)/xreset/$*-random.log XRESET
+
+# scan shift through the stitched chains
+scan-shift:
+	tests/own/sources.sh $(OWN)/scan/netlist.f $(call own_design,$(OWN_SCAN_DESIGN)) tests/own/gss_scan_tb.sv
+	$(OWN_PYTHON) tests/own/scan_chains.py $(OWN)/scan/netlist.v --out $(OWN)/scan/chains.hex \
+	  $(if $(OWN_CHAIN_TABLE),--report $(OWN_CHAIN_TABLE)) > $(OWN)/scan/chains.txt || (cat $(OWN)/scan/chains.txt; false)
+	cat $(OWN)/scan/chains.txt
+	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) $(OWN)/scan/shift.log gss_scan_tb $(OWN)/scan/netlist.f \
+	  +chains=$(OWN)/scan/chains.hex
+	$(OWN_VERDICT) $(OWN)/scan/shift.log SCAN
+
+# merge latency
+OWN_LATENCY_RUNS := $(addprefix own-latency-,$(OWN_LATENCY_DESIGNS))
+.PHONY: $(OWN_LATENCY_RUNS)
+
+netlist-latency: $(OWN_LATENCY_RUNS)
+
+$(OWN_LATENCY_RUNS): own-latency-%:
+	tests/own/sources.sh $(OWN)/latency/$*.f $(call own_design,$*) $(OWN_APB) tests/own/gss_latency_tb.sv
+	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) $(OWN)/latency/$*.log gss_latency_tb $(OWN)/latency/$*.f
+	$(OWN_VERDICT) $(OWN)/latency/$*.log LATENCY
+
+# Each check once on a netlist with one fault, where its testbench must run to
+# the end and report the failure: a lost reset in the event output queue, a
+# flop whose scan enable is tied off, and one merged bit that skips stage 6.
+OWN_BAD := $(OWN)/bad
+OWN_BAD_XRESET := u_event_out.u_queue.level[0]\$$_DFFE_PP0P_/RESET_B=1'b1
+OWN_BAD_SCAN := u_position.s7_valid\$$_DFF_PP0_/SCE=1'b0
+OWN_BAD_LATENCY := u_merge2.s7_intensity[3]\$$_DFF_PP0_/D=@u_merge2.s6_intensity[3]\$$_DFF_PP0_/D
+
+own-bad:
+	mkdir -p $(OWN_BAD)
+	$(OWN_PYTHON) tests/own/bad_netlist.py $(OWN_NETLIST_synth) $(OWN_BAD)/xreset.v "$(OWN_BAD_XRESET)"
+	tests/own/sources.sh $(OWN_BAD)/xreset.f $(OWN_BAD)/xreset.v $(OWN_APB) tests/own/gss_xreset_tb.sv
+	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) $(OWN_BAD)/xreset.log gss_xreset_tb $(OWN_BAD)/xreset.f \
+	  +memory=unknown 2> $(OWN_BAD)/xreset.err || true
+	$(OWN_VERDICT) --expect-fail $(OWN_BAD)/xreset.log XRESET
+
+	$(OWN_PYTHON) tests/own/bad_netlist.py $(OWN_NETLIST_placed) $(OWN_BAD)/scan.v "$(OWN_BAD_SCAN)"
+	tests/own/sources.sh $(OWN_BAD)/scan.f $(OWN_BAD)/scan.v tests/own/gss_scan_tb.sv
+	$(OWN_PYTHON) tests/own/scan_chains.py $(OWN_BAD)/scan.v --out $(OWN_BAD)/chains.hex > /dev/null
+	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) $(OWN_BAD)/scan.log gss_scan_tb $(OWN_BAD)/scan.f \
+	  +chains=$(OWN_BAD)/chains.hex 2> $(OWN_BAD)/scan.err || true
+	$(OWN_VERDICT) --expect-fail $(OWN_BAD)/scan.log SCAN
+
+	$(OWN_PYTHON) tests/own/bad_netlist.py $(OWN_NETLIST_synth) $(OWN_BAD)/latency.v "$(OWN_BAD_LATENCY)"
+	tests/own/sources.sh $(OWN_BAD)/latency.f $(OWN_BAD)/latency.v $(OWN_APB) tests/own/gss_latency_tb.sv
+	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) $(OWN_BAD)/latency.log gss_latency_tb $(OWN_BAD)/latency.f \
+	  2> $(OWN_BAD)/latency.err || true
+	$(OWN_VERDICT) --expect-fail $(OWN_BAD)/latency.log LATENCY
+
+.DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)
