@@ -661,7 +661,8 @@ Notation and tables
 
 ``a >> s`` is an arithmetic shift (rounding towards minus infinity) and
 ``rnd(a, s) = (a + 2^(s-1)) >> s`` rounds half up. ``clamp(a, lo, hi)``
-limits a to the range. Q formats give integer and fraction bits (Q8.8 is a value times 256).
+limits a to the range. Q formats give integer and fraction bits (Q8.8 is a
+value times 256).
 
 ==============  ==========================  ======================================
 Quantity        Format                      Notes
@@ -795,8 +796,8 @@ Gauss-Newton passes
 Each step linearises the spot at the current amplitude and centres and
 solves for the new amplitude and the two centre steps in the basis ``g``,
 ``g xi``, ``g eta``, with ``g = E(x) F(r)`` the spot shape. It uses every
-unclipped sample, zeros included. ``X0 = (cx + 128) >> 8``, ``Y0 = (cy + 128) >> 8``,
-``dx = cx - 256 X0`` and ``dy = cy - 256 Y0``. The column factors for
+unclipped sample, zeros included. ``X0 = (cx + 128) >> 8``,
+``Y0 = (cy + 128) >> 8``, ``dx = cx - 256 X0`` and ``dy = cy - 256 Y0``. The column factors for
 x = -12 to 13 and the row factors for r = 0 to 4 are tabulated once a pass:
 
 * ``tx = rnd(kx2 * (256 x - cx)^2, 16)``, ``E(x) = exp2n(tx)``,
@@ -807,8 +808,8 @@ For a sample of intensity v at x, ``p = rnd(v * E(x), 8)`` and
 ``h = rnd(E(x)^2, 16)``. Before the sums the step also forms
 ``R = min(floor(2^39 / m), 2^28-1)``, ``gx = rnd(rkx * R, 17)`` and
 ``gy = rnd(rky * R, 17)``. With ``K = 31 - e`` the alphas are a0, a1 and a2,
-where a0 is the new amplitude in units of 2^(e-23) and a1 and a2 are the
-centre steps times 2 kx m and 2 ky m in the same units. Then
+where a0 is the new amplitude in units of 2^(e-23), and a1 and a2 are the
+centre steps in samples times 2 kx P and 2 ky P, in the same units. Then
 
 * ``L = a0 + rnd(a1 dx + a2 dy, 8)``. If L <= 0 the fit fails.
 * ``cx = clamp(cx + rnd(a1 * gx, 30), -3072, 3328)``,
@@ -849,7 +850,7 @@ pass, two columns a cycle. The first row of the next pass is read while the
 tables are built. None of this depends on the lane count, so an event of
 ``n`` rows takes
 
-``265 + 3 * n * 2 * 12 / FIT_LANES`` cycles
+``268 + 3 * n * 2 * 12 / FIT_LANES`` cycles
 
 from the cycle in which it is accepted to the cycle in which its result is
 transferred, when no row write takes the port. A row write that meets a
@@ -860,9 +861,9 @@ for each of the other 12 reads of a 5-row event.
 =========  ==========================  =============  ===========
 Lanes      5 rows, no row writes       worst case     limit
 =========  ==========================  =============  ===========
-2          445                         457            750
-3          385                         397            500
-4          355                         367            375
+2          448                         460            750
+3          388                         400            500
+4          358                         370            375
 =========  ==========================  =============  ===========
 
 The result is offered with ``result_valid`` and held until ``result_ready``.

@@ -1,0 +1,311 @@
+// One fitter lane: a pipelined multiplier and a one-cycle accumulate and
+// saturate into five row sums. Lane LANE takes row samples LANE,
+// LANE + LANES and so on, each in two cycles, the value cycle and the weight
+// cycle. The sums are T0 = sum p, T1 = sum p xi, G0 = sum h, G1 = sum h xi
+// and G2 = sum h xi^2, cleared by the first cycle of each row.
+module gss_fit_lane #(
+  parameter int LANE  = 0,
+  parameter int LANES = 3
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              issue,
+  input  logic              weight_cycle,
+  input  logic              log_pass,
+  input  logic              first,
+  input  logic [2:0]        step,
+  input  logic [11:0][20:0] row_samples,
+  input  logic [3:0]        offset,
+  input  logic [20:0]       row_term,
+  input  logic [4:0]        centre,
+  input  logic [16:0]       kx2,
+  input  logic [25:0][16:0] column,
+  output logic [4:0][39:0]  sums,
+  output logic              candidate_valid,
+  output logic [19:0]       candidate_intensity,
+  output logic [5:0]        candidate_x
+);
+
+  localparam logic signed [40:0] SUM_HIGH = 41'sd549755813887;
+  localparam logic signed [40:0] SUM_LOW  = -41'sd549755813888;
+
+  // sample of this lane
+  logic [3:0]         index;
+  logic [20:0]        sample;
+  logic               clipped;
+  logic [19:0]        intensity;
+  logic signed [5:0]  x;
+  logic [4:0]         column_index;
+  logic signed [6:0]  xi;
+  logic [9:0]         xi_square;
+  logic [7:0]         x_square;
+  logic               usable;
+  logic [16:0]        factor;
+
+  assign index        = 4'(LANE) + 4'(step) * 4'(LANES);
+  assign sample       = (index < 4'd12) ? row_samples[index] : '0;
+
+  assign clipped      = sample[20];
+  assign intensity    = sample[19:0];
+  assign x            = $signed({{2{offset[3]}}, offset}) + $signed({2'b00, index}) - 6'sd5;
+  assign column_index = 5'(x + 6'sd12);
+  assign xi           = 7'(x) - 7'($signed(centre));
+  assign xi_square    = 10'(xi * xi);
+  assign x_square     = 8'(x * x);
+  assign usable       = !clipped && (!log_pass || intensity != 20'd0);
+  assign factor       = (column_index < 5'd26) ? column[column_index] : '0;
+
+  assign candidate_valid     = issue && log_pass && !weight_cycle && !clipped;
+  assign candidate_intensity = intensity;
+  assign candidate_x         = x;
+
+  // logarithm parts for the log-linear pass
+  logic [20:0] log_base;
+  logic [11:0] log_step;
+  logic [13:0] log_fraction;
+
+  gss_fit_log u_log (
+    .sample   (intensity),
+    .base     (log_base),
+    .step     (log_step),
+    .fraction (log_fraction)
+  );
+
+  // operands
+  logic [19:0] operand_a;
+  logic [16:0] operand_b;
+
+  always_comb begin
+    if (log_pass && !weight_cycle) begin
+      operand_a = {8'd0, log_step};
+      operand_b = {3'd0, log_fraction};
+    end else if (log_pass) begin
+      operand_a = {3'd0, kx2};
+      operand_b = {9'd0, x_square};
+    end else if (!weight_cycle) begin
+      operand_a = intensity;
+      operand_b = factor;
+    end else begin
+      operand_a = {3'd0, factor};
+      operand_b = factor;
+    end
+  end
+
+  // stage 1: operands
+  logic              weight_1;
+  logic              log_1;
+  logic              clear_t_1;
+  logic              clear_g_1;
+  logic              usable_1;
+  logic signed [6:0] xi_1;
+  logic [9:0]        xi_square_1;
+  logic [21:0]       base_1;
+  logic [19:0]       operand_a_1;
+  logic [16:0]       operand_b_1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_1    <= 1'b0;
+      log_1       <= 1'b0;
+      clear_t_1   <= 1'b0;
+      clear_g_1   <= 1'b0;
+      usable_1    <= 1'b0;
+      xi_1        <= '0;
+      xi_square_1 <= '0;
+      base_1      <= '0;
+      operand_a_1 <= '0;
+      operand_b_1 <= '0;
+    end else begin
+      weight_1    <= weight_cycle;
+      log_1       <= log_pass;
+      clear_t_1   <= issue && first && !weight_cycle;
+      clear_g_1   <= issue && first && weight_cycle;
+      usable_1    <= issue && usable;
+      xi_1        <= xi;
+      xi_square_1 <= xi_square;
+      base_1      <= 22'(log_base) + 22'(row_term);
+      operand_a_1 <= operand_a;
+      operand_b_1 <= operand_b;
+    end
+  end
+
+  // stage 2: partial products
+  logic              weight_2;
+  logic              log_2;
+  logic              clear_t_2;
+  logic              clear_g_2;
+  logic              usable_2;
+  logic signed [6:0] xi_2;
+  logic [9:0]        xi_square_2;
+  logic [21:0]       base_2;
+  logic [28:0]       partial_low_2;
+  logic [27:0]       partial_high_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_2       <= 1'b0;
+      log_2          <= 1'b0;
+      clear_t_2      <= 1'b0;
+      clear_g_2      <= 1'b0;
+      usable_2       <= 1'b0;
+      xi_2           <= '0;
+      xi_square_2    <= '0;
+      base_2         <= '0;
+      partial_low_2  <= '0;
+      partial_high_2 <= '0;
+    end else begin
+      weight_2       <= weight_1;
+      log_2          <= log_1;
+      clear_t_2      <= clear_t_1;
+      clear_g_2      <= clear_g_1;
+      usable_2       <= usable_1;
+      xi_2           <= xi_1;
+      xi_square_2    <= xi_square_1;
+      base_2         <= base_1;
+      partial_low_2  <= operand_a_1 * operand_b_1[8:0];
+      partial_high_2 <= operand_a_1 * operand_b_1[16:9];
+    end
+  end
+
+  // stage 3: product, value and weight
+  logic [36:0] product;
+
+  assign product = 37'(partial_low_2) + (37'(partial_high_2) << 9);
+
+  logic [29:0] value_t;
+  logic [16:0] value_g;
+  logic        update_t;
+  logic        update_g;
+
+  always_comb begin
+    value_t  = '0;
+    value_g  = '0;
+    update_t = 1'b0;
+    update_g = 1'b0;
+    if (log_2 && !weight_2) begin
+      value_t  = 30'(base_2) + 30'((product + 37'd8192) >> 14);
+      update_t = usable_2;
+    end else if (log_2) begin
+      value_t  = 30'(product);
+      value_g  = 17'd65536;
+      update_t = usable_2;
+      update_g = usable_2;
+    end else if (!weight_2) begin
+      value_t  = 30'((product + 37'd128) >> 8);
+      update_t = usable_2;
+    end else begin
+      value_g  = 17'((product + 37'd32768) >> 16);
+      update_g = usable_2;
+    end
+  end
+
+  logic              clear_t_3;
+  logic              clear_g_3;
+  logic              update_t_3;
+  logic              update_g_3;
+  logic signed [6:0] xi_3;
+  logic [9:0]        xi_square_3;
+  logic [29:0]       value_t_3;
+  logic [16:0]       value_g_3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_t_3   <= 1'b0;
+      clear_g_3   <= 1'b0;
+      update_t_3  <= 1'b0;
+      update_g_3  <= 1'b0;
+      xi_3        <= '0;
+      xi_square_3 <= '0;
+      value_t_3   <= '0;
+      value_g_3   <= '0;
+    end else begin
+      clear_t_3   <= clear_t_2;
+      clear_g_3   <= clear_g_2;
+      update_t_3  <= update_t;
+      update_g_3  <= update_g;
+      xi_3        <= xi_2;
+      xi_square_3 <= xi_square_2;
+      value_t_3   <= value_t;
+      value_g_3   <= value_g;
+    end
+  end
+
+  // stage 4: moment terms, each moment product in two halves by the low and
+  // high bits of xi or xi^2, which the accumulate stage adds in
+  logic signed [30:0] value_t_signed;
+  logic signed [17:0] value_g_signed;
+  logic [2:0]         xi_low;
+  logic signed [3:0]  xi_high;
+  logic [4:0]         square_low;
+  logic [4:0]         square_high;
+
+  assign value_t_signed = $signed({1'b0, value_t_3});
+  assign value_g_signed = $signed({1'b0, value_g_3});
+  assign xi_low         = xi_3[2:0];
+  assign xi_high        = xi_3[6:3];
+  assign square_low     = xi_square_3[4:0];
+  assign square_high    = xi_square_3[9:5];
+
+  logic              clear_t_4;
+  logic              clear_g_4;
+  logic signed [38:0] term_4 [5];
+  logic signed [38:0] high_4 [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_t_4 <= 1'b0;
+      clear_g_4 <= 1'b0;
+      for (int slot = 0; slot < 5; slot++)
+        term_4[slot] <= '0;
+      for (int slot = 0; slot < 3; slot++)
+        high_4[slot] <= '0;
+    end else begin
+      clear_t_4 <= clear_t_3;
+      clear_g_4 <= clear_g_3;
+      term_4[0] <= update_t_3 ? 39'(value_t_signed) : '0;
+      term_4[1] <= update_t_3 ? 39'(value_t_signed * $signed({1'b0, xi_low})) : '0;
+      term_4[2] <= update_g_3 ? 39'(value_g_signed) : '0;
+      term_4[3] <= update_g_3 ? 39'(value_g_signed * $signed({1'b0, xi_low})) : '0;
+      term_4[4] <= update_g_3 ? 39'(value_g_3 * square_low) : '0;
+      high_4[0] <= update_t_3 ? 39'(value_t_signed * xi_high) <<< 3 : '0;
+      high_4[1] <= update_g_3 ? 39'(value_g_signed * xi_high) <<< 3 : '0;
+      high_4[2] <= update_g_3 ? 39'(value_g_3 * square_high) <<< 5 : '0;
+    end
+  end
+
+  // accumulate and saturate
+  logic [4:0][39:0]   acc_q;
+  logic [4:0]         clear;
+  logic signed [38:0] high [5];
+  logic signed [41:0] total [5];
+  logic [4:0][39:0]   limited;
+
+  assign clear   = {clear_g_4, clear_g_4, clear_g_4, clear_t_4, clear_t_4};
+  assign high[0] = '0;
+  assign high[1] = high_4[0];
+  assign high[2] = '0;
+  assign high[3] = high_4[1];
+  assign high[4] = high_4[2];
+
+  always_comb begin
+    for (int slot = 0; slot < 5; slot++) begin
+      total[slot] = (clear[slot] ? 42'sd0 : 42'($signed(acc_q[slot]))) + 42'(term_4[slot]) + 42'(high[slot]);
+      if (total[slot] > 42'(SUM_HIGH))
+        limited[slot] = SUM_HIGH[39:0];
+      else if (total[slot] < 42'(SUM_LOW))
+        limited[slot] = SUM_LOW[39:0];
+      else
+        limited[slot] = total[slot][39:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      acc_q <= '0;
+    else
+      acc_q <= limited;
+  end
+
+  assign sums = acc_q;
+
+endmodule
