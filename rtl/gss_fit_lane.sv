@@ -2,7 +2,9 @@
 // saturate into five row sums. Lane LANE takes row samples LANE,
 // LANE + LANES and so on, each in two cycles, the value cycle and the weight
 // cycle. The sums are T0 = sum p, T1 = sum p xi, G0 = sum h, G1 = sum h xi
-// and G2 = sum h xi^2, cleared by the first cycle of each row.
+// and G2 = sum h xi^2, cleared by the first cycle of each row. The moments
+// by xi come from small products by |xi| and xi^2, with the sign of xi
+// applied in the accumulator.
 module gss_fit_lane #(
   parameter int LANE  = 0,
   parameter int LANES = 3
@@ -203,93 +205,107 @@ module gss_fit_lane #(
   logic              clear_g_3;
   logic              update_t_3;
   logic              update_g_3;
-  logic signed [6:0] xi_3;
+  logic              moment_g_3;
+  logic              log_3;
+  logic              xi_negative_3;
+  logic [4:0]        xi_size_3;
   logic [9:0]        xi_square_3;
   logic [29:0]       value_t_3;
   logic [16:0]       value_g_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_t_3   <= 1'b0;
-      clear_g_3   <= 1'b0;
-      update_t_3  <= 1'b0;
-      update_g_3  <= 1'b0;
-      xi_3        <= '0;
-      xi_square_3 <= '0;
-      value_t_3   <= '0;
-      value_g_3   <= '0;
+      clear_t_3     <= 1'b0;
+      clear_g_3     <= 1'b0;
+      update_t_3    <= 1'b0;
+      update_g_3    <= 1'b0;
+      moment_g_3    <= 1'b0;
+      log_3         <= 1'b0;
+      xi_negative_3 <= 1'b0;
+      xi_size_3     <= '0;
+      xi_square_3   <= '0;
+      value_t_3     <= '0;
+      value_g_3     <= '0;
     end else begin
-      clear_t_3   <= clear_t_2;
-      clear_g_3   <= clear_g_2;
-      update_t_3  <= update_t;
-      update_g_3  <= update_g;
-      xi_3        <= xi_2;
-      xi_square_3 <= xi_square_2;
-      value_t_3   <= value_t;
-      value_g_3   <= value_g;
+      clear_t_3     <= clear_t_2;
+      clear_g_3     <= clear_g_2;
+      update_t_3    <= update_t;
+      update_g_3    <= update_g;
+      moment_g_3    <= weight_2 && !log_2;
+      log_3         <= log_2;
+      xi_negative_3 <= xi_2[6];
+      xi_size_3     <= 5'(xi_2[6] ? -xi_2 : xi_2);
+      xi_square_3   <= xi_square_2;
+      value_t_3     <= value_t;
+      value_g_3     <= value_g;
     end
   end
 
-  // stage 4: moment terms, each moment product in two halves by the low and
-  // high bits of xi or xi^2, which the accumulate stage adds in
-  logic signed [30:0] value_t_signed;
-  logic signed [17:0] value_g_signed;
-  logic [2:0]         xi_low;
-  logic signed [3:0]  xi_high;
-  logic [4:0]         square_low;
-  logic [4:0]         square_high;
+  // stage 4: moment terms. One small product by |xi| serves T1 and, in a
+  // Gauss-Newton weight cycle, G1. In the log-linear pass h is 1.0, so G1
+  // there is a shift.
+  logic [29:0] moment_source;
+  logic [34:0] moment;
+  logic [26:0] square_moment;
 
-  assign value_t_signed = $signed({1'b0, value_t_3});
-  assign value_g_signed = $signed({1'b0, value_g_3});
-  assign xi_low         = xi_3[2:0];
-  assign xi_high        = xi_3[6:3];
-  assign square_low     = xi_square_3[4:0];
-  assign square_high    = xi_square_3[9:5];
+  assign moment_source = moment_g_3 ? 30'(value_g_3) : value_t_3;
+  assign moment        = moment_source * xi_size_3;
+  assign square_moment = value_g_3 * xi_square_3;
 
-  logic              clear_t_4;
-  logic              clear_g_4;
-  logic signed [38:0] term_4 [5];
-  logic signed [38:0] high_4 [3];
+  logic        clear_t_4;
+  logic        clear_g_4;
+  logic        negative_4;
+  logic [29:0] term_t0_4;
+  logic [34:0] term_t1_4;
+  logic [16:0] term_g0_4;
+  logic [21:0] term_g1_4;
+  logic [26:0] term_g2_4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_t_4 <= 1'b0;
-      clear_g_4 <= 1'b0;
-      for (int slot = 0; slot < 5; slot++)
-        term_4[slot] <= '0;
-      for (int slot = 0; slot < 3; slot++)
-        high_4[slot] <= '0;
+      clear_t_4  <= 1'b0;
+      clear_g_4  <= 1'b0;
+      negative_4 <= 1'b0;
+      term_t0_4  <= '0;
+      term_t1_4  <= '0;
+      term_g0_4  <= '0;
+      term_g1_4  <= '0;
+      term_g2_4  <= '0;
     end else begin
-      clear_t_4 <= clear_t_3;
-      clear_g_4 <= clear_g_3;
-      term_4[0] <= update_t_3 ? 39'(value_t_signed) : '0;
-      term_4[1] <= update_t_3 ? 39'(value_t_signed * $signed({1'b0, xi_low})) : '0;
-      term_4[2] <= update_g_3 ? 39'(value_g_signed) : '0;
-      term_4[3] <= update_g_3 ? 39'(value_g_signed * $signed({1'b0, xi_low})) : '0;
-      term_4[4] <= update_g_3 ? 39'(value_g_3 * square_low) : '0;
-      high_4[0] <= update_t_3 ? 39'(value_t_signed * xi_high) <<< 3 : '0;
-      high_4[1] <= update_g_3 ? 39'(value_g_signed * xi_high) <<< 3 : '0;
-      high_4[2] <= update_g_3 ? 39'(value_g_3 * square_high) <<< 5 : '0;
+      clear_t_4  <= clear_t_3;
+      clear_g_4  <= clear_g_3;
+      negative_4 <= xi_negative_3;
+      term_t0_4  <= update_t_3 ? value_t_3 : '0;
+      term_t1_4  <= update_t_3 ? moment : '0;
+      term_g0_4  <= update_g_3 ? value_g_3 : '0;
+      term_g1_4  <= !update_g_3 ? '0 : log_3 ? {1'b0, xi_size_3, 16'd0} : moment[21:0];
+      term_g2_4  <= update_g_3 ? square_moment : '0;
     end
   end
 
   // accumulate and saturate
   logic [4:0][39:0]   acc_q;
   logic [4:0]         clear;
-  logic signed [38:0] high [5];
+  logic [4:0]         subtract;
+  logic [4:0][34:0]   term;
   logic signed [41:0] total [5];
   logic [4:0][39:0]   limited;
 
-  assign clear   = {clear_g_4, clear_g_4, clear_g_4, clear_t_4, clear_t_4};
-  assign high[0] = '0;
-  assign high[1] = high_4[0];
-  assign high[2] = '0;
-  assign high[3] = high_4[1];
-  assign high[4] = high_4[2];
+  assign clear    = {clear_g_4, clear_g_4, clear_g_4, clear_t_4, clear_t_4};
+  assign subtract = {1'b0, negative_4, 1'b0, negative_4, 1'b0};
+  assign term[0]  = 35'(term_t0_4);
+  assign term[1]  = term_t1_4;
+  assign term[2]  = 35'(term_g0_4);
+  assign term[3]  = 35'(term_g1_4);
+  assign term[4]  = 35'(term_g2_4);
 
   always_comb begin
     for (int slot = 0; slot < 5; slot++) begin
-      total[slot] = (clear[slot] ? 42'sd0 : 42'($signed(acc_q[slot]))) + 42'(term_4[slot]) + 42'(high[slot]);
+      total[slot] = clear[slot] ? 42'sd0 : 42'($signed(acc_q[slot]));
+      if (subtract[slot])
+        total[slot] = total[slot] - 42'(term[slot]);
+      else
+        total[slot] = total[slot] + 42'(term[slot]);
       if (total[slot] > 42'(SUM_HIGH))
         limited[slot] = SUM_HIGH[39:0];
       else if (total[slot] < 42'(SUM_LOW))

@@ -1,7 +1,7 @@
 package gss_pkg;
 
   // sizing
-  localparam int FIT_LANES = 3;
+  localparam int FIT_LANES = 2;
   localparam int COLLECTORS = 4;
 
   // closed event, as queued between the linker and the fitter or reporter
