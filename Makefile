@@ -1,0 +1,117 @@
+# Icicle-GSS build
+
+include tools/tools.mk
+
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+RTL := $(shell cat rtl/files.f)
+NETLIST := $(FLOW)/synth/icicle_gss.v
+CONSTRAINTS := constraints/func.sdc constraints/scan_shift.sdc
+
+# A frozen outline, once set, replaces the one sized from synthesis
+CORE_ROWS ?=
+CORE_SITES ?=
+
+export FLOW_DIR := $(FLOW)
+export FLOW_THREADS := $(THREADS)
+export SYNTH_NETLIST := $(NETLIST)
+export CORE_ROWS CORE_SITES
+
+.PHONY: synth floorplan place timing checks equiv early picture ci-flow clean-flow FORCE
+
+# A stage runs again when the content of its inputs changes, not their dates,
+# because a new checkout gets new dates while build/ may be kept. Each stage
+# depends on a stamp holding its inputs' checksums, rewritten only on change.
+STAMPS := $(FLOW)/stamps
+STAMP_synth := $(RTL) rtl/files.f constraints/func.sdc tools/synth.tcl tools/tools.mk
+STAMP_floorplan := flow/kit.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl flow/slices.tcl $(CONSTRAINTS)
+STAMP_global_place := flow/kit.tcl flow/global_place.tcl
+STAMP_scan := flow/kit.tcl flow/scan_stitch.tcl
+STAMP_detail_place := flow/kit.tcl flow/detail_place.tcl
+STAMP_timing := flow/kit.tcl flow/timing.tcl $(CONSTRAINTS)
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+synth: $(NETLIST)
+floorplan: $(FLOW)/1_floorplan.odb
+place: $(FLOW)/4_detail_place.odb
+timing: $(FLOW)/reports/timing.rpt
+
+$(NETLIST): $(STAMPS)/synth.sha
+	mkdir -p $(LOGS)
+	$(call synthesize,$(FLOW)/synth) > $(LOGS)/0_synth.log 2>&1 || (tail -20 $(LOGS)/0_synth.log; false)
+
+$(FLOW)/1_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.sha
+	$(call layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
+
+$(FLOW)/2_global_place.odb: $(FLOW)/1_floorplan.odb $(STAMPS)/global_place.sha
+	$(call layout,flow/global_place.tcl,$(LOGS)/2_global_place.log)
+
+$(FLOW)/3_scan.odb: $(FLOW)/2_global_place.odb $(STAMPS)/scan.sha
+	$(call layout,flow/scan_stitch.tcl,$(LOGS)/3_scan.log)
+
+$(FLOW)/4_detail_place.odb: $(FLOW)/3_scan.odb $(STAMPS)/detail_place.sha
+	$(call layout,flow/detail_place.tcl,$(LOGS)/4_detail_place.log)
+
+# The clock tree, routing and GDS stages start from 4_detail_place.odb and
+# end in 6_final.def, which the sign-off configuration names.
+
+# Placed timing at the slow corner
+$(FLOW)/reports/timing.rpt: $(FLOW)/4_detail_place.odb $(STAMPS)/timing.sha
+	$(call layout,flow/timing.tcl,$(LOGS)/5_timing.log)
+
+# The flow's checks in both modes, then the floorplan, scan and slice targets
+checks: $(FLOW)/reports/timing.rpt flow/checks.tcl flow/check_plan.tcl flow/check_slices.tcl
+	FLOW_MODES="func scan_shift" FLOW_MODE=func $(call layout,flow/checks.tcl,$(LOGS)/checks_func.log)
+	FLOW_MODES="func scan_shift" FLOW_MODE=scan_shift $(call layout,flow/checks.tcl,$(LOGS)/checks_scan_shift.log)
+	$(call layout,flow/check_plan.tcl,$(LOGS)/check_plan.log)
+	$(call layout,flow/check_slices.tcl,$(LOGS)/check_slices.log)
+
+equiv: $(FLOW)/4_detail_place.odb
+	$(call equivalence,$(FLOW)/equiv,$(FLOW)/4_detail_place.v,$(FLOW)/synth/stages) > $(LOGS)/equiv.log 2>&1 || (tail -30 $(LOGS)/equiv.log; false)
+
+early: $(FLOW)/4_detail_place.odb
+	signoff run signoff/icicle_gss.toml --early $(FLOW)/4_detail_place.def
+
+# A small picture of the placed layout, kept with the runs
+picture: $(FLOW)/4_detail_place.odb flow/picture.tcl
+	PICTURE=$(FLOW)/placed.png $(call picture,flow/picture.tcl) > $(LOGS)/picture.log 2>&1
+	convert $(FLOW)/placed.png -resize 720x -colors 16 -strip runs/layout.png
+
+ci-flow: checks equiv early
+
+clean-flow:
+	rm -rf $(FLOW)
+
+# Reference model, cases and testbench
+.PHONY: model-test cases cases-check bench coverage-mutants signoff ci
+
+model-test:
+	python3 -B model/test_model.py
+
+cases:
+	python3 -B model/gen_cases.py
+
+# The committed cases must be exactly what the generator writes
+cases-check:
+	rm -rf build/cases
+	python3 -B model/gen_cases.py --output build/cases > /dev/null
+	diff -r build/cases tests/cases --exclude=README.rst
+
+bench:
+	signoff run signoff/icicle_gss.toml --only lock,design,bench --out build/signoff/bench
+
+# The whole sign-off, one run at a time
+signoff:
+	signoff run signoff/icicle_gss.toml
+
+# Continuous integration: every step runs, and the summary line counts them
+ci:
+	tests/ci.sh
+
+include tests/own/own.mk

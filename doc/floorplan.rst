@@ -1,0 +1,214 @@
+Icicle-GSS floorplan
+====================
+
+Icicle-GSS is laid out flat, with its six SRAMs in two columns in the north
+and east of the core and the four merge pipelines in one band along the south
+edge. Samples enter on the west edge and merged intensities leave on the east
+edge, so the merge data cross the block once, west to east. The window macros
+stand near the east edge in facing pairs, and the fitter sits in the bands
+between them, where every ``A_DOUT`` pin faces its capture register. The
+figures below are those of the latest synthesis. The outline is sized again
+from each synthesis until it is frozen at RTL freeze.
+
+Outline
+-------
+
+The core holds the standard cells, with every flop counted as its scan twin,
+and the macros at 54% utilization, and it is 1.5 times as wide as it is high.
+The floorplan script computes this from the netlist. With the RTL at two
+fitter lanes (86,892 cells):
+
+====================================  ==================================
+Figure                                Value
+====================================  ==================================
+cell area with scan flops             1,437,288 um2
+macro area (4 x 256x64, 2 x 256x32)   471,699 um2
+core area at 54%                      3,535,161 um2
+core height, rounded up to rows       407 rows of 3.78 um = 1538.46 um
+core width, 1.5 x height              4808 sites of 0.48 um = 2307.84 um
+die                                   2323.20 x 1553.58 um
+utilization as built                  53.8%
+====================================  ==================================
+
+The die adds 7.56 um north and south and 7.68 um west and east, two rows and
+sixteen sites. The outline follows the cell area until it is frozen, and the
+script then takes the frozen rows and sites from ``CORE_ROWS`` and
+``CORE_SITES``.
+
+Cell area by unit, with scan flops:
+
+================  ========  ============
+Unit              Cells     Area (um2)
+================  ========  ============
+u_merge0..3       6,807     128,322
+u_position        291       16,368
+u_regression      5,438     79,032
+u_detector        4,612     82,457
+u_linker          9,701     210,681
+u_reporter        877       15,069
+u_fitter          53,921    807,758
+u_event_out       1,444     33,824
+u_apb, u_regs     2,345     51,299
+other             1,450     12,479
+================  ========  ============
+
+Bands
+-----
+
+The merge band is sized from the area of the merge pipelines and the position
+pipeline (144,690 um2) at a density of 0.55 over the full core width. That
+gives 31 rows, below the least of 40 rows (151.20 um) that the script allows
+so that each of the band's five lanes keeps eight rows.
+
+The window column takes what remains above the merge band, less two rows of
+channel. Its four macros need 32 rows each (118.78 um rounded up), and the two
+fitter bands share the rest:
+
+.. code-block:: text
+
+   (407 - 40 - 2 - 4 x 32) / 2 = 118 rows = 446.04 um
+
+Each fitter band is then 784.48 x 446.04 um (349,900 um2). Both bands
+together hold 699,800 um2 against the fitter's 807,758 um2 of cells, so even
+at full density the fitter spills west of the window column, into the space
+between the columns. The linker band between the descriptor macros is made
+the same height as fitter band A, so both pairs share their rows.
+
+Macros
+------
+
+Macros are found by query (every block instance, sorted by name), placed in
+R0 or MX only, since their pins are on Metal2, and fixed. Their pins all lie on
+the bottom edge, so R0 faces them south and MX north.
+
+================  ===========  ==================  ===============================
+Macro             Orientation  Origin (um)         Faces
+================  ===========  ==================  ===============================
+u_window0         R0           1476.00 1425.06     fitter band A, from above
+u_window1         MX           1476.00 858.06      fitter band A, from below
+u_window2         R0           1476.00 737.10      fitter band B, from above
+u_window3         MX           1476.00 170.10      fitter band B, from below
+u_descriptor0     R0           859.20 1425.06      linker band, from above
+u_descriptor1     MX           859.20 858.06       linker band, from below
+================  ===========  ==================  ===============================
+
+The window column ends 55 um from the east edge, which leaves a channel for the
+event outputs. The window pair ``u_window1`` and ``u_window2`` stands back to
+back, a wall of 785 x 240 um that no vertical wire can cross, since the SRAMs
+block Metal1 to Metal4. The fitter is wired between its two bands around that
+wall, so the descriptor pair stands 200 um west of the window column, and the
+cell density in that channel is limited to 40% from the bottom of
+``u_window2`` to the top of ``u_descriptor1``. The APB bridge, the register
+file and the regression engine fill the west part of the core, and the
+detector, linker and the fitter's control and solver fill the space between
+the columns. Each macro has a hard keep-out of one row (3.78 um) around it,
+and the rows are cut there.
+
+Pins
+----
+
+======  ======  =======  ======  ==============================================================
+Edge    Layer   Pitch    From    Pins, in order
+======  ======  =======  ======  ==============================================================
+west    Metal3  1.26 um  south   ``smp_data[0]`` .. ``[111]``, ``smp_pos[0]`` .. ``[31]``,
+                                 ``smp_valid``, then ``rst_n`` and ``clk``
+east    Metal3  1.68 um  south   ``mrg_data[0]`` .. ``[79]``, ``mrg_pos[0]`` .. ``[31]``,
+                                 ``mrg_valid``, ``evt_data[0]`` .. ``[95]``, ``evt_valid``,
+                                 ``evt_ready``
+north   Metal2  2.88 um  west    ``apb_clk``, ``apb_rst_n``, APB inputs and outputs,
+                                 ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+======  ======  =======  ======  ==============================================================
+
+The west and east rows start 2.1 um above the core's south edge, so that the
+sample pins run up the west end of the merge band in collector order and the
+merged pins leave from its east end. The east pitch is fixed for all 211 pins,
+because both neighbours have fixed pin rows. All pin centres lie on routing
+tracks (0.42 um on Metal3, 0.48 um on Metal2).
+
+Power grid
+----------
+
+The supply pins of the block are TopMetal1 straps running north to south,
+4.0 um wide at a 40 um pitch, with VDD and VSS 20 um apart. The cell rails on
+Metal1 (0.44 um) join them through via stacks. Metal5 straps running east to
+west would lie parallel to the rails over the core and block those stacks, so
+Metal5 carries supply only over the SRAMs and is otherwise left to signals.
+TopMetal2 is not used.
+
+Each SRAM has its own grid of Metal5 straps, 2.0 um wide at a 12 um pitch,
+connected down to its Metal4 supply pins and up to the TopMetal1 straps. The
+pins ``VDD!`` cover only the third of the macro next to its signal pins
+(0 to 38.8 um in the LEF) and ``VDDARRAY!`` the rest (45.5 to 118.8 um), so
+the script reads the ``VDD!`` pin shapes of each placed macro, mirrors them
+for MX, and phases the straps 4 um inside that band. It then checks that a
+power strap falls on both bands of every macro. ``VDDARRAY!`` joins VDD.
+
+Slices
+------
+
+The registers of the merge pipelines, the fitter accumulators and the window
+capture registers are placed and fixed by script before global placement.
+Each slice is a box of rows. The bits of its registers run west to east along
+the bottom row and then the next row up, in order of register name and bit
+index, with one flop every 19.2 um (the widest scan flop plus 0.96 um).
+
+The merge band is cut into five lanes of eight rows: collectors 0 to 3 from
+the south, then the position pipeline. The slice of stage k (``s<k>_*``
+registers) uses the middle six rows of its lane and is centred at (k - 1)/6 of
+the core width, so stage 1 sits at the west edge, stage 7 at the east edge,
+and the logic of each stage falls between two slices. For example, stage 3 of
+collector 0 (54 flops) takes nine flops a row over six rows, 172.8 um wide.
+
+The accumulators of fitter lane i (``u_fitter/gen_lane[i].u_lane/acc_q``)
+are placed in the middle rows of fitter band A for the first half of the lanes
+and band B for the rest, with the band's width shared between its lanes. Their
+flops abut, and a hard keep-out covers the rest of each slice row, so the
+lane's multipliers stay out of those rows. A keep-out over the whole slice
+would lie over the fixed flops, which the legality check refuses, and a soft
+one let about 150 lane cells into the slice rows in a trial.
+
+The capture register of each ``A_DOUT`` bit is found by query as the one flop
+that the pin drives. It is centred on its pin in the two rows just outside
+the macro's keep-out, even bits in the nearer row. The pins are 11.24 um apart,
+so the flops of one row are 22.48 um apart.
+
+The file ``slices.tsv`` of each run lists every scripted register with its
+slice box, and the slice check reports any register outside its box after
+detailed placement.
+
+Scan chains
+-----------
+
+Every flop is swapped to its scan twin right after the pins are placed, before
+the power grid (``sg13g2_dfrbp_1`` to ``sg13g2_sdfrbp_1``, ``sg13g2_dfrbpq_1``
+to ``sg13g2_sdfrbpq_1`` and the ``_2`` sizes alike), with ``SCE`` on
+``scan_en``. After global placement the flops are sorted by their clock port.
+The core flops are split by x into seven columns of equal count, and each
+column is walked in bands of four rows from the north, east and west in turn.
+The APB flops form chain 7 in the same way. A chain never ends on the first
+stage of a synchronizer, because that stage would then drive a port as well
+as its second stage. The chains replace the tie that the RTL puts on
+``scan_out``.
+
+=====  ==========  ============
+Chain  Clock       Flops
+=====  ==========  ============
+0..6   core_clk    1661 or 1662
+7      apb_clk     88
+=====  ==========  ============
+
+The chains are two and a half times the 660 flops of the plan, because the
+block holds 11,721 flops against the 4,700 that were planned, most of the
+difference in the fitter.
+
+Repair then builds the buffer tree on ``scan_en`` before detailed placement.
+
+Checks
+------
+
+The flow fails on a constraint that matches nothing, an endpoint that no mode
+times, a macro that is misplaced or turned, and a supply pin or grid piece
+that is not connected. The plan check holds the placed design to this
+document: outline ratio, utilization, macro column and orientation, keep-outs,
+pin edges, layers, order and pitch, routing layers, and the eight chains. The
+slice check holds every scripted register to its slice.

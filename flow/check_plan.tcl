@@ -1,0 +1,224 @@
+# The placed design against its floorplan and scan targets
+source flow/kit.tcl
+
+set design $flow_dir/4_detail_place.odb
+if {[info exists ::env(CHECK_DB)]} { set design $::env(CHECK_DB) }
+read_db $design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+proc um {value} { expr {$value / double($::dbu)} }
+proc fail {text} { lappend ::failures $text }
+
+# Outline and utilization
+set core [$block getCoreArea]
+set aspect [expr {[$core dx] / double([$core dy])}]
+if {abs($aspect - 1.5) > 0.01} {
+    fail "outline: core is [format %.3f $aspect] times as wide as high, not 1.5"
+}
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+if {$utilization < 52.0 || $utilization > 60.0} {
+    fail "utilization: [format %.1f $utilization]% of the core, outside 52 to 60%"
+}
+
+# Macros: one window column in facing pairs, the descriptor pair beside it
+set windows {}
+set descriptors {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[string match u_window* [$inst getName]]} { lappend windows $inst }
+    if {[string match u_descriptor* [$inst getName]]} { lappend descriptors $inst }
+}
+proc by_top {a b} { expr {[[$b getBBox] yMax] - [[$a getBBox] yMax]} }
+set windows [lsort -command by_top $windows]
+set descriptors [lsort -command by_top $descriptors]
+if {[llength $windows] != 4 || [llength $descriptors] != 2} {
+    fail "macros: [llength $windows] window and [llength $descriptors] descriptor macros, not 4 and 2"
+}
+foreach inst [concat $windows $descriptors] orient {R0 MX R0 MX R0 MX} {
+    if {[$inst getOrient] ne $orient} {
+        fail "macros: [$inst getName] is [$inst getOrient], where the column wants $orient"
+    }
+}
+set column_x [[[lindex $windows 0] getBBox] xMin]
+foreach inst $windows {
+    if {[[$inst getBBox] xMin] != $column_x} {
+        fail "macros: [$inst getName] is out of the window column"
+    }
+}
+if {[um [expr {[$core xMax] - [[[lindex $windows 0] getBBox] xMax]}]] > 60.0} {
+    fail "macros: the window column is more than 60 um from the east edge"
+}
+if {[[[lindex $descriptors 0] getBBox] xMax] >= $column_x} {
+    fail "macros: the descriptor pair is not west of the window column"
+}
+
+# Keep-outs: macro halos and slice blockages hold no movable cell
+# The accumulator slices have soft keep-outs, since their own fixed flops
+# lie inside. A density-limited channel is no keep-out.
+set keep_outs {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} continue
+    lappend keep_outs [$blockage getBBox]
+}
+foreach inst $windows {
+    set box [$inst getBBox]
+    set halo 0
+    foreach keep_out $keep_outs {
+        if {[$keep_out xMin] < [$box xMin] && [$keep_out yMin] < [$box yMin] &&
+            [$keep_out xMax] > [$box xMax] && [$keep_out yMax] > [$box yMax]} {
+            set halo 1
+        }
+    }
+    if {!$halo} { fail "keep-outs: [$inst getName] has no halo" }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach keep_out $keep_outs {
+        if {[$box xMin] < [$keep_out xMax] && [$keep_out xMin] < [$box xMax] &&
+            [$box yMin] < [$keep_out yMax] && [$keep_out yMin] < [$box yMax]} {
+            fail "keep-outs: [$inst getName] lies in the keep-out at [um [$keep_out xMin]] [um [$keep_out yMin]]"
+            break
+        }
+    }
+}
+
+# Pins: edge, layer and bit order
+proc bus {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
+    return $bits
+}
+set die [$block getDieArea]
+proc check_edge {edge layer pins {pitch ""}} {
+    global block die
+    set previous ""
+    foreach pin $pins {
+        set bterm [$block findBTerm $pin]
+        if {$bterm eq "NULL"} { fail "pins: $pin is missing"; continue }
+        set bpin [lindex [$bterm getBPins] 0]
+        set box [lindex [$bpin getBoxes] 0]
+        set on_edge [dict get {west {[$box xMin] == [$die xMin]} east {[$box xMax] == [$die xMax]} north {[$box yMax] == [$die yMax]}} $edge]
+        if {![expr $on_edge]} { fail "pins: $pin is not on the $edge edge" }
+        if {[[$box getTechLayer] getName] ne $layer} { fail "pins: $pin is on [[$box getTechLayer] getName], not $layer" }
+        set along [expr {$edge eq "north" ? [$box xCenter] : [$box yCenter]}]
+        if {$previous ne ""} {
+            if {$along <= $previous} { fail "pins: $pin breaks the order along the $edge edge" }
+            if {$pitch ne "" && abs([um [expr {$along - $previous}]] - $pitch) > 0.001} {
+                fail "pins: $pin is [um [expr {$along - $previous}]] um from the last pin, not $pitch"
+            }
+        }
+        set previous $along
+    }
+}
+check_edge west Metal3 [concat [bus smp_data 112] [bus smp_pos 32] smp_valid rst_n clk]
+check_edge east Metal3 [concat [bus mrg_data 80] [bus mrg_pos 32] mrg_valid [bus evt_data 96] evt_valid evt_ready] 1.68
+check_edge north Metal2 [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
+    [bus apb_prdata 32] apb_pready apb_pslverr scan_en scan_mode [bus scan_in 8] [bus scan_out 8]]
+
+# Layers: signals up to Metal5, the grid on Metal1 to TopMetal1, nothing on TopMetal2
+set top_layer [$block getMaxRoutingLayer]
+if {$top_layer == 0} {
+    fail "layers: the design holds no routing layer setting"
+} elseif {[[[ord::get_db_tech] findRoutingLayer $top_layer] getName] ne "Metal5"} {
+    fail "layers: signals may route up to [[[ord::get_db_tech] findRoutingLayer $top_layer] getName], not Metal5"
+}
+foreach net {VDD VSS} {
+    set layers {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} continue
+            dict set layers [[$sbox getTechLayer] getName] 1
+        }
+    }
+    foreach layer [dict keys $layers] {
+        if {$layer ni {Metal1 Metal5 TopMetal1}} { fail "layers: $net has straps on $layer" }
+    }
+    foreach bpin [[$block findBTerm $net] getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "TopMetal1"} { fail "layers: $net has a pin on [[$box getTechLayer] getName]" }
+        }
+    }
+}
+
+# Scan chains: scan_in to scan_out through SCD and Q, seven on clk and one on apb_clk
+# Repair may have put buffers or inverter pairs between a Q and the next SCD,
+# so the trace goes through them and keeps count of the inversions.
+proc buffered {net {inverted 0} {depth 0}} {
+    set nets [list [list $net $inverted]]
+    if {$depth > 20} { return $nets }
+    foreach iterm [$net getITerms] {
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $cell -> kind]} continue
+        set output [[[$iterm getInst] getFirstOutput] getNet]
+        lappend nets {*}[buffered $output [expr {$inverted ^ ($kind eq "inv")}] [expr {$depth + 1}]]
+    }
+    return $nets
+}
+proc scan_next {net} {
+    foreach each [buffered $net] {
+        lassign $each branch inverted
+        if {$inverted} continue
+        foreach iterm [$branch getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+        }
+    }
+    return ""
+}
+proc scan_reaches {net out} {
+    expr {[list $out 0] in [buffered $net] ? $out : ""}
+}
+set chained {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set flops {}
+    while {[scan_reaches $net $out] eq ""} {
+        set next [scan_next $net]
+        if {$next eq "" || [llength $flops] > 5000} {
+            fail "chains: chain $chain breaks after [llength $flops] flops"
+            break
+        }
+        lappend flops $next
+        set net [[$next findITerm Q] getNet]
+    }
+    dict set chains $chain $flops
+    foreach flop $flops { dict set chained [$flop getName] $chain }
+    if {[llength $flops] && [regexp {\.(meta|first)(\\?\[[0-9]+\\?\])?\$} [[lindex $flops end] getName]]} {
+        fail "chains: chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
+    }
+}
+set core_counts [lmap chain {0 1 2 3 4 5 6} { llength [dict get $chains $chain] }]
+set mean [expr {[tcl::mathop::+ {*}$core_counts] / 7.0}]
+foreach chain {0 1 2 3 4 5 6} count $core_counts {
+    if {abs($count - $mean) > 0.05 * $mean} { fail "chains: chain $chain holds $count flops, against a mean of [format %.0f $mean]" }
+}
+foreach flop [dict get $chains 7] {
+    if {![string match u_apb* [$flop getName]]} { fail "chains: chain 7 holds [$flop getName], outside the APB domain" }
+}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+        fail "chains: [$inst getName] is in no chain"
+    }
+}
+
+# verdict
+set report [open $flow_dir/reports/check_plan.rpt w]
+puts $report "design $design"
+puts $report "utilization [format %.1f $utilization] %"
+puts $report "chains [join $core_counts { }] [llength [dict get $chains 7]]"
+foreach failure $failures { puts $report $failure }
+close $report
+if {[llength $failures]} {
+    puts "plan check: [llength $failures] failures"
+    foreach failure [lrange $failures 0 19] { puts "  $failure" }
+    exit 1
+}
+puts "plan check: pass (utilization [format %.1f $utilization] %, chains [join $core_counts { }] [llength [dict get $chains 7]])"

@@ -1,0 +1,23 @@
+run,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DRC count,cell area (um2),note
+synth-01,synthesis,0.02,,,,,255321,"first synthesis with merge, regression and register file written; slack is the synthesis estimate"
+flow-01,detailed placement,-3.388,-936.5,-0.682,,,601047,"fitter still empty; no timing repair in the flow"
+grid-01,floorplan,,,,,,,"power grid failed (PDN-0179): Metal5 core straps block the rail via stacks"
+early-01,early sign-off,,,,,,,"DEF not readable: the kit's technology LEF has via rules that sign-off's does not"
+flow-02,detailed placement,-3.070,-1757.9,-0.654,,,603183,"flow platform's technology LEF"
+early-02,early sign-off,,,,,,,"sdc: port delays where the limits give none"
+early-03,early sign-off,,,,,,,"constrained: ports left without delay or bound in the other mode"
+early-04,early sign-off,,,,,,,"PARTIAL (lock, sdc, constrained, exceptions pass)"
+equiv-01,equivalence,,,,,,,"placed netlist with scan equal to the RTL, scan_en held at 0"
+flow-03,detailed placement,-0.032,-0.032,-0.724,136,,595232,"synthesis buffers removed before placement; setup repair after stitching"
+flow-04,detailed placement,-0.060,-0.060,-0.720,50,,599637,"channel between the macro columns widened from 60 to 100 um"
+flow-05,detailed placement,0.013,0.000,-0.724,9,,594470,"40% density limit in that channel beside the lower descriptor macro"
+trial-fit-01,detailed placement,-0.672,-116.0,-0.715,4033,,1802615,"fitter files not yet in the file list, added for this trial; 106992 cells, of which u_fitter 74988"
+trial-fit-02,detailed placement,-0.630,-102.0,-0.708,4902,,1806222,"as trial-fit-01 with the window column 100 um from the east edge; back to 55 um"
+synth-02,synthesis,0.003,,,,,1429935,"RTL with the fitter in the file list: 99420 cells, 12847 registers; u_fitter 66583 cells"
+flow-06,detailed placement,0.055,0.000,-0.686,6101,,1724741,"full RTL; flow, plan and slice checks pass; early sign-off PARTIAL with every judged check passing"
+equiv-02,equivalence,,,,,,,"placed netlist of flow-06: no answer after 8 minutes without hints (stopped); EQUIVALENT in 74 s with the synthesis stages as hints"
+trial-ch-01,detailed placement,-0.483,-8.9,-0.693,5757,,,"40% density limit extended down beside the window pair"
+trial-ch-02,detailed placement,0.072,0.000,-0.678,3804,,,"as trial-ch-01 with the descriptor column 200 um west of the window column"
+trial-ch-03,detailed placement,-1.597,-244.1,-0.672,3999,,,"as trial-ch-02 with a 40% limit east of the window pair too; dropped"
+synth-03,synthesis,0.000,,,,,1266770,"two fitter lanes: 86892 cells, 11721 registers; u_fitter 53921 cells, of which the solver 37837"
+flow-07,detailed placement,-0.289,-4.033,-0.662,4053,,1525341,"two lanes, channel of trial-ch-02; all flow checks pass, early sign-off PARTIAL with every judged check passing, equivalence proved"

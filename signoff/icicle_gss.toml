@@ -1,0 +1,48 @@
+include = "signoff/icicle_gss.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/icicle_gss.v"
+def = "build/flow/6_final.def"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes a scan flop after the floorplan and the chains are stitched after global placement, where the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack"]
+reason = "request and acknowledge levels of the APB bridge's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write", "u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "held access and read data, read only once the synchronized request or acknowledge shows them stable"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through their own two-flop reset synchronizers; rst_n also raises the core-reset flag in the APB domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["scan_shift"]
+reason = "with scan_mode high each reset port drives its clear pins directly, and the tester holds both inactive while it shifts"
