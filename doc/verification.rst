@@ -1,0 +1,435 @@
+Icicle-GSS verification
+=======================
+
+Reference model and test cases
+------------------------------
+
+The reference model is a Python program in ``model/`` that takes a stream of
+samples and a list of register writes and returns what the block must show at
+its ports: one merged word for every valid sample, the set of event records,
+and the counters. It is written from the interface document and the
+specification alone, uses the standard library only, and computes in integers.
+The profile fit of clipped events is the fitter's own bit-exact reference,
+``model/fitter.py``, which the model calls for every clipped event.
+
+=========================  ==================================================
+File                       Contents
+=========================  ==================================================
+``model/gss_model.py``     merge, coefficient banks, regression engine,
+                           detector, linker, peak reporter, records, counters
+``model/fitter.py``        profile fit, ``fit_event(rows, kx, ky)``
+``model/scene.py``         spot shapes, converter model, noise generator
+``model/gen_cases.py``     the cases below, written to ``tests/cases/``
+``model/test_model.py``    self-test on hand-worked examples
+=========================  ==================================================
+
+Both scripts exit non-zero on a failure:
+
+.. code-block:: sh
+
+   python3 model/test_model.py
+   python3 model/gen_cases.py
+
+The second rebuilds every case byte for byte. It also refuses to write a case
+that breaks one of the rules in `What a case relies on`_, and names the rule.
+
+What the model covers
+~~~~~~~~~~~~~~~~~~~~~
+
+The merged stream is exact to the sample. Each sample is merged with the bank
+that its track boundary copied, regression results land in the pending set
+exactly 128 cycles after the 4,096th qualified sample, and an APB write to a
+pending register takes effect at the next track boundary.
+
+Events are modelled as a set. The detector finds peaks track by track and
+hands rows and markers to the linker in stream order, and the linker applies
+each rule of the specification in one serial order, with the sweep of a
+marker taken ahead of the rows of its track. The specification leaves the
+order of sweep steps and row updates free and states that the records do not
+depend on it, so any serial order gives the same set. Record order is not
+modelled at all.
+
+The model does not say when a window row or a queue entry runs out, because
+that depends on how long the fitter, the reporter and the output queue take.
+Instead the generator works out a pessimistic schedule of every case and
+refuses a case that comes near such a limit. It takes the sweep and row
+figures of the linker section (a sweep of 261 cycles plus one for each event
+that it closes, four port cycles for each row), the fitter schedule of the
+specification with one extra cycle for each read that a row write could delay
+(265 + 3n x 24 / FIT_LANES + 3(n - 1) cycles for n rows, 397 for five rows at
+3 lanes), and 8 + 4n cycles for the reporter. A case is refused when its
+event queues could fill, when it could use more than 200 of the 256 window
+rows, or when a sweep could run past the next boundary. Drops in a case
+therefore come only from the linker's rule that a row is dropped when neither
+of its two bins is free. The same schedule gives the drain time of
+``meta.hex``, with 1,000 cycles added and 2,000 at least.
+
+Rules chosen by the model
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the specification leaves a behaviour open, the model takes the rule
+below. Each is marked (chosen), and the cases are built so that none of them
+decides a result.
+
+* (chosen) After a solve whose 4,096th sample was captured at edge k, the
+  next turn begins at the first boundary captured at edge k+128 or later, the
+  same edge from which a boundary takes the new set. Every case keeps its
+  boundaries at least 8 cycles away from edge k+128.
+* (chosen) A fall of ``cal_enable`` while a solve is pending is not modelled.
+  The model stops with an error, so no case contains one.
+* (chosen) The detector's active collector, threshold, bin shift and tolerance
+  start at the register reset values. A write at cycle 0 still sets
+  ``config_changed``, so the first marker of such a case carries ``flush``.
+* (chosen) The model takes FIT_SHAPE as it stands when an event closes,
+  where the fitter latches it when it accepts the event. Cases write
+  FIT_SHAPE only at cycle 0, so the two agree.
+
+What a case relies on
+~~~~~~~~~~~~~~~~~~~~~
+
+* Consecutive track boundaries are at least 4 valid samples apart, and each
+  track number is one more than the last (modulo 2^16). The linker takes any
+  other step as a ``gap``, which the model leaves out.
+* A write with cycle N > 0 is at least 400 cycles before the next boundary
+  and at least 8 cycles after the previous one, so it lands inside one track
+  at stage 1 and at stage 5 alike.
+* Writes after cycle 0 go only to CONTROL, DETECT_CONFIG, PEAK_THRESHOLD and
+  the coefficient registers. A coefficient write of collector c never has a
+  regression result for c landing within 400 cycles after it, and a CONTROL
+  write never meets a solve.
+* No boundary lies within 8 cycles of a regression result landing.
+* Every event has closed by the end of the stimulus, so the expected records
+  are complete.
+* The testbench holds ``evt_ready`` at 1 in the workload. In the other cases the
+  event path is lightly loaded, and any ``evt_ready`` pattern gives the same
+  records within the drain time.
+* A marker never finds the linker's input queue full, so the ``gap`` path is
+  not exercised by these cases.
+
+Case files
+~~~~~~~~~~
+
+Each case is a folder ``tests/cases/NAME/`` of plain hexadecimal files for
+``$readmemh``, one number a line, with no comments and no address markers.
+Stimulus cycle 0 is the first cycle that the testbench streams after
+configuration, and its first valid sample is a track boundary.
+
+================  ======  ==================================================
+File              Digits  Line
+================  ======  ==================================================
+``meta.hex``      8       fixed lines, see the next table
+``stimulus.hex``  37      one core cycle: ``{smp_valid[144],
+                          smp_pos[143:112], smp_data[111:0]}``
+``apb.hex``       20      one APB write: ``{cycle[79:48], write[47:44],
+                          addr[43:32], data[31:0]}``, write = 1
+``merged.hex``    28      one valid input sample in order:
+                          ``{mrg_pos[111:80], mrg_data[79:0]}``
+``events.hex``    24      one expected event record, 96 bits, in any order
+================  ======  ==================================================
+
+=====  ==============================================================
+Line   meta.hex
+=====  ==============================================================
+0      number of stimulus cycles
+1      number of merged lines
+2      number of event lines
+3      number of APB lines
+4      expected DROP_COUNT
+5      expected CAL_UPDATES
+6      expected CAL_ERRORS
+7      expected CAL_TIMEOUTS
+8      expected EVENT_COUNT
+9      FIT_LANES the case was generated for
+10     cycles to keep running after the last stimulus cycle before checking
+=====  ==============================================================
+
+An APB line with cycle 0 is performed before streaming, in file order, after
+reset and after STATUS.descriptors_ready. A line with cycle N > 0 is started
+when the testbench presents stimulus cycle N. Lines of one case are in cycle
+order, and those after cycle 0 are at least 40 cycles apart.
+
+A case without events has an empty ``events.hex``, so the testbench reads
+that file only when line 2 is not 0. Invalid cycles carry pseudo-random
+``smp_pos`` and ``smp_data``, which must have no effect. The workload has no
+invalid cycles. Counters are read at the end and compared with lines 4 to 8.
+The clipped-event interval of the workload is line 0 divided by the number of
+records with clipped = 1.
+
+Cases
+~~~~~
+
+Every case uses the converter model below unless it says otherwise. The
+high-gain code is ``clamp(round(I), 0, 16383)`` and the low-gain code is
+``clamp(round((I - offset) / gain), 0, 16383)``, with true gains near 16 and
+small offsets per collector, and with small noise from a seeded linear
+congruential generator. Spots are two-dimensional Gaussians with the widths
+of the reset FIT_SHAPE (kx = 0.125 per sample squared, ky = 0.5 per track
+squared).
+
+==============  ==============================================================
+Case            Contents
+==============  ==============================================================
+``workload``    A sample every cycle on all four collectors, 18 tracks of
+                2,048 samples and two quiet tracks of 448 and 64. Every
+                collector sees the same scene at its own scale over a
+                rippling background in the overlap range, so calibration
+                updates every collector in turn. Spots repeat every seven
+                tracks in 63 angle slots 32 samples apart. 39 slots carry
+                clipped spots of 330,000 to 600,000, placed so that exactly
+                five rows pass the threshold and the event closes at its
+                fifth row, and the others unclipped spots of 25,000 to
+                225,000. The peak threshold is 20,000, the bin shift 4, and
+                the angle wraps in mid-track.
+``merge``       Random and physical code pairs with the threshold edges, full
+                scale and zero, gaps of invalid cycles, extreme coefficient
+                sets (gain 0x3FFFF with offset +32,767, offset -32,768,
+                threshold 0), a staged gain committed two tracks later, and
+                one calibration update of collector 0.
+``regression``  Collector 0 dark, 1 saturated, 2 normal and 3 with a constant
+                low-gain code, CAL_TURN_TRACKS = 2. It gives time-outs for 0
+                and 1, an update for 2 and an error for 3, then a disable in
+                the turn of collector 1 and a new enable that starts again at
+                collector 0.
+``link``        Hand-placed rows on tracks 0xFFFA to 0x0009 with no noise.
+                The scan angle runs in four segments of 120 samples (from
+                0xFF90, 0x1200, 0x2200 and 0x1A00), so that spots 2,048 and
+                4,096 apart fit on one track. It covers bin edges, the angle
+                and track wraps, a tie between two events, two events in one
+                bin, a dropped row, a six-row spot, one- and two-row clipped
+                events, early rows under the sweep, and a change to bin shift
+                3 (taken as 4) and tolerance 7 with an event open.
+``config``      DETECT_CONFIG and PEAK_THRESHOLD written in mid-track with
+                events open: collector 0 to 2, a higher threshold, the same
+                value again, bin shift 12 (taken as 8), and detect_enable off
+                for one track.
+``fit_worst``   Five-row clipped events with one clipped sample (59 usable
+                samples) and with clipped plateaus, one-row clipped events
+                with a narrow and a wide plateau, and a row that rises from
+                zero straight to full scale, which leaves no usable sample, so
+                the fit fails and the record carries ``fitted`` = 0.
+==============  ==============================================================
+
+A clipped event holds at least one clipped sample, so 59 usable samples is
+the most that one can have. The fitter's time depends on the row count only,
+so the five-row events of fit_worst are its worst case.
+
+The link, config and fit_worst cases use tracks of 480 samples, shorter than
+the 2,000 that the linker section gives as always safe. They carry at most a
+dozen rows a track, and the schedule above shows every sweep ending well
+inside its track.
+
+The figures of each case, as the generator prints them, are in the next
+table.
+
+.. The table below is updated from the output of model/gen_cases.py.
+
+==============  ======  =======  =======  =====  =======  ======  ========  =====
+Case            Cycles  Records  Clipped  Drops  Updates  Errors  Timeouts  Drain
+==============  ======  =======  =======  =====  =======  ======  ========  =====
+``workload``    37,376  150      80       0      6        0       0         2,862
+``merge``       8,468   0        0        0      1        0       0         2,000
+``regression``  14,782  0        0        0      1        1       4         2,000
+``link``        7,690   23       4        1      0        0       0         2,000
+``config``      8,650   13       1        0      0        0       0         2,000
+``fit_worst``   9,130   6        6        0      0        0       0         2,000
+==============  ======  =======  =======  =====  =======  ======  ========  =====
+
+The cases are generated for FIT_LANES = 3, and the workload then has one
+clipped event every 467 cycles against the limit of 500. The workload layout
+depends on the lane count. At 2 lanes it has 19 tracks of 2,048 and 70
+clipped events, one every 563 cycles against 750. At 4 lanes the generator
+refuses it. A five-row fit then takes up to 367 cycles against a spacing of
+375, and no clipped event can close in the first three tracks, so a stream of
+at most about 40,000 cycles cannot reach one clipped event every 375 cycles
+without filling the clipped queue.
+
+Self-test
+~~~~~~~~~
+
+``model/test_model.py`` checks the model against small examples worked by
+hand from the two documents: merge rounding and saturation, a regression
+solve (y = 16x + 10 gives gain 65,536 and offset 40), the limits of the
+solve, the peak rule, the row window, each linker rule (open, join, nearest
+and tie, drop, two events in one bin, angle wrap, five rows, stale close,
+flush), record packing, bank copies at boundaries, and the turns, time-outs,
+errors and enable of the regression engine.
+
+Own checks
+----------
+
+Three simulations cover what the sign-off run leaves out: a start from
+unknown values in four states, the scan shift path of the stitched netlist,
+and the merge latency on the gate-level netlists. Each runs from the top of
+the repository through ``make`` and takes under a minute a design.
+
+======================  =====================================  ===============================
+Target                  Designs                                Testbench
+======================  =====================================  ===============================
+``xreset``              RTL, synthesized and placed netlists   ``tests/own/gss_xreset_tb.sv``
+``scan-shift``          placed netlist                         ``tests/own/gss_scan_tb.sv``
+``netlist-latency``     synthesized and placed netlists        ``tests/own/gss_latency_tb.sv``
+``own-bad``             one faulty netlist for each check      all three
+======================  =====================================  ===============================
+
+The designs are set with the lists ``OWN_XRESET_DESIGNS`` and
+``OWN_LATENCY_DESIGNS`` and with ``OWN_SCAN_DESIGN``, whose words are
+``rtl``, ``synth``, ``placed`` or the path of a netlist. A netlist is copied to ``build/own/`` and simulated there, because the
+flow may write a new one during the run, and its size and checksum are
+printed. Netlists run with the PDK's cell and SRAM models from
+``$PDK_ROOT`` without their timing blocks, so every cell has zero delay. The
+simulator's command line is kept in ``tools/own_sim.sh``.
+
+A check that cannot run fails with a non-zero exit. That happens when the
+simulator is not on the path, a netlist or a listed source is missing, the
+run takes longer than ``OWN_SIM_SECONDS`` (300 s by default), the simulator
+reports an error, or the log lacks exactly one verdict line of the
+testbench. ``tests/own/verdict.py`` reads that line, and a run passes only
+when it says PASS and the testbench printed no error.
+
+Reset from an unknown state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register and every SRAM word starts unknown. Both resets are asserted
+1 ns after the start, before the first clock edge, and released apart from
+the clock edges, ``apb_rst_n`` after 200 ns and ``rst_n`` 37 ns later. The
+clocks then run for 2,500 core cycles with quiet inputs, STATUS is read over
+APB, 16 samples are sent on one track, and the run ends 500 core cycles
+later. From the fourth edge of each clock after the reset assertion the
+testbench checks at every falling edge that
+
+* ``mrg_valid``, ``evt_valid``, ``apb_pready`` and ``apb_pslverr`` are known,
+* ``mrg_data`` and ``mrg_pos`` are known while ``mrg_valid`` is 1, and the
+  same holds for ``evt_data`` with ``evt_valid`` and ``apb_prdata`` with
+  ``apb_pready``,
+* ``mrg_valid`` is 1 only 7 cycles after a sample, and 16 merged words leave,
+* ``evt_valid`` stays 0, because detection is off after reset and no event
+  may come from the memory contents,
+* STATUS completes without error, is fully known and has
+  ``descriptors_ready`` = 1.
+
+Each design runs twice, once with the SRAM words unknown and once with
+random words (only the SRAM model starts from random values, seed 7). The
+second run is needed because an unknown descriptor looks invalid in the RTL,
+where an ``if`` on an unknown condition takes its else branch. We tried an
+RTL whose linker read instead of writing during the descriptor clear. It
+passed with unknown words and failed with random ones, offering 6 events
+from stale descriptors.
+
+Note that the resets come before the first clock edge. The queue level
+assertions of ``gss_fifo`` fail on a clock edge that finds the state
+unknown, so clocks running before the first reset are not covered.
+
+Scan shift
+~~~~~~~~~~
+
+``tests/own/scan_chains.py`` traces each chain in the netlist from
+``scan_in[c]`` through the SCD input and Q output of every scan flop, and
+through buffers and inverters, to ``scan_out[c]``. It fails on a fork, a
+loop, a chain that ends anywhere but its own ``scan_out``, a scan flop on no
+chain, and a flop clocked from another clock port than its chain's (chains 0
+to 6 on ``clk``, 7 on ``apb_clk``). It also compares the length and the first
+and last flop of each chain with the chain table that the flow writes with
+the stitched netlist (``build/flow/reports/chains.tsv``). The lengths and the
+inversion of each chain go to the testbench in ``build/own/scan/chains.hex``.
+
+The testbench holds ``scan_mode`` and ``scan_en`` at 1 and both resets high,
+runs both clocks at 20 ns (``apb_clk`` 5 ns after ``clk``) and shifts all
+chains at once. Each chain takes its length plus 64 zeros, then a single
+one, then a pseudo-random pattern of twice its length plus 63 bits. The
+number of edges from that one to its arrival at ``scan_out`` is the measured
+length. From the chain's length on, every bit out is compared with the bit
+shifted in that many edges before. A chain passes when the measured and
+traced lengths agree and no bit differs.
+
+Note that this run has no delays, so it cannot show a hold fault in the
+chain or a shift that depends on clock skew. Those belong to the timing of
+the ``scan_shift`` mode.
+
+Merge latency
+~~~~~~~~~~~~~
+
+The testbench streams 400 cycles on track 1 with the reset coefficients and
+400 cycles on track 2 with the sets below, written over APB between the two
+tracks. One cycle in four carries no sample, only random data. The codes lean
+towards each threshold, full scale and zero. At every falling edge the
+testbench compares ``mrg_valid``, ``mrg_pos`` and each collector's intensity
+with the sample captured seven rising edges before, merged with the formula
+of the interface document. For every merged word it also records how many
+edges back the matching sample was taken.
+
+=========  =========  ========  ========
+Collector  Threshold  Gain      Offset
+=========  =========  ========  ========
+0          0x2000     0x0C000   -200
+1          0          0x3FFFF   32767
+2          0x3FFF     0x10123   -32768
+3          0x3000     0x00800   5
+=========  =========  ========  ========
+
+Results
+~~~~~~~
+
+The runs below used the synthesized netlist and the placed netlist with its
+chains stitched (5,452 scan flops), as the flow had written them. Both were
+made while ``gss_fitter`` was still an empty module, so they hold no fitter
+logic and must be checked again once it is synthesized. Each simulation takes
+one or two seconds, except the runs with random SRAM words, which take about
+45 s.
+
+=======================  ============================  ======  ==============================================
+Check                    Design                        Result  Figures
+=======================  ============================  ======  ==============================================
+``xreset``               synthesized, both starts      pass    3,064 core and 1,092 APB cycles checked,
+                                                               STATUS 0x1, 16 merged words, no event
+``xreset``               placed, both starts           pass    the same
+``xreset``               RTL, both starts              pass    the same, with ``gss_fit_lane.sv`` and
+                                                               ``gss_fit_solver.sv`` added to the list
+``netlist-latency``      synthesized                   pass    597 samples, every merged word 7 cycles
+                                                               later, no mismatch on any collector
+``netlist-latency``      placed                        pass    the same
+``scan-shift``           placed                        pass    every chain as in the next table
+=======================  ============================  ======  ==============================================
+
+Of the 2,388 collector codes in each latency run, 946 took the low-gain path,
+35 of them saturated and 50 gave 0.
+
+=====  ========  ======  ========  =============
+Chain  Clock     Length  Measured  Bits compared
+=====  ========  ======  ========  =============
+0      clk       766     766       1,661
+1      clk       766     766       1,661
+2      clk       766     766       1,661
+3      clk       767     767       1,663
+4      clk       766     766       1,661
+5      clk       766     766       1,661
+6      clk       767     767       1,663
+7      apb_clk   88      88        305
+=====  ========  ======  ========  =============
+
+Faulty inputs
+~~~~~~~~~~~~~
+
+``make own-bad`` changes one pin in a copy of a netlist with
+``tests/own/bad_netlist.py`` and passes only when the testbench runs to its
+end and reports the failure.
+
+===================  ==================================================  ==========================================
+Check                Fault                                               Result
+===================  ==================================================  ==========================================
+``xreset``           synthesized netlist, ``RESET_B`` of                 ``evt_valid`` unknown in all 3,064 checked
+                     ``u_event_out.u_queue.level[0]`` tied high          cycles, FAIL
+``scan-shift``       placed netlist, ``SCE`` of ``u_position.s7_valid``  chain 6 measured 754 instead of 767,
+                     tied low                                            424 of 1,663 bits wrong, FAIL
+``netlist-latency``  synthesized netlist, ``D`` of                       collector 2 wrong in 307 of 597 words,
+                     ``u_merge2.s7_intensity[3]`` taken from the input   FAIL
+                     of stage 6
+chain trace          placed netlist, ``SCD`` of ``u_position.s7_valid``  chain 6 ends without reaching
+                     tied low                                            ``scan_out[6]``, exit 1
+``xreset``           RTL linker reading instead of writing during the    pass with unknown words, 6 events and
+                     descriptor clear (by hand, not in ``own-bad``)      FAIL with random words
+===================  ==================================================  ==========================================
+
+The checks were also seen to stop with a non-zero exit when the simulator was
+taken off the path, when the netlist named in ``OWN_NETLIST_synth`` did not
+exist, when ``OWN_SIM_SECONDS`` was 0.5, and when ``verdict.py`` read an empty
+log.

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Steps of continuous integration. Every step runs; the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# A sign-off run passes here when it ends without SIGNOFF FAIL or ERROR:
+# items that are still open stand in signoff/pending.
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$@" --out "$out" || return 1
+  grep -q '"verdict"' "$out/report.json" || return 1
+}
+
+step model_test make model-test
+step cases_match make cases-check
+step signoff_function signoff_step build/signoff/ci signoff/icicle_gss.toml --only lock,design,bench,coverage,mutants
+step flow_to_placement make ci-flow
+step xreset make xreset
+step netlist_latency make netlist-latency
+step scan_shift make scan-shift
+
+[ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "ci: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
