@@ -43,7 +43,7 @@ place: $(FLOW)/4_detail_place.odb
 timing: $(FLOW)/reports/timing.rpt
 
 $(NETLIST): $(STAMPS)/synth.sha
-	mkdir -p $(LOGS)
+	mkdir -p $(LOGS) $(FLOW)/synth
 	$(call synthesize,$(FLOW)/synth) > $(LOGS)/0_synth.log 2>&1 || (tail -20 $(LOGS)/0_synth.log; false)
 
 $(FLOW)/1_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.sha
