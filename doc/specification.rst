@@ -63,6 +63,43 @@ Small shared modules: ``gss_sync`` (two-flop synchronizer), ``gss_clock_gate``
 
 Every module is in its own file under ``rtl/``, named as the module.
 
+Size and lane count
+-------------------
+
+The lane count ``FIT_LANES`` (2 to 4) is the sizing parameter, set from the
+first synthesis to come nearest the estimate of about 31,000 cells. That
+synthesis (run trial-fit-01 in the runs table, slow corner, three lanes) counted
+106,992 cells, 74,988 of them in the fitter. Even without lanes the block is
+above 31,000 cells, so the rule gives two lanes, and the fitter's bound is
+1,500 / 2 = 750 cycles per clipped event.
+
+The table gives the cells by unit in the two-lane synthesis (run synth-03).
+
+=================  ======  ===========
+Unit               Cells   Area (um2)
+=================  ======  ===========
+``u_merge0..3``    6,807   128,322
+``u_position``     291     16,368
+``u_regression``   5,438   79,032
+``u_detector``     4,612   82,457
+``u_linker``       9,701   210,681
+``u_reporter``     877     15,069
+``u_fitter``       53,921  807,758
+``u_event_out``    1,444   33,824
+``u_apb``          246     6,973
+``u_regs``         2,099   44,326
+other              1,450   12,479
+whole block        86,892  1,437,288
+=================  ======  ===========
+
+The whole block has 83,367 cells without buffers and 11,721 flip-flops. In
+the fitter the solver takes 37,837 cells and each lane about 6,500.
+
+The plan estimated 31,200 cells with about 4,700 flip-flops. The fitter's
+parallel solver and the linker's two event queues account for most of the
+difference. A solver built around one shared multiplier, which the 750-cycle
+bound allows, is the open item for size.
+
 Unit interfaces
 ---------------
 
