@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was read by engineers who had no part in it, with the requirements
-and nothing else. Each worked concrete cases through it and reported only
-faults that they could show with a failing case. A second reading of the plan
-and the requirements added cases S1 to S6. Every finding was checked against
+Before design work the plan was reviewed independently, with the requirements
+and nothing else, by working concrete cases through it. Only faults that a
+failing case could show were kept. A second reading of the plan and the
+requirements added cases S1 to S6. Every finding was checked against
 the plan, and the plan, now the specification, was changed as the fix column
 says. The last column names the run or assertion that covers the finding.
 

@@ -187,8 +187,6 @@ ends, and the outcome of a reset that cuts an APB access, are given in the
 specification's sections on the merge pipeline and the APB bridge, and
 summarised in the table below.
 
-.. Each unit's author keeps its rows in step with the RTL.
-
 ==============================================  ============================================================
 Event                                           Outcome
 ==============================================  ============================================================
