@@ -1,12 +1,11 @@
 // Arithmetic of the profile fit outside the lanes. One pipelined multiplier
 // with an accumulator runs short fixed programs: the shape constants when an
-// event is accepted, the finishing of each row with its row factors, and the
-// block-scaled 3x3 solve with its updates. Two exp units then fill the
-// tables from incremental argument chains, two entries a cycle.
+// event is accepted, the finishing of each row with its row factors, the
+// block-scaled 3x3 solve with its updates, and the start values of the
+// tables, which a builder then fills two columns a cycle.
 module gss_fit_solver (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
   input  logic              start_event,
   input  logic              start_solve,
   input  logic              last_pass,
@@ -38,10 +37,10 @@ module gss_fit_solver (
   localparam int          LEVEL_MAX   = 24 * 65536 - 1;
 
   // programs
-  localparam logic [1:0] PROGRAM_IDLE   = 2'd0;
-  localparam logic [1:0] PROGRAM_SETUP  = 2'd1;
-  localparam logic [1:0] PROGRAM_FINISH = 2'd2;
-  localparam logic [1:0] PROGRAM_SOLVE  = 2'd3;
+  localparam logic [2:0] PROGRAM_IDLE   = 3'd0;
+  localparam logic [2:0] PROGRAM_SETUP  = 3'd1;
+  localparam logic [2:0] PROGRAM_FINISH = 3'd2;
+  localparam logic [2:0] PROGRAM_SOLVE  = 3'd3;
 
   // operand sources
   localparam logic [5:0] SOURCE_ZERO       = 6'd0;
@@ -75,12 +74,14 @@ module gss_fit_solver (
   localparam logic [5:0] SOURCE_LN2        = 6'd28;
   localparam logic [5:0] SOURCE_FACTOR     = 6'd29;
   localparam logic [5:0] SOURCE_WEIGHT     = 6'd30;
-  localparam logic [5:0] SOURCE_GAIN_X     = 6'd31;
-  localparam logic [5:0] SOURCE_GAIN_Y     = 6'd32;
+  localparam logic [5:0] SOURCE_RKX2       = 6'd31;
+  localparam logic [5:0] SOURCE_RKY2       = 6'd32;
   localparam logic [5:0] SOURCE_CX         = 6'd33;
   localparam logic [5:0] SOURCE_CY         = 6'd34;
   localparam logic [5:0] SOURCE_DX         = 6'd35;
   localparam logic [5:0] SOURCE_DY         = 6'd36;
+  localparam logic [5:0] SOURCE_GX         = 6'd37;
+  localparam logic [5:0] SOURCE_GY         = 6'd38;
   localparam logic [5:0] SOURCE_RECIPROCAL = 6'd39;
   localparam logic [5:0] SOURCE_KX2        = 6'd40;
   localparam logic [5:0] SOURCE_KY2        = 6'd41;
@@ -95,8 +96,10 @@ module gss_fit_solver (
   localparam logic [4:0] STORE_NONE        = 5'd0;
   localparam logic [4:0] STORE_KX2         = 5'd1;
   localparam logic [4:0] STORE_KY2         = 5'd2;
-  localparam logic [4:0] STORE_GAIN_X      = 5'd3;
-  localparam logic [4:0] STORE_GAIN_Y      = 5'd4;
+  localparam logic [4:0] STORE_RKX2        = 5'd3;
+  localparam logic [4:0] STORE_RKY2        = 5'd4;
+  localparam logic [4:0] STORE_GX          = 5'd5;
+  localparam logic [4:0] STORE_GY          = 5'd6;
   localparam logic [4:0] STORE_COFACTOR    = 5'd7;
   localparam logic [4:0] STORE_DETERMINANT = 5'd8;
   localparam logic [4:0] STORE_NUMERATOR   = 5'd9;
@@ -117,6 +120,33 @@ module gss_fit_solver (
   localparam logic [4:0] STORE_FINISH_G0   = 5'd24;
   localparam logic [4:0] STORE_FINISH_G1   = 5'd25;
   localparam logic [4:0] STORE_FINISH_G2   = 5'd26;
+
+  // products with the size of the row offset eta (0 to 4) and with its
+  // square (0, 1, 4, 9 or 16)
+  function automatic logic signed [47:0] times_size(input logic signed [47:0] value, input logic [2:0] size);
+    case (size)
+      3'd1:    return value;
+      3'd2:    return value <<< 1;
+      3'd3:    return (value <<< 1) + value;
+      3'd4:    return value <<< 2;
+      default: return 48'sd0;
+    endcase
+  endfunction
+
+  function automatic logic signed [47:0] times_square(input logic signed [47:0] value, input logic [2:0] size);
+    case (size)
+      3'd1:    return value;
+      3'd2:    return value <<< 2;
+      3'd3:    return (value <<< 3) + value;
+      3'd4:    return value <<< 4;
+      default: return 48'sd0;
+    endcase
+  endfunction
+
+  // The totals cannot overflow 48 bits, since every term is below 2^39.
+  function automatic logic signed [47:0] add_total(input logic signed [47:0] total, input logic signed [47:0] term, input logic subtract);
+    return subtract ? total - term : total + term;
+  endfunction
 
   function automatic logic [5:0] bit_length(input logic [47:0] value);
     logic [5:0] length;
@@ -148,14 +178,13 @@ module gss_fit_solver (
   endfunction
 
   // program counter
-  logic [1:0] program_q;
+  logic [2:0] program_q;
   logic [6:0] step_q;
   logic       log_pass_q;
-  logic       last_pass_q;
   logic [2:0] rows_q;
   logic       one_row;
 
-  assign one_row    = (rows_q == 3'd1);
+  assign one_row = (rows_q == 3'd1);
   assign busy       = (program_q != PROGRAM_IDLE);
   assign setting_up = (program_q == PROGRAM_SETUP) && (step_q < 7'd4);
 
@@ -168,11 +197,11 @@ module gss_fit_solver (
   logic [16:0]        ky2_q;
   logic [21:0]        rkx_q;
   logic [21:0]        rky_q;
+  logic [21:0]        rkx2_q;
+  logic [21:0]        rky2_q;
   logic [20:0]        reciprocal_q;
-
-  // centre gains, rkx2 and rky2 in the log-linear pass, gx and gy after it
-  logic [24:0]        gain_x_q;
-  logic [24:0]        gain_y_q;
+  logic [24:0]        gx_q;
+  logic [24:0]        gy_q;
   logic signed [15:0] cx_q;
   logic [11:0]        cy_q;
   logic [20:0]        mantissa_q;
@@ -182,7 +211,7 @@ module gss_fit_solver (
   assign kx_floor_next = (fit_kx < SHAPE_FLOOR) ? 17'(SHAPE_FLOOR) : 17'(fit_kx);
   assign ky_floor_next = (fit_ky < SHAPE_FLOOR) ? 17'(SHAPE_FLOOR) : 17'(fit_ky);
   assign kx2           = kx2_q;
-  assign ky2           = ky2_q;
+  assign ky2 = ky2_q;
 
   // pass totals
   logic signed [47:0] b0_q;
@@ -199,12 +228,12 @@ module gss_fit_solver (
   logic [4:0]         shift_a_q;
   logic [4:0]         shift_b_q;
   logic [4:0]         shift_c_q;
-  logic signed [47:0] diagonal_q [3];
-  logic signed [23:0] off_diagonal_q [3];
+  logic signed [47:0] cofactor_q [6];
   logic signed [49:0] determinant_q;
+  logic [48:0]        numerator_q [3];
   logic [2:0]         numerator_negative_q;
   logic signed [31:0] alpha_q [3];
-  logic signed [37:0] level_q;
+  logic signed [33:0] level_q;
 
   // reference point of the pass
   logic signed [4:0]  centre_x_q;
@@ -219,6 +248,10 @@ module gss_fit_solver (
   logic signed [15:0] w0;
   logic [26:0]        u2_q;
   logic [20:0]        w2_q;
+  logic signed [43:0] px_q;
+  logic signed [43:0] py_q;
+  logic [43:0]        tx_q;
+  logic [43:0]        ty_q;
 
   assign u0 = -16'sd3072 - cx_q;
   assign w0 = -$signed({4'd0, cy_q});
@@ -229,8 +262,9 @@ module gss_fit_solver (
   logic [16:0]        finish_weight_q;
   logic signed [3:0]  finish_eta_q;
 
-  // row table, F and F2 of each row in turn
-  logic [9:0][16:0] row_table_q;
+  // row factor tables
+  logic [16:0] row_factor_q [5];
+  logic [16:0] row_weight_q [5];
 
   // factors of the row being finished
   logic [16:0] row_factor_now;
@@ -241,44 +275,24 @@ module gss_fit_solver (
     row_weight_now = ONE;
     for (int r = 0; r < 5; r++) begin
       if (row_index == 3'(r)) begin
-        row_factor_now = row_table_q[2 * r];
-        row_weight_now = row_table_q[2 * r + 1];
+        row_factor_now = row_factor_q[r];
+        row_weight_now = row_weight_q[r];
       end
     end
   end
 
-  // The finisher inputs are taken on a clock gated by row_done.
-  logic finish_clk;
-
-  gss_clock_gate u_finish_gate (
-    .clk       (clk),
-    .enable    (row_done),
-    .scan_en   (scan_en),
-    .gated_clk (finish_clk)
-  );
-
-  always_ff @(posedge finish_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      finish_factor_q <= '0;
-      finish_weight_q <= '0;
-      finish_eta_q    <= '0;
-      for (int k = 0; k < 5; k++)
-        finish_sum_q[k] <= '0;
-    end else begin
-      for (int k = 0; k < 5; k++)
-        finish_sum_q[k] <= row_sums[k];
-      finish_factor_q <= log_pass ? ONE : row_factor_now;
-      finish_weight_q <= log_pass ? ONE : row_weight_now;
-      finish_eta_q    <= $signed({1'b0, row_index}) - centre_y_q;
-    end
-  end
-
   // one-row systems hold the third unknown at zero
+  logic signed [47:0] matrix_00;
+  logic signed [47:0] matrix_01;
+  logic signed [47:0] matrix_11;
   logic signed [47:0] matrix_02;
   logic signed [47:0] matrix_12;
   logic signed [47:0] matrix_22;
   logic signed [47:0] vector_2;
 
+  assign matrix_00 = a00_q;
+  assign matrix_01 = a01_q;
+  assign matrix_11 = a11_q;
   assign matrix_02 = one_row ? 48'sd0 : a02_q;
   assign matrix_12 = one_row ? 48'sd0 : a12_q;
   assign matrix_22 = one_row ? a00_q : a22_q;
@@ -288,12 +302,11 @@ module gss_fit_solver (
   logic [4:0] shift_b_next;
   logic [4:0] shift_c_next;
 
-  assign shift_a_next = block_shift(magnitude(a00_q) | magnitude(a01_q) | magnitude(a11_q) | magnitude(matrix_02) | magnitude(matrix_12) | magnitude(matrix_22));
+  assign shift_a_next = block_shift(magnitude(matrix_00) | magnitude(matrix_01) | magnitude(matrix_11) | magnitude(matrix_02) | magnitude(matrix_12) | magnitude(matrix_22));
   assign shift_b_next = block_shift(magnitude(b0_q) | magnitude(b1_q) | magnitude(vector_2));
-  assign shift_c_next = block_shift(magnitude(diagonal_q[0]) | magnitude(diagonal_q[1]) | magnitude(diagonal_q[2]));
+  assign shift_c_next = block_shift(magnitude(cofactor_q[0]) | magnitude(cofactor_q[1]) | magnitude(cofactor_q[2]));
 
-  // Operand fetch. The totals and the diagonal cofactors are scaled after
-  // the select by their group's block shift.
+  // operand fetch: select, then scale by the group's block shift
   function automatic logic signed [47:0] source_a_value(input logic [5:0] source);
     case (source)
       SOURCE_KX:     return 48'(kx_floor);
@@ -305,17 +318,17 @@ module gss_fit_solver (
       SOURCE_ROW2:   return 48'(finish_sum_q[2]);
       SOURCE_ROW3:   return 48'(finish_sum_q[3]);
       SOURCE_ROW4:   return 48'(finish_sum_q[4]);
-      SOURCE_A00:    return a00_q;
-      SOURCE_A01:    return a01_q;
-      SOURCE_A11:    return a11_q;
+      SOURCE_A00:    return matrix_00;
+      SOURCE_A01:    return matrix_01;
+      SOURCE_A11:    return matrix_11;
       SOURCE_A02:    return matrix_02;
       SOURCE_A12:    return matrix_12;
-      SOURCE_C00:    return diagonal_q[0];
-      SOURCE_C11:    return diagonal_q[1];
-      SOURCE_C22:    return diagonal_q[2];
-      SOURCE_C01:    return 48'(off_diagonal_q[0]);
-      SOURCE_C02:    return 48'(off_diagonal_q[1]);
-      SOURCE_C12:    return 48'(off_diagonal_q[2]);
+      SOURCE_C00:    return cofactor_q[0];
+      SOURCE_C11:    return cofactor_q[1];
+      SOURCE_C22:    return cofactor_q[2];
+      SOURCE_C01:    return cofactor_q[3];
+      SOURCE_C02:    return cofactor_q[4];
+      SOURCE_C12:    return cofactor_q[5];
       SOURCE_ALPHA1: return 48'(alpha_q[1]);
       SOURCE_ALPHA2: return 48'(alpha_q[2]);
       SOURCE_U0:     return 48'(u0);
@@ -330,14 +343,14 @@ module gss_fit_solver (
 
   function automatic logic signed [47:0] source_b_value(input logic [5:0] source);
     case (source)
-      SOURCE_A01:        return a01_q;
-      SOURCE_A11:        return a11_q;
+      SOURCE_A01:        return matrix_01;
+      SOURCE_A11:        return matrix_11;
       SOURCE_A02:        return matrix_02;
       SOURCE_A12:        return matrix_12;
       SOURCE_A22:        return matrix_22;
-      SOURCE_C00:        return diagonal_q[0];
-      SOURCE_C01:        return 48'(off_diagonal_q[0]);
-      SOURCE_C02:        return 48'(off_diagonal_q[1]);
+      SOURCE_C00:        return cofactor_q[0];
+      SOURCE_C01:        return cofactor_q[3];
+      SOURCE_C02:        return cofactor_q[4];
       SOURCE_B0:         return b0_q;
       SOURCE_B1:         return b1_q;
       SOURCE_B2:         return vector_2;
@@ -345,12 +358,14 @@ module gss_fit_solver (
       SOURCE_LN2:        return 48'(LN2);
       SOURCE_FACTOR:     return 48'(finish_factor_q);
       SOURCE_WEIGHT:     return 48'(finish_weight_q);
-      SOURCE_GAIN_X:     return 48'(gain_x_q);
-      SOURCE_GAIN_Y:     return 48'(gain_y_q);
+      SOURCE_RKX2:       return 48'(rkx2_q);
+      SOURCE_RKY2:       return 48'(rky2_q);
       SOURCE_CX:         return 48'(cx_q);
       SOURCE_CY:         return 48'(cy_q);
       SOURCE_DX:         return 48'(dx_q);
       SOURCE_DY:         return 48'(dy_q);
+      SOURCE_GX:         return 48'(gx_q);
+      SOURCE_GY:         return 48'(gy_q);
       SOURCE_RECIPROCAL: return 48'(reciprocal_q);
       SOURCE_KX2:        return 48'(kx2_q);
       SOURCE_KY2:        return 48'(ky2_q);
@@ -363,12 +378,26 @@ module gss_fit_solver (
   function automatic logic [4:0] source_shift(input logic [5:0] source);
     if (source >= SOURCE_A00 && source <= SOURCE_A22)
       return shift_a_q;
-    else if (source >= SOURCE_C00 && source <= SOURCE_C22)
+    else if (source >= SOURCE_C00 && source <= SOURCE_C12)
       return shift_c_q;
     else if (source >= SOURCE_B0 && source <= SOURCE_B2)
       return shift_b_q;
     else
       return 5'd0;
+  endfunction
+
+  // Off-diagonal cofactors are scaled by the shift of the diagonal ones, so
+  // they are limited to 24 bits, which a positive definite system never needs.
+  function automatic logic signed [47:0] fetch(input logic [5:0] source, input logic signed [47:0] value);
+    logic signed [47:0] scaled;
+    scaled = value >>> source_shift(source);
+    if (source >= SOURCE_C01 && source <= SOURCE_C12) begin
+      if (scaled > 48'sd8388607)
+        scaled = 48'sd8388607;
+      else if (scaled < -48'sd8388608)
+        scaled = -48'sd8388608;
+    end
+    return scaled;
   endfunction
 
   // program steps
@@ -382,6 +411,7 @@ module gss_fit_solver (
   logic       last_step;
   logic       take_shift_ab;
   logic       take_shift_c;
+  logic       start_divide;
   logic       align_now;
   logic [1:0] align_index;
   logic       take_exp;
@@ -400,8 +430,9 @@ module gss_fit_solver (
     store            = STORE_NONE;
     store_index      = '0;
     last_step        = 1'b0;
-    take_shift_ab    = 1'b0;
-    take_shift_c     = 1'b0;
+    take_shift_ab   = 1'b0;
+    take_shift_c    = 1'b0;
+    start_divide     = 1'b0;
     align_now        = 1'b0;
     align_index      = '0;
     take_exp         = 1'b0;
@@ -409,7 +440,7 @@ module gss_fit_solver (
     start_builder    = 1'b0;
     start_reciprocal = 1'b0;
     clear_totals     = 1'b0;
-    take_centre      = 1'b0;
+    take_centre     = 1'b0;
     case (program_q)
       PROGRAM_SETUP: begin
         case (step_q)
@@ -431,9 +462,9 @@ module gss_fit_solver (
       end
 
       PROGRAM_FINISH: begin
-        issue     = (step_q <= 7'd4);
-        source_b  = (step_q <= 7'd1) ? SOURCE_FACTOR : SOURCE_WEIGHT;
-        last_step = (step_q == 7'd4);
+        issue       = (step_q <= 7'd4);
+        source_b    = (step_q <= 7'd1) ? SOURCE_FACTOR : SOURCE_WEIGHT;
+        last_step   = (step_q == 7'd4);
         case (step_q)
           7'd0: begin
             source_a = SOURCE_ROW0;
@@ -462,7 +493,7 @@ module gss_fit_solver (
         case (step_q)
           7'd4: take_shift_ab = 1'b1;
 
-          // cofactors, two products each, the diagonal ones first
+          // cofactors, two products each
           7'd5: begin
             issue    = 1'b1;
             source_a = SOURCE_A11;
@@ -534,9 +565,9 @@ module gss_fit_solver (
             store_index = 3'd4;
           end
           7'd15: begin
-            issue        = 1'b1;
-            source_a     = SOURCE_A01;
-            source_b     = SOURCE_A02;
+            issue         = 1'b1;
+            source_a      = SOURCE_A01;
+            source_b      = SOURCE_A02;
             take_shift_c = 1'b1;
           end
           7'd16: begin
@@ -549,8 +580,8 @@ module gss_fit_solver (
             store_index = 3'd5;
           end
 
-          // determinant and numerators, each numerator starting its own
-          // divider as it is stored
+          // determinant and numerators, three products each, begun as
+          // soon as the diagonal cofactors have set the block shift
           7'd17: begin
             issue    = 1'b1;
             source_a = SOURCE_A00;
@@ -581,11 +612,11 @@ module gss_fit_solver (
             load     = 1'b0;
           end
           7'd22: begin
-            issue       = 1'b1;
-            source_a    = SOURCE_C02;
-            source_b    = SOURCE_B2;
-            load        = 1'b0;
-            store       = STORE_NUMERATOR;
+            issue    = 1'b1;
+            source_a = SOURCE_C02;
+            source_b = SOURCE_B2;
+            load     = 1'b0;
+            store    = STORE_NUMERATOR;
             store_index = 3'd0;
           end
           7'd23: begin
@@ -600,11 +631,11 @@ module gss_fit_solver (
             load     = 1'b0;
           end
           7'd25: begin
-            issue       = 1'b1;
-            source_a    = SOURCE_C12;
-            source_b    = SOURCE_B2;
-            load        = 1'b0;
-            store       = STORE_NUMERATOR;
+            issue    = 1'b1;
+            source_a = SOURCE_C12;
+            source_b = SOURCE_B2;
+            load     = 1'b0;
+            store    = STORE_NUMERATOR;
             store_index = 3'd1;
           end
           7'd26: begin
@@ -619,11 +650,11 @@ module gss_fit_solver (
             load     = 1'b0;
           end
           7'd28: begin
-            issue       = 1'b1;
-            source_a    = SOURCE_C22;
-            source_b    = SOURCE_B2;
-            load        = 1'b0;
-            store       = STORE_NUMERATOR;
+            issue    = 1'b1;
+            source_a = SOURCE_C22;
+            source_b = SOURCE_B2;
+            load     = 1'b0;
+            store    = STORE_NUMERATOR;
             store_index = 3'd2;
           end
 
@@ -632,15 +663,16 @@ module gss_fit_solver (
             issue    = 1'b1;
             source_a = SOURCE_RKX;
             source_b = log_pass_q ? SOURCE_LN2 : SOURCE_RECIPROCAL;
-            store    = STORE_GAIN_X;
+            store    = log_pass_q ? STORE_RKX2 : STORE_GX;
           end
           7'd30: begin
             issue    = 1'b1;
             source_a = SOURCE_RKY;
             source_b = log_pass_q ? SOURCE_LN2 : SOURCE_RECIPROCAL;
-            store    = STORE_GAIN_Y;
+            store    = log_pass_q ? STORE_RKY2 : STORE_GY;
           end
           7'd31: clear_totals = 1'b1;
+          7'd33: start_divide = 1'b1;
 
           // quotients into alphas, then the centre updates
           7'd48: begin
@@ -650,7 +682,7 @@ module gss_fit_solver (
           7'd49: begin
             issue       = 1'b1;
             source_a    = SOURCE_ALPHA1;
-            source_b    = SOURCE_GAIN_X;
+            source_b    = log_pass_q ? SOURCE_RKX2 : SOURCE_GX;
             store       = log_pass_q ? STORE_CX_LOG : STORE_CX_STEP;
             align_now   = 1'b1;
             align_index = 2'd2;
@@ -658,7 +690,7 @@ module gss_fit_solver (
           7'd50: begin
             issue       = 1'b1;
             source_a    = SOURCE_ALPHA2;
-            source_b    = SOURCE_GAIN_Y;
+            source_b    = log_pass_q ? SOURCE_RKY2 : SOURCE_GY;
             store       = log_pass_q ? STORE_CY_LOG : STORE_CY_STEP;
             align_now   = 1'b1;
             align_index = 2'd0;
@@ -676,8 +708,8 @@ module gss_fit_solver (
             store    = STORE_GAIN;
           end
 
-          // Chain start values, formed as soon as the centres are final.
-          // The log-linear pass fits its amplitude products in between.
+          // The start values of the next tables are formed as soon as the
+          // centres are final, while the amplitude is still being updated.
           7'd54: begin
             issue    = 1'b1;
             source_a = SOURCE_U0;
@@ -685,10 +717,10 @@ module gss_fit_solver (
             store    = STORE_U2;
           end
           7'd55: begin
-            issue       = 1'b1;
-            source_a    = log_pass_q ? SOURCE_ALPHA1 : SOURCE_W0;
-            source_b    = log_pass_q ? SOURCE_CX : SOURCE_W0;
-            store       = log_pass_q ? STORE_NONE : STORE_W2;
+            issue        = 1'b1;
+            source_a     = log_pass_q ? SOURCE_ALPHA1 : SOURCE_W0;
+            source_b     = log_pass_q ? SOURCE_CX : SOURCE_W0;
+            store        = log_pass_q ? STORE_NONE : STORE_W2;
             take_centre = !log_pass_q;
           end
           7'd56: begin
@@ -699,13 +731,13 @@ module gss_fit_solver (
             store    = log_pass_q ? STORE_LEVEL : STORE_PX;
           end
           7'd57: begin
-            issue           = log_pass_q;
-            source_a        = SOURCE_W0;
-            source_b        = SOURCE_W0;
-            store           = STORE_W2;
-            take_centre     = log_pass_q;
+            issue           = 1'b1;
+            source_a        = log_pass_q ? SOURCE_W0 : SOURCE_WL;
+            source_b        = log_pass_q ? SOURCE_W0 : SOURCE_KY2;
+            store           = log_pass_q ? STORE_W2 : STORE_PY;
+            take_centre    = log_pass_q;
             normalise_level = !log_pass_q;
-            last_step       = !log_pass_q && last_pass_q;
+            last_step       = !log_pass_q && last_pass;
           end
           7'd58: begin
             issue            = log_pass_q;
@@ -716,30 +748,31 @@ module gss_fit_solver (
           end
           7'd59: begin
             issue    = 1'b1;
-            source_a = SOURCE_U2;
-            source_b = SOURCE_KX2;
-            store    = STORE_TX;
+            source_a = log_pass_q ? SOURCE_WL : SOURCE_U2;
+            source_b = log_pass_q ? SOURCE_KY2 : SOURCE_KX2;
+            store    = log_pass_q ? STORE_PY : STORE_TX;
           end
-          7'd63: take_exp = log_pass_q;
-          7'd64: begin
-            start_reciprocal = log_pass_q;
-            start_builder    = 1'b1;
-          end
-
-          // The row chain start values go straight into the even chain as
-          // it finishes its last column.
-          7'd72: begin
-            issue    = 1'b1;
-            source_a = SOURCE_WL;
-            source_b = SOURCE_KY2;
-            store    = STORE_PY;
-          end
-          7'd73: begin
-            issue    = 1'b1;
+          7'd60: begin
+            issue    = !log_pass_q;
             source_a = SOURCE_W2;
             source_b = SOURCE_KY2;
             store    = STORE_TY;
           end
+          7'd61: begin
+            issue    = log_pass_q;
+            source_a = SOURCE_U2;
+            source_b = SOURCE_KX2;
+            store    = STORE_TX;
+          end
+          7'd62: begin
+            issue    = log_pass_q;
+            source_a = SOURCE_W2;
+            source_b = SOURCE_KY2;
+            store    = STORE_TY;
+          end
+          7'd63: take_exp = log_pass_q;
+          7'd64: start_reciprocal = log_pass_q;
+          7'd67: start_builder = 1'b1;
           7'd83: last_step = 1'b1;
           default: ;
         endcase
@@ -751,11 +784,10 @@ module gss_fit_solver (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      program_q   <= PROGRAM_IDLE;
-      step_q      <= '0;
-      log_pass_q  <= 1'b0;
-      last_pass_q <= 1'b0;
-      rows_q      <= '0;
+      program_q  <= PROGRAM_IDLE;
+      step_q     <= '0;
+      log_pass_q <= 1'b0;
+      rows_q     <= '0;
     end else begin
       if (start_event) begin
         program_q <= PROGRAM_SETUP;
@@ -765,10 +797,9 @@ module gss_fit_solver (
         program_q <= PROGRAM_FINISH;
         step_q    <= '0;
       end else if (start_solve) begin
-        program_q   <= PROGRAM_SOLVE;
-        step_q      <= '0;
-        log_pass_q  <= log_pass;
-        last_pass_q <= last_pass;
+        program_q  <= PROGRAM_SOLVE;
+        step_q     <= '0;
+        log_pass_q <= log_pass;
       end else if (last_step) begin
         program_q <= PROGRAM_IDLE;
         step_q    <= '0;
@@ -779,6 +810,8 @@ module gss_fit_solver (
   end
 
   // multiplier pipeline: operands, partial products, product, accumulator
+  logic signed [39:0] raw_a;
+  logic signed [26:0] raw_b;
   logic signed [39:0] mac_a_q;
   logic signed [26:0] mac_b_q;
   logic signed [48:0] partial_0_q;
@@ -786,6 +819,11 @@ module gss_fit_solver (
   logic signed [48:0] partial_2_q;
   logic signed [66:0] product_q;
   logic signed [66:0] acc_q;
+
+  always_comb begin
+    raw_a = 40'(fetch(source_a, source_a_value(source_a)));
+    raw_b = 27'(fetch(source_b, source_b_value(source_b)));
+  end
 
   // control travelling with the products
   logic [4:0]        store_1;
@@ -841,14 +879,14 @@ module gss_fit_solver (
       eta_3       <= '0;
       eta_4       <= '0;
     end else begin
-      mac_a_q  <= 40'(source_a_value(source_a) >>> source_shift(source_a));
-      mac_b_q  <= 27'(source_b_value(source_b) >>> source_shift(source_b));
-      store_1  <= issue ? store : STORE_NONE;
-      index_1  <= store_index;
-      negate_1 <= negate;
-      load_1   <= load;
-      issue_1  <= issue;
-      eta_1    <= finish_eta_q;
+      mac_a_q     <= raw_a;
+      mac_b_q     <= raw_b;
+      store_1     <= issue ? store : STORE_NONE;
+      index_1     <= store_index;
+      negate_1    <= negate;
+      load_1      <= load;
+      issue_1     <= issue;
+      eta_1       <= finish_eta_q;
 
       partial_0_q <= 49'(mac_a_q * $signed({1'b0, mac_b_q[8:0]}));
       partial_1_q <= 49'(mac_a_q * $signed({1'b0, mac_b_q[17:9]}));
@@ -860,13 +898,13 @@ module gss_fit_solver (
       issue_2     <= issue_1;
       eta_2       <= eta_1;
 
-      product_q <= 67'(partial_0_q) + (67'(partial_1_q) <<< 9) + (67'(partial_2_q) <<< 18);
-      store_3   <= store_2;
-      index_3   <= index_2;
-      negate_3  <= negate_2;
-      load_3    <= load_2;
-      issue_3   <= issue_2;
-      eta_3     <= eta_2;
+      product_q   <= 67'(partial_0_q) + (67'(partial_1_q) <<< 9) + (67'(partial_2_q) <<< 18);
+      store_3     <= store_2;
+      index_3     <= index_2;
+      negate_3    <= negate_2;
+      load_3      <= load_2;
+      issue_3     <= issue_2;
+      eta_3       <= eta_2;
 
       if (issue_3) begin
         if (load_3)
@@ -874,9 +912,9 @@ module gss_fit_solver (
         else
           acc_q <= negate_3 ? acc_q - product_q : acc_q + product_q;
       end
-      store_4 <= store_3;
-      index_4 <= index_3;
-      eta_4   <= eta_3;
+      store_4     <= store_3;
+      index_4     <= index_3;
+      eta_4       <= eta_3;
     end
   end
 
@@ -886,120 +924,91 @@ module gss_fit_solver (
 
   always_comb begin
     case (store_4)
-      STORE_GAIN:                   round_shift = 5'd8;
-      STORE_LEVEL:                  round_shift = 5'd9;
-      STORE_GAIN_X, STORE_GAIN_Y:   round_shift = log_pass_q ? 5'd16 : 5'd17;
-      STORE_CX_LOG, STORE_CY_LOG:   round_shift = 5'd20;
+      STORE_GAIN:                round_shift = 5'd8;
+      STORE_LEVEL:               round_shift = 5'd9;
+      STORE_GX, STORE_GY:        round_shift = 5'd17;
+      STORE_CX_LOG, STORE_CY_LOG: round_shift = 5'd20;
       STORE_CX_STEP, STORE_CY_STEP: round_shift = 5'd30;
-      STORE_COFACTOR:               round_shift = shift_c_q;
-      default:                      round_shift = 5'd16;
+      default:                   round_shift = 5'd16;
     endcase
   end
 
-  // The off-diagonal cofactors take the same shifter, without rounding.
-  logic signed [66:0] store_shifted;
-  logic signed [66:0] store_bias;
+  assign store_rounded = 48'((acc_q + (67'sd1 <<< (round_shift - 5'd1))) >>> round_shift);
 
-  assign store_bias    = (store_4 == STORE_COFACTOR) ? 67'sd0 : 67'sd1 <<< (round_shift - 5'd1);
-  assign store_shifted = (acc_q + store_bias) >>> round_shift;
-  assign store_rounded = 48'(store_shifted);
+  logic signed [33:0] round_8;
+  logic signed [47:0] round_9;
+  logic signed [47:0] round_16;
+  logic [24:0]        round_17;
+  logic signed [47:0] round_20;
+  logic signed [47:0] round_30;
 
-  logic signed [47:0] cx_next;
-  logic signed [47:0] cy_next;
+  assign round_8  = 34'(store_rounded);
+  assign round_9  = 48'(store_rounded);
+  assign round_16 = 48'(store_rounded);
+  assign round_17 = 25'(store_rounded);
+  assign round_20 = 48'(store_rounded);
+  assign round_30 = 48'(store_rounded);
+
+  // stores into the results
+  logic signed [47:0] cx_log;
+  logic signed [47:0] cy_log;
+  logic signed [47:0] level_log;
+  logic signed [47:0] cx_step;
+  logic signed [47:0] cy_step;
   logic signed [47:0] cy_high;
-  logic signed [23:0] off_diagonal_next;
 
-  assign cx_next = (store_4 == STORE_CX_STEP) ? 48'(cx_q) + store_rounded : store_rounded;
-  assign cy_next = (store_4 == STORE_CY_STEP) ? 48'($signed({1'b0, cy_q})) + store_rounded : store_rounded;
-  assign cy_high = 48'({rows_q - 3'd1, 8'd0});
+  logic signed [47:0] finish_term;
 
-  // Off-diagonal cofactors are limited to 24 bits when they are stored,
-  // a limit that a positive definite system never reaches.
-  assign off_diagonal_next = (store_shifted > 67'sd8388607) ? 24'sd8388607
-                           : (store_shifted < -67'sd8388608) ? -24'sd8388608
-                           : store_shifted[23:0];
+  assign finish_term = round_16;
 
-  // Finishing terms go to the totals a cycle later, through two adders: one
-  // for b0, b1, A00, A01 and A11, and one for the terms with the row offset.
-  // A22 takes eta^2 q0 and A12 eta q1 one product late, from the held term.
+  // finishing terms with the row offset, registered ahead of the totals
   logic [4:0]         finish_store_q;
-  logic signed [41:0] finish_term_q;
-  logic signed [41:0] finish_held_q;
-  logic signed [3:0]  finish_eta_5_q;
+  logic signed [47:0] finish_plain_q;
+  logic signed [47:0] finish_eta_term_q;
+  logic signed [47:0] finish_square_term_q;
+  logic               finish_negative_q;
+  logic [2:0]         eta_size;
+
+  assign eta_size = eta_4[3] ? 3'(-eta_4) : eta_4[2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finish_store_q <= STORE_NONE;
-      finish_term_q  <= '0;
-      finish_held_q  <= '0;
-      finish_eta_5_q <= '0;
+      finish_store_q       <= STORE_NONE;
+      finish_negative_q    <= 1'b0;
+      finish_plain_q       <= '0;
+      finish_eta_term_q    <= '0;
+      finish_square_term_q <= '0;
     end else begin
-      finish_store_q <= (store_4 >= STORE_FINISH_T0) ? store_4 : STORE_NONE;
-      finish_term_q  <= 42'(store_rounded);
-      finish_eta_5_q <= eta_4;
-      if (finish_store_q != STORE_NONE)
-        finish_held_q <= finish_term_q;
+      finish_store_q       <= (store_4 >= STORE_FINISH_T0) ? store_4 : STORE_NONE;
+      finish_negative_q    <= eta_4[3];
+      finish_plain_q       <= finish_term;
+      finish_eta_term_q    <= times_size(finish_term, eta_size);
+      finish_square_term_q <= times_square(finish_term, eta_size);
     end
   end
+  assign cx_log    = round_20;
+  assign cy_log    = round_20;
+  assign level_log = 48'(alpha_q[0]) + round_9;
+  assign cx_step   = 48'(cx_q) + round_30;
+  assign cy_step   = 48'($signed({1'b0, cy_q})) + round_30;
+  assign cy_high   = 48'({rows_q - 3'd1, 8'd0});
 
-  logic signed [47:0] plain_total;
-  logic signed [47:0] plain_sum;
-  logic signed [47:0] eta_total;
-  logic signed [47:0] eta_sum;
-  logic signed [47:0] eta_source;
-  logic signed [47:0] eta_scaled;
-  logic [2:0]         eta_size;
-  logic               eta_square;
-  logic               eta_subtract;
-
-  assign eta_size     = finish_eta_5_q[3] ? 3'(-finish_eta_5_q) : finish_eta_5_q[2:0];
-  assign eta_square   = (finish_store_q == STORE_FINISH_G1);
-  assign eta_subtract = finish_eta_5_q[3] && !eta_square;
-  assign eta_source   = (finish_store_q == STORE_FINISH_G1 || finish_store_q == STORE_FINISH_G2) ? 48'(finish_held_q) : 48'(finish_term_q);
-
-  always_comb begin
-    case ({eta_square, eta_size})
-      4'b0_001, 4'b1_001: eta_scaled = eta_source;
-      4'b0_010:           eta_scaled = eta_source <<< 1;
-      4'b0_011:           eta_scaled = (eta_source <<< 1) + eta_source;
-      4'b0_100, 4'b1_010: eta_scaled = eta_source <<< 2;
-      4'b1_011:           eta_scaled = (eta_source <<< 3) + eta_source;
-      4'b1_100:           eta_scaled = eta_source <<< 4;
-      default:            eta_scaled = 48'sd0;
-    endcase
-    case (finish_store_q)
-      STORE_FINISH_T0: plain_total = b0_q;
-      STORE_FINISH_T1: plain_total = b1_q;
-      STORE_FINISH_G0: plain_total = a00_q;
-      STORE_FINISH_G1: plain_total = a01_q;
-      default:         plain_total = a11_q;
-    endcase
-    case (finish_store_q)
-      STORE_FINISH_T0: eta_total = b2_q;
-      STORE_FINISH_G0: eta_total = a02_q;
-      STORE_FINISH_G1: eta_total = a22_q;
-      default:         eta_total = a12_q;
-    endcase
-  end
-
-  assign plain_sum = plain_total + 48'(finish_term_q);
-  assign eta_sum   = eta_subtract ? eta_total - eta_scaled : eta_total + eta_scaled;
-
-  // Builder: an even and an odd column chain give two columns a step. The
-  // even chain then runs over the rows, and its argument gives F in one
-  // exp unit and F2, from twice the argument, in the other.
+  // builder: two column chains (even and odd x) and one row chain, which
+  // gives the row factors F and then, run again, the row weights F2
   logic        building_q;
-  logic [4:0]  build_step_q;
+  logic [3:0]  build_step_q;
   logic [43:0] even_t_q;
   logic [43:0] odd_t_q;
   logic [43:0] even_d_q;
   logic [43:0] odd_d_q;
-  logic        row_phase;
-  logic [43:0] chain_step;
+  logic [43:0] row_t_q;
+  logic [43:0] row_d_q;
+  logic [43:0] column_step;
+  logic [43:0] row_step;
 
-  assign building   = (program_q == PROGRAM_SOLVE) && (step_q >= 7'd68);
-  assign row_phase  = (build_step_q >= 5'd13);
-  assign chain_step = row_phase ? 44'(ky2_q) << 17 : 44'(kx2_q) << 19;
+  assign building    = building_q;
+  assign column_step = 44'(kx2_q) << 19;
+  assign row_step    = 44'(ky2_q) << 17;
 
   function automatic logic [20:0] argument(input logic [43:0] value, input logic twice);
     logic [43:0] rounded;
@@ -1011,13 +1020,16 @@ module gss_fit_solver (
 
   logic [20:0] even_argument;
   logic [20:0] odd_argument;
+  logic [20:0] factor_argument;
   logic [16:0] even_value;
   logic [16:0] odd_value;
+  logic [16:0] factor_value;
   logic [20:0] level_argument;
 
-  assign level_argument = 21'(ONE) - 21'(level_q[15:0]);
-  assign even_argument  = building_q ? argument(even_t_q, 1'b0) : level_argument;
-  assign odd_argument   = argument(row_phase ? even_t_q : odd_t_q, row_phase);
+  assign level_argument  = 21'(ONE) - 21'(level_q[15:0]);
+  assign even_argument   = building_q ? argument(even_t_q, 1'b0) : level_argument;
+  assign odd_argument    = argument(odd_t_q, 1'b0);
+  assign factor_argument = argument(row_t_q, build_step_q > 4'd4);
 
   gss_fit_exp u_exp_even (
     .clk      (clk),
@@ -1033,16 +1045,29 @@ module gss_fit_solver (
     .value    (odd_value)
   );
 
+  gss_fit_exp u_exp_factor (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .argument (factor_argument),
+    .value    (factor_value)
+  );
+
   // table writes two cycles behind the arguments
   logic       write_1_q;
   logic       write_2_q;
-  logic [4:0] write_step_1_q;
-  logic [4:0] write_step_2_q;
+  logic [3:0] write_step_1_q;
+  logic [3:0] write_step_2_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       building_q     <= 1'b0;
       build_step_q   <= '0;
+      even_t_q       <= '0;
+      odd_t_q        <= '0;
+      even_d_q       <= '0;
+      odd_d_q        <= '0;
+      row_t_q        <= '0;
+      row_d_q        <= '0;
       write_1_q      <= 1'b0;
       write_2_q      <= 1'b0;
       write_step_1_q <= '0;
@@ -1055,70 +1080,60 @@ module gss_fit_solver (
       if (start_builder) begin
         building_q   <= 1'b1;
         build_step_q <= '0;
+        even_t_q     <= tx_q;
+        odd_t_q      <= 44'(tx_q + px_q);
+        even_d_q     <= 44'((px_q <<< 1) + 44'(44'(kx2_q) << 17));
+        odd_d_q      <= 44'((px_q <<< 1) + 44'(44'(kx2_q) << 17) + 44'(44'(kx2_q) << 18));
+        row_t_q      <= ty_q;
+        row_d_q      <= 44'(py_q);
       end else if (building_q) begin
         build_step_q <= build_step_q + 1'b1;
-        if (build_step_q == 5'd17)
+        even_t_q     <= even_t_q + even_d_q;
+        odd_t_q      <= odd_t_q + odd_d_q;
+        even_d_q     <= even_d_q + column_step;
+        odd_d_q      <= odd_d_q + column_step;
+        if (build_step_q == 4'd4) begin
+          row_t_q <= ty_q;
+          row_d_q <= 44'(py_q);
+        end else begin
+          row_t_q <= row_t_q + row_d_q;
+          row_d_q <= row_d_q + row_step;
+        end
+        if (build_step_q == 4'd12)
           building_q <= 1'b0;
       end
     end
   end
 
-  // The tables are shift registers on their own gated clocks, filled in
-  // the order of the chains, so they need no write enables.
-  logic column_shift;
-  logic row_shift;
-  logic column_clk;
-  logic row_clk;
-
-  assign column_shift = write_2_q && (write_step_2_q < 5'd13);
-  assign row_shift    = write_2_q && (write_step_2_q >= 5'd13);
-
-  gss_clock_gate u_column_gate (
-    .clk       (clk),
-    .enable    (column_shift),
-    .scan_en   (scan_en),
-    .gated_clk (column_clk)
-  );
-
-  gss_clock_gate u_row_gate (
-    .clk       (clk),
-    .enable    (row_shift),
-    .scan_en   (scan_en),
-    .gated_clk (row_clk)
-  );
-
-  always_ff @(posedge column_clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       column <= '0;
-    else
-      column <= {odd_value, even_value, column[25:2]};
+      for (int r = 0; r < 5; r++) begin
+        row_factor_q[r] <= ONE;
+        row_weight_q[r] <= ONE;
+      end
+    end else if (write_2_q) begin
+      column[2 * write_step_2_q]     <= even_value;
+      column[2 * write_step_2_q + 1] <= odd_value;
+      if (write_step_2_q < 4'd5)
+        row_factor_q[write_step_2_q[2:0]] <= factor_value;
+      else if (write_step_2_q < 4'd10)
+        row_weight_q[3'(write_step_2_q - 4'd5)] <= factor_value;
+    end
   end
 
-  always_ff @(posedge row_clk or negedge rst_n) begin
-    if (!rst_n)
-      row_table_q <= '0;
-    else
-      row_table_q <= {odd_value, even_value, row_table_q[9:2]};
-  end
-
-  // Three dividers: the shape reciprocals on the first two when an event
-  // is accepted, the amplitude reciprocal on the third, and in each solve
-  // one quotient each, started as its numerator is stored. The schedule
-  // needs all three quotients together.
-  logic [48:0] numerator_size;
+  // dividers
   logic [63:0] divide_numerator [3];
   logic [49:0] divide_denominator [3];
   logic        divide_start [3];
   logic [27:0] quotient [3];
   logic        divide_done [3];
 
-  assign numerator_size = acc_q[49] ? 49'(-acc_q) : acc_q[48:0];
-
   always_comb begin
     for (int unit = 0; unit < 3; unit++) begin
-      divide_numerator[unit]   = 64'(numerator_size) << 12;
+      divide_numerator[unit]   = 64'(numerator_q[unit]) << 12;
       divide_denominator[unit] = determinant_q;
-      divide_start[unit]       = (store_4 == STORE_NUMERATOR) && (index_4 == 3'(unit));
+      divide_start[unit]       = start_divide;
     end
     if (start_event) begin
       divide_numerator[0]   = 64'd1 << 27;
@@ -1151,7 +1166,8 @@ module gss_fit_solver (
     );
   end
 
-  // the reciprocals come back while the lanes sweep
+  // The shape reciprocals and the amplitude reciprocal come back while the
+  // lanes sweep, so they are taken from the divider done pulses.
   logic shape_pending_q;
   logic reciprocal_pending_q;
 
@@ -1174,18 +1190,13 @@ module gss_fit_solver (
     alpha_next = numerator_negative_q[align_index] ? -$signed({1'b0, aligned}) : $signed({1'b0, aligned});
   end
 
-  // amplitude level: alpha0 plus the rounded products
-  logic signed [37:0] level_sum;
-
-  assign level_sum = 38'(alpha_q[0]) + 38'(store_rounded);
-
   // level normalisation after a Gauss-Newton step
   logic [5:0]        level_length;
   logic [20:0]       level_shifted;
   logic signed [7:0] exponent_next;
 
   assign level_length  = bit_length(48'(level_q));
-  assign level_shifted = (level_length > 6'd20) ? 21'(38'(level_q) >> (level_length - 6'd20)) : 21'(38'(level_q) << (6'd20 - level_length));
+  assign level_shifted = (level_length > 6'd20) ? 21'(34'(level_q) >> (level_length - 6'd20)) : 21'(34'(level_q) << (6'd20 - level_length));
   assign exponent_next = 8'(exponent_q) + 8'(level_length) - 8'sd24;
 
   // register updates
@@ -1197,9 +1208,11 @@ module gss_fit_solver (
       ky2_q                <= '0;
       rkx_q                <= '0;
       rky_q                <= '0;
-      reciprocal_q         <= '0;
-      gain_x_q             <= '0;
-      gain_y_q             <= '0;
+      rkx2_q               <= '0;
+      rky2_q               <= '0;
+      reciprocal_q              <= '0;
+      gx_q                 <= '0;
+      gy_q                 <= '0;
       cx_q                 <= '0;
       cy_q                 <= '0;
       mantissa_q           <= '0;
@@ -1217,7 +1230,7 @@ module gss_fit_solver (
       shift_a_q            <= '0;
       shift_b_q            <= '0;
       shift_c_q            <= '0;
-      determinant_q        <= '0;
+      determinant_q                <= '0;
       level_q              <= '0;
       centre_x_q           <= '0;
       centre_y_q           <= '0;
@@ -1225,32 +1238,36 @@ module gss_fit_solver (
       dy_q                 <= '0;
       u2_q                 <= '0;
       w2_q                 <= '0;
-      even_t_q             <= '0;
-      odd_t_q              <= '0;
-      even_d_q             <= '0;
-      odd_d_q              <= '0;
+      px_q                 <= '0;
+      py_q                 <= '0;
+      tx_q                 <= '0;
+      ty_q                 <= '0;
+      finish_factor_q      <= '0;
+      finish_weight_q      <= '0;
+      finish_eta_q         <= '0;
       shape_pending_q      <= 1'b0;
       reciprocal_pending_q <= 1'b0;
+      for (int k = 0; k < 6; k++)
+        cofactor_q[k] <= '0;
       numerator_negative_q <= '0;
       for (int k = 0; k < 3; k++) begin
-        diagonal_q[k]     <= '0;
-        off_diagonal_q[k] <= '0;
-        alpha_q[k]        <= '0;
+        numerator_q[k]   <= '0;
+        alpha_q[k] <= '0;
       end
+      for (int k = 0; k < 5; k++)
+        finish_sum_q[k] <= '0;
     end else begin
       // event start
       if (start_event) begin
-        kx_floor   <= kx_floor_next;
-        ky_floor   <= ky_floor_next;
-        cx_q       <= '0;
-        cy_q       <= '0;
-        failed_q   <= 1'b0;
-        centre_x_q <= '0;
-        centre_y_q <= '0;
+        kx_floor        <= kx_floor_next;
+        ky_floor        <= ky_floor_next;
+        cx_q            <= '0;
+        cy_q            <= '0;
+        failed_q        <= 1'b0;
+        centre_x_q      <= '0;
+        centre_y_q      <= '0;
         shape_pending_q <= 1'b1;
       end
-
-      // reciprocals
       if (shape_pending_q && divide_done[0]) begin
         rkx_q           <= quotient[0][21:0];
         rky_q           <= quotient[1][21:0];
@@ -1259,11 +1276,20 @@ module gss_fit_solver (
       if (start_reciprocal)
         reciprocal_pending_q <= 1'b1;
       if (reciprocal_pending_q && divide_done[2]) begin
-        reciprocal_q         <= quotient[2][20:0];
+        reciprocal_q              <= quotient[2][20:0];
         reciprocal_pending_q <= 1'b0;
       end
 
-      // reference point of the next pass
+      // finisher inputs for the row
+      if (row_done) begin
+        for (int k = 0; k < 5; k++)
+          finish_sum_q[k] <= row_sums[k];
+        finish_factor_q <= log_pass ? ONE : row_factor_now;
+        finish_weight_q <= log_pass ? ONE : row_weight_now;
+        finish_eta_q    <= $signed({1'b0, row_index}) - centre_y_q;
+      end
+
+      // reference point of a Gauss-Newton pass
       if (take_centre) begin
         centre_x_q <= 5'((cx_q + 16'sd128) >>> 8);
         centre_y_q <= 4'((cy_q + 12'd128) >> 8);
@@ -1281,7 +1307,7 @@ module gss_fit_solver (
       if (take_shift_c)
         shift_c_q <= shift_c_next;
 
-      if (store_4 == STORE_NUMERATOR && index_4 == 3'd0 && determinant_q <= 0)
+      if (start_divide && determinant_q <= 0)
         failed_q <= 1'b1;
 
       if (align_now)
@@ -1307,23 +1333,25 @@ module gss_fit_solver (
         exponent_q <= level_q[20:16];
       end
 
-      // totals
-      if (finish_store_q != STORE_NONE) begin
-        case (finish_store_q)
-          STORE_FINISH_T0: b0_q <= plain_sum;
-          STORE_FINISH_T1: b1_q <= plain_sum;
-          STORE_FINISH_G0: a00_q <= plain_sum;
-          STORE_FINISH_G1: a01_q <= plain_sum;
-          default:         a11_q <= plain_sum;
-        endcase
-        case (finish_store_q)
-          STORE_FINISH_T0: b2_q <= eta_sum;
-          STORE_FINISH_T1: ;
-          STORE_FINISH_G0: a02_q <= eta_sum;
-          STORE_FINISH_G1: a22_q <= eta_sum;
-          default:         a12_q <= eta_sum;
-        endcase
-      end
+      // totals, a cycle after the finishing products complete
+      case (finish_store_q)
+        STORE_FINISH_T0: begin
+          b0_q <= add_total(b0_q, finish_plain_q, 1'b0);
+          b2_q <= add_total(b2_q, finish_eta_term_q, finish_negative_q);
+        end
+        STORE_FINISH_T1: b1_q <= add_total(b1_q, finish_plain_q, 1'b0);
+        STORE_FINISH_G0: begin
+          a00_q <= add_total(a00_q, finish_plain_q, 1'b0);
+          a02_q <= add_total(a02_q, finish_eta_term_q, finish_negative_q);
+          a22_q <= add_total(a22_q, finish_square_term_q, 1'b0);
+        end
+        STORE_FINISH_G1: begin
+          a01_q <= add_total(a01_q, finish_plain_q, 1'b0);
+          a12_q <= add_total(a12_q, finish_eta_term_q, finish_negative_q);
+        end
+        STORE_FINISH_G2: a11_q <= add_total(a11_q, finish_plain_q, 1'b0);
+        default: ;
+      endcase
 
       if (clear_totals || start_event) begin
         b0_q  <= '0;
@@ -1337,61 +1365,53 @@ module gss_fit_solver (
         a22_q <= '0;
       end
 
-      // argument chains
-      if (building_q) begin
-        if (build_step_q != 5'd12) begin
-          even_t_q <= even_t_q + even_d_q;
-          odd_t_q  <= odd_t_q + odd_d_q;
-          even_d_q <= even_d_q + chain_step;
-          odd_d_q  <= odd_d_q + chain_step;
-        end
-      end
-
       // products as they complete
       case (store_4)
-        STORE_KX2:   kx2_q <= 17'(store_rounded);
-        STORE_KY2:   ky2_q <= 17'(store_rounded);
-        STORE_GAIN_X: gain_x_q <= 25'(store_rounded);
-        STORE_GAIN_Y: gain_y_q <= 25'(store_rounded);
-        STORE_COFACTOR: begin
-          if (index_4 < 3'd3)
-            diagonal_q[index_4[1:0]] <= acc_q[47:0];
-          else
-            off_diagonal_q[2'(index_4 - 3'd3)] <= off_diagonal_next;
+        STORE_KX2:  kx2_q <= 17'(round_16);
+        STORE_KY2:  ky2_q <= 17'(round_16);
+        STORE_RKX2: rkx2_q <= 22'(round_16);
+        STORE_RKY2: rky2_q <= 22'(round_16);
+        STORE_GX:   gx_q <= 25'(round_17);
+        STORE_GY:   gy_q <= 25'(round_17);
+        STORE_COFACTOR:  cofactor_q[index_4] <= acc_q[47:0];
+        STORE_DETERMINANT:  determinant_q <= acc_q[49:0];
+        STORE_NUMERATOR: begin
+          numerator_q[index_4[1:0]]          <= acc_q[49] ? 49'(-acc_q) : acc_q[48:0];
+          numerator_negative_q[index_4[1:0]] <= acc_q[49];
         end
-        STORE_DETERMINANT: determinant_q <= acc_q[49:0];
-        STORE_NUMERATOR: numerator_negative_q[index_4[1:0]] <= acc_q[49];
-        STORE_CX_LOG, STORE_CX_STEP: cx_q <= clamp_scan(cx_next);
-        STORE_CY_LOG, STORE_CY_STEP: begin
-          if (cy_next < 0)
+        STORE_CX_LOG: cx_q <= clamp_scan(cx_log);
+        STORE_CY_LOG: begin
+          if (cy_log < 0)
             cy_q <= '0;
-          else if (cy_next > cy_high)
+          else if (cy_log > cy_high)
             cy_q <= cy_high[11:0];
           else
-            cy_q <= cy_next[11:0];
+            cy_q <= cy_log[11:0];
         end
         STORE_LEVEL: begin
-          if (level_sum < 0)
+          if (level_log < 0)
             level_q <= '0;
-          else if (level_sum > 38'sd1572863)
-            level_q <= 38'(LEVEL_MAX);
+          else if (level_log > 48'sd1572863)
+            level_q <= 34'(LEVEL_MAX);
           else
-            level_q <= level_sum;
+            level_q <= level_log[33:0];
         end
-        STORE_GAIN:  level_q <= level_sum;
-        STORE_U2:    u2_q <= acc_q[26:0];
-        STORE_W2:    w2_q <= acc_q[20:0];
-        STORE_PX: begin
-          odd_t_q  <= acc_q[43:0];
-          even_d_q <= (acc_q[43:0] << 1) + (44'(kx2_q) << 17);
-          odd_d_q  <= (acc_q[43:0] << 1) + (44'(kx2_q) << 17) + (44'(kx2_q) << 18);
+        STORE_GAIN: level_q <= 34'(alpha_q[0]) + round_8;
+        STORE_CX_STEP: cx_q <= clamp_scan(cx_step);
+        STORE_CY_STEP: begin
+          if (cy_step < 0)
+            cy_q <= '0;
+          else if (cy_step > cy_high)
+            cy_q <= cy_high[11:0];
+          else
+            cy_q <= cy_step[11:0];
         end
-        STORE_PY:    even_d_q <= acc_q[43:0];
-        STORE_TX: begin
-          even_t_q <= acc_q[43:0];
-          odd_t_q  <= odd_t_q + acc_q[43:0];
-        end
-        STORE_TY:    even_t_q <= acc_q[43:0];
+        STORE_U2: u2_q <= acc_q[26:0];
+        STORE_W2: w2_q <= acc_q[20:0];
+        STORE_PX: px_q <= acc_q[43:0];
+        STORE_PY: py_q <= acc_q[43:0];
+        STORE_TX: tx_q <= acc_q[43:0];
+        STORE_TY: ty_q <= acc_q[43:0];
         default: ;
       endcase
     end

@@ -237,7 +237,6 @@ module gss_fitter
   gss_fit_solver u_solver (
     .clk          (datapath_clk),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
     .start_event  (accept),
     .start_solve  (start_solve),
     .last_pass    (pass_q == 2'd2),
@@ -310,6 +309,7 @@ module gss_fitter
   logic [23:0] amplitude;
   logic [15:0] scan;
   logic [11:0] track;
+  logic [95:0] result_q;
 
   assign amplitude_wide    = 44'(mantissa) << exponent;
   assign amplitude_rounded = 25'((amplitude_wide + 44'd262144) >> 19);
@@ -318,10 +318,8 @@ module gss_fitter
   assign scan              = failed ? 16'($signed(best_x_q) * 16'sd256) : centre_scan;
   assign track             = failed ? {1'b0, best_row_q, 8'd0} : centre_track;
 
-  // The record is formed from registers that hold still while it is
-  // offered, since the datapath clock is off and no event can be accepted.
   assign result_valid = (state_q == STATE_OFFER);
-  assign result_data  = {event_q.track, event_q.angle, amplitude, scan, track, event_q.rows, event_q.clipped, !failed, 7'd0};
+  assign result_data  = result_q;
 
   // Rows are released after the result has been taken, one a cycle, while
   // the fitter may already work on the next event.
@@ -369,6 +367,7 @@ module gss_fitter
       sweep_count_q    <= '0;
       rows_swept_q     <= '0;
       rows_finished_q  <= '0;
+      result_q         <= '0;
     end else begin
       reads_early_q    <= (state_q == STATE_SOLVE) && (reads_early_q || (solver_building && (pass_q != 2'd2)));
       pending_1_q      <= read_taken;
@@ -418,7 +417,8 @@ module gss_fitter
         STATE_SOLVE: begin
           if (!solver_busy) begin
             if (pass_q == 2'd2) begin
-              state_q <= STATE_OFFER;
+              result_q <= {event_q.track, event_q.angle, amplitude, scan, track, event_q.rows, event_q.clipped, !failed, 7'd0};
+              state_q  <= STATE_OFFER;
             end else begin
               pass_q  <= pass_q + 1'b1;
               state_q <= STATE_SWEEP;
