@@ -96,9 +96,9 @@ The whole block has 83,367 cells without buffers and 11,721 flip-flops. In
 the fitter the solver takes 37,837 cells and each lane about 6,500.
 
 The plan estimated 31,200 cells with about 4,700 flip-flops. The fitter's
-parallel solver and the linker's two event queues account for most of the
-difference. A solver built around one shared multiplier, which the 750-cycle
-bound allows, is the open item for size.
+solver and lanes and the linker's two event queues account for most of the
+difference. A smaller solver, which the 750-cycle bound allows, is the open
+item for size.
 
 Unit interfaces
 ---------------
@@ -879,15 +879,13 @@ lane l of FIT_LANES takes the samples ``j = l, l + FIT_LANES, ...`` of the
 row in the capture registers, two cycles a sample (the value product and the
 weight product). A row therefore takes ``2 * 12 / FIT_LANES`` cycles, and the
 next row's read is issued two cycles before the row ends, so the lanes run
-without a gap. The solver's one multiplier finishes each row with its
-factors while the lanes work on the next one. Between the passes it forms
-the cofactors, the determinant and the three numerators, and each numerator
-starts a divider of its own as soon as it is ready (14 cycles, two quotient
-bits a cycle). The multiplier then updates the amplitude and centres and
-forms the start values of two argument chains, from which two exp units
-tabulate the next pass, two columns a cycle and then F and F2 of one row a
-cycle. The first row of the next pass is read while the tables are built.
-None of this depends on the lane count, so an event of ``n`` rows takes
+without a gap. The solver multiplier finishes each row with its factors
+while the lanes work on the next one. Between the passes the solver forms
+the cofactors, runs the three divisions in parallel (14 cycles, two quotient
+bits a cycle), updates the amplitude and centres, and tabulates the next
+pass, two columns a cycle. The first row of the next pass is read while the
+tables are built. None of this depends on the lane count, so an event of
+``n`` rows takes
 
 ``268 + 3 * n * 2 * 12 / FIT_LANES`` cycles
 
@@ -915,12 +913,9 @@ cycle to the transfer cycle without the cycles in which the result waits for
 1,500 / FIT_LANES.
 
 The lanes, tables and solver run on a clock that is gated off while no event
-is held. Within that clock the column table, the row table and the inputs of
-the row finishing have gates of their own, which open only in the cycles that
-load them, so these registers need no enables. The capture registers, the
-read port, the reporter service and the control run on the ungated clock.
-Reporter reads are granted only while the fitter has no row read pending or
-in the capture registers.
+is held. The capture registers, the read port, the reporter service and the
+control run on the ungated clock. Reporter reads are granted only while the
+fitter has no row read pending or in the capture registers.
 
 APB bridge and register file
 ----------------------------
