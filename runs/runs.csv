@@ -21,3 +21,4 @@ trial-ch-02,detailed placement,0.072,0.000,-0.678,3804,,,"as trial-ch-01 with th
 trial-ch-03,detailed placement,-1.597,-244.1,-0.672,3999,,,"as trial-ch-02 with a 40% limit east of the window pair too; dropped"
 synth-03,synthesis,0.000,,,,,1266770,"two fitter lanes: 86892 cells, 11721 registers; u_fitter 53921 cells, of which the solver 37837"
 flow-07,detailed placement,-0.289,-4.033,-0.662,4053,,1525341,"two lanes, channel of trial-ch-02; all flow checks pass, early sign-off PARTIAL with every judged check passing, equivalence proved"
+solver-01,detailed placement,-1.626,-41.904,-0.697,,,1410019,"reworked fitter solver (46772 cells in u_fitter); level_q path through 37 cells; rework taken back out"
