@@ -15,10 +15,9 @@ u_fitter cells              53,921        46,772
 placed cell area (um2)      1,525,341     1,410,019
 setup WNS (ns)              -0.289        -1.626
 setup TNS (ns)              -4.03         -41.9
-failing endpoints           few           30
 ==========================  ============  ============
 
-Every failing endpoint is a bit of ``u_fitter.u_solver.level_q``. The worst
+All 30 failing endpoints are bits of ``u_fitter.u_solver.level_q``. The worst
 path runs from ``u_solver.store_4[4]`` through 37 cells of the block-scaling
 level logic to ``level_q[2]``::
 
