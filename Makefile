@@ -59,7 +59,47 @@ $(FLOW)/4_detail_place.odb: $(FLOW)/3_scan.odb $(STAMPS)/detail_place.sha
 	$(call layout,flow/detail_place.tcl,$(LOGS)/4_detail_place.log)
 
 # The clock tree, routing and GDS stages start from 4_detail_place.odb and
-# end in 6_final.def, which the sign-off configuration names.
+# end in 8_final.def and 8_final.gds, which the sign-off configuration names.
+
+# Clock trees, routing, final database and GDS
+include tools/backend.mk
+
+BACKEND := flow/corners.tcl flow/stage_report.tcl tools/layout_hooks.tcl tools/backend.mk
+STAMP_cts := $(BACKEND) flow/cts.tcl $(CONSTRAINTS)
+STAMP_global_route := $(BACKEND) flow/global_route.tcl constraints/func.sdc
+STAMP_detail_route := $(BACKEND) flow/detail_route.tcl constraints/func.sdc
+STAMP_finish := $(BACKEND) flow/finish.tcl constraints/func.sdc
+STAMP_gds := flow/gds.py
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM)/lef/%.lef)
+GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(MACROS:%=$(SRAM)/gds/%.gds)
+
+.PHONY: cts global-route route final gds
+cts: $(FLOW)/5_cts.odb
+global-route: $(FLOW)/6_global_route.odb
+route: $(FLOW)/7_detail_route.odb
+final: $(FLOW)/8_final.def
+gds: $(FLOW)/8_final.gds
+
+$(FLOW)/5_cts.odb: $(FLOW)/4_detail_place.odb $(STAMPS)/cts.sha
+	$(call backend_layout,flow/cts.tcl,$(LOGS)/5_cts.log)
+
+$(FLOW)/6_global_route.odb: $(FLOW)/5_cts.odb $(STAMPS)/global_route.sha
+	$(call backend_layout,flow/global_route.tcl,$(LOGS)/6_global_route.log)
+
+# Stops on a global route with overflow
+$(FLOW)/7_detail_route.odb: $(FLOW)/6_global_route.odb $(STAMPS)/detail_route.sha
+	$(call backend_layout,flow/detail_route.tcl,$(LOGS)/7_detail_route.log)
+
+$(FLOW)/8_final.def: $(FLOW)/7_detail_route.odb $(STAMPS)/finish.sha
+	$(call backend_layout,flow/finish.tcl,$(LOGS)/8_final.log)
+
+$(FLOW)/8_final.gds: $(FLOW)/8_final.def $(STAMPS)/gds.sha
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/8_final.def -rd out=$@ \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(LOGS)/8_gds.log 2>&1 || (tail -20 $(LOGS)/8_gds.log; false)
 
 # Placed timing at the slow corner
 $(FLOW)/reports/timing.rpt: $(FLOW)/4_detail_place.odb $(STAMPS)/timing.sha

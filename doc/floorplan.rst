@@ -60,16 +60,17 @@ pipeline (144,690 um2) at a density of 0.55 over the full core width. That
 gives 31 rows, below the least of 40 rows (151.20 um) that the script allows
 so that each of the band's five lanes keeps eight rows.
 
-The window column takes what remains above the merge band, less two rows of
-channel. Its four macros need 32 rows each (118.78 um rounded up), and the two
-fitter bands share the rest:
+The window column takes what remains above the merge band, less six rows of
+channel, through which the wires from band B turn round the west end of
+``u_window3`` into the merge band. Its four macros need 32 rows each
+(118.78 um rounded up), and the two fitter bands share the rest:
 
 .. code-block:: text
 
-   (407 - 40 - 2 - 4 x 32) / 2 = 118 rows = 446.04 um
+   (407 - 40 - 6 - 4 x 32) / 2 = 116 rows = 438.48 um
 
-Each fitter band is then 784.48 x 446.04 um (349,900 um2). Both bands
-together hold 699,800 um2 against the fitter's 807,758 um2 of cells, so even
+Each fitter band is then 784.48 x 438.48 um (344,000 um2). Both bands
+together hold 688,000 um2 against the fitter's 807,758 um2 of cells, so even
 at full density the fitter spills west of the window column, into the space
 between the columns. The linker band between the descriptor macros is made
 the same height as fitter band A, so both pairs share their rows.
@@ -84,21 +85,25 @@ the bottom edge, so R0 faces them south and MX north.
 ================  ===========  ==================  ===============================
 Macro             Orientation  Origin (um)         Faces
 ================  ===========  ==================  ===============================
-u_window0         R0           1476.00 1425.06     fitter band A, from above
-u_window1         MX           1476.00 858.06      fitter band A, from below
-u_window2         R0           1476.00 737.10      fitter band B, from above
-u_window3         MX           1476.00 170.10      fitter band B, from below
-u_descriptor0     R0           859.20 1425.06      linker band, from above
-u_descriptor1     MX           859.20 858.06       linker band, from below
+u_window0         R0           1400.64 1425.06     fitter band A, from above
+u_window1         MX           1400.64 865.62      fitter band A, from below
+u_window2         R0           1400.64 744.66      fitter band B, from above
+u_window3         MX           1400.64 185.22      fitter band B, from below
+u_descriptor0     R0           783.84 1425.06      linker band, from above
+u_descriptor1     MX           783.84 865.62       linker band, from below
 ================  ===========  ==================  ===============================
 
-The window column ends 55 um from the east edge, which leaves a channel for the
-event outputs. The window pair ``u_window1`` and ``u_window2`` stands back to
-back, a wall of 785 x 240 um that no vertical wire can cross, since the SRAMs
-block Metal1 to Metal4. The fitter is wired between its two bands around that
-wall, so the descriptor pair stands 200 um west of the window column, and the
-cell density in that channel is limited to 40% from the bottom of
-``u_window2`` to the top of ``u_descriptor1``. The APB bridge, the register
+The window pair ``u_window1`` and ``u_window2`` stands back to back, a wall
+of 785 x 240 um that no vertical wire can cross, since the SRAMs block Metal1
+to Metal4 and Metal5 runs east to west. Every wire between the two fitter
+bands goes round that wall, up one of the channels beside it. The window
+column therefore ends 130 um from the east edge, and the east channel holds
+no cells from one row below the pair to one row above it. The descriptor pair
+stands 200 um west of the window column, and the cell density in that channel
+is limited to 40% from the bottom of ``u_window2`` to the top of
+``u_descriptor1``. With the column 55 um from the edge, as first planned, the
+global route left about 4,000 tracks of overflow, 2,400 of them in the east
+channel, and at 130 um none there (see the run record route-01). The APB bridge, the register
 file and the regression engine fill the west part of the core, and the
 detector, linker and the fitter's control and solver fill the space between
 the columns. Each macro has a hard keep-out of one row (3.78 um) around it,
@@ -160,8 +165,11 @@ and the logic of each stage falls between two slices. For example, stage 3 of
 collector 0 (54 flops) takes nine flops a row over six rows, 172.8 um wide.
 
 The accumulators of fitter lane i (``u_fitter/gen_lane[i].u_lane/acc_q``)
-are placed in the middle rows of fitter band A for the first half of the lanes
-and band B for the rest, with the band's width shared between its lanes. Their
+are placed in the middle rows of the fitter bands. Band B holds two lanes and
+band A any others (lane 0 at three or four lanes), with the band's width
+shared between its lanes.
+The row sums add the 200-bit sums of every lane, so lanes in different bands
+would send one of those buses round the window pair. Their
 flops abut, and a hard keep-out covers the rest of each slice row, so the
 lane's multipliers stay out of those rows. A keep-out over the whole slice
 would lie over the fixed flops, which the legality check refuses, and a soft
@@ -201,7 +209,87 @@ The chains are two and a half times the 660 flops of the plan, because the
 block holds 11,721 flops against the 4,700 that were planned, most of the
 difference in the fitter.
 
-Repair then builds the buffer tree on ``scan_en`` before detailed placement.
+Repair buffers ``scan_en`` before detailed placement, and the clock-tree stage
+builds its tree anew (see below).
+
+Clock trees
+-----------
+
+Both clocks get a buffer tree from the tree builder, with leaf clusters of at
+most eight sinks and 60 um across, since the kit's Liberty limits every net,
+clocks included, to a fanout of eight. The SRAMs' clock pins are sinks of the
+``core_clk`` tree like the registers, so each macro is clocked with the
+capture registers beside its ``A_DOUT`` pins. The skew is bounded at 0.25 ns,
+which keeps the builder from spending skew on data paths, where the port
+budgets and the hold of the SRAM inputs would pay for it. With the RTL at two
+fitter lanes (86,892 cells) the trees came out as follows (run route-01):
+
+=========  ======  ===============  ======  ================  ==========
+Clock      Sinks   Clock buffers    Levels  Latency (slow)    Tree skew
+=========  ======  ===============  ======  ================  ==========
+core_clk   11,639  3,296            up to   1.65 to 1.90 ns   248 ps
+                                    11
+apb_clk    88      41               5       0.76 to 0.77 ns   8 ps
+=========  ======  ===============  ======  ================  ==========
+
+Once the trees stand, the stage sets ``clock_tree_built`` and reads the
+functional constraints again, so the port budgets count from the mean clock
+arrival at the registers, as sign-off counts them.
+
+The resets and ``scan_en`` are not clocks, but each reaches about 11,000 pins
+(every flop has a clear pin and a scan enable). Repair buffers such a net as
+a chain, which on the core reset was 28 stages deep. The clock-tree stage
+takes out every buffer and inverter behind the net's driver (the reset
+synchronizer's bypass mux, or the ``scan_en`` port), groups the pins by place
+into clusters of at most eight, puts a buffer in the middle of each cluster
+and repeats with those buffers. The core reset's 11,598 clear pins then hang
+on four levels of 1,658 buffers, where repair had strung 2,169.
+
+Timing is then repaired at both corners. Setup is repaired at the slow
+corner, and hold at the slow and fast corners with a margin of 0.1 ns, which
+covers the step from estimated to extracted wires. The SRAM inputs need about
+0.97 ns of hold at the slow corner and 0.42 ns at the fast one, which the
+repair gives them with delay cells. The router's own cures against crosstalk
+are turned off (``tools/layout_hooks.tcl``), because no limit asks for them.
+
+Routing
+-------
+
+Signals and clocks route on Metal2 to Metal5. Metal1 holds the cells' pins
+and rails, and TopMetal1 the supply straps. The tracks are those of the
+floorplan (0.48 um across, 0.42 um along the rows). The global route keeps 80%
+of the tracks on Metal2 and Metal3, the rest being left for pin access, and
+85% on Metal4 and Metal5 (``flow/route_layers.tcl``).
+
+The window column shapes the route. Vertical wires can use only Metal2 and
+Metal4, and neither crosses an SRAM, so every wire between the two fitter
+bands passes the back-to-back pair ``u_window1`` and ``u_window2`` in one of
+the channels beside it. Most of these wires have their pins in the east half
+of the bands, so they take the east channel, about 360 of them at the
+middle of the pair. That channel is 130 um wide and holds no cells beside
+the pair, which gives it about 420 tracks on Metal2 and Metal4 together.
+Cells in a 40 um strip along the column's west edge are kept to 40% density,
+and six rows separate the merge band from ``u_window3``, so that wires can
+turn round the west ends of the macros. The
+two fitter lanes stand side by side in band B, so that their sums meet
+without crossing the pair, and only the capture registers of ``u_window0``
+and ``u_window1`` send data across it.
+
+The global-route stage repairs setup and hold on the routes, puts antenna
+diodes (``sg13g2_antennanp``) on the nets that need them with a margin of 30%
+on the ratio, and routes once more in full. Detailed routing starts only from
+a global route without overflow. Fill cells (``sg13g2_fill_1`` to ``_8``)
+go in before it. Decap cells are left out, because they break the kit's rule
+M1.b. The final stage writes the database, DEF and netlist that sign-off
+reads before any extraction, since extraction drops the router's patches.
+
+The GDS is merged by KLayout (``flow/gds.py``) with the flow platform's
+technology file, the LEF views named relative to the DEF's folder (KLayout
+resolves them from there, and drops the vias without an error otherwise), the
+platform's cell layouts and the kit's SRAM layouts. The platform's layer map
+writes pin shapes on the drawing datatype as well as the pin datatype, and
+the script copies the block's port shapes there again so that the decks see
+their metal.
 
 Checks
 ------

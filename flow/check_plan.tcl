@@ -52,8 +52,9 @@ foreach inst $windows {
         fail "macros: [$inst getName] is out of the window column"
     }
 }
-if {[um [expr {[$core xMax] - [[[lindex $windows 0] getBBox] xMax]}]] > 60.0} {
-    fail "macros: the window column is more than 60 um from the east edge"
+# The east channel beside the window pair is 130 um wide (floorplan)
+if {[um [expr {[$core xMax] - [[[lindex $windows 0] getBBox] xMax]}]] > 135.0} {
+    fail "macros: the window column is more than 135 um from the east edge"
 }
 if {[[[lindex $descriptors 0] getBBox] xMax] >= $column_x} {
     fail "macros: the descriptor pair is not west of the window column"

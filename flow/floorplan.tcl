@@ -88,7 +88,10 @@ set merge_top [expr {$core_y0 + $merge_rows * $row_height}]
 # Window macros stand in one column near the east edge in facing pairs, so
 # each fitter band has A_DOUT pins above and below it. The descriptor pair
 # faces the linker band west of them. Bottoms sit on row edges.
-set east_channel 55.0
+# The back-to-back pair u_window1 and u_window2 lets no vertical wire pass,
+# so the fitter's wires between the bands take the channels on either side.
+# The east one is 130 um wide and holds no cells beside the pair.
+set east_channel 130.0
 set desc_channel 200.0
 foreach inst $macros {
     dict set macro_by_name [$inst getName] $inst
@@ -107,8 +110,10 @@ set window_x [expr {$core_x0 + floor(($window_x - $core_x0) / $site_width) * $si
 set descriptor_x [expr {$window_x - $desc_channel - $descriptor_width}]
 set descriptor_x [expr {$core_x0 + floor(($descriptor_x - $core_x0) / $site_width) * $site_width}]
 
-# The fitter bands share what the column leaves above the merge band
-set column_rows [expr {$rows - $merge_rows - 2}]
+# The fitter bands share what the column leaves above the merge band. Six
+# rows between the merge band and the lowest window macro let the wires
+# from band B turn round the macro's west end into the merge band.
+set column_rows [expr {$rows - $merge_rows - 6}]
 set band_rows [expr {int(floor(($column_rows - 4 * $macro_rows) / 2.0))}]
 set top_row [expr {$rows - $macro_rows}]
 set window_rows [list $top_row \
@@ -141,12 +146,22 @@ foreach inst $macros {
         [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
 }
 # North-south wires between the fitter bands pass the back-to-back window
-# pair in the channel west of it, so cells there are kept thin.
+# pair in the channels beside it. Cells in the west one are kept thin, and
+# the east one beside the pair holds none.
 set descriptor_low [[dict get $macro_by_name [lindex $descriptors 1]] getBBox]
 set window_low [[dict get $macro_by_name [lindex $windows 2]] getBBox]
 create_blockage -max_density 40 -region [list \
     [expr {[$descriptor_low xMax] / double($dbu) + $halo}] [expr {[$window_low yMin] / double($dbu)}] \
     [expr {$window_x - $halo}] [expr {[$descriptor_low yMax] / double($dbu)}]]
+# Wires round the west ends of the window macros turn next to the column,
+# so cells in a 40 um strip along its west edge, merge band included, are
+# kept thin too.
+create_blockage -max_density 40 -region [list \
+    [expr {$window_x - 40.0}] $core_y0 [expr {$window_x - $halo}] $core_y1]
+set window_high [[dict get $macro_by_name [lindex $windows 1]] getBBox]
+create_blockage -region [list \
+    [expr {[$window_high xMax] / double($dbu)}] [expr {[$window_low yMin] / double($dbu) - $halo}] \
+    $core_x1 [expr {[$window_high yMax] / double($dbu) + $halo}]]
 cut_rows
 
 # Pins

@@ -100,9 +100,12 @@ dict for {key insts} $merge_flops {
 # The lanes share the two fitter bands, and each slice sits mid-band. Its
 # flops abut, and hard keep-outs cover the rest of each slice row, so the
 # lanes' multipliers stay out of the slice rows.
+# The row sums add the sums of every lane, 200 bits each, and no vertical
+# wire crosses the back-to-back window pair between the bands. Band B
+# therefore holds two lanes side by side, and band A any further ones.
 set accumulators [flops_by {^u_fitter\.gen_lane\[([0-9]+)\]\.u_lane\.acc_q}]
 set lanes [lsort -integer [dict keys $accumulators]]
-set lanes_in_a [expr {([llength $lanes] + 1) / 2}]
+set lanes_in_a [expr {max(0, [llength $lanes] - 2)}]
 foreach lane $lanes {
     if {$lane < $lanes_in_a} {
         set band $band_a

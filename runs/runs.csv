@@ -22,3 +22,11 @@ trial-ch-03,detailed placement,-1.597,-244.1,-0.672,3999,,,"as trial-ch-02 with 
 synth-03,synthesis,0.000,,,,,1266770,"two fitter lanes: 86892 cells, 11721 registers; u_fitter 53921 cells, of which the solver 37837"
 flow-07,detailed placement,-0.289,-4.033,-0.662,4053,,1525341,"two lanes, channel of trial-ch-02; all flow checks pass, early sign-off PARTIAL with every judged check passing, equivalence proved"
 solver-01,detailed placement,-1.626,-41.904,-0.697,,,1410019,"reworked fitter solver (46772 cells in u_fitter); level_q path through 37 cells; rework taken back out"
+route-base,global route,-3.683,-148.7,-0.409,3998,,,"flow-07 placement, clock trees and reset and scan-enable trees; unrepaired timing at global route"
+route-fp1,global route,-0.737,-7.85,0.210,4168,,,"descriptor pair 600 um west of the window column; repaired at global route"
+route-fp2,global route,,,,5940,,,"east channel 100 um with no cells beside the window pair; trial route"
+route-fp3,global route,,,,4574,,,"both lanes' accumulators in band B; trial route"
+route-fp4,global route,-1.473,,,89000,,,"lanes fenced into band B; dropped"
+route-fp5,global route,,,,897,,,"fp3 with the 100 um channel and Metal2 at 0.3; trial route"
+route-fp6,global route,0.038,0.000,0.100,253,,,"fp3 with a 130 um channel; repaired at global route"
+route-01,global route,-0.192,-0.257,0.036,65,,1583494,"130 um east channel, lanes in band B, 40% strip west of the column, six rows under u_window3; flow checks pass; not routed in detail"

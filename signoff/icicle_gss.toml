@@ -1,9 +1,24 @@
 include = "signoff/icicle_gss.limits.toml"
 design = "design.json"
 
+# The flow's build folder; a layout built elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/icicle_gss.v"
-def = "build/flow/6_final.def"
+synth = "$flow/synth/icicle_gss.v"
+def = "$flow/8_final.def"
+gds = "$flow/8_final.gds"
+
+# Activity for power and drop comes from the sustained workload run
+[power]
+mode = "func"
+workload = "test=workload"
+
+# The extra rules of the kit's deck run on one core and are left out above
+# 10,000 cells at a release too
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

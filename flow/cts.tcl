@@ -1,0 +1,178 @@
+# Reset and scan enable trees, clock trees, and timing repair at both corners
+source flow/corners.tcl
+source flow/stage_report.tcl
+
+read_db $flow_dir/4_detail_place.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+source $::env(LAYOUT_HOOKS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Buffer trees for the resets and scan_en
+# Repair buffers these nets as chains, about 28 stages deep on the core
+# reset. We take out every buffer and inverter behind the net's own driver,
+# cluster the loads by place into groups of at most eight (the kit's fanout
+# limit), put a buffer in the middle of each group, and repeat with those
+# buffers up to the driver. Loads that sat behind an odd number of inverters
+# get a tree of their own behind one inverter.
+proc tree_loads {net inverted} {
+    set loads {}
+    set repeaters {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+            lappend repeaters $inst
+            set output [expr {$kind eq "buf" ? "X" : "Y"}]
+            lassign [tree_loads [[$inst findITerm $output] getNet] [expr {$inverted ^ ($kind eq "inv")}]] inner_loads inner_repeaters
+            lappend loads {*}$inner_loads
+            lappend repeaters {*}$inner_repeaters
+        } else {
+            lappend loads [list $iterm $inverted]
+        }
+    }
+    list $loads $repeaters
+}
+
+proc split_groups {points size} {
+    if {[llength $points] <= $size} { return [list $points] }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    # halves in multiples of the group size, so the groups come out full
+    set half [expr {max(1, ([llength $sorted] / 2 + $size - 1) / $size) * $size}]
+    if {$half >= [llength $sorted]} { set half [expr {[llength $sorted] / 2}] }
+    concat [split_groups [lrange $sorted 0 $half-1] $size] [split_groups [lrange $sorted $half end] $size]
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc place_cell {master_name name x y} {
+    global block
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc build_tree {net iterms prefix} {
+    global block tree_cells
+    set points [lmap iterm $iterms { concat [center [$iterm getInst]] [list $iterm] }]
+    set level 0
+    while {[llength $points] > 8} {
+        set master [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+        set next {}
+        foreach group [split_groups $points 8] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+            set name ${prefix}_${level}_[incr tree_cells]
+            set buffer [place_cell $master $name $x $y]
+            set branch [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm X] connect $branch
+            foreach point $group {
+                [lindex $point 2] disconnect
+                [lindex $point 2] connect $branch
+            }
+            lappend next [list $x $y [$buffer findITerm A]]
+        }
+        set points $next
+        incr level
+    }
+    foreach point $points {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $net
+    }
+    return $level
+}
+
+proc rebuild_tree {net prefix} {
+    global tree_cells
+    lassign [tree_loads $net 0] loads repeaters
+    foreach inst $repeaters {
+        foreach iterm [$inst getITerms] {
+            set inner [$iterm getNet]
+            if {[$iterm isOutputSignal] && $inner ne "NULL"} { odb::dbNet_destroy $inner }
+        }
+        odb::dbInst_destroy $inst
+    }
+    set upright [lmap load $loads { if {[lindex $load 1]} continue; lindex $load 0 }]
+    set inverted [lmap load $loads { if {![lindex $load 1]} continue; lindex $load 0 }]
+    set tree_cells 0
+    set levels [build_tree $net $upright $prefix]
+    if {[llength $inverted]} {
+        lassign [center [[lindex $inverted 0] getInst]] x y
+        set inverter [place_cell sg13g2_inv_4 ${prefix}_inverter $x $y]
+        [$inverter findITerm A] connect $net
+        set inverted_net [odb::dbNet_create $::block ${prefix}_inverted]
+        [$inverter findITerm Y] connect $inverted_net
+        build_tree $inverted_net $inverted ${prefix}_inverted
+    }
+    puts "tree $prefix: [llength $upright] loads and [llength $inverted] inverted, [llength $repeaters] repeaters removed, $tree_cells buffers placed, $levels levels"
+}
+
+# The reset trees start behind the synchronizers' bypass muxes, which
+# repair may have put behind buffers of their own
+proc bypass_mux {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_mux2* $master]} { return $inst }
+        if {[string match sg13g2_buf_* $master]} {
+            set mux [bypass_mux [[$inst findITerm X] getNet]]
+            if {$mux ne ""} { return $mux }
+        }
+    }
+    return ""
+}
+foreach {sync prefix} {u_core_reset core_reset u_apb_reset apb_reset} {
+    set second [$block findInst "$sync.second\$_DFF_PN0_"]
+    set mux [bypass_mux [[$second findITerm Q] getNet]]
+    if {$mux eq ""} { error "cts: no bypass mux behind $sync" }
+    rebuild_tree [[$mux findITerm X] getNet] $prefix
+}
+# scan_en has no port buffer: both modes hold it by case analysis.
+set scan_enable [[$block findBTerm scan_en] getNet]
+rebuild_tree $scan_enable scan_enable
+global_connect
+detailed_placement
+
+# Clock trees
+# Leaf clusters of at most eight sinks keep the kit's fanout limit, and a
+# bound on skew keeps the builder from spending skew on data paths, which
+# the port budgets and the window macros' hold would pay for.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -max_skew 0.25 -apply_ndr root_only
+
+# Port budgets count from the mean arrival once the tree stands
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+stage_report 5_cts_tree
+
+# Repair at both corners
+# Hold into the SRAMs takes about 0.97 ns at the slow corner and 0.42 ns at
+# the fast one. The margin of 0.1 ns covers the change from estimated to
+# extracted wires.
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_report 5_cts
+
+write_db $flow_dir/5_cts.odb

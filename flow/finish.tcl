@@ -1,0 +1,21 @@
+# Checks of the routed layout, and the database, DEF and netlist for sign-off
+source flow/corners.tcl
+source flow/stage_report.tcl
+
+read_db $flow_dir/7_detail_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+check_placement -verbose
+check_antennas -report_file $flow_dir/reports/antennas.rpt
+
+# Written before extraction, which drops the router's patches
+write_db $flow_dir/8_final.odb
+write_def $flow_dir/8_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_dir/8_final.v
+
+# Routed timing on extracted wires at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+stage_report 8_final
