@@ -375,23 +375,34 @@ module gss_fit_solver (
     endcase
   endfunction
 
-  function automatic logic [4:0] source_shift(input logic [5:0] source);
-    if (source >= SOURCE_A00 && source <= SOURCE_A22)
-      return shift_a_q;
-    else if (source >= SOURCE_C00 && source <= SOURCE_C12)
-      return shift_c_q;
-    else if (source >= SOURCE_B0 && source <= SOURCE_B2)
-      return shift_b_q;
-    else
-      return 5'd0;
+  // Operand fetch from a registered one-hot select: the value is an AND-OR
+  // of the sources, scaled by the block shift of the source's group (A, B
+  // or C). Off-diagonal cofactors are scaled by the shift of the diagonal
+  // ones, so they are limited to 24 bits, which a positive definite system
+  // never needs. The group and the clamp come registered with the select, so
+  // no source code is decoded on the way to the multiplier (run route-06).
+  function automatic logic [2:0] source_group(input logic [5:0] source);
+    return {source >= SOURCE_B0 && source <= SOURCE_B2,
+            source >= SOURCE_C00 && source <= SOURCE_C12,
+            source >= SOURCE_A00 && source <= SOURCE_A22};
   endfunction
 
-  // Off-diagonal cofactors are scaled by the shift of the diagonal ones, so
-  // they are limited to 24 bits, which a positive definite system never needs.
-  function automatic logic signed [47:0] fetch(input logic [5:0] source, input logic signed [47:0] value);
+  function automatic logic source_clamped(input logic [5:0] source);
+    return source >= SOURCE_C01 && source <= SOURCE_C12;
+  endfunction
+
+  function automatic logic signed [47:0] fetch_selected(input logic [47:0] select, input logic [2:0] group,
+                                                       input logic clamp, input logic operand_a);
+    logic signed [47:0] value;
+    logic [4:0]         shift;
     logic signed [47:0] scaled;
-    scaled = value >>> source_shift(source);
-    if (source >= SOURCE_C01 && source <= SOURCE_C12) begin
+    value = '0;
+    for (int source = 1; source < 48; source++)
+      if (select[source])
+        value = value | (operand_a ? source_a_value(6'(source)) : source_b_value(6'(source)));
+    shift = ({5{group[0]}} & shift_a_q) | ({5{group[1]}} & shift_c_q) | ({5{group[2]}} & shift_b_q);
+    scaled = value >>> shift;
+    if (clamp) begin
       if (scaled > 48'sd8388607)
         scaled = 48'sd8388607;
       else if (scaled < -48'sd8388608)
@@ -401,9 +412,404 @@ module gss_fit_solver (
   endfunction
 
   // program steps
+  typedef struct packed {
+    logic issue;
+    logic [5:0] source_a;
+    logic [5:0] source_b;
+    logic negate;
+    logic load;
+    logic [4:0] store;
+    logic [2:0] store_index;
+    logic last_step;
+    logic take_shift_ab;
+    logic take_shift_c;
+    logic start_divide;
+    logic align_now;
+    logic [1:0] align_index;
+    logic take_exp;
+    logic normalise_level;
+    logic start_builder;
+    logic start_reciprocal;
+    logic clear_totals;
+    logic take_centre;
+  } step_control_t;
+
+  // What each step of a program does. The operand sources are also decoded
+  // from the next step and registered, so the operand fetch starts from
+  // flip-flops rather than from the program counter's decoder.
+  function automatic step_control_t step_control(input logic [2:0] prog, input logic [6:0] step,
+                                                 input logic pass_is_log, input logic pass_is_last);
+    step_control_t c;
+      c.issue            = 1'b0;
+      c.source_a         = SOURCE_ZERO;
+      c.source_b         = SOURCE_ZERO;
+      c.negate           = 1'b0;
+      c.load             = 1'b1;
+      c.store            = STORE_NONE;
+      c.store_index      = '0;
+      c.last_step        = 1'b0;
+      c.take_shift_ab   = 1'b0;
+      c.take_shift_c    = 1'b0;
+      c.start_divide     = 1'b0;
+      c.align_now        = 1'b0;
+      c.align_index      = '0;
+      c.take_exp         = 1'b0;
+      c.normalise_level  = 1'b0;
+      c.start_builder    = 1'b0;
+      c.start_reciprocal = 1'b0;
+      c.clear_totals     = 1'b0;
+      c.take_centre     = 1'b0;
+      case (prog)
+        PROGRAM_SETUP: begin
+          case (step)
+            7'd0: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_KX;
+              c.source_b = SOURCE_LOG2E;
+              c.store    = STORE_KX2;
+            end
+            7'd1: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_KY;
+              c.source_b = SOURCE_LOG2E;
+              c.store    = STORE_KY2;
+            end
+            7'd5: c.last_step = 1'b1;
+            default: ;
+          endcase
+        end
+
+        PROGRAM_FINISH: begin
+          c.issue       = (step <= 7'd4);
+          c.source_b    = (step <= 7'd1) ? SOURCE_FACTOR : SOURCE_WEIGHT;
+          c.last_step   = (step == 7'd4);
+          case (step)
+            7'd0: begin
+              c.source_a = SOURCE_ROW0;
+              c.store    = STORE_FINISH_T0;
+            end
+            7'd1: begin
+              c.source_a = SOURCE_ROW1;
+              c.store    = STORE_FINISH_T1;
+            end
+            7'd2: begin
+              c.source_a = SOURCE_ROW2;
+              c.store    = STORE_FINISH_G0;
+            end
+            7'd3: begin
+              c.source_a = SOURCE_ROW3;
+              c.store    = STORE_FINISH_G1;
+            end
+            default: begin
+              c.source_a = SOURCE_ROW4;
+              c.store    = STORE_FINISH_G2;
+            end
+          endcase
+        end
+
+        PROGRAM_SOLVE: begin
+          case (step)
+            7'd4: c.take_shift_ab = 1'b1;
+
+            // cofactors, two products each
+            7'd5: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_A11;
+              c.source_b = SOURCE_A22;
+            end
+            7'd6: begin
+              c.issue       = 1'b1;
+              c.source_a    = SOURCE_A12;
+              c.source_b    = SOURCE_A12;
+              c.negate      = 1'b1;
+              c.load        = 1'b0;
+              c.store       = STORE_COFACTOR;
+              c.store_index = 3'd0;
+            end
+            7'd7: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_A00;
+              c.source_b = SOURCE_A22;
+            end
+            7'd8: begin
+              c.issue       = 1'b1;
+              c.source_a    = SOURCE_A02;
+              c.source_b    = SOURCE_A02;
+              c.negate      = 1'b1;
+              c.load        = 1'b0;
+              c.store       = STORE_COFACTOR;
+              c.store_index = 3'd1;
+            end
+            7'd9: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_A00;
+              c.source_b = SOURCE_A11;
+            end
+            7'd10: begin
+              c.issue       = 1'b1;
+              c.source_a    = SOURCE_A01;
+              c.source_b    = SOURCE_A01;
+              c.negate      = 1'b1;
+              c.load        = 1'b0;
+              c.store       = STORE_COFACTOR;
+              c.store_index = 3'd2;
+            end
+            7'd11: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_A02;
+              c.source_b = SOURCE_A12;
+            end
+            7'd12: begin
+              c.issue       = 1'b1;
+              c.source_a    = SOURCE_A01;
+              c.source_b    = SOURCE_A22;
+              c.negate      = 1'b1;
+              c.load        = 1'b0;
+              c.store       = STORE_COFACTOR;
+              c.store_index = 3'd3;
+            end
+            7'd13: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_A01;
+              c.source_b = SOURCE_A12;
+            end
+            7'd14: begin
+              c.issue       = 1'b1;
+              c.source_a    = SOURCE_A02;
+              c.source_b    = SOURCE_A11;
+              c.negate      = 1'b1;
+              c.load        = 1'b0;
+              c.store       = STORE_COFACTOR;
+              c.store_index = 3'd4;
+            end
+            7'd15: begin
+              c.issue         = 1'b1;
+              c.source_a      = SOURCE_A01;
+              c.source_b      = SOURCE_A02;
+              c.take_shift_c = 1'b1;
+            end
+            7'd16: begin
+              c.issue       = 1'b1;
+              c.source_a    = SOURCE_A00;
+              c.source_b    = SOURCE_A12;
+              c.negate      = 1'b1;
+              c.load        = 1'b0;
+              c.store       = STORE_COFACTOR;
+              c.store_index = 3'd5;
+            end
+
+            // determinant and numerators, three products each, begun as
+            // soon as the diagonal cofactors have set the block shift
+            7'd17: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_A00;
+              c.source_b = SOURCE_C00;
+            end
+            7'd18: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_A01;
+              c.source_b = SOURCE_C01;
+              c.load     = 1'b0;
+            end
+            7'd19: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_A02;
+              c.source_b = SOURCE_C02;
+              c.load     = 1'b0;
+              c.store    = STORE_DETERMINANT;
+            end
+            7'd20: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_C00;
+              c.source_b = SOURCE_B0;
+            end
+            7'd21: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_C01;
+              c.source_b = SOURCE_B1;
+              c.load     = 1'b0;
+            end
+            7'd22: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_C02;
+              c.source_b = SOURCE_B2;
+              c.load     = 1'b0;
+              c.store    = STORE_NUMERATOR;
+              c.store_index = 3'd0;
+            end
+            7'd23: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_C01;
+              c.source_b = SOURCE_B0;
+            end
+            7'd24: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_C11;
+              c.source_b = SOURCE_B1;
+              c.load     = 1'b0;
+            end
+            7'd25: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_C12;
+              c.source_b = SOURCE_B2;
+              c.load     = 1'b0;
+              c.store    = STORE_NUMERATOR;
+              c.store_index = 3'd1;
+            end
+            7'd26: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_C02;
+              c.source_b = SOURCE_B0;
+            end
+            7'd27: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_C12;
+              c.source_b = SOURCE_B1;
+              c.load     = 1'b0;
+            end
+            7'd28: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_C22;
+              c.source_b = SOURCE_B2;
+              c.load     = 1'b0;
+              c.store    = STORE_NUMERATOR;
+              c.store_index = 3'd2;
+            end
+
+            // centre gains for this pass
+            7'd29: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_RKX;
+              c.source_b = pass_is_log ? SOURCE_LN2 : SOURCE_RECIPROCAL;
+              c.store    = pass_is_log ? STORE_RKX2 : STORE_GX;
+            end
+            7'd30: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_RKY;
+              c.source_b = pass_is_log ? SOURCE_LN2 : SOURCE_RECIPROCAL;
+              c.store    = pass_is_log ? STORE_RKY2 : STORE_GY;
+            end
+            7'd31: c.clear_totals = 1'b1;
+            7'd33: c.start_divide = 1'b1;
+
+            // quotients into alphas, then the centre updates
+            7'd48: begin
+              c.align_now   = 1'b1;
+              c.align_index = 2'd1;
+            end
+            7'd49: begin
+              c.issue       = 1'b1;
+              c.source_a    = SOURCE_ALPHA1;
+              c.source_b    = pass_is_log ? SOURCE_RKX2 : SOURCE_GX;
+              c.store       = pass_is_log ? STORE_CX_LOG : STORE_CX_STEP;
+              c.align_now   = 1'b1;
+              c.align_index = 2'd2;
+            end
+            7'd50: begin
+              c.issue       = 1'b1;
+              c.source_a    = SOURCE_ALPHA2;
+              c.source_b    = pass_is_log ? SOURCE_RKY2 : SOURCE_GY;
+              c.store       = pass_is_log ? STORE_CY_LOG : STORE_CY_STEP;
+              c.align_now   = 1'b1;
+              c.align_index = 2'd0;
+            end
+            7'd51: begin
+              c.issue    = !pass_is_log;
+              c.source_a = SOURCE_ALPHA1;
+              c.source_b = SOURCE_DX;
+            end
+            7'd52: begin
+              c.issue    = !pass_is_log;
+              c.source_a = SOURCE_ALPHA2;
+              c.source_b = SOURCE_DY;
+              c.load     = 1'b0;
+              c.store    = STORE_GAIN;
+            end
+
+            // The start values of the next tables are formed as soon as the
+            // centres are final, while the amplitude is still being updated.
+            7'd54: begin
+              c.issue    = 1'b1;
+              c.source_a = SOURCE_U0;
+              c.source_b = SOURCE_U0;
+              c.store    = STORE_U2;
+            end
+            7'd55: begin
+              c.issue        = 1'b1;
+              c.source_a     = pass_is_log ? SOURCE_ALPHA1 : SOURCE_W0;
+              c.source_b     = pass_is_log ? SOURCE_CX : SOURCE_W0;
+              c.store        = pass_is_log ? STORE_NONE : STORE_W2;
+              c.take_centre = !pass_is_log;
+            end
+            7'd56: begin
+              c.issue    = 1'b1;
+              c.source_a = pass_is_log ? SOURCE_ALPHA2 : SOURCE_UL;
+              c.source_b = pass_is_log ? SOURCE_CY : SOURCE_KX2;
+              c.load     = !pass_is_log;
+              c.store    = pass_is_log ? STORE_LEVEL : STORE_PX;
+            end
+            7'd57: begin
+              c.issue           = 1'b1;
+              c.source_a        = pass_is_log ? SOURCE_W0 : SOURCE_WL;
+              c.source_b        = pass_is_log ? SOURCE_W0 : SOURCE_KY2;
+              c.store           = pass_is_log ? STORE_W2 : STORE_PY;
+              c.take_centre    = pass_is_log;
+              c.normalise_level = !pass_is_log;
+              c.last_step       = !pass_is_log && pass_is_last;
+            end
+            7'd58: begin
+              c.issue            = pass_is_log;
+              c.source_a         = SOURCE_UL;
+              c.source_b         = SOURCE_KX2;
+              c.store            = STORE_PX;
+              c.start_reciprocal = !pass_is_log;
+            end
+            7'd59: begin
+              c.issue    = 1'b1;
+              c.source_a = pass_is_log ? SOURCE_WL : SOURCE_U2;
+              c.source_b = pass_is_log ? SOURCE_KY2 : SOURCE_KX2;
+              c.store    = pass_is_log ? STORE_PY : STORE_TX;
+            end
+            7'd60: begin
+              c.issue    = !pass_is_log;
+              c.source_a = SOURCE_W2;
+              c.source_b = SOURCE_KY2;
+              c.store    = STORE_TY;
+            end
+            7'd61: begin
+              c.issue    = pass_is_log;
+              c.source_a = SOURCE_U2;
+              c.source_b = SOURCE_KX2;
+              c.store    = STORE_TX;
+            end
+            7'd62: begin
+              c.issue    = pass_is_log;
+              c.source_a = SOURCE_W2;
+              c.source_b = SOURCE_KY2;
+              c.store    = STORE_TY;
+            end
+            7'd63: c.take_exp = pass_is_log;
+            7'd64: c.start_reciprocal = pass_is_log;
+            7'd67: c.start_builder = 1'b1;
+            7'd83: c.last_step = 1'b1;
+            default: ;
+          endcase
+        end
+
+        default: ;
+      endcase
+    return c;
+  endfunction
+
   logic       issue;
-  logic [5:0] source_a;
-  logic [5:0] source_b;
+  // Each operand's source as a one-hot select, with the block shift group
+  // and the clamp that go with it, registered from the next step
+  logic [47:0] select_a_q;
+  logic [47:0] select_b_q;
+  logic [2:0]  group_a_q;
+  logic [2:0]  group_b_q;
+  logic        clamp_a_q;
+  logic        clamp_b_q;
   logic       negate;
   logic       load;
   logic [4:0] store;
@@ -421,366 +827,56 @@ module gss_fit_solver (
   logic       clear_totals;
   logic       take_centre;
 
+  step_control_t control_now;
+  step_control_t control_next;
+  assign control_now = step_control(program_q, step_q, log_pass_q, last_pass);
+  assign issue = control_now.issue;
+  assign negate = control_now.negate;
+  assign load = control_now.load;
+  assign store = control_now.store;
+  assign store_index = control_now.store_index;
+  assign last_step = control_now.last_step;
+  assign take_shift_ab = control_now.take_shift_ab;
+  assign take_shift_c = control_now.take_shift_c;
+  assign start_divide = control_now.start_divide;
+  assign align_now = control_now.align_now;
+  assign align_index = control_now.align_index;
+  assign take_exp = control_now.take_exp;
+  assign normalise_level = control_now.normalise_level;
+  assign start_builder = control_now.start_builder;
+  assign start_reciprocal = control_now.start_reciprocal;
+  assign clear_totals = control_now.clear_totals;
+  assign take_centre = control_now.take_centre;
+
+  // next program state
+  logic [2:0] program_d;
+  logic [6:0] step_d;
+  logic       log_pass_d;
+
   always_comb begin
-    issue            = 1'b0;
-    source_a         = SOURCE_ZERO;
-    source_b         = SOURCE_ZERO;
-    negate           = 1'b0;
-    load             = 1'b1;
-    store            = STORE_NONE;
-    store_index      = '0;
-    last_step        = 1'b0;
-    take_shift_ab   = 1'b0;
-    take_shift_c    = 1'b0;
-    start_divide     = 1'b0;
-    align_now        = 1'b0;
-    align_index      = '0;
-    take_exp         = 1'b0;
-    normalise_level  = 1'b0;
-    start_builder    = 1'b0;
-    start_reciprocal = 1'b0;
-    clear_totals     = 1'b0;
-    take_centre     = 1'b0;
-    case (program_q)
-      PROGRAM_SETUP: begin
-        case (step_q)
-          7'd0: begin
-            issue    = 1'b1;
-            source_a = SOURCE_KX;
-            source_b = SOURCE_LOG2E;
-            store    = STORE_KX2;
-          end
-          7'd1: begin
-            issue    = 1'b1;
-            source_a = SOURCE_KY;
-            source_b = SOURCE_LOG2E;
-            store    = STORE_KY2;
-          end
-          7'd5: last_step = 1'b1;
-          default: ;
-        endcase
-      end
-
-      PROGRAM_FINISH: begin
-        issue       = (step_q <= 7'd4);
-        source_b    = (step_q <= 7'd1) ? SOURCE_FACTOR : SOURCE_WEIGHT;
-        last_step   = (step_q == 7'd4);
-        case (step_q)
-          7'd0: begin
-            source_a = SOURCE_ROW0;
-            store    = STORE_FINISH_T0;
-          end
-          7'd1: begin
-            source_a = SOURCE_ROW1;
-            store    = STORE_FINISH_T1;
-          end
-          7'd2: begin
-            source_a = SOURCE_ROW2;
-            store    = STORE_FINISH_G0;
-          end
-          7'd3: begin
-            source_a = SOURCE_ROW3;
-            store    = STORE_FINISH_G1;
-          end
-          default: begin
-            source_a = SOURCE_ROW4;
-            store    = STORE_FINISH_G2;
-          end
-        endcase
-      end
-
-      PROGRAM_SOLVE: begin
-        case (step_q)
-          7'd4: take_shift_ab = 1'b1;
-
-          // cofactors, two products each
-          7'd5: begin
-            issue    = 1'b1;
-            source_a = SOURCE_A11;
-            source_b = SOURCE_A22;
-          end
-          7'd6: begin
-            issue       = 1'b1;
-            source_a    = SOURCE_A12;
-            source_b    = SOURCE_A12;
-            negate      = 1'b1;
-            load        = 1'b0;
-            store       = STORE_COFACTOR;
-            store_index = 3'd0;
-          end
-          7'd7: begin
-            issue    = 1'b1;
-            source_a = SOURCE_A00;
-            source_b = SOURCE_A22;
-          end
-          7'd8: begin
-            issue       = 1'b1;
-            source_a    = SOURCE_A02;
-            source_b    = SOURCE_A02;
-            negate      = 1'b1;
-            load        = 1'b0;
-            store       = STORE_COFACTOR;
-            store_index = 3'd1;
-          end
-          7'd9: begin
-            issue    = 1'b1;
-            source_a = SOURCE_A00;
-            source_b = SOURCE_A11;
-          end
-          7'd10: begin
-            issue       = 1'b1;
-            source_a    = SOURCE_A01;
-            source_b    = SOURCE_A01;
-            negate      = 1'b1;
-            load        = 1'b0;
-            store       = STORE_COFACTOR;
-            store_index = 3'd2;
-          end
-          7'd11: begin
-            issue    = 1'b1;
-            source_a = SOURCE_A02;
-            source_b = SOURCE_A12;
-          end
-          7'd12: begin
-            issue       = 1'b1;
-            source_a    = SOURCE_A01;
-            source_b    = SOURCE_A22;
-            negate      = 1'b1;
-            load        = 1'b0;
-            store       = STORE_COFACTOR;
-            store_index = 3'd3;
-          end
-          7'd13: begin
-            issue    = 1'b1;
-            source_a = SOURCE_A01;
-            source_b = SOURCE_A12;
-          end
-          7'd14: begin
-            issue       = 1'b1;
-            source_a    = SOURCE_A02;
-            source_b    = SOURCE_A11;
-            negate      = 1'b1;
-            load        = 1'b0;
-            store       = STORE_COFACTOR;
-            store_index = 3'd4;
-          end
-          7'd15: begin
-            issue         = 1'b1;
-            source_a      = SOURCE_A01;
-            source_b      = SOURCE_A02;
-            take_shift_c = 1'b1;
-          end
-          7'd16: begin
-            issue       = 1'b1;
-            source_a    = SOURCE_A00;
-            source_b    = SOURCE_A12;
-            negate      = 1'b1;
-            load        = 1'b0;
-            store       = STORE_COFACTOR;
-            store_index = 3'd5;
-          end
-
-          // determinant and numerators, three products each, begun as
-          // soon as the diagonal cofactors have set the block shift
-          7'd17: begin
-            issue    = 1'b1;
-            source_a = SOURCE_A00;
-            source_b = SOURCE_C00;
-          end
-          7'd18: begin
-            issue    = 1'b1;
-            source_a = SOURCE_A01;
-            source_b = SOURCE_C01;
-            load     = 1'b0;
-          end
-          7'd19: begin
-            issue    = 1'b1;
-            source_a = SOURCE_A02;
-            source_b = SOURCE_C02;
-            load     = 1'b0;
-            store    = STORE_DETERMINANT;
-          end
-          7'd20: begin
-            issue    = 1'b1;
-            source_a = SOURCE_C00;
-            source_b = SOURCE_B0;
-          end
-          7'd21: begin
-            issue    = 1'b1;
-            source_a = SOURCE_C01;
-            source_b = SOURCE_B1;
-            load     = 1'b0;
-          end
-          7'd22: begin
-            issue    = 1'b1;
-            source_a = SOURCE_C02;
-            source_b = SOURCE_B2;
-            load     = 1'b0;
-            store    = STORE_NUMERATOR;
-            store_index = 3'd0;
-          end
-          7'd23: begin
-            issue    = 1'b1;
-            source_a = SOURCE_C01;
-            source_b = SOURCE_B0;
-          end
-          7'd24: begin
-            issue    = 1'b1;
-            source_a = SOURCE_C11;
-            source_b = SOURCE_B1;
-            load     = 1'b0;
-          end
-          7'd25: begin
-            issue    = 1'b1;
-            source_a = SOURCE_C12;
-            source_b = SOURCE_B2;
-            load     = 1'b0;
-            store    = STORE_NUMERATOR;
-            store_index = 3'd1;
-          end
-          7'd26: begin
-            issue    = 1'b1;
-            source_a = SOURCE_C02;
-            source_b = SOURCE_B0;
-          end
-          7'd27: begin
-            issue    = 1'b1;
-            source_a = SOURCE_C12;
-            source_b = SOURCE_B1;
-            load     = 1'b0;
-          end
-          7'd28: begin
-            issue    = 1'b1;
-            source_a = SOURCE_C22;
-            source_b = SOURCE_B2;
-            load     = 1'b0;
-            store    = STORE_NUMERATOR;
-            store_index = 3'd2;
-          end
-
-          // centre gains for this pass
-          7'd29: begin
-            issue    = 1'b1;
-            source_a = SOURCE_RKX;
-            source_b = log_pass_q ? SOURCE_LN2 : SOURCE_RECIPROCAL;
-            store    = log_pass_q ? STORE_RKX2 : STORE_GX;
-          end
-          7'd30: begin
-            issue    = 1'b1;
-            source_a = SOURCE_RKY;
-            source_b = log_pass_q ? SOURCE_LN2 : SOURCE_RECIPROCAL;
-            store    = log_pass_q ? STORE_RKY2 : STORE_GY;
-          end
-          7'd31: clear_totals = 1'b1;
-          7'd33: start_divide = 1'b1;
-
-          // quotients into alphas, then the centre updates
-          7'd48: begin
-            align_now   = 1'b1;
-            align_index = 2'd1;
-          end
-          7'd49: begin
-            issue       = 1'b1;
-            source_a    = SOURCE_ALPHA1;
-            source_b    = log_pass_q ? SOURCE_RKX2 : SOURCE_GX;
-            store       = log_pass_q ? STORE_CX_LOG : STORE_CX_STEP;
-            align_now   = 1'b1;
-            align_index = 2'd2;
-          end
-          7'd50: begin
-            issue       = 1'b1;
-            source_a    = SOURCE_ALPHA2;
-            source_b    = log_pass_q ? SOURCE_RKY2 : SOURCE_GY;
-            store       = log_pass_q ? STORE_CY_LOG : STORE_CY_STEP;
-            align_now   = 1'b1;
-            align_index = 2'd0;
-          end
-          7'd51: begin
-            issue    = !log_pass_q;
-            source_a = SOURCE_ALPHA1;
-            source_b = SOURCE_DX;
-          end
-          7'd52: begin
-            issue    = !log_pass_q;
-            source_a = SOURCE_ALPHA2;
-            source_b = SOURCE_DY;
-            load     = 1'b0;
-            store    = STORE_GAIN;
-          end
-
-          // The start values of the next tables are formed as soon as the
-          // centres are final, while the amplitude is still being updated.
-          7'd54: begin
-            issue    = 1'b1;
-            source_a = SOURCE_U0;
-            source_b = SOURCE_U0;
-            store    = STORE_U2;
-          end
-          7'd55: begin
-            issue        = 1'b1;
-            source_a     = log_pass_q ? SOURCE_ALPHA1 : SOURCE_W0;
-            source_b     = log_pass_q ? SOURCE_CX : SOURCE_W0;
-            store        = log_pass_q ? STORE_NONE : STORE_W2;
-            take_centre = !log_pass_q;
-          end
-          7'd56: begin
-            issue    = 1'b1;
-            source_a = log_pass_q ? SOURCE_ALPHA2 : SOURCE_UL;
-            source_b = log_pass_q ? SOURCE_CY : SOURCE_KX2;
-            load     = !log_pass_q;
-            store    = log_pass_q ? STORE_LEVEL : STORE_PX;
-          end
-          7'd57: begin
-            issue           = 1'b1;
-            source_a        = log_pass_q ? SOURCE_W0 : SOURCE_WL;
-            source_b        = log_pass_q ? SOURCE_W0 : SOURCE_KY2;
-            store           = log_pass_q ? STORE_W2 : STORE_PY;
-            take_centre    = log_pass_q;
-            normalise_level = !log_pass_q;
-            last_step       = !log_pass_q && last_pass;
-          end
-          7'd58: begin
-            issue            = log_pass_q;
-            source_a         = SOURCE_UL;
-            source_b         = SOURCE_KX2;
-            store            = STORE_PX;
-            start_reciprocal = !log_pass_q;
-          end
-          7'd59: begin
-            issue    = 1'b1;
-            source_a = log_pass_q ? SOURCE_WL : SOURCE_U2;
-            source_b = log_pass_q ? SOURCE_KY2 : SOURCE_KX2;
-            store    = log_pass_q ? STORE_PY : STORE_TX;
-          end
-          7'd60: begin
-            issue    = !log_pass_q;
-            source_a = SOURCE_W2;
-            source_b = SOURCE_KY2;
-            store    = STORE_TY;
-          end
-          7'd61: begin
-            issue    = log_pass_q;
-            source_a = SOURCE_U2;
-            source_b = SOURCE_KX2;
-            store    = STORE_TX;
-          end
-          7'd62: begin
-            issue    = log_pass_q;
-            source_a = SOURCE_W2;
-            source_b = SOURCE_KY2;
-            store    = STORE_TY;
-          end
-          7'd63: take_exp = log_pass_q;
-          7'd64: start_reciprocal = log_pass_q;
-          7'd67: start_builder = 1'b1;
-          7'd83: last_step = 1'b1;
-          default: ;
-        endcase
-      end
-
-      default: ;
-    endcase
+    program_d  = program_q;
+    step_d     = step_q;
+    log_pass_d = log_pass_q;
+    if (start_event) begin
+      program_d = PROGRAM_SETUP;
+      step_d    = '0;
+    end else if (row_done) begin
+      program_d = PROGRAM_FINISH;
+      step_d    = '0;
+    end else if (start_solve) begin
+      program_d  = PROGRAM_SOLVE;
+      step_d     = '0;
+      log_pass_d = log_pass;
+    end else if (last_step) begin
+      program_d = PROGRAM_IDLE;
+      step_d    = '0;
+    end else if (program_q != PROGRAM_IDLE) begin
+      step_d = step_q + 1'b1;
+    end
   end
+
+  // The sources of the step that comes next, ready at its start
+  assign control_next = step_control(program_d, step_d, log_pass_d, last_pass);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -788,24 +884,24 @@ module gss_fit_solver (
       step_q     <= '0;
       log_pass_q <= 1'b0;
       rows_q     <= '0;
+      select_a_q <= 48'd1;
+      select_b_q <= 48'd1;
+      group_a_q  <= '0;
+      group_b_q  <= '0;
+      clamp_a_q  <= 1'b0;
+      clamp_b_q  <= 1'b0;
     end else begin
-      if (start_event) begin
-        program_q <= PROGRAM_SETUP;
-        step_q    <= '0;
-        rows_q    <= rows;
-      end else if (row_done) begin
-        program_q <= PROGRAM_FINISH;
-        step_q    <= '0;
-      end else if (start_solve) begin
-        program_q  <= PROGRAM_SOLVE;
-        step_q     <= '0;
-        log_pass_q <= log_pass;
-      end else if (last_step) begin
-        program_q <= PROGRAM_IDLE;
-        step_q    <= '0;
-      end else if (program_q != PROGRAM_IDLE) begin
-        step_q <= step_q + 1'b1;
-      end
+      program_q  <= program_d;
+      step_q     <= step_d;
+      log_pass_q <= log_pass_d;
+      select_a_q <= 48'd1 << control_next.source_a;
+      select_b_q <= 48'd1 << control_next.source_b;
+      group_a_q  <= source_group(control_next.source_a);
+      group_b_q  <= source_group(control_next.source_b);
+      clamp_a_q  <= source_clamped(control_next.source_a);
+      clamp_b_q  <= source_clamped(control_next.source_b);
+      if (start_event)
+        rows_q <= rows;
     end
   end
 
@@ -821,8 +917,8 @@ module gss_fit_solver (
   logic signed [66:0] acc_q;
 
   always_comb begin
-    raw_a = 40'(fetch(source_a, source_a_value(source_a)));
-    raw_b = 27'(fetch(source_b, source_b_value(source_b)));
+    raw_a = 40'(fetch_selected(select_a_q, group_a_q, clamp_a_q, 1'b1));
+    raw_b = 27'(fetch_selected(select_b_q, group_b_q, clamp_b_q, 1'b0));
   end
 
   // control travelling with the products
