@@ -8,9 +8,12 @@ RTL := $(shell cat rtl/files.f)
 NETLIST := $(FLOW)/synth/icicle_gss.v
 CONSTRAINTS := constraints/func.sdc constraints/scan_shift.sdc
 
-# A frozen outline, once set, replaces the one sized from synthesis
-CORE_ROWS ?=
-CORE_SITES ?=
+# The frozen outline, sized at RTL freeze from the synthesized cells with
+# their scan twins (1,440,158 um2) and the six SRAMs (471,699 um2) at 54%
+# utilization and 1.5 : 1: 407 rows of 3.78 um and 4,808 sites of 0.48 um,
+# a core of 2,307.84 x 1,538.46 um. Empty values size it from synthesis again.
+CORE_ROWS ?= 407
+CORE_SITES ?= 4808
 
 export FLOW_DIR := $(FLOW)
 export FLOW_THREADS := $(THREADS)
@@ -66,8 +69,9 @@ include tools/backend.mk
 
 BACKEND := flow/corners.tcl flow/stage_report.tcl tools/layout_hooks.tcl tools/backend.mk
 STAMP_cts := $(BACKEND) flow/cts.tcl $(CONSTRAINTS)
-STAMP_global_route := $(BACKEND) flow/global_route.tcl constraints/func.sdc
+STAMP_global_route := $(BACKEND) flow/global_route.tcl flow/route_layers.tcl constraints/func.sdc
 STAMP_detail_route := $(BACKEND) flow/detail_route.tcl constraints/func.sdc
+STAMP_eco := $(BACKEND) flow/eco.tcl flow/route_layers.tcl $(CONSTRAINTS)
 STAMP_finish := $(BACKEND) flow/finish.tcl constraints/func.sdc
 STAMP_gds := flow/gds.py
 
@@ -77,10 +81,11 @@ MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM)/lef/%.lef)
 GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(MACROS:%=$(SRAM)/gds/%.gds)
 
-.PHONY: cts global-route route final gds
+.PHONY: cts global-route route eco final gds
 cts: $(FLOW)/5_cts.odb
 global-route: $(FLOW)/6_global_route.odb
 route: $(FLOW)/7_detail_route.odb
+eco: $(FLOW)/8_eco.odb
 final: $(FLOW)/8_final.def
 gds: $(FLOW)/8_final.gds
 
@@ -94,12 +99,48 @@ $(FLOW)/6_global_route.odb: $(FLOW)/5_cts.odb $(STAMPS)/global_route.sha
 $(FLOW)/7_detail_route.odb: $(FLOW)/6_global_route.odb $(STAMPS)/detail_route.sha
 	$(call backend_layout,flow/detail_route.tcl,$(LOGS)/7_detail_route.log)
 
-$(FLOW)/8_final.def: $(FLOW)/7_detail_route.odb $(STAMPS)/finish.sha
+# Repair on extracted wires, first in the functional mode, then hold on the
+# shift paths in scan_shift
+$(FLOW)/8_eco_func.odb: $(FLOW)/7_detail_route.odb $(STAMPS)/eco.sha
+	ECO_MODE=func ECO_FROM=$(FLOW)/7_detail_route.odb ECO_TO=$@ \
+		$(call backend_layout,flow/eco.tcl,$(LOGS)/8_eco_func.log)
+
+$(FLOW)/8_eco.odb: $(FLOW)/8_eco_func.odb
+	ECO_MODE=scan_shift ECO_FROM=$(FLOW)/8_eco_func.odb ECO_TO=$@ \
+		$(call backend_layout,flow/eco.tcl,$(LOGS)/8_eco_scan_shift.log)
+
+$(FLOW)/8_final.def: $(FLOW)/8_eco.odb $(STAMPS)/finish.sha
 	$(call backend_layout,flow/finish.tcl,$(LOGS)/8_final.log)
 
 $(FLOW)/8_final.gds: $(FLOW)/8_final.def $(STAMPS)/gds.sha
 	klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/8_final.def -rd out=$@ \
-		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(LOGS)/8_gds.log 2>&1 || (tail -20 $(LOGS)/8_gds.log; false)
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(LOGS)/8_gds.log 2>&1 || (tail -20 $(LOGS)/8_gds.log; rm -f $@; false)
+	@# KLayout only warns where a via or a cell has no LEF view, and drops it
+	@if grep -q "Invalid via\|Macro not found" $(LOGS)/8_gds.log; then \
+	  grep -m 5 "Invalid via\|Macro not found" $(LOGS)/8_gds.log; rm -f $@; false; fi
+
+# Utilization, and each clock's sinks, insertion delay and skew, measured on
+# the routed layout with extracted wires, one corner a run
+LAYOUT_FIGURES_DEF ?= $(FLOW)/8_final.def
+LAYOUT_FIGURES_OUT ?= $(FLOW)/reports
+layout_figures = LAYOUT_DEF=$(1) LAYOUT_CORNER=$(2) FIGURES=$(3) FLOW_THREADS=$(THREADS) \
+	openroad -no_splash -exit flow/layout_figures.tcl > $(3:.txt=.log) 2>&1 || (tail -5 $(3:.txt=.log); false)
+
+.PHONY: layout-figures layout-figures-bad
+layout-figures: $(LAYOUT_FIGURES_DEF)
+	$(call layout_figures,$(LAYOUT_FIGURES_DEF),slow,$(LAYOUT_FIGURES_OUT)/layout_figures_slow.txt)
+	$(call layout_figures,$(LAYOUT_FIGURES_DEF),fast,$(LAYOUT_FIGURES_OUT)/layout_figures_fast.txt)
+
+# Once on a layout where one flop's clock pin is cut off its clock net:
+# the script must stop on the unclocked register
+layout-figures-bad: $(LAYOUT_FIGURES_DEF)
+	mkdir -p build/own/bad
+	python3 -B tests/own/bad_def.py $(LAYOUT_FIGURES_DEF) build/own/bad/unclocked.def \
+	  'u_position.s7_valid$$_DFF_PP0_' CLK
+	if $(call layout_figures,build/own/bad/unclocked.def,slow,build/own/bad/layout_figures.txt); then \
+	  echo "layout-figures-bad: the check passed a layout with an unclocked flop"; false; \
+	else grep -q "registers have no clock" build/own/bad/layout_figures.log \
+	  && echo "layout-figures-bad: the check failed, as it must"; fi
 
 # Placed timing at the slow corner
 $(FLOW)/reports/timing.rpt: $(FLOW)/4_detail_place.odb $(STAMPS)/timing.sha
@@ -118,10 +159,10 @@ equiv: $(FLOW)/4_detail_place.odb
 early: $(FLOW)/4_detail_place.odb
 	signoff run signoff/icicle_gss.toml --early $(FLOW)/4_detail_place.def
 
-# A small picture of the placed layout, kept with the runs
-picture: $(FLOW)/4_detail_place.odb flow/picture.tcl
-	PICTURE=$(FLOW)/placed.png $(call picture,flow/picture.tcl) > $(LOGS)/picture.log 2>&1
-	convert $(FLOW)/placed.png -resize 720x -colors 16 -strip runs/layout.png
+# A small picture of the routed layout, kept with the runs
+picture: $(FLOW)/8_final.def flow/picture.tcl
+	PICTURE_DEF=$(FLOW)/8_final.def PICTURE=$(FLOW)/routed.png $(call picture,flow/picture.tcl) > $(LOGS)/picture.log 2>&1
+	convert $(FLOW)/routed.png -resize 900x -colors 32 -strip runs/layout.png
 
 ci-flow: checks equiv early
 

@@ -2,7 +2,7 @@
 source flow/corners.tcl
 source flow/stage_report.tcl
 
-read_db $flow_dir/7_detail_route.odb
+read_db $flow_dir/8_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -17,5 +17,6 @@ write_def $flow_dir/8_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_dir/8_final.v
 
 # Routed timing on extracted wires at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source $::env(LAYOUT_HOOKS)
+extract_for_timing $platform/IHP_rcx_patterns.rules
 stage_report 8_final

@@ -7,14 +7,18 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 def_dir = os.path.dirname(os.path.abspath(def_file))
 
-# The flow platform's technology, with the LEF views named relative to the
-# DEF's folder, as KLayout resolves them from there. With paths that do not
-# resolve, the vias are dropped with only a warning.
+# The flow platform's technology and layer map, with the LEF views given by
+# absolute path: the .lyt names them relative to the DEF's folder, and with
+# paths that do not resolve the vias are dropped with only a warning. The
+# LEF/DEF settings are a copy, so they are set back into the options.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "sg13g2.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.path.relpath(os.path.abspath(lef), def_dir) for lef in lefs.split()]
-options.lefdef_config.read_lef_with_def = True
+config = options.lefdef_config
+config.lef_files = [os.path.abspath(lef) for lef in lefs.split()]
+config.read_lef_with_def = True
+config.map_file = os.path.join(platform, os.path.basename(config.map_file))
+options.lefdef_config = config
 
 layout = pya.Layout()
 layout.read(def_file, options)

@@ -12,13 +12,58 @@ source $::env(LAYOUT_HOOKS)
 
 source flow/route_layers.tcl
 
+# An antenna diode beside each SRAM input that logic drives
+# Sign-off read a cumulative antenna ratio of 200.7 (limit 200) on Metal4 at
+# an SRAM address pin whose net the router had passed, also with a margin of
+# 10% (run route-05). A diode at the pin protects its gate however its net is
+# routed. Inputs tied to a constant and the clock pins get none. The diodes
+# stand one row beyond the macro's keep-out, below or above the pin, and are
+# kept out of the repairs' reach.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height [expr {round(3.78 * $dbu)}]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {$tied} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$diode_master getWidth] / 2}]
+        if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+            set y [expr {[$box yMin] - 2 * $row_height}]
+        } else {
+            set y [expr {[$box yMax] + $row_height}]
+        }
+        set diode [odb::dbInst_create $block $diode_master "sram_diode_[incr diodes]"]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        set_dont_touch [$diode getName]
+    }
+}
+puts "global_route: $diodes antenna diodes at SRAM inputs"
+global_connect
+detailed_placement
+check_placement -verbose
+
 global_route -congestion_report_file $flow_dir/reports/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 stage_report 6_global_route_unrepaired
 
 # Repair on the routes
 repair_design
-repair_timing -setup -skip_pin_swap
+# Extracted wires after detailed routing read about 0.2 ns worse in setup
+# than these routes (run route-03), so setup is repaired with that margin.
+repair_timing -setup -skip_pin_swap -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

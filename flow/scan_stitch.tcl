@@ -102,6 +102,11 @@ foreach flops $chains {
         odb::dbNet_destroy $tied
         set tied $next
     }
+    # A tie net that still drives other pins keeps the port's name, which
+    # readers of the netlist would join to the port as a second driver.
+    if {$tied ne "NULL" && [$tied getName] eq [$port getName]} {
+        $tied rename "scan_out_tie_$chain"
+    }
 
     set clock [expr {$chain < $core_chains ? "core_clk" : "apb_clk"}]
     puts $report "$chain\t$clock\t[llength $flops]\t[[lindex $flops 0] getName]\t[[lindex $flops end] getName]"

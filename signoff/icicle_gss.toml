@@ -56,8 +56,10 @@ from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through their own two-flop reset synchronizers; rst_n also raises the core-reset flag in the APB domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n"]
-modes = ["scan_shift"]
-reason = "with scan_mode high each reset port drives its clear pins directly, and the tester holds both inactive while it shifts"
+# In scan_shift both reset ports are held inactive by case analysis, as the
+# tester holds them while it shifts, so that mode has no reset crossing.
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB byte address bits 1:0: every register is a 32-bit word, so the interface ignores them (Interface, APB port table)"

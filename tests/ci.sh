@@ -40,6 +40,11 @@ step flow_to_placement make ci-flow
 step xreset make xreset
 step netlist_latency make netlist-latency
 step scan_shift make scan-shift
+step own_bad_inputs make own-bad
+step flow_to_gds make gds
+step own_routed make own-final
+step layout_figures make layout-figures
+step layout_figures_bad_input make layout-figures-bad
 
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "ci: ${passed} passed, ${failed} failed"

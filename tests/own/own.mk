@@ -12,6 +12,7 @@ OWN_VERDICT := $(OWN_PYTHON) tests/own/verdict.py
 # Designs by name. Any other name is taken as the path of a netlist.
 OWN_NETLIST_synth ?= build/flow/synth/icicle_gss.v
 OWN_NETLIST_placed ?= build/flow/4_detail_place.v
+OWN_NETLIST_final ?= build/flow/8_final.v
 OWN_CHAIN_TABLE ?= build/flow/reports/chains.tsv
 own_design = $(if $(filter rtl,$(1)),rtl,$(or $(OWN_NETLIST_$(1)),$(1)))
 
@@ -25,7 +26,13 @@ OWN_MEMORY_SEED ?= 7
 
 OWN_APB := tests/own/gss_own_apb_master.sv
 
-.PHONY: xreset scan-shift netlist-latency own-bad
+.PHONY: xreset scan-shift netlist-latency own-bad own-final
+
+# The three checks on the routed netlist
+own-final:
+	$(MAKE) xreset OWN_XRESET_DESIGNS=final
+	$(MAKE) netlist-latency OWN_LATENCY_DESIGNS=final
+	$(MAKE) scan-shift OWN_SCAN_DESIGN=final
 
 # four-state reset
 OWN_XRESET_RUNS := $(addprefix own-xreset-,$(OWN_XRESET_DESIGNS))
