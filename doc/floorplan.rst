@@ -7,49 +7,49 @@ edge. Samples enter on the west edge and merged intensities leave on the east
 edge, so the merge data cross the block once, west to east. The window macros
 stand near the east edge in facing pairs, and the fitter sits in the bands
 between them, where every ``A_DOUT`` pin faces its capture register. The
-figures below are those of the latest synthesis. The outline is sized again
-from each synthesis until it is frozen at RTL freeze.
+figures below are those of the synthesis of the frozen RTL (commit f9b3ae6,
+run route-07), and the outline is frozen with it.
 
 Outline
 -------
 
 The core holds the standard cells, with every flop counted as its scan twin,
 and the macros at 54% utilization, and it is 1.5 times as wide as it is high.
-The floorplan script computes this from the netlist. With the RTL at two
-fitter lanes (86,892 cells):
+At RTL freeze the floorplan script computed this from the netlist of the
+frozen RTL (86,438 cells), and the result is frozen in the Makefile:
 
 ====================================  ==================================
 Figure                                Value
 ====================================  ==================================
-cell area with scan flops             1,437,288 um2
+cell area with scan flops             1,440,158 um2
 macro area (4 x 256x64, 2 x 256x32)   471,699 um2
-core area at 54%                      3,535,161 um2
+core area at 54%                      3,540,476 um2
 core height, rounded up to rows       407 rows of 3.78 um = 1538.46 um
 core width, 1.5 x height              4808 sites of 0.48 um = 2307.84 um
-die                                   2323.20 x 1553.58 um
+die                                   2323.20 x 1553.58 um = 3,609,277 um2
 utilization as built                  53.8%
 ====================================  ==================================
 
 The die adds 7.56 um north and south and 7.68 um west and east, two rows and
-sixteen sites. The outline follows the cell area until it is frozen, and the
-script then takes the frozen rows and sites from ``CORE_ROWS`` and
-``CORE_SITES``.
+sixteen sites. The script takes the frozen rows and sites from ``CORE_ROWS``
+and ``CORE_SITES`` (407 and 4808); with both empty it sizes the core from the
+synthesis again.
 
 Cell area by unit, with scan flops:
 
 ================  ========  ============
 Unit              Cells     Area (um2)
 ================  ========  ============
-u_merge0..3       6,807     128,322
-u_position        291       16,368
-u_regression      5,438     79,032
-u_detector        4,612     82,457
-u_linker          9,701     210,681
-u_reporter        877       15,069
-u_fitter          53,921    807,758
-u_event_out       1,444     33,824
-u_apb, u_regs     2,345     51,299
-other             1,450     12,479
+u_merge0..3       6,794     128,382
+u_position        289       16,331
+u_regression      5,407     79,084
+u_detector        4,617     82,102
+u_linker          9,589     210,772
+u_reporter        865       14,860
+u_fitter          53,698    811,314
+u_event_out       1,447     33,831
+u_apb, u_regs     2,369     51,725
+other             1,363     11,757
 ================  ========  ============
 
 Bands
@@ -232,6 +232,22 @@ core_clk   11,639  3,296            up to   1.65 to 1.90 ns   248 ps
 apb_clk    88      41               5       0.76 to 0.77 ns   8 ps
 =========  ======  ===============  ======  ================  ==========
 
+On the routed layout of route-07 the flow's layout figures
+(``flow/layout_figures.tcl``, extracted wires, early and late derates
+included) and sign-off's clock check read:
+
+=========  ======  ======================  =============  ======================
+Clock      Sinks   Insertion, slow         Spread, slow   Insertion, fast
+=========  ======  ======================  =============  ======================
+core_clk   11,703  1.42 to 1.90 ns         0.47 ns        0.66 to 0.92 ns
+apb_clk    88      0.58 to 0.67 ns         0.09 ns        0.28 to 0.33 ns
+=========  ======  ======================  =============  ======================
+
+The core_clk sinks are 11,697 registers and the six SRAMs. Sign-off gave a
+mean core_clk arrival of 1.728 ns at the slow corner, 0.303 ns of skew
+between registers that a path joins, at most 0.092 ns between a port
+register and the mean, and a clock-pin slew of 66.5 ps at the typical corner.
+
 Once the trees stand, the stage sets ``clock_tree_built`` and reads the
 functional constraints again, so the port budgets count from the mean clock
 arrival at the registers, as sign-off counts them.
@@ -275,18 +291,43 @@ two fitter lanes stand side by side in band B, so that their sums meet
 without crossing the pair, and only the capture registers of ``u_window0``
 and ``u_window1`` send data across it.
 
-The global-route stage repairs setup and hold on the routes, puts antenna
-diodes (``sg13g2_antennanp``) on the nets that need them with a margin of 30%
-on the ratio, and routes once more in full. Detailed routing starts only from
-a global route without overflow. Fill cells (``sg13g2_fill_1`` to ``_8``)
-go in before it. Decap cells are left out, because they break the kit's rule
-M1.b. The final stage writes the database, DEF and netlist that sign-off
-reads before any extraction, since extraction drops the router's patches.
+Before it routes, the global-route stage puts an antenna diode
+(``sg13g2_antennanp``) one row beyond the keep-out beside each of the 386
+SRAM inputs that logic drives; tied inputs and the clock pins get none.
+Sign-off had read a cumulative ratio of 200.7 against 200 at an SRAM address
+pin whose net the router passed (runs route-04 and route-05). The stage then
+repairs setup, with 0.2 ns in hand because extracted wires read that much
+worse than global routes (run route-03), and hold on the routes, puts antenna
+diodes on the nets that need them with a margin of 30% on the ratio, and
+routes once more in full.
+
+Detailed routing starts from a global route with at most 40 crowded gcell
+edges, none over its adjusted capacity by more than three tracks: the
+capacity held back for pin access leaves free tracks on each such edge. The
+global route of route-07 ended 2 tracks over on 2 edges by the west end of
+``u_window3``, and detailed routing ended with no violation. Fill cells
+(``sg13g2_fill_1`` to ``_8``) go in before it. Decap cells are left out,
+because they break the kit's rule M1.b.
+
+A last stage repairs timing on extracted wires (``flow/eco.tcl``), once under
+the functional constraints and once under ``scan_shift``, whose shift paths
+the functional constraints hold still: each round repairs, routes the changed
+nets again in detail and extracts again, and a round that makes timing worse
+is undone. It aims 0.1 ns past the setup target, since sign-off read setup
+0.06 ns worse than this stage (run route-03), and 0.05 ns past the hold
+target. It then keeps antenna ratios 10% under the limits and routes the nets
+that this changes. The final stage writes the database, DEF and netlist that
+sign-off reads.
+
+Every switching port has a buffer of its own beside its pin, put in at
+detailed placement; ``scan_en``, ``scan_mode`` and the clocks have none.
 
 The GDS is merged by KLayout (``flow/gds.py``) with the flow platform's
-technology file, the LEF views named relative to the DEF's folder (KLayout
-resolves them from there, and drops the vias without an error otherwise), the
-platform's cell layouts and the kit's SRAM layouts. The platform's layer map
+technology file and layer map, the LEF views given by absolute path (KLayout
+would look for the platform's relative paths in the DEF's folder and drop
+every via with only a warning, as in run route-02), the platform's cell
+layouts and the kit's SRAM layouts. The merge fails on any via or cell that
+has no view. The platform's layer map
 writes pin shapes on the drawing datatype as well as the pin datatype, and
 the script copies the block's port shapes there again so that the decks see
 their metal.

@@ -73,32 +73,58 @@ synthesis (run trial-fit-01 in the runs table, slow corner, three lanes) counted
 above 31,000 cells, so the rule gives two lanes, and the fitter's bound is
 1,500 / 2 = 750 cycles per clipped event.
 
-The table gives the cells by unit in the two-lane synthesis (run synth-03).
+The table gives the cells by unit in the synthesis of the frozen RTL (commit
+f9b3ae6, run route-07), two lanes, with the area of each flip-flop's scan twin.
 
 =================  ======  ===========
 Unit               Cells   Area (um2)
 =================  ======  ===========
-``u_merge0..3``    6,807   128,322
-``u_position``     291     16,368
-``u_regression``   5,438   79,032
-``u_detector``     4,612   82,457
-``u_linker``       9,701   210,681
-``u_reporter``     877     15,069
-``u_fitter``       53,921  807,758
-``u_event_out``    1,444   33,824
-``u_apb``          246     6,973
-``u_regs``         2,099   44,326
-other              1,450   12,479
-whole block        86,892  1,437,288
+``u_merge0..3``    6,794   128,382
+``u_position``     289     16,331
+``u_regression``   5,407   79,084
+``u_detector``     4,617   82,102
+``u_linker``       9,589   210,772
+``u_reporter``     865     14,860
+``u_fitter``       53,698  811,314
+``u_event_out``    1,447   33,831
+``u_apb``          245     7,005
+``u_regs``         2,124   44,720
+other              1,363   11,757
+whole block        86,438  1,440,158
 =================  ======  ===========
 
-The whole block has 83,367 cells without buffers and 11,721 flip-flops. In
-the fitter the solver takes 37,837 cells and each lane about 6,500.
+The whole block has 86,438 standard cells, 11,785 flip-flops among them, and
+the six SRAMs. In the fitter the solver takes 37,719 cells and each lane
+about 6,500.
 
 The plan estimated 31,200 cells with about 4,700 flip-flops. The fitter's
 solver and lanes and the linker's two event queues account for most of the
 difference. A smaller solver, which the 750-cycle bound allows, is the open
 item for size.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit f9b3ae6. Its last change registers the fitter
+solver's operand selects from the next program step (see the run record
+route-07); later changes need a reason from a report, a review or a failing
+test.
+
+The outline is sized from that RTL's synthesis: standard cells with their
+scan twins (1,440,158 um2) and the six SRAMs (471,699 um2) fill 54% of a core
+that is 1.5 times as wide as high. That gives 407 rows of 3.78 um and 4,808
+sites of 0.48 um:
+
+=========  ===========================  ===============
+Outline    Size (um)                    Area (um2)
+=========  ===========================  ===============
+core       2,307.84 x 1,538.46          3,550,520
+die        2,323.20 x 1,553.58          3,609,277
+=========  ===========================  ===============
+
+The die adds a ring of 7.56 um above and below the core and 7.68 um on either
+side. The floorplan script takes the rows and sites from the Makefile
+(``CORE_ROWS``, ``CORE_SITES``) instead of sizing the core from synthesis.
 
 Unit interfaces
 ---------------

@@ -369,40 +369,39 @@ Collector  Threshold  Gain      Offset
 Results
 ~~~~~~~
 
-The runs below used the synthesized netlist and the placed netlist with its
-chains stitched (5,452 scan flops), as the flow had written them. Both were
-made while ``gss_fitter`` was still an empty module, so they hold no fitter
-logic and must be checked again once it is synthesized. Each simulation takes
-one or two seconds, except the runs with random SRAM words, which take about
-45 s.
+The runs below used the RTL and the netlists of run route-07 (frozen RTL,
+commit f9b3ae6): synthesized, placed with its chains stitched, and routed
+(``make own-final`` sets the routed netlist, ``build/flow/8_final.v``, as
+the design of all three checks). Each simulation takes a few seconds, except
+the runs with random SRAM words, which take about half a minute.
 
 =======================  ============================  ======  ==============================================
 Check                    Design                        Result  Figures
 =======================  ============================  ======  ==============================================
-``xreset``               synthesized, both starts      pass    3,064 core and 1,092 APB cycles checked,
-                                                               STATUS 0x1, 16 merged words, no event
+``xreset``               RTL, both starts              pass    3,064 core and 1,092 APB cycles checked
+``xreset``               synthesized, both starts      pass    the same
 ``xreset``               placed, both starts           pass    the same
-``xreset``               RTL, both starts              pass    the same, with ``gss_fit_lane.sv`` and
-                                                               ``gss_fit_solver.sv`` added to the list
-``netlist-latency``      synthesized                   pass    597 samples, every merged word 7 cycles
-                                                               later, no mismatch on any collector
+``xreset``               routed, both starts           pass    the same
+``netlist-latency``      synthesized                   pass    597 merged words on each collector, every
+                                                               one 7 cycles after its sample, no mismatch
 ``netlist-latency``      placed                        pass    the same
+``netlist-latency``      routed                        pass    the same
 ``scan-shift``           placed                        pass    every chain as in the next table
+``scan-shift``           routed                        pass    the same
 =======================  ============================  ======  ==============================================
 
-Of the 2,388 collector codes in each latency run, 946 took the low-gain path,
-35 of them saturated and 50 gave 0.
+The chains hold all 11,785 scan flops, none inverted:
 
 =====  ========  ======  ========  =============
 Chain  Clock     Length  Measured  Bits compared
 =====  ========  ======  ========  =============
-0      clk       766     766       1,661
-1      clk       766     766       1,661
-2      clk       766     766       1,661
-3      clk       767     767       1,663
-4      clk       766     766       1,661
-5      clk       766     766       1,661
-6      clk       767     767       1,663
+0      clk       1,671   1,671     3,471
+1      clk       1,671   1,671     3,471
+2      clk       1,671   1,671     3,471
+3      clk       1,671   1,671     3,471
+4      clk       1,671   1,671     3,471
+5      clk       1,671   1,671     3,471
+6      clk       1,671   1,671     3,471
 7      apb_clk   88      88        305
 =====  ========  ======  ========  =============
 
@@ -418,8 +417,8 @@ Check                Fault                                               Result
 ===================  ==================================================  ==========================================
 ``xreset``           synthesized netlist, ``RESET_B`` of                 ``evt_valid`` unknown in all 3,064 checked
                      ``u_event_out.u_queue.level[0]`` tied high          cycles, FAIL
-``scan-shift``       placed netlist, ``SCE`` of ``u_position.s7_valid``  chain 6 measured 754 instead of 767,
-                     tied low                                            424 of 1,663 bits wrong, FAIL
+``scan-shift``       placed netlist, ``SCE`` of ``u_position.s7_valid``  chain 6 reads unknown at ``scan_out[6]``
+                     tied low                                            from edge 1,671 on, FAIL
 ``netlist-latency``  synthesized netlist, ``D`` of                       collector 2 wrong in 307 of 597 words,
                      ``u_merge2.s7_intensity[3]`` taken from the input   FAIL
                      of stage 6
@@ -433,3 +432,19 @@ The checks were also seen to stop with a non-zero exit when the simulator was
 taken off the path, when the netlist named in ``OWN_NETLIST_synth`` did not
 exist, when ``OWN_SIM_SECONDS`` was 0.5, and when ``verdict.py`` read an empty
 log.
+
+Layout figures
+~~~~~~~~~~~~~~
+
+``make layout-figures`` runs ``flow/layout_figures.tcl`` in OpenROAD on the
+routed DEF, once for each corner: it extracts the wires with the kit's rules
+(each cut layer with the technology LEF's resistance per cut), then reports
+utilization, the registers of each clock, and the earliest and latest clock
+arrival at the register and SRAM clock pins. It fails when a net has no
+wires, a register has no clock, a clock reaches no register, an SRAM's clock
+pin has no clock, or a line of the latency report can't be read. The figures
+of run route-07 are in its run record. ``make layout-figures-bad`` takes one
+flop's clock pin off its net in a copy of the DEF (``tests/own/bad_def.py``)
+and passes only when the script stops on it; on route-07 it stopped with
+"1 of 11791 registers have no clock". On the placed DEF, which has no wires,
+it stopped with "98023 of 98023 nets have no wires".

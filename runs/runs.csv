@@ -30,3 +30,18 @@ route-fp4,global route,-1.473,,,89000,,,"lanes fenced into band B; dropped"
 route-fp5,global route,,,,897,,,"fp3 with the 100 um channel and Metal2 at 0.3; trial route"
 route-fp6,global route,0.038,0.000,0.100,253,,,"fp3 with a 130 um channel; repaired at global route"
 route-01,global route,-0.192,-0.257,0.036,65,,1583494,"130 um east channel, lanes in band B, 40% strip west of the column, six rows under u_window3; flow checks pass; not routed in detail"
+route-02,sign-off,-0.068,-0.277,-0.010,23,0,1593199,"first pass to GDS (commit e8cb7e4); full sign-off full-01 FAIL: structure, crossings, electrical, slack, gatesim, rtl, equiv, power, ir, record; DRC, LVS and antenna pass; hold figure in scan_shift at the fast corner"
+trial-gr-a,global route,,,,22,,,"route-02's tree stage with Metal2 and Metal3 at 0.15"
+trial-gr-b,global route,,,,9,,,"as trial-gr-a with Metal5 at 0.05"
+trial-gr-c,global route,,,,16,,,"Metal2 and Metal3 at 0.1, Metal5 at 0.05"
+trial-gr-d,global route,-0.008,-0.008,0.154,23,,,"flow settings with 100 rounds against congestion"
+trial-fp-a,global route,-1.362,-68.8,0.229,12,,1582220,"40% density in the merge band under the window column, between the slices; dropped"
+trial-fp-b,global route,-1.427,-20.0,0.238,15,,,"ten rows between the merge band and u_window3; dropped"
+route-03,sign-off (slack),-0.101,-1.171,,10,0,1597835,"port buffers, scan tie net renamed, repair on extracted wires in both modes; that stage read -0.044 ns where sign-off read -0.101 (run slack-02); structure and electrical pass"
+trial-eco-a,repair on extracted wires,-0.085,-1.498,0.173,,,1597670,"route-03 with the repair aiming 0.1 ns past the target; one round kept"
+trial-rtl-a,repair on extracted wires,-0.048,-0.343,0.126,1,,1572860,"solver operand source codes registered from the next step"
+trial-eco-b,repair on extracted wires,-0.028,-0.115,0.126,,,1572925,"trial-rtl-a with rounds for small gains"
+route-04,sign-off,0.040,0.000,0.070,1,0,1573117,"setup repaired with 0.2 ns in hand at global route; full sign-off full-02: 28 checks pass, antenna fails (200.70 against 200 at u_window2 A_ADDR[3])"
+route-05,sign-off,0.040,0.000,0.070,1,0,1573117,"antenna ratios kept 10% under the limits after the repair; full-03: the same antenna miss"
+route-06,sign-off (slack and antenna),-0.014,-0.014,0.058,2,0,1575970,"antenna diode beside each of the 386 driven SRAM inputs: antenna passes, setup misses from source_a_q to mac_a_q (run check-06)"
+route-07,sign-off,0.053,0.000,0.031,2,0,1585435,"one-hot operand selects in the fitter solver (RTL freeze, commit f9b3ae6); full sign-off full-04: SIGNOFF PASS, 29 checks pass; figures recorded in runs/signoff.csv"
