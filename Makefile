@@ -187,9 +187,14 @@ cases-check:
 bench:
 	signoff run signoff/icicle_gss.toml --only lock,design,bench --out build/signoff/bench
 
-# The whole sign-off, one run at a time
-signoff:
+# The whole sign-off from the sources: the flow to GDS, the sign-off run and
+# the project's own checks. The design is signed off when the run gives
+# SIGNOFF PASS and every own check passes.
+signoff: $(FLOW)/8_final.gds
 	signoff run signoff/icicle_gss.toml
+	$(MAKE) checks
+	$(MAKE) xreset netlist-latency scan-shift own-final
+	$(MAKE) layout-figures
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:
