@@ -144,9 +144,23 @@ def case_regression(lanes):
                  converters[2].codes(normal, rng), converters[3].codes(constant, rng)]
         return gm.pack_data(codes)
 
+    # Collector 1 never qualifies, so the time-out at the start of track 4
+    # begins the turn of collector 2, which solves. That boundary sample is
+    # the first of the turn, and it lies far off the line, so that the solved
+    # gain and offset show whether it was counted.
+    def track_word(index):
+        def word_at(i):
+            data = word(i)
+            if index == 4 and i == 0:
+                codes = gm.unpack_data(data)
+                codes[2] = (9000, 700)
+                data = gm.pack_data(codes)
+            return data
+        return word_at
+
     lengths = [512, 512, 512, 512, 2200, 2200, 2200, 2200, 512, 512, 512, 512, 512, 512, 64]
     for index, length in enumerate(lengths):
-        builder.track(0x0040 + index, length, word, lambda i: i * 7, gap_rate=30)
+        builder.track(0x0040 + index, length, track_word(index), lambda i: i * 7, gap_rate=30)
 
     builder.write(0, gm.REG_CAL_TURN_TRACKS, 2)
     builder.write(0, gm.REG_CAL_FLOOR, 0x100)
