@@ -219,7 +219,7 @@ class RowScene:
 
 
 def case_link(lanes):
-    """Bin edges, angle and track wrap, aliasing bins, drops and five-row events."""
+    """Bin edges, angle and track wrap, aliasing bins, drops, five-row events and sweep waits."""
     builder = Builder(301)
     rows = RowScene()
     saturate = 300000
@@ -288,8 +288,28 @@ def case_link(lanes):
     at(11, 0xFFC0)
     at(12, 0xFFC2, saturate, clipped=True)
 
-    for k in range(16):
-        builder.track(0xFFFA + k, length, rows.word(k), link_angle)
+    # Rows that meet the sweep on their third descriptor, on tracks 16 to 18
+    # (0x000A to 0x000C). Row n of a track peaks at sample 14 + 12n, and its
+    # third bin X = 14 + 8n stays close to the sweep front. Track 16 opens an
+    # event at X, and track 17 one at X - 1 that no later row matches. A row
+    # of track 18 in bin X - 1 finds its home taken and opens at X while the
+    # sweep is closing the stale event of track 16 there, so its third read
+    # waits for that sweep step. Tracks 19 and 20 close what is left.
+    sweep_angles = {}
+    for n in range(10):
+        peak = 14 + 12 * n
+        third = 14 + 8 * n
+        for k, angle in ((16, 16 * third + 12), (17, 16 * third - 1), (18, 16 * third - 16)):
+            rows.row(k, peak, 60000)
+            sweep_angles[(k, peak)] = angle
+
+    def track_angle(k):
+        if k < 16:
+            return link_angle
+        return lambda i: sweep_angles.get((k, i), 0x0800 + i)
+
+    for k in range(21):
+        builder.track(0xFFFA + k, length if k < 20 else 64, rows.word(k), track_angle(k))
 
     builder.write(0, gm.REG_DETECT_CONFIG, detect_config(0, 4, 4))
     builder.write(0, gm.REG_CONTROL, CONTROL_DETECT)
