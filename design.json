@@ -71,6 +71,7 @@
       "+test=link",
       "+test=config",
       "+test=fit_worst",
+      "+test=fit_wide",
       "+test=backpressure",
       "+test=core_reset",
       "+test=apb_reset",

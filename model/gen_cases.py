@@ -381,6 +381,17 @@ def case_fit_worst(lanes):
     return builder
 
 
+def case_fit_wide(lanes):
+    """The fit_worst scene, fitted with the widest shape."""
+    builder = case_fit_worst(lanes)
+
+    # FIT_SHAPE 0 is taken as kx = ky = 64. Every sample then weighs almost
+    # the same, and the Gauss-Newton passes scale their matrix by a block
+    # shift of up to 6, where the reset shape leaves it at 0.
+    builder.write(0, gm.REG_FIT_SHAPE, 0)
+    return builder
+
+
 # row tracks and clipped slots (of 63) by lane count
 WORKLOAD_LAYOUT = {
     2: (19, 31),
@@ -449,6 +460,7 @@ CASES = [
     ("link", case_link),
     ("config", case_config),
     ("fit_worst", case_fit_worst),
+    ("fit_wide", case_fit_wide),
 ]
 
 

@@ -1997,6 +1997,7 @@ module icicle_gss_tb;
       "link":           run_case_test(test_name);
       "config":         run_case_test(test_name);
       "fit_worst":      run_case_test(test_name);
+      "fit_wide":       run_case_test(test_name);
       "backpressure":   run_backpressure();
       "core_reset":     run_core_reset();
       "apb_reset":      run_apb_reset();
