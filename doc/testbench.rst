@@ -88,10 +88,11 @@ Option            Meaning
                   streamed after the reset in ``core_reset`` (``fit_worst``)
 ================  ==========================================================
 
-The twelve-run limit leaves room for one more run. The runs are
+The bench has twelve runs, the most that the sign-off allows. They are
 ``+test=workload``, ``merge``, ``regression``, ``link``, ``config``,
-``fit_worst``, ``backpressure``, ``core_reset``, ``apb_reset``,
-``apb_core_reset`` and ``registers``, each from the top of the repository.
+``fit_worst``, ``fit_wide``, ``backpressure``, ``core_reset``,
+``apb_reset``, ``apb_core_reset`` and ``registers``, each from the top of the
+repository.
 
 Checks in every run
 -------------------
@@ -144,7 +145,8 @@ Run                 Stimulus and checks
 ``regression``,     cycle of four. Checks every merged word, the record set and the
 ``link``,           counters. ``fit_worst`` also checks FIT_CYCLES_MAX against the
 ``config``,         fitter schedule of the specification: between 268 + 360 /
-``fit_worst``       FIT_LANES and 12 cycles more for its five-row events.
+``fit_worst``,      FIT_LANES and 12 cycles more for its five-row events.
+``fit_wide``
 ``backpressure``    The workload with ``evt_ready`` low over two stretches of several
                     tracks (cycles L/8 to 3L/8 and L/2 to 11L/16 of a stream of L
                     cycles) and random from 3L/4. Merged words stay exact. Records
@@ -219,11 +221,11 @@ The run fails unless ``fit_cycles_max`` and ``clipped_interval_cycles`` are at m
 Results
 -------
 
-All eleven runs pass on the committed RTL and cases. They were run twice:
-with FIT_LANES = 3, built with Verilator 5.046 (``--binary --timing``) and the
-SRAM models of the PDK with ``FUNCTIONAL`` defined, and with FIT_LANES = 2 in
-the bench check of the sign-off run, which took 5.6 s of simulation for all
-runs. The workload gives these figures.
+All twelve runs pass on the committed RTL and cases. The first eleven were
+run twice: with FIT_LANES = 3, built with Verilator 5.046 (``--binary
+--timing``) and the SRAM models of the PDK with ``FUNCTIONAL`` defined, and
+with FIT_LANES = 2 in the bench check of the sign-off run, which took 5.6 s
+of simulation for all runs. The workload gives these figures.
 
 ===========================  =============  =============
 Figure                       FIT_LANES = 3  FIT_LANES = 2
@@ -256,21 +258,31 @@ Run                 Wall time
 ``registers``       0.79 s
 ==================  =========
 
+The ``fit_wide`` run and the ``regression`` and ``link`` cases in their
+present form have run with FIT_LANES = 2 only, in the bench check of the
+sign-off run, where ``fit_wide`` took 0.11 s and ``fit_worst`` 0.14 s.
+
 In the backpressure run 148 records leave, 38 of them as in the file, and
 DROP_COUNT reaches 265, so the stalls reach the detector as counted drops.
 
-The mutant check of the sign-off run, on the RTL with two lanes, caught 28 of
-the 30 mutants drawn over all modules and 17 of the 20 drawn in control
-logic. Two of them survive:
+The mutant check of the sign-off run, on the RTL with two lanes and all
+twelve runs, caught 28 of the 30 mutants drawn over all modules and 19 of the
+20 drawn in control logic. Three earlier survivors are caught since the
+``regression``, ``link`` and ``fit_wide`` cases were added or extended for
+them (see the next section). Three survive, and none of them changes what
+the interface defines at the ports:
 
-* the fitter's grant of the window read port to the reporter, forced on while
-  the fitter reads, which the runs never make visible;
-* the event output queue's entries left without reset, which shows only on
-  ``evt_data`` while ``evt_valid`` is 0, where the interface defines no value.
-
-Of the control mutants, a turn-start qualification term of the regression
-engine, a row flag of the linker pipeline and a fitter counter left without
-reset survive.
+* The fitter's grant of the window read port to the reporter without its
+  ``!fitter_read`` term. The fitter only reads while rows of the pass are
+  still to be swept (``needs_capture``), because it never sweeps a row that
+  it has not read, and ``!needs_capture`` is already in the grant. A copy of
+  the RTL that checked this in every cycle passed all twelve runs.
+* The event output queue's entries left without reset. They show only on
+  ``evt_data`` while ``evt_valid`` is 0, where the interface defines no
+  value.
+* The fitter's sweep counter left without reset. Every accepted event clears
+  it, and the lanes use it only while a pass sweeps, which no state after a
+  reset reaches without an accept.
 
 Checks seen failing
 -------------------
@@ -281,7 +293,8 @@ level that corrupts one port under a run-time switch. Wrong expectations
 come from edited copies of the cases, read with ``+cases``, and from a copy
 of the bench with one reset constant changed. One fault is in a copy of the
 linker RTL whose descriptor clear is skipped at reset, and one is an earlier
-draft of the fitter.
+draft of the fitter. The last three faults in the table are mutants of the
+sign-off run's mutant check.
 
 =================================================  ==================  =============================================
 Bad input                                          Run                 Checks that failed
@@ -320,6 +333,10 @@ every second clipped ``workload`` record changed   ``workload``        ``event.s
 bench expects the first sample at E0+3             ``core_reset``      ``core_reset.first_sample``, ``merge.idle``
 bench expects the flag to clear at B0+5            ``apb_core_reset``  ``apb_core_reset.flag_edge``
 unknown ``+test`` name                             none                ``bench.test_name``
+``s1_use_high`` inverted for the next collector    ``regression``      ``merge.data`` (240 of 55,936 words)
+``u_linker.p_row`` stuck at 1                      ``link``            ``event.set``, ``counter.drop_count``,
+                                                                       ``counter.event_count`` (four rows dropped)
+solver B operand without bit 1 of the A shift      ``fit_wide``        ``event.set`` (four of six records)
 =================================================  ==================  =============================================
 
 Note that the edge A0+4 after ``apb_rst_n`` is checked only to within one

@@ -189,15 +189,22 @@ Case            Contents
                 low-gain code, CAL_TURN_TRACKS = 2. It gives time-outs for 0
                 and 1, an update for 2 and an error for 3, then a disable in
                 the turn of collector 1 and a new enable that starts again at
-                collector 0.
-``link``        Hand-placed rows on tracks 0xFFFA to 0x0009 with no noise.
+                collector 0. The turn of collector 2 begins at a time-out
+                boundary whose sample lies far off the line (hi 9,000, lo
+                700), so the solved gain shows that this first sample of the
+                turn was counted.
+``link``        Hand-placed rows on tracks 0xFFFA to 0x000E with no noise.
                 The scan angle runs in four segments of 120 samples (from
                 0xFF90, 0x1200, 0x2200 and 0x1A00), so that spots 2,048 and
                 4,096 apart fit on one track. It covers bin edges, the angle
                 and track wraps, a tie between two events, two events in one
                 bin, a dropped row, a six-row spot, one- and two-row clipped
                 events, early rows under the sweep, and a change to bin shift
-                3 (taken as 4) and tolerance 7 with an event open.
+                3 (taken as 4) and tolerance 7 with an event open. On tracks
+                0x000A to 0x000C, ten rows a track follow the sweep front.
+                Each row of track 0x000C finds its home bin taken and opens
+                its event in its third descriptor, where the sweep is closing
+                a stale event, so its third read waits for that sweep step.
 ``config``      DETECT_CONFIG and PEAK_THRESHOLD written in mid-track with
                 events open: collector 0 to 2, a higher threshold, the same
                 value again, bin shift 12 (taken as 8), and detect_enable off
@@ -207,16 +214,20 @@ Case            Contents
                 with a narrow and a wide plateau, and a row that rises from
                 zero straight to full scale, which leaves no usable sample, so
                 the fit fails and the record carries ``fitted`` = 0.
+``fit_wide``    The fit_worst scene with FIT_SHAPE written 0, which the fitter
+                takes as kx = ky = 64. With every sample weighted almost
+                alike, the Gauss-Newton passes scale their matrix by block
+                shifts of 3 and 6, where the other cases leave them at 0.
 ==============  ==============================================================
 
 A clipped event holds at least one clipped sample, so 59 usable samples is
 the most that one can have. The fitter's time depends on the row count only,
 so the five-row events of fit_worst are its worst case.
 
-The link, config and fit_worst cases use tracks of 480 samples, shorter than
-the 2,000 that the linker section gives as always safe. They carry at most a
-dozen rows a track, and the schedule above shows every sweep ending well
-inside its track.
+The link, config, fit_worst and fit_wide cases use tracks of 480 samples,
+shorter than the 2,000 that the linker section gives as always safe. They
+carry at most a dozen rows a track, and the schedule above shows every sweep
+ending well inside its track.
 
 The figures of each case, as the generator prints them, are in the next
 table.
@@ -229,9 +240,10 @@ Case            Cycles  Records  Clipped  Drops  Updates  Errors  Timeouts  Drai
 ``workload``    37,376  150      80       0      6        0       0         2,862
 ``merge``       8,468   0        0        0      1        0       0         2,000
 ``regression``  14,782  0        0        0      1        1       4         2,000
-``link``        7,690   23       4        1      0        0       0         2,000
+``link``        9,674   53       4        1      0        0       0         2,000
 ``config``      8,650   13       1        0      0        0       0         2,000
 ``fit_worst``   9,130   6        6        0      0        0       0         2,000
+``fit_wide``    9,130   6        6        0      0        0       0         2,000
 ==============  ======  =======  =======  =====  =======  ======  ========  =====
 
 The cases are generated for FIT_LANES = 3, and the workload then has one
