@@ -144,9 +144,23 @@ def case_regression(lanes):
                  converters[2].codes(normal, rng), converters[3].codes(constant, rng)]
         return gm.pack_data(codes)
 
+    # Collector 1 never qualifies, so the time-out at the start of track 4
+    # begins the turn of collector 2, which solves. That boundary sample is
+    # the first of the turn, and it lies far off the line, so that the solved
+    # gain and offset show whether it was counted.
+    def track_word(index):
+        def word_at(i):
+            data = word(i)
+            if index == 4 and i == 0:
+                codes = gm.unpack_data(data)
+                codes[2] = (9000, 700)
+                data = gm.pack_data(codes)
+            return data
+        return word_at
+
     lengths = [512, 512, 512, 512, 2200, 2200, 2200, 2200, 512, 512, 512, 512, 512, 512, 64]
     for index, length in enumerate(lengths):
-        builder.track(0x0040 + index, length, word, lambda i: i * 7, gap_rate=30)
+        builder.track(0x0040 + index, length, track_word(index), lambda i: i * 7, gap_rate=30)
 
     builder.write(0, gm.REG_CAL_TURN_TRACKS, 2)
     builder.write(0, gm.REG_CAL_FLOOR, 0x100)
@@ -205,7 +219,7 @@ class RowScene:
 
 
 def case_link(lanes):
-    """Bin edges, angle and track wrap, aliasing bins, drops and five-row events."""
+    """Bin edges, angle and track wrap, aliasing bins, drops, five-row events and sweep waits."""
     builder = Builder(301)
     rows = RowScene()
     saturate = 300000
@@ -274,8 +288,28 @@ def case_link(lanes):
     at(11, 0xFFC0)
     at(12, 0xFFC2, saturate, clipped=True)
 
-    for k in range(16):
-        builder.track(0xFFFA + k, length, rows.word(k), link_angle)
+    # Rows that meet the sweep on their third descriptor, on tracks 16 to 18
+    # (0x000A to 0x000C). Row n of a track peaks at sample 14 + 12n, and its
+    # third bin X = 14 + 8n stays close to the sweep front. Track 16 opens an
+    # event at X, and track 17 one at X - 1 that no later row matches. A row
+    # of track 18 in bin X - 1 finds its home taken and opens at X while the
+    # sweep is closing the stale event of track 16 there, so its third read
+    # waits for that sweep step. Tracks 19 and 20 close what is left.
+    sweep_angles = {}
+    for n in range(10):
+        peak = 14 + 12 * n
+        third = 14 + 8 * n
+        for k, angle in ((16, 16 * third + 12), (17, 16 * third - 1), (18, 16 * third - 16)):
+            rows.row(k, peak, 60000)
+            sweep_angles[(k, peak)] = angle
+
+    def track_angle(k):
+        if k < 16:
+            return link_angle
+        return lambda i: sweep_angles.get((k, i), 0x0800 + i)
+
+    for k in range(21):
+        builder.track(0xFFFA + k, length if k < 20 else 64, rows.word(k), track_angle(k))
 
     builder.write(0, gm.REG_DETECT_CONFIG, detect_config(0, 4, 4))
     builder.write(0, gm.REG_CONTROL, CONTROL_DETECT)
@@ -347,6 +381,17 @@ def case_fit_worst(lanes):
     return builder
 
 
+def case_fit_wide(lanes):
+    """The fit_worst scene, fitted with the widest shape."""
+    builder = case_fit_worst(lanes)
+
+    # FIT_SHAPE 0 is taken as kx = ky = 64. Every sample then weighs almost
+    # the same, and the Gauss-Newton passes scale their matrix by a block
+    # shift of up to 6, where the reset shape leaves it at 0.
+    builder.write(0, gm.REG_FIT_SHAPE, 0)
+    return builder
+
+
 # row tracks and clipped slots (of 63) by lane count
 WORKLOAD_LAYOUT = {
     2: (19, 31),
@@ -415,6 +460,7 @@ CASES = [
     ("link", case_link),
     ("config", case_config),
     ("fit_worst", case_fit_worst),
+    ("fit_wide", case_fit_wide),
 ]
 
 
