@@ -237,7 +237,7 @@ table.
 ==============  ======  =======  =======  =====  =======  ======  ========  =====
 Case            Cycles  Records  Clipped  Drops  Updates  Errors  Timeouts  Drain
 ==============  ======  =======  =======  =====  =======  ======  ========  =====
-``workload``    37,376  150      80       0      6        0       0         2,862
+``workload``    39,424  160      70       0      6        0       0         2,000
 ``merge``       8,468   0        0        0      1        0       0         2,000
 ``regression``  14,782  0        0        0      1        1       4         2,000
 ``link``        9,674   53       4        1      0        0       0         2,000
@@ -246,12 +246,13 @@ Case            Cycles  Records  Clipped  Drops  Updates  Errors  Timeouts  Drai
 ``fit_wide``    9,130   6        6        0      0        0       0         2,000
 ==============  ======  =======  =======  =====  =======  ======  ========  =====
 
-The cases are generated for FIT_LANES = 3, and the workload then has one
-clipped event every 467 cycles against the limit of 500. The workload layout
-depends on the lane count. At 2 lanes it has 19 tracks of 2,048 and 70
-clipped events, one every 563 cycles against 750. At 4 lanes the generator
-refuses it. A five-row fit then takes up to 367 cycles against a spacing of
-375, and no clipped event can close in the first three tracks, so a stream of
+The cases are generated for FIT_LANES = 2, the value of the RTL, and the
+workload then has 19 tracks of 2,048 and 70 clipped events, one every 563
+cycles against the limit of 750. The workload layout depends on the lane
+count. At 3 lanes it has one clipped event every 467 cycles against 500. At
+4 lanes the generator refuses it. A five-row fit then takes up to 367 cycles
+against a spacing of 375, and no clipped event can close in the first three
+tracks, so a stream of
 at most about 40,000 cycles cannot reach one clipped event every 375 cycles
 without filling the clipped queue.
 

@@ -146,3 +146,35 @@ reset (XRESET PASS with the SRAMs starting unknown and with random words),
 merge latency of 7 cycles on all four collectors (597 outputs each, no
 mismatch) and a shift through all eight chains (SCAN PASS). ``make own-bad``
 and ``make layout-figures-bad`` saw each check fail on its bad input.
+
+From a clean checkout, and with the new test cases
+--------------------------------------------------
+
+``make signoff`` on a fresh clone of commit d1c2763, with an empty HOME,
+rebuilt the flow from the sources to GDS, ran the whole sign-off and then the
+own checks (run clean-01, 22 minutes). It ended in SIGNOFF PASS with 30 checks
+passing, record among them (all 24 recorded figures within 2% of full-04's;
+every figure printed was equal), and every own check passed: flow, plan and
+slice checks, four-state reset on the RTL and the three netlists, merge
+latency and scan shift on the synthesized, placed and routed netlists, and
+the layout figures.
+
+The testbench then gained the case ``fit_wide`` and longer ``link`` and
+``regression`` cases (commit 3620f51), which catch three of the mutants that
+had survived. Run full-05, on the same layout, ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  bench     16 of 16 items passed
+   PASS  gatesim   24 of 24 items passed
+   PASS  coverage  lines 99.004 % (2088 of 2109), branches 98.142 % (845 of 861)
+   PASS  mutants   all 93.333 % (28 of 30), control 95 % (19 of 20)
+   PASS  record    24 of 24 items passed
+   SIGNOFF PASS icicle_gss: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Three mutants survive: ``!fitter_read`` stuck at 1 in ``u_fitter.rep_grant``,
+``u_event_out.u_queue.entries`` never reset, and ``u_fitter.sweep_count_q``
+never reset. The testbench document gives the reasoning for each. None
+changes what the interface defines at the ports, which was checked for the
+first by a simulation with an added assertion and for the third by reading
+the RTL only, not by a proof.

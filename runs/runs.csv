@@ -45,3 +45,5 @@ route-04,sign-off,0.040,0.000,0.070,1,0,1573117,"setup repaired with 0.2 ns in h
 route-05,sign-off,0.040,0.000,0.070,1,0,1573117,"antenna ratios kept 10% under the limits after the repair; full-03: the same antenna miss"
 route-06,sign-off (slack and antenna),-0.014,-0.014,0.058,2,0,1575970,"antenna diode beside each of the 386 driven SRAM inputs: antenna passes, setup misses from source_a_q to mac_a_q (run check-06)"
 route-07,sign-off,0.053,0.000,0.031,2,0,1585435,"one-hot operand selects in the fitter solver (RTL freeze, commit f9b3ae6); full sign-off full-04: SIGNOFF PASS, 29 checks pass; figures recorded in runs/signoff.csv"
+clean-01,sign-off,0.053,0.000,0.031,2,0,1585435,"make signoff on a clean checkout of commit d1c2763: flow to GDS, SIGNOFF PASS with record passing (every figure equal to full-04), every own check passing"
+full-05,sign-off,0.053,0.000,0.031,2,0,1585435,"route-07 layout with the testbench of commit 3620f51 (fit_wide case, longer link and regression cases): SIGNOFF PASS, 16 bench items, mutants 28 of 30 and 19 of 20"
