@@ -83,7 +83,7 @@ Causes and fixes, each in the flow or configuration of commit bea1b95:
   on extracted wires now also runs under ``scan_shift``.
 * Record: written with ``--record`` from run full-02 on.
 
-The laypnr report of the final stage had read hold at -0.56 ns on the SRAM
+The final stage's own timing report had read hold at -0.56 ns on the SRAM
 data inputs where sign-off found hold met: its extraction had not been handed
 to the timer, so the report timed bare pins. The stage now extracts for the
 timer (``tools/layout_hooks.tcl``). The GDS of this run had lost every via:
