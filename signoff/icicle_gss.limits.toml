@@ -1,7 +1,9 @@
 # Icicle-GSS limits from the specification (one flat level)
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+# Planned size: twice the 86,438 cells of the frozen RTL's synthesis at two
+# fitter lanes, since synthesis settings alone move the count by half
+cells = 173000
 
 [limits]
 ir_drop_pct = 3.0
@@ -124,3 +126,9 @@ max = 0
 [[goal]]
 figure = "bench_merge_latency_cycles"
 max = 7
+
+# Outline frozen at RTL freeze: 1.5 : 1 at 54% utilization gives a die of
+# 2,323.20 x 1,553.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 3609300
