@@ -109,6 +109,15 @@ detector, linker and the fitter's control and solver fill the space between
 the columns. Each macro has a hard keep-out of one row (3.78 um) around it,
 and the rows are cut there.
 
+The solver does not fit between the columns, and the placer used to put its
+overflow under the west end of ``u_window3``, in the merge band and in the
+six-row channel above it. Those cells reach band B only round the west end
+of the macro, and their wires, with the position bus that runs west to the
+detector, filled the horizontal tracks of the channel and of the band's upper
+lanes. Under the window column the channel and the gaps between the merge
+slices are therefore held to the merge band's own density of 55% (run record
+route-08).
+
 Pins
 ----
 
@@ -134,11 +143,26 @@ Power grid
 ----------
 
 The supply pins of the block are TopMetal1 straps running north to south,
-4.0 um wide at a 40 um pitch, with VDD and VSS 20 um apart. The cell rails on
-Metal1 (0.44 um) join them through via stacks. Metal5 straps running east to
-west would lie parallel to the rails over the core and block those stacks, so
-Metal5 carries supply only over the SRAMs and is otherwise left to signals.
-TopMetal2 is not used.
+4.0 um wide, in VDD and VSS pairs 4 um apart at an 80 um pitch (28 straps of
+each). The cell rails on Metal1 (0.44 um) join them through via stacks two
+cuts wide. Metal5 straps running east to west would lie parallel to the rails
+over the core and block those stacks, so Metal5 carries supply only over the
+SRAMs and is otherwise left to signals. TopMetal2 is not used.
+
+The stacks cost routing tracks, and the grid is laid out to spend as few as
+it can where the wires are densest. Every stack takes one Metal3 and one or
+two Metal5 tracks at each rail that it crosses, so the global router's
+horizontal capacity drops by about four tracks a gcell in every column under
+a strap. The wires of both fitter bands and of the merge band turn round the
+west end of the window column, and with straps every 20 um one always lay
+there: the global routes of runs route-02 to route-07 ended with overflow on
+edges right under a strap at that end. The pairs are therefore phased from
+the column, so that its west end lies in the 68 um gap between two pairs.
+Full-width stacks (4 um, ten cuts) also blocked every vertical track under
+each strap on Metal2 and Metal4, a fifth of all of them; two cuts free most
+of those tracks. Static IR drop rose from 0.03% to 0.24% with the sparser
+straps (run route-08), far inside the 3% limit. The derivation and the
+trials are in the run record route-08.
 
 Each SRAM has its own grid of Metal5 straps, 2.0 um wide at a 12 um pitch,
 connected down to its Metal4 supply pins and up to the TopMetal1 straps. The
@@ -198,16 +222,19 @@ stage of a synchronizer, because that stage would then drive a port as well
 as its second stage. The chains replace the tie that the RTL puts on
 ``scan_out``.
 
-=====  ==========  ============
+=====  ==========  =====
 Chain  Clock       Flops
-=====  ==========  ============
-0..6   core_clk    1661 or 1662
+=====  ==========  =====
+0..6   core_clk    1,671
 7      apb_clk     88
-=====  ==========  ============
+=====  ==========  =====
 
-The chains are two and a half times the 660 flops of the plan, because the
-block holds 11,721 flops against the 4,700 that were planned, most of the
-difference in the fitter.
+The block holds 11,785 flops, so the seven core chains are 1,671 flops long.
+The plan's 660 a chain assumed about 4,700 flops, and these lengths are now
+the plan. In ``scan_shift`` both clocks run at 50 MHz
+(20 ns), so loading or unloading a pattern takes 1,671 shift cycles, 33.4 us,
+and one pattern with its capture cycle about 33.5 us, since the next load
+overlaps the last unload.
 
 Repair buffers ``scan_en`` before detailed placement, and the clock-tree stage
 builds its tree anew (see below).

@@ -136,6 +136,8 @@ foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach sbox [$swire getWires] {
             if {[$sbox isVia]} continue
+            # The via stacks carry short patches for a layer's least area
+            if {[$sbox getWireShapeType] eq "DRCFILL" && max([$sbox getDX], [$sbox getDY]) <= 2 * [$block getDbUnitsPerMicron]} continue
             dict set layers [[$sbox getTechLayer] getName] 1
         }
     }

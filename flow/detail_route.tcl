@@ -10,29 +10,19 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 source $::env(LAYOUT_HOOKS)
 
-# Detailed routing starts only from a global route whose overflow is a
-# handful of tracks over the capacity that route_layers.tcl leaves: at most
-# 40 gcell edges, none over by more than three tracks. The adjustments hold
-# back a fifth of the Metal2 and Metal3 tracks and 15% above, so each such
-# edge still has free tracks for the detailed router. The global route of
-# run route-02 left 23 tracks on 22 edges round the west end of u_window3,
-# which no floorplan trial took to zero without losing over a nanosecond of
-# setup (run record route-02).
-set congestion [open $flow_dir/reports/congestion.rpt]
-set text [read $congestion]
-close $congestion
-set crowded [regexp -all {violation type} $text]
-set worst 0
-foreach {- capacity usage} [regexp -all -inline {capacity:([0-9]+) usage:([0-9]+)} $text] {
-    set worst [expr {max($worst, $usage - $capacity)}]
+# Detailed routing starts only from a global route without overflow. The
+# global-route stage writes what its final route left, and a missing or
+# unread figure stops the run.
+set overflow [open $flow_dir/reports/overflow.txt]
+set text [read $overflow]
+close $overflow
+if {![regexp {crowded_edges ([0-9]+)\s+worst_tracks_over ([0-9]+)} $text -> crowded worst]} {
+    error "detail_route: unread reports/overflow.txt"
 }
-if {[regexp -all {capacity:[0-9]+ usage:[0-9]+} $text] != $crowded} {
-    error "detail_route: unread entries in reports/congestion.rpt"
-}
-if {$crowded > 40 || $worst > 3} {
+if {$crowded > 0} {
     error "detail_route: the global route has $crowded crowded gcell edges, up to $worst tracks over, see reports/congestion.rpt"
 }
-puts "detail_route: $crowded crowded gcell edges, up to $worst tracks over"
+puts "detail_route: the global route has no overflow"
 
 # Fill cells, without decaps
 # Decap cells break the kit's rule M1.b, and plain fill cells placed before

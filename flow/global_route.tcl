@@ -76,8 +76,35 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement
 check_placement -verbose
 
+# Overflow of the final route
+# The router keeps the markers of earlier routes and writes them out again
+# for a route that leaves none, so they are cleared first. The stage then
+# writes the count of crowded gcell edges that this route left, which
+# detailed routing reads.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+file delete $flow_dir/reports/congestion.rpt
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion.rpt
+set crowded 0
+set worst 0
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    foreach marker [$markers getAllMarkers] {
+        if {![regexp {capacity:([0-9]+) usage:([0-9]+)} [$marker getComment] -> capacity usage]} {
+            error "global_route: unread congestion marker '[$marker getComment]'"
+        }
+        incr crowded
+        set worst [expr {max($worst, $usage - $capacity)}]
+    }
+}
+set overflow [open $flow_dir/reports/overflow.txt w]
+puts $overflow "crowded_edges $crowded"
+puts $overflow "worst_tracks_over $worst"
+close $overflow
+puts "global_route: $crowded crowded gcell edges, up to $worst tracks over"
 
 estimate_parasitics -global_routing
 stage_report 6_global_route

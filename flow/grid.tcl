@@ -14,10 +14,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The rails join TopMetal1 by via stacks. Metal5 straps would lie parallel
 # to the rails and block those stacks, so Metal5 carries supply only over
 # the SRAMs and is otherwise left to signals.
+# Every stack takes a Metal3 and a Metal5 track at each rail it crosses, so
+# the horizontal routing capacity dips under every strap. The straps
+# therefore come in VDD and VSS pairs 80 um apart, phased so that the west
+# end of the window column, where the wires of the fitter bands and the
+# merge band turn, lies in the gap between two pairs. The stacks are two
+# cuts wide, because the full 4 um of the strap took a fifth of the
+# vertical tracks on Metal2 and Metal4.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 16.0 -pitch 40.0 -offset 10.0
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+set strap_pitch 80.0
+set strap_offset [expr {fmod($window_x + 40.0 - $core_x0, $strap_pitch)}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM grids
 # VDD! covers only the third of each macro next to its pins and VDDARRAY!

@@ -7,6 +7,7 @@
 set slice_gap 0.96
 set slice_pitch [expr {18.24 + $slice_gap}]
 set slice_file [open $flow_dir/reports/slices.tsv w]
+set merge_boxes {}
 
 proc row_at {y} {
     foreach row [[ord::get_db_block] getRows] {
@@ -77,7 +78,8 @@ proc flops_by {pattern} {
 
 # Merge band
 # Five lanes from the south: collectors 0 to 3, then the position pipeline.
-# Stage k of each lane sits at k/7 of the width, so the data step east.
+# Stage k of each lane is centred at (k - 1)/6 of the span, so the data step
+# east.
 set lane_rows [expr {$merge_rows / 5}]
 set merge_flops {}
 dict for {key insts} [flops_by {^u_merge([0-9]\.s[0-9])_}] {
@@ -93,7 +95,30 @@ dict for {key insts} $merge_flops {
     set width [expr {ceil([llength $insts] / double($slice_rows)) * $slice_pitch}]
     set center [expr {$core_x0 + 10.08 + ($stage - 1) / 6.0 * $stage_span}]
     set x0 [site_floor [expr {min(max($center - $width / 2, $core_x0 + 10.08), $core_x1 - 10.08 - $width)}]]
-    fill_slice merge_$key $insts $x0 [expr {$lane * $lane_rows + 1}] $width $slice_rows
+    lappend merge_boxes [fill_slice merge_$key $insts $x0 [expr {$lane * $lane_rows + 1}] $width $slice_rows]
+}
+
+# Under the window column
+# The merge band and the channel above it carry the position bus west to
+# the detector and band B's wires round the west end of u_window3. Cells
+# there are held to the merge band's own density, so that the solver's
+# overflow settles elsewhere. A fixed flop may not lie under such a
+# blockage, so the band's part covers only the gaps between the columns of
+# the merge slices.
+set column_x0 [expr {$window_x - $halo}]
+set window_bottom [[dict get $macro_by_name [lindex $windows end]] getBBox]
+set channel_top [expr {[$window_bottom yMin] / double($dbu) - $halo}]
+set column_density [expr {round($merge_density * 100)}]
+create_blockage -max_density $column_density -region [list $column_x0 $merge_top $core_x1 $channel_top]
+set slice_spans [lsort -real -index 0 [lmap box $merge_boxes { list [lindex $box 0] [lindex $box 2] }]]
+set gap_x0 $column_x0
+foreach span $slice_spans {
+    lassign $span span_x0 span_x1
+    if {$span_x1 <= $gap_x0} continue
+    if {$span_x0 > $gap_x0 + 1.0} {
+        create_blockage -max_density $column_density -region [list $gap_x0 $core_y0 $span_x0 $merge_top]
+    }
+    set gap_x0 [expr {max($gap_x0, $span_x1)}]
 }
 
 # Fitter accumulators
