@@ -159,10 +159,13 @@ equiv: $(FLOW)/4_detail_place.odb
 early: $(FLOW)/4_detail_place.odb
 	signoff run signoff/icicle_gss.toml --early $(FLOW)/4_detail_place.def
 
-# A small picture of the routed layout, kept with the runs
-picture: $(FLOW)/8_final.def flow/picture.tcl
-	PICTURE_DEF=$(FLOW)/8_final.def PICTURE=$(FLOW)/routed.png $(call picture,flow/picture.tcl) > $(LOGS)/picture.log 2>&1
-	convert $(FLOW)/routed.png -resize 900x -colors 32 -strip runs/layout.png
+# A small picture of the routed layout with the units shaded, kept with the runs
+picture: $(FLOW)/8_final.def flow/unit_boxes.tcl flow/unit_picture.py
+	UNIT_DEF=$(FLOW)/8_final.def UNIT_BOXES=$(FLOW)/reports/unit_boxes.tsv \
+		openroad -no_splash -exit flow/unit_boxes.tcl > $(LOGS)/picture.log 2>&1
+	klayout -zz -r flow/unit_picture.py -rd boxes=$(FLOW)/reports/unit_boxes.tsv \
+		-rd out=$(FLOW)/units.png >> $(LOGS)/picture.log 2>&1
+	convert $(FLOW)/units.png -resize 1000x -colors 64 -strip runs/layout.png
 
 ci-flow: checks equiv early
 
