@@ -110,7 +110,7 @@ cells (fill aside)                   103,324        103,799
 ===================================  =============  =============
 
 Sign-off on the route-08 layout with ``--only slack,electrical,antenna,ir,clocks``
-(run quick-08) passed every item:
+(run route08-quick) passed every item:
 
 .. code-block:: text
 
