@@ -142,6 +142,58 @@ layout-figures-bad: $(LAYOUT_FIGURES_DEF)
 	else grep -q "registers have no clock" build/own/bad/layout_figures.log \
 	  && echo "layout-figures-bad: the check failed, as it must"; fi
 
+# Hand-off views from the routed database, under build/views: the GDS, the
+# LEF abstract, Liberty models of both modes at both corners, the netlists,
+# SPEF and stand-alone constraints. Each session loads one corner only.
+VIEWS := build/views
+VIEW_MODES := func scan_shift
+VIEW_CORNERS := slow fast
+VIEW_CONDITION_slow := 1.08 V, 125 C
+VIEW_CONDITION_fast := 1.32 V, -40 C, SRAMs at -55 C
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/icicle_gss_$(mode)_$(corner).lib))
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS)/icicle_gss_%.spef)
+VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS)/icicle_gss_%.sdc)
+VIEW_NETLISTS := $(VIEWS)/icicle_gss.v $(VIEWS)/icicle_gss_sim.v
+VIEW_CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM)/lef/%.lef)
+
+.PHONY: views
+views: $(VIEWS)/icicle_gss.gds $(VIEWS)/icicle_gss.lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_NETLISTS)
+
+$(VIEWS)/icicle_gss.gds: $(FLOW)/8_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/icicle_gss_%.spef: $(FLOW)/8_final.def flow/view_extract.tcl
+	mkdir -p $(VIEWS)/logs
+	VIEW_CORNER=$* VIEW_SPEF=$@ $(call layout,flow/view_extract.tcl,$(VIEWS)/logs/extract_$*.log)
+
+$(VIEW_NETLISTS) $(VIEWS)/work/abstract.lef &: $(FLOW)/8_final.def flow/view_abstract.tcl
+	mkdir -p $(VIEWS)/work $(VIEWS)/logs
+	VIEW_DIR=$(VIEWS) $(call layout,flow/view_abstract.tcl,$(VIEWS)/logs/abstract.log)
+
+$(VIEWS)/icicle_gss.lef: $(VIEWS)/work/abstract.lef flow/view_lef.py
+	python3 -B flow/view_lef.py --abstract $< --def $(FLOW)/8_final.def \
+	  $(VIEW_CELL_LEFS:%=--cell-lef %) --out $@
+
+# The integrator's constraints and the models' copy without driving cells
+$(VIEWS)/icicle_gss_%.sdc: constraints/%.sdc $(VIEW_SPEFS) flow/view_constraints.tcl flow/corners.tcl
+	mkdir -p $(VIEWS)/work
+	VIEW_MODE=$* VIEW_DIR=$(VIEWS) $(call layout,flow/view_constraints.tcl,$(VIEWS)/logs/constraints_$*.log)
+
+# A timing model: $(call view_model,MODE,CORNER). Whole-line comments of the
+# writer give way to the file's own header.
+define view_model
+$(VIEWS)/icicle_gss_$(1)_$(2).lib: $(VIEWS)/icicle_gss_$(1).sdc $(VIEWS)/icicle_gss_$(2).spef flow/view_timing.tcl
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS)/work/$(1)_model.sdc VIEW_SPEF=$(VIEWS)/icicle_gss_$(2).spef \
+	  VIEW_LIB=$(VIEWS)/work/icicle_gss_$(1)_$(2).lib $$(call layout,flow/view_timing.tcl,$(VIEWS)/logs/timing_$(1)_$(2).log)
+	{ printf '%s\n' '/* Icicle-GSS timing model, mode $(1), $(2) corner ($(VIEW_CONDITION_$(2))),' \
+	    '   written by make views from the routed database and its extracted wires.' \
+	    '   Early delays stand in the timing groups with sdf_cond "1'"'"'b1", late delays' \
+	    '   in the plain groups. Clock insertion is inside every arc. */'; \
+	  grep -v '^ */\*.*\*/ *$$$$' $(VIEWS)/work/icicle_gss_$(1)_$(2).lib; } > $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
 # Placed timing at the slow corner
 $(FLOW)/reports/timing.rpt: $(FLOW)/4_detail_place.odb $(STAMPS)/timing.sha
 	$(call layout,flow/timing.tcl,$(LOGS)/5_timing.log)
