@@ -156,7 +156,7 @@ VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS)/icicle_gss_%.sdc)
 VIEW_NETLISTS := $(VIEWS)/icicle_gss.v $(VIEWS)/icicle_gss_sim.v
 VIEW_CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM)/lef/%.lef)
 
-.PHONY: views
+.PHONY: views check-views check-views-bad
 views: $(VIEWS)/icicle_gss.gds $(VIEWS)/icicle_gss.lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_NETLISTS)
 
 $(VIEWS)/icicle_gss.gds: $(FLOW)/8_final.gds
@@ -193,6 +193,27 @@ $(VIEWS)/icicle_gss_$(1)_$(2).lib: $(VIEWS)/icicle_gss_$(1).sdc $(VIEWS)/icicle_
 	  grep -v '^ */\*.*\*/ *$$$$' $(VIEWS)/work/icicle_gss_$(1)_$(2).lib; } > $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+# Liberty against OpenSTA on the routed netlist with the same SPEF and
+# constraints, and the LEF against the DEF. The tolerance of 5 ps covers the
+# model's table lookup between sampled loads and the two tools' delay
+# calculation on the same wires; the differences seen were under 4 ps.
+VIEW_CHECK = python3 -B tests/own/check_views.py --netlist $(VIEWS)/icicle_gss.v \
+	--sdc $(VIEWS)/work/func_model.sdc --lef $(VIEWS)/icicle_gss.lef --def $(FLOW)/8_final.def \
+	$(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS)/icicle_gss_$(corner).spef) --tolerance-ps 5
+
+check-views: views
+	$(VIEW_CHECK) --lib slow=$(VIEWS)/icicle_gss_func_slow.lib --lib fast=$(VIEWS)/icicle_gss_func_fast.lib \
+	  --work $(VIEWS)/check --report $(VIEWS)/check/report.txt
+
+# Once with the slow model given as the fast one: the check must fail on its arcs
+check-views-bad: views
+	mkdir -p build/own/bad
+	if $(VIEW_CHECK) --lib slow=$(VIEWS)/icicle_gss_func_slow.lib --lib fast=$(VIEWS)/icicle_gss_func_slow.lib \
+	  --work build/own/bad/views --report build/own/bad/views.txt > build/own/bad/views.log 2>&1; then \
+	  echo "check-views-bad: the check passed the slow model as the fast one"; false; \
+	else grep "check_views: FAIL, [0-9]* failures" build/own/bad/views.log \
+	  && echo "check-views-bad: the check failed, as it must"; fi
 
 # Placed timing at the slow corner
 $(FLOW)/reports/timing.rpt: $(FLOW)/4_detail_place.odb $(STAMPS)/timing.sha
@@ -247,6 +268,7 @@ signoff: $(FLOW)/8_final.gds
 	$(MAKE) checks
 	$(MAKE) xreset netlist-latency scan-shift own-final
 	$(MAKE) layout-figures
+	$(MAKE) check-views
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:
