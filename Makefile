@@ -266,8 +266,11 @@ bench:
 # The whole sign-off from the sources: the flow to GDS, the sign-off run and
 # the project's own checks. The design is signed off when the run gives
 # SIGNOFF PASS and every own check passes.
-signoff: $(FLOW)/8_final.gds
-	signoff run signoff/icicle_gss.toml
+# SIGNOFF_FLAGS passes --record or --release to the sign-off run. The views
+# are built first, since sign-off holds the committed ones to them.
+SIGNOFF_FLAGS ?=
+signoff: $(FLOW)/8_final.gds views
+	signoff run signoff/icicle_gss.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	$(MAKE) xreset netlist-latency scan-shift own-final
 	$(MAKE) layout-figures
