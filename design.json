@@ -24,7 +24,8 @@
     "rtl/gss_event_out.sv",
     "rtl/gss_apb.sv",
     "rtl/gss_regs.sv",
-    "rtl/icicle_gss.sv"
+    "rtl/icicle_gss.sv",
+    "tb/gss_tb_internal.sv"
   ],
   "inc": [],
   "clocks": [
