@@ -1155,6 +1155,7 @@ module icicle_gss_tb;
     check("backpressure.stalled", event_port.held_cycles > 1000,
           $sformatf("only %0d cycles with a record held", event_port.held_cycles));
     ready_mode = READY_ALWAYS;
+    run_gap_scene();
   endtask
 
   // Scenes made by the bench have isolated spots on collector 0 that repeat
@@ -1396,6 +1397,173 @@ module icicle_gss_tb;
     else
       check({name, ".event_subset"}, unexpected_records.size() == 0,
             $sformatf("%0d records outside the set", unexpected_records.size()));
+  endtask
+
+  // Gap scene. With evt_ready held low, the sweep that closes the events of
+  // the scene's first track stalls on a full unclipped queue, so the next
+  // marker waits at the head of the linker's input queue. Two rows and one
+  // more marker fill the queue behind it, the marker after that is owed, and
+  // three more boundaries pass before it is sent, so it arrives with the gap
+  // flag and a track four ahead of the linker's. Tracks are numbered from the
+  // scene's first track.
+  localparam int GAP_FILL_ROWS = 24;
+  localparam int GAP_DROPS = 5;
+
+  int gap_count_line = 0;
+
+  function automatic void gap_segment(int track, int first_angle, int count, int peak_index[$],
+                                      int peak_amplitude[$]);
+    for (int i = 0; i < count; i++) begin
+      logic [13:0] hi;
+      hi = 14'(100 + (i % 7) * 3);
+      foreach (peak_index[p]) begin
+        int distance;
+        distance = (i > peak_index[p]) ? i - peak_index[p] : peak_index[p] - i;
+        if (distance <= 6)
+          hi = 14'(peak_amplitude[p] - 600 * distance);
+      end
+      scene_push(1'b1, {16'(track), 16'(first_angle + i)}, background_sample(hi, 1'b0));
+    end
+  endfunction
+
+  function automatic void gap_idle(int cycles);
+    for (int k = 0; k < cycles; k++)
+      scene_push(1'b0, {scene_random(), scene_random()}, {7{scene_random()}});
+  endfunction
+
+  function automatic void gap_record(int track, int angle, int amplitude, int best_offset, int best_row,
+                                     int rows);
+    add_expected(pack_record(16'(track), 16'(angle), 24'(amplitude), 16'(best_offset * 256),
+                             12'(best_row * 256), 3'(rows), 1'b0, 1'b0), MASK_ALL);
+  endfunction
+
+  function automatic void build_gap_scene(int first);
+    int fill_index[$];
+    int fill_amplitude[$];
+    int none[$];
+    scene_lines = 0;
+    clear_events();
+
+    // a lead-in track takes the flush of the new configuration
+    gap_segment(first - 1, 16'h0100, 64, none, none);
+    gap_idle(400);
+
+    // track 0: one-row events in 24 bins, closed by the sweep of track 2
+    for (int j = 0; j < GAP_FILL_ROWS; j++) begin
+      fill_index.push_back(8 + 16 * j);
+      fill_amplitude.push_back(9000 + 50 * j);
+      gap_record(first, 16'h0108 + 16 * j, 9000 + 50 * j, 0, 0, 1);
+    end
+    gap_segment(first, 16'h0100, 400, fill_index, fill_amplitude);
+    gap_idle(300);
+
+    // track 1 has no rows, and evt_ready falls after it
+    gap_segment(first + 1, 16'h0C00, 64, none, none);
+    ready_low_from[0] = scene_lines + 40;
+    gap_idle(350);
+
+    // track 2: the sweep stalls while three rows open events
+    gap_segment(first + 2, 16'h0C00, 90, '{8, 40, 72}, '{9200, 9600, 9300});
+    gap_idle(100);
+
+    // track 3: its marker waits, two rows queue behind it and the third drops
+    gap_segment(first + 3, 16'h0C00, 90, '{9, 38, 72}, '{9500, 9100, 9800});
+    gap_idle(100);
+
+    // track 4: its marker fills the queue and its row drops
+    gap_segment(first + 4, 16'h0C00, 40, '{8}, '{9000});
+    gap_idle(60);
+
+    // tracks 5 to 7: the owed marker drops their rows
+    gap_segment(first + 5, 16'h0C00, 50, '{40}, '{9000});
+    gap_idle(60);
+    gap_segment(first + 6, 16'h0C00, 80, '{72}, '{9000});
+    gap_idle(60);
+    gap_segment(first + 7, 16'h0C00, 40, '{8}, '{9000});
+    gap_idle(60);
+
+    // Track 8: evt_ready rises. Its one row reaches the input queue behind
+    // the gap marker and must wait for the gap sweep, which closes the
+    // events of tracks 2 and 3 under the old track number.
+    gap_segment(first + 8, 16'h0C00, 64, none, none);
+    gap_count_line = scene_lines;
+    gap_idle(40);
+    ready_low_to[0] = scene_lines;
+    gap_idle(520);
+    gap_segment(first + 8, 16'h0C00, 24, '{10}, '{9400});
+    gap_idle(1500);
+    gap_record(first + 2, 16'h0C48, 9300, 0, 0, 1);
+    gap_record(first + 2, 16'h0C08, 9500, 1, 1, 2);
+    gap_record(first + 2, 16'h0C28, 9600, 0, 0, 2);
+
+    // track 9 links with the linker on track 8 again
+    gap_segment(first + 9, 16'h0C00, 64, '{11, 42}, '{9000, 9700});
+    gap_idle(350);
+    gap_record(first + 8, 16'h0C0A, 9400, 0, 0, 2);
+    gap_record(first + 9, 16'h0C2A, 9700, 0, 0, 1);
+
+    // tracks 10 to 12 close what is left
+    for (int k = 10; k <= 12; k++) begin
+      gap_segment(first + k, 16'h0C00, 64, none, none);
+      gap_idle(350);
+    end
+
+    stream_length = scene_lines;
+    apb_count = 0;
+    extend_deadline(longint'(stream_length) + 100000);
+  endfunction
+
+  task automatic run_gap_scene();
+    logic [31:0] drops_stalled;
+    int held_before;
+
+    // calibration off and every pending set at its reset value, so the bench
+    // knows the banks again after a case
+    apb_write(ADDR_CONTROL, 32'h2);
+    wait_core(300);
+    for (int c = 0; c < 4; c++) begin
+      apb_write(addr_threshold(c), 32'(RESET_THRESHOLD));
+      apb_write(addr_gain(c), 32'(RESET_GAIN));
+      apb_write(addr_offset(c), 32'(RESET_OFFSET));
+    end
+    apb_write(ADDR_DETECT_CONFIG, 32'h0000_0440);
+    apb_write(ADDR_PEAK_THRESHOLD, 32'h0000_2000);
+    apb_write(ADDR_DROP_COUNT, 32'h0);
+    apb_write(ADDR_EVENT_COUNT, 32'h0);
+
+    build_gap_scene(16'h5000);
+    ready_low_from[1] = 0;
+    ready_low_to[1] = 0;
+    ready_random_from = stream_length + 1;
+    ready_mode = READY_BACKPRESSURE;
+    records_taken = 0;
+    held_before = event_port.held_cycles;
+    expect_source = SOURCE_PREDICT;
+    stream_index = 0;
+    @(negedge clk);
+    stream_active = 1'b1;
+
+    // every drop has happened before evt_ready rises
+    while (stream_index < gap_count_line)
+      @(posedge clk);
+    apb_read(ADDR_DROP_COUNT, drops_stalled);
+    check("gap.drops_stalled", drops_stalled == GAP_DROPS && stream_index < ready_low_to[0],
+          $sformatf("DROP_COUNT %0d before evt_ready rose, expected %0d", drops_stalled, GAP_DROPS));
+
+    finish_stream();
+    wait_core(3000);
+    ready_mode = READY_ALWAYS;
+    check("gap.stalled", event_port.held_cycles - held_before > 500,
+          $sformatf("a record was held for only %0d cycles", event_port.held_cycles - held_before));
+    check_scene_events("gap", 1'b1);
+    read_counters();
+    check("gap.drop_count", final_drop_count == GAP_DROPS,
+          $sformatf("DROP_COUNT %0d, expected %0d", final_drop_count, GAP_DROPS));
+    check("gap.event_count", final_event_count == 32'(expected_value.size()) &&
+          final_event_count == 32'(records_taken),
+          $sformatf("EVENT_COUNT %0d, %0d expected, %0d left the port", final_event_count,
+                    expected_value.size(), records_taken));
+    check_status_idle("gap");
   endtask
 
   task automatic enable_detection();
