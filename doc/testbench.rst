@@ -3,8 +3,10 @@ Icicle-GSS testbench
 
 The top-level testbench ``icicle_gss_tb`` drives Icicle-GSS at its ports and
 checks everything that the interface document defines there. It instantiates
-the design once, as ``dut``, with no parameter override, and never looks
-inside it. Expected results come from two places: the cases that the
+the design once, as ``dut``, with no parameter override, and the bench itself
+never looks inside it. Three checks inside the RTL, bound to RTL modules, cover
+what no port shows (see `Checks inside the RTL`_). Expected results come from
+two places: the cases that the
 reference model writes to ``tests/cases/``, and scenes that the bench builds
 itself, for which it works out the merged output and the event records from
 the rules of the interface document. The bench uses no DPI and writes no
@@ -72,11 +74,17 @@ File                         Contents
 ``tb/gss_tb_event_port.sv``  valid/ready rules of the event port at every edge
 ``tb/gss_tb_pkg.sv``         register offsets, merge and solve arithmetic,
                              record layout, the check bookkeeping class
+``tb/gss_tb_internal.sv``    checks inside the RTL, bound to ``gss_fitter``
+                             and ``gss_fifo``
 ===========================  =================================================
 
 The files are compiled in the order ``tb/gss_tb_pkg.sv``,
 ``tb/gss_tb_event_port.sv``, ``tb/icicle_gss_tb.sv``, after the RTL and the
-SRAM models, with ``icicle_gss_tb`` as the top.
+SRAM models, with ``icicle_gss_tb`` as the top. ``tb/gss_tb_internal.sv`` is
+not a bench file. It stands last in the design's RTL file list in
+``design.json``, because the sign-off's design check counts a ``bind`` in a
+bench file as the bench reaching inside the design. The synthesis reads
+``rtl/files.f`` and never sees it.
 
 ================  ==========================================================
 Option            Meaning
@@ -152,7 +160,7 @@ Run                 Stimulus and checks
                     cycles) and random from 3L/4. Merged words stay exact. Records
                     that left must match the file, at most DROP_COUNT expected records
                     may be missing and at most four times DROP_COUNT records may be
-                    outside the set.
+                    outside the set. Then the gap scene (see `Gap scene`_).
 ``core_reset``      A bench scene with detection on. Once STATUS shows the fitter
                     busy, ``rst_n`` falls between the setup and the access phase of
                     a read, which must end with an error and read data 0. While
@@ -195,6 +203,116 @@ Run                 Stimulus and checks
                     the bench predicts and checks in the counters, STATUS.cal_collector
                     and the new pending set.
 ==================  ====================================================================
+
+Gap scene
+---------
+
+The detector owes a marker when the linker's input queue (four entries) is
+full at a track boundary, and a second boundary before the marker is sent
+sets its ``gap`` flag. The queue can only fill while the linker holds a
+marker at its head, which it does while the previous sweep runs. A sweep
+stops when a step that closes an event finds its event queue full, and the
+unclipped queue fills when the reporter cannot hand its result on, that is
+when the output queue is full because ``evt_ready`` is low. So the scene
+holds ``evt_ready`` low while a sweep closes more unclipped events than the
+queues between the linker and the port can take (4 in the output queue, 1 in
+the reporter, 8 in the unclipped queue and 4 steps in the close buffer).
+
+The scene follows the workload in the ``backpressure`` run. It turns
+calibration off, writes every collector's pending set to its reset value, so
+the bench knows the banks again, sets DETECT_CONFIG to 0x440 (bin shift 4,
+tolerance 4) and PEAK_THRESHOLD to 0x2000, and clears DROP_COUNT and
+EVENT_COUNT. All spots are unclipped single peaks on collector 0, and the
+scan angle of each track starts at 0x0100 (track 0) or 0x0C00 (later
+tracks). Tracks are numbered from the scene's first track, 0x5000. A
+lead-in track 0x4FFF without rows takes the flush of the new configuration.
+Its marker jumps from the workload's last track, so the linker takes it as a
+gap as well, with no event open.
+
+=====  ====================  ===================================================
+Track  Rows (peak angle)     What happens
+=====  ====================  ===================================================
+0      24, at 0x108 + 16j    one event in each of 24 bins
+1      none                  ``evt_ready`` falls after the track's samples
+2      0xC08, 0xC28, 0xC48   the marker's sweep closes the 24 events and stalls
+                             after 14 of them; the rows open three events
+3      0xC09, 0xC26, 0xC48   the marker waits at the head of the input queue;
+                             two rows queue behind it (level 3), the third drops
+4      0xC08                 the marker fills the queue, the row drops
+5      0xC28                 the marker is owed, the row drops
+6, 7   0xC48, 0xC08          the owed marker takes the gap flag and the new
+                             track, the rows drop
+8      0xC0A (late)          ``evt_ready`` rises 40 cycles after the track's
+                             first 64 samples; the owed marker (track 8, gap)
+                             is sent once the marker of track 3 is taken; the
+                             row reaches the queue behind it about 520 cycles
+                             later and waits for the gap sweep
+9      0xC0B, 0xC2A          linked on track 9, after track 8 again
+10-12  none                  close what is left
+=====  ====================  ===================================================
+
+The expected records follow from the linker rules. The sweep of track 4
+closes the event at 0xC48 (one row, track 2). The gap sweep closes the two
+events that rows of track 3 extended, as two-row records of track 2, because
+T keeps the old track until the sweep ends. Without the gap these events
+would look previous once T is 8, because 8 and 4 share their low two bits,
+and the late row of track 8 and a row of track 9 would join the first one.
+The late row instead opens a new event, which the row at 0xC0B joins. The
+row at 0xC2A opens its own. That gives 29 records, all predicted in full,
+and 5 drops, all before ``evt_ready`` rises.
+
+=======================  ===========================================================
+Check                    Rule
+=======================  ===========================================================
+``gap.drops_stalled``    DROP_COUNT, read between the rows of track 7 and the rise
+                         of ``evt_ready``, is 5
+``gap.stalled``          a record was held on the port for more than 500 cycles
+``gap.event_set``        the 29 records that left equal the expected ones
+``gap.drop_count``       DROP_COUNT is 5 at the end
+``gap.event_count``      EVENT_COUNT equals the expected records and those that left
+``gap.status``           STATUS shows the descriptors ready and the fitter idle
+=======================  ===========================================================
+
+The timing above was seen once with internal probes in a scratch build (run
+``backpressure``, two lanes). The sweep of track 2 stalls 14 events in, the
+owed marker leaves 280 cycles after ``evt_ready`` rises and 1,770 cycles
+before track 9 begins, and the late row of track 8 enters the queue 270
+cycles before the gap sweep starts. The bench sees none of this directly. It
+relies on the drops before the rise and on the record set, which differs
+when a step goes another way.
+
+Checks inside the RTL
+---------------------
+
+Three mutants change nothing that the interface defines, so no port check can
+catch them (see `Results`_). For each one the reason is checked instead, by
+an assertion in a module bound to the RTL. The modules have no ports. They
+reach the signals of the module that they are bound to by upward names, so
+the front end that reads the RTL for the sign-off's mutant and coverage
+checks adds no nets, and it drops their registers, which nothing reads once
+the assertions are left out. A failing assertion stops the run with an error,
+which fails it.
+
+==============================  ===========  ==============================================
+Assertion                       Bound to     Rule, every ``clk`` edge out of reset
+==============================  ===========  ==============================================
+``reads_apart``                 gss_fitter   no fitter read (``fitter_read``) in a cycle
+                                             in which a reporter request would be served
+                                             (``rep_req`` and not ``needs_capture``)
+``sweep_count_from_accept``     gss_fitter   in every sweep cycle the sweep counter holds
+                                             the count that an accept since the last
+                                             reset started, counted by the module itself
+``head_written``                gss_fifo     while a queue holds anything, its head entry
+                                             was written since the last reset
+==============================  ===========  ==============================================
+
+The sign-off's netlist runs compile the flat netlist ahead of the RTL file
+list, so they read this file too. The checks are bound to the module types
+``gss_fitter`` and ``gss_fifo``, never to an instance path of the top, and
+the flat netlist has no instance of either, so nothing is attached there.
+The mutant check's runs use a flat copy of the design in the same way, so the
+checks are not part of its verdicts. ``head_written`` holds for all six
+queues, the event output queue among them.
 
 Workload figures
 ----------------
@@ -264,25 +382,66 @@ sign-off run, where ``fit_wide`` took 0.11 s and ``fit_worst`` 0.14 s.
 
 In the backpressure run 148 records leave, 38 of them as in the file, and
 DROP_COUNT reaches 265, so the stalls reach the detector as counted drops.
+With two lanes (run bench-4) the workload part gives 171 records and a
+DROP_COUNT of 294.
 
-The mutant check of the sign-off run, on the RTL with two lanes and all
-twelve runs, caught 28 of the 30 mutants drawn over all modules and 19 of the
-20 drawn in control logic. Three earlier survivors are caught since the
-``regression``, ``link`` and ``fit_wide`` cases were added or extended for
-them (see the next section). Three survive, and none of them changes what
-the interface defines at the ports:
+The gap scene and the checks inside the RTL have run with FIT_LANES = 2 only.
+In sign-off run bench-4 (``--only design,bench``, commit eb8f098) the design
+check and all twelve runs passed, the gap checks among them, with 2.2 s of
+simulation for all runs and 0.51 s for the ``backpressure`` run. Every check
+inside the RTL was attached in that build, on the fitter and on all six
+queues.
 
-* The fitter's grant of the window read port to the reporter without its
-  ``!fitter_read`` term. The fitter only reads while rows of the pass are
-  still to be swept (``needs_capture``), because it never sweeps a row that
-  it has not read, and ``!needs_capture`` is already in the grant. A copy of
-  the RTL that checked this in every cycle passed all twelve runs.
-* The event output queue's entries left without reset. They show only on
-  ``evt_data`` while ``evt_valid`` is 0, where the interface defines no
-  value.
-* The fitter's sweep counter left without reset. Every accepted event clears
-  it, and the lanes use it only while a pass sweeps, which no state after a
-  reset reaches without an accept.
+The mutant and coverage checks of sign-off run mut-2 (``--only
+mutants,coverage``, the same commit) give the figures below. Its draw and
+every verdict equal those of run full-05, and three mutants survive.
+
+==========================  =================================  ==========================
+Figure                      Run mut-2                          Limit
+==========================  =================================  ==========================
+mutants over all modules    28 of 30 caught (93.3%)            26 of 30
+mutants in control logic    19 of 20 caught (95%)              14 of 20
+lines                       2,104 of 2,123 (99.1%)             90%
+branches                    855 of 870 (98.3%)                 90%
+==========================  =================================  ==========================
+
+The line and branch counts include the bound checks, because their file is
+in the RTL list (full-05 counted 2,088 of 2,109 lines and 845 of 861
+branches). The gap scene reaches one branch that no run reached before, the
+clear of DROP_COUNT by a write.
+
+Three earlier survivors are caught since the ``regression``, ``link`` and
+``fit_wide`` cases were added or extended for them (see the next section).
+The three that survive change nothing that the interface defines at the
+ports, so no directed stimulus or stricter port check can catch them. The
+reason of each is an assertion inside the RTL (see `Checks inside the
+RTL`_), which held in all twelve runs of a copy of the RTL with the mutant
+put in by hand, and failed on a copy where the reason is false (see the next
+section).
+
+==============================================  ==============================  ============================================
+Survivor                                        Why no port shows it            Assertion
+==============================================  ==============================  ============================================
+``u_fitter.rep_grant`` with ``!fitter_read``    the fitter reads only while     ``reads_apart``
+stuck at 1                                      rows of the pass are still to
+                                                be swept (``needs_capture``),
+                                                and ``!needs_capture`` is in
+                                                the grant, so the term is
+                                                redundant
+``u_event_out.u_queue.entries`` never reset     the entries show only on        ``head_written``
+                                                ``evt_data`` while
+                                                ``evt_valid`` is 0, where the
+                                                interface defines no value
+``u_fitter.sweep_count_q`` never reset          every accept clears the         ``sweep_count_from_accept``
+(control draw)                                  counter, and the lanes use it
+                                                only while a pass sweeps,
+                                                which no state after a reset
+                                                reaches without an accept
+==============================================  ==============================  ============================================
+
+With the sweep counter's mutant, ``core_reset`` resets the fitter with the
+counter at 7 in mid-sweep, and the first accept after the reset finds it
+still at 7 and clears it, which is the case that the assertion covers.
 
 Checks seen failing
 -------------------
@@ -293,8 +452,10 @@ level that corrupts one port under a run-time switch. Wrong expectations
 come from edited copies of the cases, read with ``+cases``, and from a copy
 of the bench with one reset constant changed. One fault is in a copy of the
 linker RTL whose descriptor clear is skipped at reset, and one is an earlier
-draft of the fitter. The last three faults in the table are mutants of the
-sign-off run's mutant check.
+draft of the fitter. The three faults after those are mutants of the
+sign-off run's mutant check. The last nine are copies of one RTL file or of
+the bench, each with the change that the first column gives. A failing
+assertion stops the run at its first failure, at the time given.
 
 =================================================  ==================  =============================================
 Bad input                                          Run                 Checks that failed
@@ -337,6 +498,22 @@ unknown ``+test`` name                             none                ``bench.t
 ``u_linker.p_row`` stuck at 1                      ``link``            ``event.set``, ``counter.drop_count``,
                                                                        ``counter.event_count`` (four rows dropped)
 solver B operand without bit 1 of the A shift      ``fit_wide``        ``event.set`` (four of six records)
+fitter with ``needs_capture`` held at 0            ``workload``        ``reads_apart`` at 83,494 ns (in ``link``
+                                                                       ``event.set`` fails first, with no assertion)
+fitter whose sweep counter resets to 3 and is not  ``fit_worst``       ``sweep_count_from_accept`` at 20,972 ns
+cleared by an accept
+queue copy whose write pointer resets to 1 in the  ``link``            ``head_written`` in ``u_event_out.u_queue``
+96-bit queue only                                                      at 20,623 ns
+linker that takes no marker as a gap               ``backpressure``    ``gap.event_set`` (3 missing, 2 outside),
+                                                                       ``gap.event_count`` (28)
+detector whose owed marker keeps its first track   ``backpressure``    ``gap.event_set``, ``gap.event_count`` (30),
+and takes no gap flag                                                  ``case.status``
+detector that counts no drop while a marker is     ``backpressure``    ``gap.drops_stalled``, ``gap.drop_count``
+owed                                                                   (2 of 5)
+STATUS.fitter_busy also set while DROP_COUNT is 5  ``backpressure``    ``gap.status``
+bench whose ``evt_ready`` never falls in the gap   ``backpressure``    ``gap.drops_stalled``, ``gap.stalled``,
+scene                                                                  ``gap.event_set``, ``gap.drop_count``,
+                                                                       ``gap.event_count``
 =================================================  ==================  =============================================
 
 Note that the edge A0+4 after ``apb_rst_n`` is checked only to within one
@@ -351,7 +528,15 @@ What the bench does not cover
 * A counter written in the cycle of an increment, and an OFFSET_c commit in
   the cycle of a regression result, cannot be placed from the ports. The
   bench keeps its own writes away from those cycles.
-* The ``gap`` path of the linker that a full input queue causes
-  is not forced by any run.
+* The ``gap`` path that a full input queue causes is forced in one scene
+  only, with unclipped events and no flush. An owed marker that carries a
+  flush, a gap whose owed track is T+1 (a track number that returns, where
+  only the flag makes the gap), and rows of the new track that reach the
+  queue while it is still over two entries are not exercised. That the
+  late row of track 8 waits for the gap sweep is shown only by its record,
+  and the timing was seen with probes once.
+* The checks inside the RTL run only in RTL runs. Netlist runs and the
+  mutant check's runs have no instance to bind them to, so they are not part
+  of those verdicts.
 * Scan shift is not exercised. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_mode`` is
   1 only at the end of ``apb_core_reset``.

@@ -104,7 +104,10 @@ What a case relies on
   event path is lightly loaded, and any ``evt_ready`` pattern gives the same
   records within the drain time.
 * A marker never finds the linker's input queue full, so the ``gap`` path is
-  not exercised by these cases.
+  not exercised by these cases. The model is not extended for it. The
+  testbench forces it in a scene of its own in the backpressure run and
+  works out those records itself (Icicle-GSS testbench, section "Gap
+  scene").
 
 Case files
 ~~~~~~~~~~
