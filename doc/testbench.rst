@@ -310,8 +310,10 @@ The sign-off's netlist runs compile the flat netlist ahead of the RTL file
 list, so they read this file too. The checks are bound to the module types
 ``gss_fitter`` and ``gss_fifo``, never to an instance path of the top, and
 the flat netlist has no instance of either, so nothing is attached there.
-The mutant check's runs use a flat copy of the design in the same way, so the
-checks are not part of its verdicts. ``head_written`` holds for all six
+This follows from the compile commands of the netlist runs of sign-off run
+full-05. No netlist run has been made with the checks in place. The mutant
+check's runs use a flat copy of the design in the same way, so the checks
+are not part of its verdicts. ``head_written`` holds for all six
 queues, the event output queue among them.
 
 Workload figures
