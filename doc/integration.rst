@@ -1,0 +1,205 @@
+Icicle-GSS integration notes
+============================
+
+Icicle-GSS is a hard block of 2,323.20 x 1,553.58 um on IHP SG13G2. It uses
+Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The chip places it
+with its samples arriving on the west edge, its merged intensities and
+event records leaving on the east edge, and the APB and scan pins on the
+north edge. These notes give what the chip must bring and what it may
+assume. Every figure comes from the layout of run route-08 and its whole sign-off
+run full-06, unless a run is named beside it.
+
+Views
+-----
+
+``make views`` builds every view from the routed database into
+``build/views/``. The LEF and the Liberty models are also committed under
+``views/``, and sign-off checks that they equal the ones just built.
+
+====================================  ============================================
+File                                  Contents
+====================================  ============================================
+``icicle_gss.gds``                    layout, the SRAMs' own GDS merged in
+``icicle_gss.lef``                    abstract, with antenna figures
+``icicle_gss_func_slow.lib``          timing model, mode ``func``, 1.08 V, 125 C
+``icicle_gss_func_fast.lib``          timing model, mode ``func``, 1.32 V, -40 C
+``icicle_gss_scan_shift_slow.lib``    timing model, mode ``scan_shift``, slow
+``icicle_gss_scan_shift_fast.lib``    timing model, mode ``scan_shift``, fast
+``icicle_gss.v``                      final netlist, every cell
+``icicle_gss_sim.v``                  netlist without fill cells and antenna diodes
+``icicle_gss_slow.spef``,             extracted wires; the kit's extraction rules
+``icicle_gss_fast.spef``              hold one model, so both files are equal
+``icicle_gss_func.sdc``,              the block's constraints per mode, standing
+``icicle_gss_scan_shift.sdc``         alone (no other file is sourced)
+====================================  ============================================
+
+The fast models use the SRAMs' -55 C views, since the kit has no -40 C view
+of them.
+
+Outline and pins
+----------------
+
+The die is 2,323.20 x 1,553.58 um (3,609,277 um2). Every signal pin is a
+0.30 x 0.80 um rectangle on the die edge, its centre on a routing track.
+
+======  ======  =======  ============================  ==============================================
+Edge    Layer   Pitch    First pin centre              Pins, in order
+======  ======  =======  ============================  ==============================================
+west    Metal3  1.26 um  y = 9.66 um, from the south   ``smp_data[0]`` .. ``[111]``, ``smp_pos[0]`` ..
+                                                       ``[31]``, ``smp_valid``, ``rst_n``, ``clk``
+east    Metal3  1.68 um  y = 9.66 um, from the south   ``mrg_data[0]`` .. ``[79]``, ``mrg_pos[0]`` ..
+                                                       ``[31]``, ``mrg_valid``, ``evt_data[0]`` ..
+                                                       ``[95]``, ``evt_valid``, ``evt_ready``
+north   Metal2  2.88 um  x = 27.84 um, from the west   ``apb_clk``, ``apb_rst_n``, APB, ``scan_en``,
+                                                       ``scan_mode``, ``scan_in``, ``scan_out``
+======  ======  =======  ============================  ==============================================
+
+The east pitch of 1.68 um matches the fixed pin rows of both neighbours, so
+the merged and event buses run straight across. The LEF obstructs Metal1 to
+TopMetal1 over the whole die but for the pin shapes, so the chip routes over
+the block on TopMetal2 only.
+
+Each signal pin carries its antenna figures in the LEF: ANTENNAGATEAREA on
+an input (the gate area of every load on its net in the block, from 0.11 to
+1.45 um2, ``clk`` and ``apb_clk`` the largest) and ANTENNADIFFAREA on an
+output (the diffusion area of its driver, 0.63 to 0.71 um2). ``scan_en``
+also has an antenna diode in the block. ``apb_paddr[1:0]`` are not read,
+because every register is a 32-bit word.
+
+Supplies
+--------
+
+VDD and VSS are TopMetal1 straps running north to south over the full
+height, 4.0 um wide, in VDD and VSS pairs 4 um apart every 80 um, 28 straps
+of each (VDD at x = 78.64 + 80 k um, VSS 8 um east of it). The SRAMs' array
+supply ``VDDARRAY!`` is joined to VDD inside the block. The chip brings its
+TopMetal2 grid across the block and drops vias onto these straps, where it
+crosses them.
+
+Static IR drop inside the block was 0.24% of the supply on each rail at the
+workload, computed with ideal supplies on every TopMetal1 strap along its
+full length. That asks the chip to hold each strap at the supply everywhere,
+so a TopMetal2 strap should cross every TopMetal1 pair at least every
+80 um or so of its length, and the chip's own drop down to TopMetal1 adds to
+the block's. The limit of 3% is shared between the two levels.
+
+Power at the workload is 90.7 mW at the typical corner (1.20 V,
+25 C), from the sustained workload's activity on the routed netlist without
+cell delays, so glitch power is left out.
+
+Clocks
+------
+
+==========  =========  =====================================  ===============================
+Clock       Port       Period                                 Domain
+==========  =========  =====================================  ===============================
+core_clk    ``clk``    7.142 ns (140 MHz), 20 ns in shift     samples, merge, fitter, events
+apb_clk     ``apb_clk``  20 ns (50 MHz)                       APB bridge and registers
+==========  =========  =====================================  ===============================
+
+The two clocks are asynchronous to each other. Each has a buffer tree
+inside the block. Its insertion delay from the port to the registers, as the
+Liberty models give it (``min_clock_tree_path`` and ``max_clock_tree_path``
+at the smallest input slew), is:
+
+==========  ====================  ====================
+Clock       slow corner           fast corner
+==========  ====================  ====================
+core_clk    1.62 to 2.01 ns       0.70 to 0.86 ns
+apb_clk     0.54 to 0.57 ns       0.24 to 0.25 ns
+==========  ====================  ====================
+
+The Liberty models already count this insertion in every arc, so the chip
+balances its tree to the clock port and adds nothing for the block's tree.
+The models carry no clock uncertainty, which the chip adds. Their
+clock-to-output arcs carry no derate, and the chip's own
+``set_timing_derate -cell_delay`` (0.95 early, 1.05 late in the block's
+sign-off) applies to them. Their setup and hold arcs already hold the
+block's derates. Note that the router's extraction, from which the views
+are written, puts the mean ``core_clk`` arrival at the slow corner at
+1.87 ns, where sign-off's own extraction gave 2.00 ns, so the models can
+be some 0.13 ns early on the clock path against sign-off. Sign-off's skew
+between registers that a path joins was 0.32 ns on ``core_clk`` (typical
+corner).
+
+Resets
+------
+
+``rst_n`` (core) and ``apb_rst_n`` (APB) are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain, so the chip may release them at any time relative to the clocks.
+An ``rst_n`` pulse must be at least 80 ns long. A reset of one domain alone
+is allowed, and the Icicle-GSS interface specification (section "Resets")
+gives what each port does during and after it. With ``scan_mode`` = 1 the
+ports drive the resets directly, for test.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers.
+The stand-alone SDC names one register clock pin near that mean as the
+reference pin of each clock, so that the budgets follow the clock at each
+corner. A chip that times the block with the Liberty models needs none of
+this, since the models hold the block's own side of every path.
+
+======================================  =========  ============  ============
+Ports                                   Clock      Input delay   Output delay
+                                                   max / min     max / min
+======================================  =========  ============  ============
+``smp_valid``, ``smp_data``,            core_clk   2.9 / 0.0
+``smp_pos``
+``evt_ready``                           core_clk   3.6 / 0.0
+``mrg_*``, ``evt_valid``, ``evt_data``  core_clk                 3.6 / 0.0
+APB inputs                              apb_clk    9.0 / 0.0
+``apb_prdata``, ``apb_pready``,         apb_clk                  9.0 / 0.0
+``apb_pslverr``
+``scan_in``, ``scan_out`` (scan_shift)  own clock  8.0 / 0.0     8.0 / 0.0
+======================================  =========  ============  ============
+
+In ``func`` the scan pins are bounded like asynchronous pins (7.142 ns from
+``scan_in`` and to ``scan_out``), and ``scan_en`` and ``scan_mode`` must be
+held at 0.
+
+Scan
+----
+
+Every flop is a scan flop (11,785 in all) on eight chains. Chains 0 to 6
+hold 1,671 flops each on ``core_clk``, and chain 7 holds 88 on ``apb_clk``.
+``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it. ``scan_en`` = 1
+shifts. ``scan_mode`` = 1 during test hands the resets to the ports. In
+shift both clocks run at 50 MHz (20 ns), so loading a pattern takes 1,671
+cycles, 33.4 us. The chip times shift with the ``scan_shift`` models, or
+with ``icicle_gss_scan_shift.sdc`` on the netlist and SPEF. The chains were
+shifted through in simulation on the routed netlist, but no test patterns
+were generated.
+
+SRAMs
+-----
+
+The six SRAMs (four RM_IHPSG13_1P_256x64_c2_bm_bist and two
+RM_IHPSG13_1P_256x32_c2_bm_bist) have their BIST pins tied off inside the
+block, so the chip cannot test them through BIST. Their delay inputs are
+tied to 1, as the datasheet asks.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The chip may route over the block on TopMetal2 only, and places nothing
+inside its outline. Signals meet the pins on the same layer at the edge.
+
+What sign-off did not check
+---------------------------
+
+* The kit's extra DRC rules, which the sign-off command leaves out above
+  10,000 cells, and metal density were not run. The chip's DRC with fill
+  covers both.
+* The SRAMs are black boxes in DRC and LVS.
+* IR drop assumed ideal supplies on every TopMetal1 strap (see Supplies).
+* Power leaves out glitch power.
+* The block's hold margin at the fast corner is 0.051 ns, from
+  ``u_detector`` into the data inputs of ``u_window3``. It lies inside the
+  block and no port budget moves it, but the clock uncertainty that the
+  block's sign-off assumed (0.05 ns for hold) must cover the chip's jitter
+  at the ``clk`` port.
+* The ``scan_shift`` models were built but not compared with the routed
+  block's own timing; the view check covers ``func`` only.
