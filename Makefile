@@ -197,7 +197,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # Liberty against OpenSTA on the routed netlist with the same SPEF and
 # constraints, and the LEF against the DEF. The tolerance of 5 ps covers the
 # model's table lookup between sampled loads and the two tools' delay
-# calculation on the same wires; the differences seen were under 4 ps.
+# calculation on the same wires; the largest difference seen was 4.2 ps (route-08).
 VIEW_CHECK = python3 -B tests/own/check_views.py --netlist $(VIEWS)/icicle_gss.v \
 	--sdc $(VIEWS)/work/func_model.sdc --lef $(VIEWS)/icicle_gss.lef --def $(FLOW)/8_final.def \
 	$(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS)/icicle_gss_$(corner).spef) --tolerance-ps 5
