@@ -306,6 +306,12 @@ Assertion                       Bound to     Rule, every ``clk`` edge out of res
                                              was written since the last reset
 ==============================  ===========  ==============================================
 
+The file is read only where ``SYNTHESIS`` is not defined. The sign-off's
+RTL check reads the RTL list with the module boundaries kept, and upward names
+cannot cross them, so its reader stopped on this file in run clean-02 (``error:
+hierarchical reference across preserved module boundary``). Simulators do not
+define the macro, so every run of the bench compiles the checks.
+
 The sign-off's netlist runs compile the flat netlist ahead of the RTL file
 list, so they read this file too. The checks are bound to the module types
 ``gss_fitter`` and ``gss_fifo``, never to an instance path of the top, and

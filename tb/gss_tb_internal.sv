@@ -1,6 +1,10 @@
 // Internal invariants behind mutants that no port check can catch
 `timescale 1ns/1ps
 
+// Simulation only. The sign-off's RTL reader keeps the module boundaries,
+// across which the upward names below cannot reach.
+`ifndef SYNTHESIS
+
 // The reporter's grant excludes a fitter read twice, through needs_capture
 // and through !fitter_read. The first alone must keep the two reads apart,
 // since the fitter reads only rows that it has still to sweep.
@@ -67,3 +71,5 @@ endmodule
 bind gss_fitter gss_tb_fitter_checks u_tb_fitter_checks ();
 
 bind gss_fifo gss_tb_fifo_checks #(.DEPTH (DEPTH)) u_tb_fifo_checks ();
+
+`endif
