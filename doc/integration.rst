@@ -6,8 +6,8 @@ Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The chip places it
 with its samples arriving on the west edge, its merged intensities and
 event records leaving on the east edge, and the APB and scan pins on the
 north edge. These notes give what the chip must bring and what it may
-assume. Every figure comes from the layout of run route-08 and its whole sign-off
-run full-06, unless a run is named beside it.
+assume. Every figure comes from release 1.0, the layout of run route-08 and its
+release sign-off (run release-1.0), unless a run is named beside it.
 
 Views
 -----

@@ -50,3 +50,5 @@ full-05,sign-off,0.053,0.000,0.031,2,0,1585435,"route-07 layout with the testben
 route-08,sign-off (slack electrical antenna ir clocks),0.264,0.000,0.051,0,0,1582926,"strap pairs every 80 um phased from the window column, via stacks two cuts wide, 55% under the window column: global route without overflow (run record route-08); run route08-quick passes; IR 0.239%"
 full-06,sign-off,0.264,0.000,0.051,0,0,1582926,"whole sign-off on the route-08 layout with the views of make views: SIGNOFF PASS, 30 checks pass (rebuilt 5 of 5); power 90.7 mW, IR 0.24%; figures recorded in runs/signoff.csv"
 clean-02,sign-off,0.264,0.000,0.051,0,0,1582926,"make signoff on a clean checkout of commit 1fdba4c: SIGNOFF FAIL, rtl could not read the bound assertions (run record clean-02); 30 checks passed, record 24 of 24; fixed by reading that file only without SYNTHESIS (run rtl-07 passes)"
+clean-03,sign-off,0.264,0.000,0.051,0,0,1582926,"make signoff on a clean checkout of commit cfe8ca1 (release 1.0): SIGNOFF PASS, 31 checks pass, record 24 of 24, every own check passing, views built and checked"
+release-1.0,sign-off (release),0.264,0.000,0.051,0,0,1582926,"signoff run --release on the checkout of clean-03: SIGNOFF PASS, 31 checks pass, nothing open (run record release-1.0)"
