@@ -90,12 +90,12 @@ cell delays, so glitch power is left out.
 Clocks
 ------
 
-==========  =========  =====================================  ===============================
-Clock       Port       Period                                 Domain
-==========  =========  =====================================  ===============================
-core_clk    ``clk``    7.142 ns (140 MHz), 20 ns in shift     samples, merge, fitter, events
-apb_clk     ``apb_clk``  20 ns (50 MHz)                       APB bridge and registers
-==========  =========  =====================================  ===============================
+==========  ===========  ==================================  ===============================
+Clock       Port         Period                              Domain
+==========  ===========  ==================================  ===============================
+core_clk    ``clk``      7.142 ns (140 MHz), 20 ns in shift  samples, merge, fitter, events
+apb_clk     ``apb_clk``  20 ns (50 MHz)                      APB bridge and registers
+==========  ===========  ==================================  ===============================
 
 The two clocks are asynchronous to each other. Each has a buffer tree
 inside the block. Its insertion delay from the port to the registers, as the
