@@ -6,6 +6,7 @@ module gss_fit_divider #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 start,
   input  logic [NUM_WIDTH-1:0] numerator,
   input  logic [DEN_WIDTH-1:0] denominator,
@@ -49,9 +50,20 @@ module gss_fit_divider #(
   assign fits_second       = !difference_second[DEN_WIDTH];
   assign remainder_second  = fits_second ? difference_second[DEN_WIDTH-1:0] : trial_second[DEN_WIDTH-1:0];
 
+  // The divider's registers are clocked only while it starts or runs, so
+  // they need no hold multiplexers.
+  logic divider_clk;
+
+  gss_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (start || running),
+    .scan_en   (scan_en),
+    .gated_clk (divider_clk)
+  );
+
   // The work register shifts numerator bits out at the top and quotient
   // bits in at the bottom.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge divider_clk or negedge rst_n) begin
     if (!rst_n) begin
       divisor    <= '0;
       remainder  <= '0;
@@ -59,26 +71,27 @@ module gss_fit_divider #(
       steps_left <= '0;
       saturated  <= 1'b0;
       running    <= 1'b0;
-      done       <= 1'b0;
+    end else if (start) begin
+      divisor    <= denominator;
+      remainder  <= DEN_WIDTH'(numerator[NUM_WIDTH-1:QUO_WIDTH]);
+      work       <= numerator[QUO_WIDTH-1:0];
+      steps_left <= STEP_WIDTH'(STEPS);
+      saturated  <= too_large;
+      running    <= 1'b1;
     end else begin
-      done <= 1'b0;
-      if (start) begin
-        divisor    <= denominator;
-        remainder  <= DEN_WIDTH'(numerator[NUM_WIDTH-1:QUO_WIDTH]);
-        work       <= numerator[QUO_WIDTH-1:0];
-        steps_left <= STEP_WIDTH'(STEPS);
-        saturated  <= too_large;
-        running    <= 1'b1;
-      end else if (running) begin
-        remainder  <= remainder_second;
-        work       <= {work[QUO_WIDTH-3:0], fits_first, fits_second};
-        steps_left <= steps_left - 1'b1;
-        if (steps_left == STEP_WIDTH'(1)) begin
-          running <= 1'b0;
-          done    <= 1'b1;
-        end
-      end
+      remainder  <= remainder_second;
+      work       <= {work[QUO_WIDTH-3:0], fits_first, fits_second};
+      steps_left <= steps_left - 1'b1;
+      if (steps_left == STEP_WIDTH'(1))
+        running <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      done <= 1'b0;
+    else
+      done <= running && !start && (steps_left == STEP_WIDTH'(1));
   end
 
   assign quotient = saturated ? '1 : work;

@@ -6,6 +6,7 @@
 module gss_fit_solver (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              start_event,
   input  logic              start_solve,
   input  logic              last_pass,
@@ -952,7 +953,6 @@ module gss_fit_solver (
       partial_1_q <= '0;
       partial_2_q <= '0;
       product_q   <= '0;
-      acc_q       <= '0;
       store_1     <= STORE_NONE;
       store_2     <= STORE_NONE;
       store_3     <= STORE_NONE;
@@ -1002,12 +1002,6 @@ module gss_fit_solver (
       issue_3     <= issue_2;
       eta_3       <= eta_2;
 
-      if (issue_3) begin
-        if (load_3)
-          acc_q <= negate_3 ? -product_q : product_q;
-        else
-          acc_q <= negate_3 ? acc_q - product_q : acc_q + product_q;
-      end
       store_4     <= store_3;
       index_4     <= index_3;
       eta_4       <= eta_3;
@@ -1156,14 +1150,6 @@ module gss_fit_solver (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      building_q     <= 1'b0;
-      build_step_q   <= '0;
-      even_t_q       <= '0;
-      odd_t_q        <= '0;
-      even_d_q       <= '0;
-      odd_d_q        <= '0;
-      row_t_q        <= '0;
-      row_d_q        <= '0;
       write_1_q      <= 1'b0;
       write_2_q      <= 1'b0;
       write_step_1_q <= '0;
@@ -1173,48 +1159,6 @@ module gss_fit_solver (
       write_2_q      <= write_1_q;
       write_step_1_q <= build_step_q;
       write_step_2_q <= write_step_1_q;
-      if (start_builder) begin
-        building_q   <= 1'b1;
-        build_step_q <= '0;
-        even_t_q     <= tx_q;
-        odd_t_q      <= 44'(tx_q + px_q);
-        even_d_q     <= 44'((px_q <<< 1) + 44'(44'(kx2_q) << 17));
-        odd_d_q      <= 44'((px_q <<< 1) + 44'(44'(kx2_q) << 17) + 44'(44'(kx2_q) << 18));
-        row_t_q      <= ty_q;
-        row_d_q      <= 44'(py_q);
-      end else if (building_q) begin
-        build_step_q <= build_step_q + 1'b1;
-        even_t_q     <= even_t_q + even_d_q;
-        odd_t_q      <= odd_t_q + odd_d_q;
-        even_d_q     <= even_d_q + column_step;
-        odd_d_q      <= odd_d_q + column_step;
-        if (build_step_q == 4'd4) begin
-          row_t_q <= ty_q;
-          row_d_q <= 44'(py_q);
-        end else begin
-          row_t_q <= row_t_q + row_d_q;
-          row_d_q <= row_d_q + row_step;
-        end
-        if (build_step_q == 4'd12)
-          building_q <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      column <= '0;
-      for (int r = 0; r < 5; r++) begin
-        row_factor_q[r] <= ONE;
-        row_weight_q[r] <= ONE;
-      end
-    end else if (write_2_q) begin
-      column[2 * write_step_2_q]     <= even_value;
-      column[2 * write_step_2_q + 1] <= odd_value;
-      if (write_step_2_q < 4'd5)
-        row_factor_q[write_step_2_q[2:0]] <= factor_value;
-      else if (write_step_2_q < 4'd10)
-        row_weight_q[3'(write_step_2_q - 4'd5)] <= factor_value;
     end
   end
 
@@ -1254,6 +1198,7 @@ module gss_fit_solver (
     ) u_divider (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .start       (divide_start[unit]),
       .numerator   (divide_numerator[unit]),
       .denominator (divide_denominator[unit]),
@@ -1295,105 +1240,445 @@ module gss_fit_solver (
   assign level_shifted = (level_length > 6'd20) ? 21'(34'(level_q) >> (level_length - 6'd20)) : 21'(34'(level_q) << (6'd20 - level_length));
   assign exponent_next = 8'(exponent_q) + 8'(level_length) - 8'sd24;
 
-  // register updates
+  // Register groups with one write condition each are clocked by their own
+  // gate, so they need no hold multiplexers. Where the original order of
+  // writes gave a store priority over the event start, the data select
+  // keeps that priority.
+  localparam int GATE_EVENT      = 0;
+  localparam int GATE_CX         = 1;
+  localparam int GATE_CY         = 2;
+  localparam int GATE_CENTRE     = 3;
+  localparam int GATE_OFFSET     = 4;
+  localparam int GATE_SHAPE      = 5;
+  localparam int GATE_RECIPROCAL = 6;
+  localparam int GATE_FINISH     = 7;
+  localparam int GATE_MANTISSA   = 8;
+  localparam int GATE_LEVEL      = 9;
+  localparam int GATE_DETERMINANT = 10;
+  localparam int GATE_KX2        = 11;
+  localparam int GATE_KY2        = 12;
+  localparam int GATE_RKX2       = 13;
+  localparam int GATE_RKY2       = 14;
+  localparam int GATE_GX         = 15;
+  localparam int GATE_GY         = 16;
+  localparam int GATE_U2         = 17;
+  localparam int GATE_W2         = 18;
+  localparam int GATE_PX         = 19;
+  localparam int GATE_PY         = 20;
+  localparam int GATE_TX         = 21;
+  localparam int GATE_TY         = 22;
+  localparam int GATE_B0         = 23;
+  localparam int GATE_B1         = 24;
+  localparam int GATE_B2         = 25;
+  localparam int GATE_A00        = 26;
+  localparam int GATE_A01        = 27;
+  localparam int GATE_A11        = 28;
+  localparam int GATE_A02        = 29;
+  localparam int GATE_A12        = 30;
+  localparam int GATE_A22        = 31;
+  localparam int GATE_COFACTOR   = 32;
+  localparam int GATE_NUMERATOR  = 38;
+  localparam int GATE_ALPHA      = 41;
+  localparam int GATE_ACC        = 44;
+  localparam int GATE_BUILDER    = 45;
+  localparam int GATE_COLUMN     = 46;
+  localparam int GATE_ROW_TABLE  = 47;
+  localparam int GATE_COUNT      = 48;
+
+  logic [GATE_COUNT-1:0] gate_enable;
+  logic [GATE_COUNT-1:0] gate_clk;
+  logic                  clear_pass;
+
+  assign clear_pass = clear_totals || start_event;
+
+  always_comb begin
+    gate_enable                   = '0;
+    gate_enable[GATE_EVENT]       = start_event;
+    gate_enable[GATE_CX]          = start_event || (store_4 == STORE_CX_LOG) || (store_4 == STORE_CX_STEP);
+    gate_enable[GATE_CY]          = start_event || (store_4 == STORE_CY_LOG) || (store_4 == STORE_CY_STEP);
+    gate_enable[GATE_CENTRE]      = start_event || take_centre;
+    gate_enable[GATE_OFFSET]      = take_centre;
+    gate_enable[GATE_SHAPE]       = shape_pending_q && divide_done[0];
+    gate_enable[GATE_RECIPROCAL]  = reciprocal_pending_q && divide_done[2];
+    gate_enable[GATE_FINISH]      = row_done;
+    gate_enable[GATE_MANTISSA]    = normalise_level || take_exp;
+    gate_enable[GATE_LEVEL]       = (store_4 == STORE_LEVEL) || (store_4 == STORE_GAIN);
+    gate_enable[GATE_DETERMINANT] = (store_4 == STORE_DETERMINANT);
+    gate_enable[GATE_KX2]         = (store_4 == STORE_KX2);
+    gate_enable[GATE_KY2]         = (store_4 == STORE_KY2);
+    gate_enable[GATE_RKX2]        = (store_4 == STORE_RKX2);
+    gate_enable[GATE_RKY2]        = (store_4 == STORE_RKY2);
+    gate_enable[GATE_GX]          = (store_4 == STORE_GX);
+    gate_enable[GATE_GY]          = (store_4 == STORE_GY);
+    gate_enable[GATE_U2]          = (store_4 == STORE_U2);
+    gate_enable[GATE_W2]          = (store_4 == STORE_W2);
+    gate_enable[GATE_PX]          = (store_4 == STORE_PX);
+    gate_enable[GATE_PY]          = (store_4 == STORE_PY);
+    gate_enable[GATE_TX]          = (store_4 == STORE_TX);
+    gate_enable[GATE_TY]          = (store_4 == STORE_TY);
+    gate_enable[GATE_B0]          = clear_pass || (finish_store_q == STORE_FINISH_T0);
+    gate_enable[GATE_B1]          = clear_pass || (finish_store_q == STORE_FINISH_T1);
+    gate_enable[GATE_B2]          = clear_pass || (finish_store_q == STORE_FINISH_T0);
+    gate_enable[GATE_A00]         = clear_pass || (finish_store_q == STORE_FINISH_G0);
+    gate_enable[GATE_A01]         = clear_pass || (finish_store_q == STORE_FINISH_G1);
+    gate_enable[GATE_A11]         = clear_pass || (finish_store_q == STORE_FINISH_G2);
+    gate_enable[GATE_A02]         = clear_pass || (finish_store_q == STORE_FINISH_G0);
+    gate_enable[GATE_A12]         = clear_pass || (finish_store_q == STORE_FINISH_G1);
+    gate_enable[GATE_A22]         = clear_pass || (finish_store_q == STORE_FINISH_G0);
+    for (int k = 0; k < 6; k++)
+      gate_enable[GATE_COFACTOR + k] = (store_4 == STORE_COFACTOR) && (index_4 == 3'(k));
+    for (int k = 0; k < 3; k++) begin
+      gate_enable[GATE_NUMERATOR + k] = (store_4 == STORE_NUMERATOR) && (index_4[1:0] == 2'(k));
+      gate_enable[GATE_ALPHA + k]     = align_now && (align_index == 2'(k));
+    end
+    gate_enable[GATE_ACC]         = issue_3;
+    gate_enable[GATE_BUILDER]     = start_builder || building_q;
+    gate_enable[GATE_COLUMN]      = write_2_q;
+    gate_enable[GATE_ROW_TABLE]   = write_2_q && (write_step_2_q < 4'd10);
+  end
+
+  for (genvar gate = 0; gate < GATE_COUNT; gate++) begin : gen_gate
+    gss_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (gate_enable[gate]),
+      .scan_en   (scan_en),
+      .gated_clk (gate_clk[gate])
+    );
+  end
+
+  function automatic logic [11:0] clamp_track(input logic signed [47:0] value, input logic signed [47:0] high);
+    if (value < 0)
+      return '0;
+    else if (value > high)
+      return high[11:0];
+    else
+      return value[11:0];
+  endfunction
+
+  // shared adders of the pass totals: one for the plain terms, one for the
+  // terms with the row offset and one for those with its square
+  logic signed [47:0] plain_total;
+  logic signed [47:0] offset_total;
+  logic signed [47:0] plain_sum;
+  logic signed [47:0] offset_sum;
+  logic signed [47:0] square_sum;
+
+  always_comb begin
+    case (finish_store_q)
+      STORE_FINISH_T0: plain_total = b0_q;
+      STORE_FINISH_T1: plain_total = b1_q;
+      STORE_FINISH_G0: plain_total = a00_q;
+      STORE_FINISH_G1: plain_total = a01_q;
+      default:         plain_total = a11_q;
+    endcase
+    case (finish_store_q)
+      STORE_FINISH_T0: offset_total = b2_q;
+      STORE_FINISH_G0: offset_total = a02_q;
+      default:         offset_total = a12_q;
+    endcase
+  end
+
+  assign plain_sum  = add_total(plain_total, finish_plain_q, 1'b0);
+  assign offset_sum = add_total(offset_total, finish_eta_term_q, finish_negative_q);
+  assign square_sum = add_total(a22_q, finish_square_term_q, 1'b0);
+
+  // pass totals, a cycle after the finishing products complete
+  always_ff @(posedge gate_clk[GATE_B0] or negedge rst_n)
+    if (!rst_n)
+      b0_q <= '0;
+    else
+      b0_q <= clear_pass ? '0 : plain_sum;
+
+  always_ff @(posedge gate_clk[GATE_B1] or negedge rst_n)
+    if (!rst_n)
+      b1_q <= '0;
+    else
+      b1_q <= clear_pass ? '0 : plain_sum;
+
+  always_ff @(posedge gate_clk[GATE_B2] or negedge rst_n)
+    if (!rst_n)
+      b2_q <= '0;
+    else
+      b2_q <= clear_pass ? '0 : offset_sum;
+
+  always_ff @(posedge gate_clk[GATE_A00] or negedge rst_n)
+    if (!rst_n)
+      a00_q <= '0;
+    else
+      a00_q <= clear_pass ? '0 : plain_sum;
+
+  always_ff @(posedge gate_clk[GATE_A01] or negedge rst_n)
+    if (!rst_n)
+      a01_q <= '0;
+    else
+      a01_q <= clear_pass ? '0 : plain_sum;
+
+  always_ff @(posedge gate_clk[GATE_A11] or negedge rst_n)
+    if (!rst_n)
+      a11_q <= '0;
+    else
+      a11_q <= clear_pass ? '0 : plain_sum;
+
+  always_ff @(posedge gate_clk[GATE_A02] or negedge rst_n)
+    if (!rst_n)
+      a02_q <= '0;
+    else
+      a02_q <= clear_pass ? '0 : offset_sum;
+
+  always_ff @(posedge gate_clk[GATE_A12] or negedge rst_n)
+    if (!rst_n)
+      a12_q <= '0;
+    else
+      a12_q <= clear_pass ? '0 : offset_sum;
+
+  always_ff @(posedge gate_clk[GATE_A22] or negedge rst_n)
+    if (!rst_n)
+      a22_q <= '0;
+    else
+      a22_q <= clear_pass ? '0 : square_sum;
+
+  // event start
+  always_ff @(posedge gate_clk[GATE_EVENT] or negedge rst_n)
+    if (!rst_n) begin
+      kx_floor <= '0;
+      ky_floor <= '0;
+    end else begin
+      kx_floor <= kx_floor_next;
+      ky_floor <= ky_floor_next;
+    end
+
+  // centre estimates, cleared at the event start
+  always_ff @(posedge gate_clk[GATE_CX] or negedge rst_n)
+    if (!rst_n)
+      cx_q <= '0;
+    else if (store_4 == STORE_CX_LOG)
+      cx_q <= clamp_scan(cx_log);
+    else if (store_4 == STORE_CX_STEP)
+      cx_q <= clamp_scan(cx_step);
+    else
+      cx_q <= '0;
+
+  always_ff @(posedge gate_clk[GATE_CY] or negedge rst_n)
+    if (!rst_n)
+      cy_q <= '0;
+    else if (store_4 == STORE_CY_LOG)
+      cy_q <= clamp_track(cy_log, cy_high);
+    else if (store_4 == STORE_CY_STEP)
+      cy_q <= clamp_track(cy_step, cy_high);
+    else
+      cy_q <= '0;
+
+  // reference point of a Gauss-Newton pass
+  always_ff @(posedge gate_clk[GATE_CENTRE] or negedge rst_n)
+    if (!rst_n) begin
+      centre_x_q <= '0;
+      centre_y_q <= '0;
+    end else if (take_centre) begin
+      centre_x_q <= 5'((cx_q + 16'sd128) >>> 8);
+      centre_y_q <= 4'((cy_q + 12'd128) >> 8);
+    end else begin
+      centre_x_q <= '0;
+      centre_y_q <= '0;
+    end
+
+  always_ff @(posedge gate_clk[GATE_OFFSET] or negedge rst_n)
+    if (!rst_n) begin
+      dx_q <= '0;
+      dy_q <= '0;
+    end else begin
+      dx_q <= 9'(cx_q - (((cx_q + 16'sd128) >>> 8) <<< 8));
+      dy_q <= 9'($signed({1'b0, cy_q}) - $signed({1'b0, ((cy_q + 12'd128) >> 8) << 8}));
+    end
+
+  // shape and amplitude reciprocals from the divider done pulses
+  always_ff @(posedge gate_clk[GATE_SHAPE] or negedge rst_n)
+    if (!rst_n) begin
+      rkx_q <= '0;
+      rky_q <= '0;
+    end else begin
+      rkx_q <= quotient[0][21:0];
+      rky_q <= quotient[1][21:0];
+    end
+
+  always_ff @(posedge gate_clk[GATE_RECIPROCAL] or negedge rst_n)
+    if (!rst_n)
+      reciprocal_q <= '0;
+    else
+      reciprocal_q <= quotient[2][20:0];
+
+  // finisher inputs for the row
+  always_ff @(posedge gate_clk[GATE_FINISH] or negedge rst_n)
+    if (!rst_n) begin
+      for (int k = 0; k < 5; k++)
+        finish_sum_q[k] <= '0;
+      finish_factor_q <= '0;
+      finish_weight_q <= '0;
+      finish_eta_q    <= '0;
+    end else begin
+      for (int k = 0; k < 5; k++)
+        finish_sum_q[k] <= row_sums[k];
+      finish_factor_q <= log_pass ? ONE : row_factor_now;
+      finish_weight_q <= log_pass ? ONE : row_weight_now;
+      finish_eta_q    <= $signed({1'b0, row_index}) - centre_y_q;
+    end
+
+  // amplitude as mantissa and exponent
+  always_ff @(posedge gate_clk[GATE_MANTISSA] or negedge rst_n)
+    if (!rst_n) begin
+      mantissa_q <= '0;
+      exponent_q <= '0;
+    end else if (take_exp) begin
+      mantissa_q <= {even_value, 4'd0};
+      exponent_q <= level_q[20:16];
+    end else if (exponent_next < 0) begin
+      mantissa_q <= 21'd524288;
+      exponent_q <= '0;
+    end else if (exponent_next > 8'sd23) begin
+      mantissa_q <= 21'd1048575;
+      exponent_q <= 5'd23;
+    end else begin
+      mantissa_q <= level_shifted;
+      exponent_q <= exponent_next[4:0];
+    end
+
+  always_ff @(posedge gate_clk[GATE_LEVEL] or negedge rst_n)
+    if (!rst_n)
+      level_q <= '0;
+    else if (store_4 == STORE_GAIN)
+      level_q <= 34'(alpha_q[0]) + round_8;
+    else if (level_log < 0)
+      level_q <= '0;
+    else if (level_log > 48'sd1572863)
+      level_q <= 34'(LEVEL_MAX);
+    else
+      level_q <= level_log[33:0];
+
+  // products as they complete
+  always_ff @(posedge gate_clk[GATE_DETERMINANT] or negedge rst_n)
+    if (!rst_n)
+      determinant_q <= '0;
+    else
+      determinant_q <= acc_q[49:0];
+
+  for (genvar k = 0; k < 6; k++) begin : gen_cofactor
+    always_ff @(posedge gate_clk[GATE_COFACTOR + k] or negedge rst_n)
+      if (!rst_n)
+        cofactor_q[k] <= '0;
+      else
+        cofactor_q[k] <= acc_q[47:0];
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : gen_numerator
+    always_ff @(posedge gate_clk[GATE_NUMERATOR + k] or negedge rst_n)
+      if (!rst_n) begin
+        numerator_q[k]          <= '0;
+        numerator_negative_q[k] <= 1'b0;
+      end else begin
+        numerator_q[k]          <= acc_q[49] ? 49'(-acc_q) : acc_q[48:0];
+        numerator_negative_q[k] <= acc_q[49];
+      end
+
+    always_ff @(posedge gate_clk[GATE_ALPHA + k] or negedge rst_n)
+      if (!rst_n)
+        alpha_q[k] <= '0;
+      else
+        alpha_q[k] <= alpha_next;
+  end
+
+  always_ff @(posedge gate_clk[GATE_KX2] or negedge rst_n)
+    if (!rst_n)
+      kx2_q <= '0;
+    else
+      kx2_q <= 17'(round_16);
+
+  always_ff @(posedge gate_clk[GATE_KY2] or negedge rst_n)
+    if (!rst_n)
+      ky2_q <= '0;
+    else
+      ky2_q <= 17'(round_16);
+
+  always_ff @(posedge gate_clk[GATE_RKX2] or negedge rst_n)
+    if (!rst_n)
+      rkx2_q <= '0;
+    else
+      rkx2_q <= 22'(round_16);
+
+  always_ff @(posedge gate_clk[GATE_RKY2] or negedge rst_n)
+    if (!rst_n)
+      rky2_q <= '0;
+    else
+      rky2_q <= 22'(round_16);
+
+  always_ff @(posedge gate_clk[GATE_GX] or negedge rst_n)
+    if (!rst_n)
+      gx_q <= '0;
+    else
+      gx_q <= 25'(round_17);
+
+  always_ff @(posedge gate_clk[GATE_GY] or negedge rst_n)
+    if (!rst_n)
+      gy_q <= '0;
+    else
+      gy_q <= 25'(round_17);
+
+  // table start values
+  always_ff @(posedge gate_clk[GATE_U2] or negedge rst_n)
+    if (!rst_n)
+      u2_q <= '0;
+    else
+      u2_q <= acc_q[26:0];
+
+  always_ff @(posedge gate_clk[GATE_W2] or negedge rst_n)
+    if (!rst_n)
+      w2_q <= '0;
+    else
+      w2_q <= acc_q[20:0];
+
+  always_ff @(posedge gate_clk[GATE_PX] or negedge rst_n)
+    if (!rst_n)
+      px_q <= '0;
+    else
+      px_q <= acc_q[43:0];
+
+  always_ff @(posedge gate_clk[GATE_PY] or negedge rst_n)
+    if (!rst_n)
+      py_q <= '0;
+    else
+      py_q <= acc_q[43:0];
+
+  always_ff @(posedge gate_clk[GATE_TX] or negedge rst_n)
+    if (!rst_n)
+      tx_q <= '0;
+    else
+      tx_q <= acc_q[43:0];
+
+  always_ff @(posedge gate_clk[GATE_TY] or negedge rst_n)
+    if (!rst_n)
+      ty_q <= '0;
+    else
+      ty_q <= acc_q[43:0];
+
+  // flags and block shifts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      kx_floor             <= '0;
-      ky_floor             <= '0;
-      kx2_q                <= '0;
-      ky2_q                <= '0;
-      rkx_q                <= '0;
-      rky_q                <= '0;
-      rkx2_q               <= '0;
-      rky2_q               <= '0;
-      reciprocal_q              <= '0;
-      gx_q                 <= '0;
-      gy_q                 <= '0;
-      cx_q                 <= '0;
-      cy_q                 <= '0;
-      mantissa_q           <= '0;
-      exponent_q           <= '0;
       failed_q             <= 1'b0;
-      b0_q                 <= '0;
-      b1_q                 <= '0;
-      b2_q                 <= '0;
-      a00_q                <= '0;
-      a01_q                <= '0;
-      a11_q                <= '0;
-      a02_q                <= '0;
-      a12_q                <= '0;
-      a22_q                <= '0;
       shift_a_q            <= '0;
       shift_b_q            <= '0;
       shift_c_q            <= '0;
-      determinant_q                <= '0;
-      level_q              <= '0;
-      centre_x_q           <= '0;
-      centre_y_q           <= '0;
-      dx_q                 <= '0;
-      dy_q                 <= '0;
-      u2_q                 <= '0;
-      w2_q                 <= '0;
-      px_q                 <= '0;
-      py_q                 <= '0;
-      tx_q                 <= '0;
-      ty_q                 <= '0;
-      finish_factor_q      <= '0;
-      finish_weight_q      <= '0;
-      finish_eta_q         <= '0;
       shape_pending_q      <= 1'b0;
       reciprocal_pending_q <= 1'b0;
-      for (int k = 0; k < 6; k++)
-        cofactor_q[k] <= '0;
-      numerator_negative_q <= '0;
-      for (int k = 0; k < 3; k++) begin
-        numerator_q[k]   <= '0;
-        alpha_q[k] <= '0;
-      end
-      for (int k = 0; k < 5; k++)
-        finish_sum_q[k] <= '0;
     end else begin
-      // event start
       if (start_event) begin
-        kx_floor        <= kx_floor_next;
-        ky_floor        <= ky_floor_next;
-        cx_q            <= '0;
-        cy_q            <= '0;
         failed_q        <= 1'b0;
-        centre_x_q      <= '0;
-        centre_y_q      <= '0;
         shape_pending_q <= 1'b1;
       end
-      if (shape_pending_q && divide_done[0]) begin
-        rkx_q           <= quotient[0][21:0];
-        rky_q           <= quotient[1][21:0];
+      if (shape_pending_q && divide_done[0])
         shape_pending_q <= 1'b0;
-      end
       if (start_reciprocal)
         reciprocal_pending_q <= 1'b1;
-      if (reciprocal_pending_q && divide_done[2]) begin
-        reciprocal_q              <= quotient[2][20:0];
+      if (reciprocal_pending_q && divide_done[2])
         reciprocal_pending_q <= 1'b0;
-      end
 
-      // finisher inputs for the row
-      if (row_done) begin
-        for (int k = 0; k < 5; k++)
-          finish_sum_q[k] <= row_sums[k];
-        finish_factor_q <= log_pass ? ONE : row_factor_now;
-        finish_weight_q <= log_pass ? ONE : row_weight_now;
-        finish_eta_q    <= $signed({1'b0, row_index}) - centre_y_q;
-      end
-
-      // reference point of a Gauss-Newton pass
-      if (take_centre) begin
-        centre_x_q <= 5'((cx_q + 16'sd128) >>> 8);
-        centre_y_q <= 4'((cy_q + 12'd128) >> 8);
-        dx_q       <= 9'(cx_q - (((cx_q + 16'sd128) >>> 8) <<< 8));
-        dy_q       <= 9'($signed({1'b0, cy_q}) - $signed({1'b0, ((cy_q + 12'd128) >> 8) << 8}));
-      end
-
-      // block shifts
       if (take_shift_ab) begin
         shift_a_q <= shift_a_next;
         shift_b_q <= shift_b_next;
@@ -1406,112 +1691,81 @@ module gss_fit_solver (
       if (start_divide && determinant_q <= 0)
         failed_q <= 1'b1;
 
-      if (align_now)
-        alpha_q[align_index] <= alpha_next;
-
-      if (normalise_level) begin
-        if (level_q <= 0)
-          failed_q <= 1'b1;
-        if (exponent_next < 0) begin
-          mantissa_q <= 21'd524288;
-          exponent_q <= '0;
-        end else if (exponent_next > 8'sd23) begin
-          mantissa_q <= 21'd1048575;
-          exponent_q <= 5'd23;
-        end else begin
-          mantissa_q <= level_shifted;
-          exponent_q <= exponent_next[4:0];
-        end
-      end
-
-      if (take_exp) begin
-        mantissa_q <= {even_value, 4'd0};
-        exponent_q <= level_q[20:16];
-      end
-
-      // totals, a cycle after the finishing products complete
-      case (finish_store_q)
-        STORE_FINISH_T0: begin
-          b0_q <= add_total(b0_q, finish_plain_q, 1'b0);
-          b2_q <= add_total(b2_q, finish_eta_term_q, finish_negative_q);
-        end
-        STORE_FINISH_T1: b1_q <= add_total(b1_q, finish_plain_q, 1'b0);
-        STORE_FINISH_G0: begin
-          a00_q <= add_total(a00_q, finish_plain_q, 1'b0);
-          a02_q <= add_total(a02_q, finish_eta_term_q, finish_negative_q);
-          a22_q <= add_total(a22_q, finish_square_term_q, 1'b0);
-        end
-        STORE_FINISH_G1: begin
-          a01_q <= add_total(a01_q, finish_plain_q, 1'b0);
-          a12_q <= add_total(a12_q, finish_eta_term_q, finish_negative_q);
-        end
-        STORE_FINISH_G2: a11_q <= add_total(a11_q, finish_plain_q, 1'b0);
-        default: ;
-      endcase
-
-      if (clear_totals || start_event) begin
-        b0_q  <= '0;
-        b1_q  <= '0;
-        b2_q  <= '0;
-        a00_q <= '0;
-        a01_q <= '0;
-        a11_q <= '0;
-        a02_q <= '0;
-        a12_q <= '0;
-        a22_q <= '0;
-      end
-
-      // products as they complete
-      case (store_4)
-        STORE_KX2:  kx2_q <= 17'(round_16);
-        STORE_KY2:  ky2_q <= 17'(round_16);
-        STORE_RKX2: rkx2_q <= 22'(round_16);
-        STORE_RKY2: rky2_q <= 22'(round_16);
-        STORE_GX:   gx_q <= 25'(round_17);
-        STORE_GY:   gy_q <= 25'(round_17);
-        STORE_COFACTOR:  cofactor_q[index_4] <= acc_q[47:0];
-        STORE_DETERMINANT:  determinant_q <= acc_q[49:0];
-        STORE_NUMERATOR: begin
-          numerator_q[index_4[1:0]]          <= acc_q[49] ? 49'(-acc_q) : acc_q[48:0];
-          numerator_negative_q[index_4[1:0]] <= acc_q[49];
-        end
-        STORE_CX_LOG: cx_q <= clamp_scan(cx_log);
-        STORE_CY_LOG: begin
-          if (cy_log < 0)
-            cy_q <= '0;
-          else if (cy_log > cy_high)
-            cy_q <= cy_high[11:0];
-          else
-            cy_q <= cy_log[11:0];
-        end
-        STORE_LEVEL: begin
-          if (level_log < 0)
-            level_q <= '0;
-          else if (level_log > 48'sd1572863)
-            level_q <= 34'(LEVEL_MAX);
-          else
-            level_q <= level_log[33:0];
-        end
-        STORE_GAIN: level_q <= 34'(alpha_q[0]) + round_8;
-        STORE_CX_STEP: cx_q <= clamp_scan(cx_step);
-        STORE_CY_STEP: begin
-          if (cy_step < 0)
-            cy_q <= '0;
-          else if (cy_step > cy_high)
-            cy_q <= cy_high[11:0];
-          else
-            cy_q <= cy_step[11:0];
-        end
-        STORE_U2: u2_q <= acc_q[26:0];
-        STORE_W2: w2_q <= acc_q[20:0];
-        STORE_PX: px_q <= acc_q[43:0];
-        STORE_PY: py_q <= acc_q[43:0];
-        STORE_TX: tx_q <= acc_q[43:0];
-        STORE_TY: ty_q <= acc_q[43:0];
-        default: ;
-      endcase
+      if (normalise_level && level_q <= 0)
+        failed_q <= 1'b1;
     end
   end
+
+  // accumulator
+  always_ff @(posedge gate_clk[GATE_ACC] or negedge rst_n)
+    if (!rst_n)
+      acc_q <= '0;
+    else if (load_3)
+      acc_q <= negate_3 ? -product_q : product_q;
+    else
+      acc_q <= negate_3 ? acc_q - product_q : acc_q + product_q;
+
+  // builder chains
+  always_ff @(posedge gate_clk[GATE_BUILDER] or negedge rst_n) begin
+    if (!rst_n) begin
+      building_q   <= 1'b0;
+      build_step_q <= '0;
+      even_t_q     <= '0;
+      odd_t_q      <= '0;
+      even_d_q     <= '0;
+      odd_d_q      <= '0;
+      row_t_q      <= '0;
+      row_d_q      <= '0;
+    end else if (start_builder) begin
+      building_q   <= 1'b1;
+      build_step_q <= '0;
+      even_t_q     <= tx_q;
+      odd_t_q      <= 44'(tx_q + px_q);
+      even_d_q     <= 44'((px_q <<< 1) + 44'(44'(kx2_q) << 17));
+      odd_d_q      <= 44'((px_q <<< 1) + 44'(44'(kx2_q) << 17) + 44'(44'(kx2_q) << 18));
+      row_t_q      <= ty_q;
+      row_d_q      <= 44'(py_q);
+    end else begin
+      build_step_q <= build_step_q + 1'b1;
+      even_t_q     <= even_t_q + even_d_q;
+      odd_t_q      <= odd_t_q + odd_d_q;
+      even_d_q     <= even_d_q + column_step;
+      odd_d_q      <= odd_d_q + column_step;
+      if (build_step_q == 4'd4) begin
+        row_t_q <= ty_q;
+        row_d_q <= 44'(py_q);
+      end else begin
+        row_t_q <= row_t_q + row_d_q;
+        row_d_q <= row_d_q + row_step;
+      end
+      if (build_step_q == 4'd12)
+        building_q <= 1'b0;
+    end
+  end
+
+  // The tables fill as shift registers. A build writes all 13 column pairs
+  // and all ten row entries in order, so each value ends where the write
+  // step would have put it, and no write address is decoded.
+  always_ff @(posedge gate_clk[GATE_COLUMN] or negedge rst_n)
+    if (!rst_n)
+      column <= '0;
+    else
+      column <= {odd_value, even_value, column[25:2]};
+
+  always_ff @(posedge gate_clk[GATE_ROW_TABLE] or negedge rst_n)
+    if (!rst_n) begin
+      for (int r = 0; r < 5; r++) begin
+        row_factor_q[r] <= ONE;
+        row_weight_q[r] <= ONE;
+      end
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        row_factor_q[r] <= row_factor_q[r + 1];
+        row_weight_q[r] <= row_weight_q[r + 1];
+      end
+      row_factor_q[4] <= row_weight_q[0];
+      row_weight_q[4] <= factor_value;
+    end
 
   assign failed       = failed_q;
   assign mantissa     = mantissa_q;

@@ -237,6 +237,7 @@ module gss_fitter
   gss_fit_solver u_solver (
     .clk          (datapath_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start_event  (accept),
     .start_solve  (start_solve),
     .last_pass    (pass_q == 2'd2),
