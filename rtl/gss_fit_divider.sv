@@ -50,9 +50,10 @@ module gss_fit_divider #(
   assign fits_second       = !difference_second[DEN_WIDTH];
   assign remainder_second  = fits_second ? difference_second[DEN_WIDTH-1:0] : trial_second[DEN_WIDTH-1:0];
 
-  // The divider's registers are clocked only while it starts or runs, so
-  // they need no hold multiplexers.
+  // The divider's registers are clocked only while it starts or runs, and
+  // the divisor only at the start, so they need no hold multiplexers.
   logic divider_clk;
+  logic start_clk;
 
   gss_clock_gate u_clock_gate (
     .clk       (clk),
@@ -61,22 +62,35 @@ module gss_fit_divider #(
     .gated_clk (divider_clk)
   );
 
+  gss_clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor   <= '0;
+      saturated <= 1'b0;
+    end else begin
+      divisor   <= denominator;
+      saturated <= too_large;
+    end
+  end
+
   // The work register shifts numerator bits out at the top and quotient
   // bits in at the bottom.
   always_ff @(posedge divider_clk or negedge rst_n) begin
     if (!rst_n) begin
-      divisor    <= '0;
       remainder  <= '0;
       work       <= '0;
       steps_left <= '0;
-      saturated  <= 1'b0;
       running    <= 1'b0;
     end else if (start) begin
-      divisor    <= denominator;
       remainder  <= DEN_WIDTH'(numerator[NUM_WIDTH-1:QUO_WIDTH]);
       work       <= numerator[QUO_WIDTH-1:0];
       steps_left <= STEP_WIDTH'(STEPS);
-      saturated  <= too_large;
       running    <= 1'b1;
     end else begin
       remainder  <= remainder_second;

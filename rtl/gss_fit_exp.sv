@@ -111,12 +111,15 @@ module gss_fit_exp (
     end
   end
 
-  // interpolate, then shift by the whole part with rounding
+  // Interpolate, then shift by the whole part with rounding. Adding half an
+  // LSB before the shift equals adding the last bit shifted out after it.
   logic [16:0] mantissa;
-  logic [17:0] rounded;
+  logic [16:0] shifted;
+  logic        round_up;
 
   assign mantissa = base_q - 17'((product_q + 22'd1023) >> 11);
-  assign rounded  = {1'b0, mantissa} + ((18'd1 << whole_q) >> 1);
+  assign shifted  = mantissa >> whole_q;
+  assign round_up = (whole_q != 5'd0) && mantissa[whole_q - 5'd1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,7 +127,7 @@ module gss_fit_exp (
     end else if (whole_q >= 5'd17) begin
       value <= '0;
     end else begin
-      value <= 17'(rounded >> whole_q);
+      value <= shifted + 17'(round_up);
     end
   end
 

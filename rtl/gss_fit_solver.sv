@@ -122,8 +122,8 @@ module gss_fit_solver (
   localparam logic [4:0] STORE_FINISH_G1   = 5'd25;
   localparam logic [4:0] STORE_FINISH_G2   = 5'd26;
 
-  // products with the size of the row offset eta (0 to 4) and with its
-  // square (0, 1, 4, 9 or 16)
+  // product with the size of the row offset eta (0 to 4); applied twice, it
+  // gives the product with the square
   function automatic logic signed [47:0] times_size(input logic signed [47:0] value, input logic [2:0] size);
     case (size)
       3'd1:    return value;
@@ -134,17 +134,10 @@ module gss_fit_solver (
     endcase
   endfunction
 
-  function automatic logic signed [47:0] times_square(input logic signed [47:0] value, input logic [2:0] size);
-    case (size)
-      3'd1:    return value;
-      3'd2:    return value <<< 2;
-      3'd3:    return (value <<< 3) + value;
-      3'd4:    return value <<< 4;
-      default: return 48'sd0;
-    endcase
-  endfunction
-
-  // The totals cannot overflow 48 bits, since every term is below 2^39.
+  // A finishing term is a row sum (40 bits) times a factor of at most one
+  // (65,536), rounded by 16 bits, so it lies in [-2^39, 2^39) and takes 40
+  // bits, 42 with the offset and 44 with its square. The totals cannot
+  // overflow 48 bits.
   function automatic logic signed [47:0] add_total(input logic signed [47:0] total, input logic signed [47:0] term, input logic subtract);
     return subtract ? total - term : total + term;
   endfunction
@@ -159,14 +152,20 @@ module gss_fit_solver (
     return length;
   endfunction
 
-  function automatic logic [47:0] magnitude(input logic signed [47:0] value);
-    return value[47] ? ~value : value;
+  // Only bits 47 to 23 of the magnitudes decide a block shift, since the
+  // shift brings the largest magnitude of its group within 23 bits.
+  function automatic logic [24:0] magnitude_high(input logic signed [47:0] value);
+    return value[47] ? ~value[47:23] : value[47:23];
   endfunction
 
-  function automatic logic [4:0] block_shift(input logic [47:0] joined);
-    logic [5:0] length;
-    length = bit_length(joined);
-    return (length > 6'd23) ? 5'(length - 6'd23) : 5'd0;
+  function automatic logic [4:0] block_shift(input logic [24:0] joined);
+    logic [4:0] length;
+    length = '0;
+    for (int bit_index = 0; bit_index < 25; bit_index++) begin
+      if (joined[bit_index])
+        length = 5'(bit_index + 1);
+    end
+    return length;
   endfunction
 
   function automatic logic signed [15:0] clamp_scan(input logic signed [47:0] value);
@@ -303,9 +302,9 @@ module gss_fit_solver (
   logic [4:0] shift_b_next;
   logic [4:0] shift_c_next;
 
-  assign shift_a_next = block_shift(magnitude(matrix_00) | magnitude(matrix_01) | magnitude(matrix_11) | magnitude(matrix_02) | magnitude(matrix_12) | magnitude(matrix_22));
-  assign shift_b_next = block_shift(magnitude(b0_q) | magnitude(b1_q) | magnitude(vector_2));
-  assign shift_c_next = block_shift(magnitude(cofactor_q[0]) | magnitude(cofactor_q[1]) | magnitude(cofactor_q[2]));
+  assign shift_a_next = block_shift(magnitude_high(matrix_00) | magnitude_high(matrix_01) | magnitude_high(matrix_11) | magnitude_high(matrix_02) | magnitude_high(matrix_12) | magnitude_high(matrix_22));
+  assign shift_b_next = block_shift(magnitude_high(b0_q) | magnitude_high(b1_q) | magnitude_high(vector_2));
+  assign shift_c_next = block_shift(magnitude_high(cofactor_q[0]) | magnitude_high(cofactor_q[1]) | magnitude_high(cofactor_q[2]));
 
   // operand fetch: select, then scale by the group's block shift
   function automatic logic signed [47:0] source_a_value(input logic [5:0] source);
@@ -344,14 +343,12 @@ module gss_fit_solver (
 
   function automatic logic signed [47:0] source_b_value(input logic [5:0] source);
     case (source)
+      SOURCE_A00:        return matrix_00;
       SOURCE_A01:        return matrix_01;
       SOURCE_A11:        return matrix_11;
       SOURCE_A02:        return matrix_02;
       SOURCE_A12:        return matrix_12;
       SOURCE_A22:        return matrix_22;
-      SOURCE_C00:        return cofactor_q[0];
-      SOURCE_C01:        return cofactor_q[3];
-      SOURCE_C02:        return cofactor_q[4];
       SOURCE_B0:         return b0_q;
       SOURCE_B1:         return b1_q;
       SOURCE_B2:         return vector_2;
@@ -382,6 +379,8 @@ module gss_fit_solver (
   // ones, so they are limited to 24 bits, which a positive definite system
   // never needs. The group and the clamp come registered with the select, so
   // no source code is decoded on the way to the multiplier (run route-06).
+  // Cofactors are read on the A side only and the vector on the B side
+  // only, so each side registers two group bits, and only A clamps.
   function automatic logic [2:0] source_group(input logic [5:0] source);
     return {source >= SOURCE_B0 && source <= SOURCE_B2,
             source >= SOURCE_C00 && source <= SOURCE_C12,
@@ -603,19 +602,19 @@ module gss_fit_solver (
             // soon as the diagonal cofactors have set the block shift
             7'd17: begin
               c.issue    = 1'b1;
-              c.source_a = SOURCE_A00;
-              c.source_b = SOURCE_C00;
+              c.source_a = SOURCE_C00;
+              c.source_b = SOURCE_A00;
             end
             7'd18: begin
               c.issue    = 1'b1;
-              c.source_a = SOURCE_A01;
-              c.source_b = SOURCE_C01;
+              c.source_a = SOURCE_C01;
+              c.source_b = SOURCE_A01;
               c.load     = 1'b0;
             end
             7'd19: begin
               c.issue    = 1'b1;
-              c.source_a = SOURCE_A02;
-              c.source_b = SOURCE_C02;
+              c.source_a = SOURCE_C02;
+              c.source_b = SOURCE_A02;
               c.load     = 1'b0;
               c.store    = STORE_DETERMINANT;
             end
@@ -807,10 +806,9 @@ module gss_fit_solver (
   // and the clamp that go with it, registered from the next step
   logic [47:0] select_a_q;
   logic [47:0] select_b_q;
-  logic [2:0]  group_a_q;
-  logic [2:0]  group_b_q;
+  logic [1:0]  group_a_q;
+  logic [1:0]  group_b_q;
   logic        clamp_a_q;
-  logic        clamp_b_q;
   logic       negate;
   logic       load;
   logic [4:0] store;
@@ -879,6 +877,12 @@ module gss_fit_solver (
   // The sources of the step that comes next, ready at its start
   assign control_next = step_control(program_d, step_d, log_pass_d, last_pass);
 
+  logic [2:0] group_next_a;
+  logic [2:0] group_next_b;
+
+  assign group_next_a = source_group(control_next.source_a);
+  assign group_next_b = source_group(control_next.source_b);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       program_q  <= PROGRAM_IDLE;
@@ -890,17 +894,15 @@ module gss_fit_solver (
       group_a_q  <= '0;
       group_b_q  <= '0;
       clamp_a_q  <= 1'b0;
-      clamp_b_q  <= 1'b0;
     end else begin
       program_q  <= program_d;
       step_q     <= step_d;
       log_pass_q <= log_pass_d;
       select_a_q <= 48'd1 << control_next.source_a;
       select_b_q <= 48'd1 << control_next.source_b;
-      group_a_q  <= source_group(control_next.source_a);
-      group_b_q  <= source_group(control_next.source_b);
+      group_a_q  <= group_next_a[1:0];
+      group_b_q  <= {group_next_b[2], group_next_b[0]};
       clamp_a_q  <= source_clamped(control_next.source_a);
-      clamp_b_q  <= source_clamped(control_next.source_b);
       if (start_event)
         rows_q <= rows;
     end
@@ -908,18 +910,18 @@ module gss_fit_solver (
 
   // multiplier pipeline: operands, partial products, product, accumulator
   logic signed [39:0] raw_a;
-  logic signed [26:0] raw_b;
+  logic signed [25:0] raw_b;
   logic signed [39:0] mac_a_q;
-  logic signed [26:0] mac_b_q;
+  logic signed [25:0] mac_b_q;
   logic signed [48:0] partial_0_q;
   logic signed [48:0] partial_1_q;
-  logic signed [48:0] partial_2_q;
+  logic signed [47:0] partial_2_q;
   logic signed [66:0] product_q;
   logic signed [66:0] acc_q;
 
   always_comb begin
-    raw_a = 40'(fetch_selected(select_a_q, group_a_q, clamp_a_q, 1'b1));
-    raw_b = 27'(fetch_selected(select_b_q, group_b_q, clamp_b_q, 1'b0));
+    raw_a = 40'(fetch_selected(select_a_q, {1'b0, group_a_q}, clamp_a_q, 1'b1));
+    raw_b = 26'(fetch_selected(select_b_q, {group_b_q[1], 1'b0, group_b_q[0]}, 1'b0, 1'b0));
   end
 
   // control travelling with the products
@@ -986,7 +988,7 @@ module gss_fit_solver (
 
       partial_0_q <= 49'(mac_a_q * $signed({1'b0, mac_b_q[8:0]}));
       partial_1_q <= 49'(mac_a_q * $signed({1'b0, mac_b_q[17:9]}));
-      partial_2_q <= 49'(mac_a_q * $signed(mac_b_q[26:18]));
+      partial_2_q <= 48'(mac_a_q * $signed(mac_b_q[25:18]));
       store_2     <= store_1;
       index_2     <= index_1;
       negate_2    <= negate_1;
@@ -1008,43 +1010,56 @@ module gss_fit_solver (
     end
   end
 
-  // rounded accumulator for the store in progress
-  logic [4:0]         round_shift;
+  // Rounded accumulator for the store in progress. Adding half an LSB and
+  // shifting equals shifting and adding the first bit shifted out, which
+  // needs a 48-bit incrementer only.
+  logic signed [66:0] acc_shifted;
+  logic               round_bit;
   logic signed [47:0] store_rounded;
 
   always_comb begin
     case (store_4)
-      STORE_GAIN:                round_shift = 5'd8;
-      STORE_LEVEL:               round_shift = 5'd9;
-      STORE_GX, STORE_GY:        round_shift = 5'd17;
-      STORE_CX_LOG, STORE_CY_LOG: round_shift = 5'd20;
-      STORE_CX_STEP, STORE_CY_STEP: round_shift = 5'd30;
-      default:                   round_shift = 5'd16;
+      STORE_GAIN: begin
+        acc_shifted = acc_q >>> 8;
+        round_bit   = acc_q[7];
+      end
+      STORE_LEVEL: begin
+        acc_shifted = acc_q >>> 9;
+        round_bit   = acc_q[8];
+      end
+      STORE_GX, STORE_GY: begin
+        acc_shifted = acc_q >>> 17;
+        round_bit   = acc_q[16];
+      end
+      STORE_CX_LOG, STORE_CY_LOG: begin
+        acc_shifted = acc_q >>> 20;
+        round_bit   = acc_q[19];
+      end
+      STORE_CX_STEP, STORE_CY_STEP: begin
+        acc_shifted = acc_q >>> 30;
+        round_bit   = acc_q[29];
+      end
+      default: begin
+        acc_shifted = acc_q >>> 16;
+        round_bit   = acc_q[15];
+      end
     endcase
   end
 
-  assign store_rounded = 48'((acc_q + (67'sd1 <<< (round_shift - 5'd1))) >>> round_shift);
+  assign store_rounded = 48'(acc_shifted) + 48'(round_bit);
 
-  logic signed [33:0] round_8;
-  logic signed [47:0] round_9;
   logic signed [47:0] round_16;
   logic [24:0]        round_17;
-  logic signed [47:0] round_20;
-  logic signed [47:0] round_30;
 
-  assign round_8  = 34'(store_rounded);
-  assign round_9  = 48'(store_rounded);
-  assign round_16 = 48'(store_rounded);
+  assign round_16 = store_rounded;
   assign round_17 = 25'(store_rounded);
-  assign round_20 = 48'(store_rounded);
-  assign round_30 = 48'(store_rounded);
 
   // stores into the results
-  logic signed [47:0] cx_log;
-  logic signed [47:0] cy_log;
-  logic signed [47:0] level_log;
-  logic signed [47:0] cx_step;
-  logic signed [47:0] cy_step;
+  logic               rounded_within_20;
+  logic               rounded_within_33;
+  logic signed [21:0] cx_next;
+  logic signed [21:0] cy_next;
+  logic signed [34:0] level_sum;
   logic signed [47:0] cy_high;
 
   logic signed [47:0] finish_term;
@@ -1053,9 +1068,9 @@ module gss_fit_solver (
 
   // finishing terms with the row offset, registered ahead of the totals
   logic [4:0]         finish_store_q;
-  logic signed [47:0] finish_plain_q;
-  logic signed [47:0] finish_eta_term_q;
-  logic signed [47:0] finish_square_term_q;
+  logic signed [39:0] finish_plain_q;
+  logic signed [41:0] finish_eta_term_q;
+  logic [2:0]         finish_size_q;
   logic               finish_negative_q;
   logic [2:0]         eta_size;
 
@@ -1067,20 +1082,24 @@ module gss_fit_solver (
       finish_negative_q    <= 1'b0;
       finish_plain_q       <= '0;
       finish_eta_term_q    <= '0;
-      finish_square_term_q <= '0;
+      finish_size_q        <= '0;
     end else begin
       finish_store_q       <= (store_4 >= STORE_FINISH_T0) ? store_4 : STORE_NONE;
       finish_negative_q    <= eta_4[3];
-      finish_plain_q       <= finish_term;
-      finish_eta_term_q    <= times_size(finish_term, eta_size);
-      finish_square_term_q <= times_square(finish_term, eta_size);
+      finish_plain_q       <= 40'(finish_term);
+      finish_eta_term_q    <= 42'(times_size(finish_term, eta_size));
+      finish_size_q        <= eta_size;
     end
   end
-  assign cx_log    = round_20;
-  assign cy_log    = round_20;
-  assign level_log = 48'(alpha_q[0]) + round_9;
-  assign cx_step   = 48'(cx_q) + round_30;
-  assign cy_step   = 48'($signed({1'b0, cy_q})) + round_30;
+  // A log pass stores the new centre, a Gauss-Newton step adds to it. The
+  // centres clamp within a few thousand and the level within 2^21, so a
+  // rounded value beyond 2^20 (2^33 for the level) decides the clamp by its
+  // sign alone, and the sums need 22 (35) bits.
+  assign rounded_within_20 = (store_rounded[47:20] == '0) || (store_rounded[47:20] == '1);
+  assign rounded_within_33 = (store_rounded[47:33] == '0) || (store_rounded[47:33] == '1);
+  assign cx_next   = 22'(store_rounded) + ((store_4 == STORE_CX_STEP) ? 22'(cx_q) : 22'sd0);
+  assign cy_next   = 22'(store_rounded) + ((store_4 == STORE_CY_STEP) ? 22'($signed({1'b0, cy_q})) : 22'sd0);
+  assign level_sum = 35'(alpha_q[0]) + 35'(store_rounded);
   assign cy_high   = 48'({rows_q - 3'd1, 8'd0});
 
   // builder: two column chains (even and odd x) and one row chain, which
@@ -1212,22 +1231,29 @@ module gss_fit_solver (
   logic shape_pending_q;
   logic reciprocal_pending_q;
 
-  // quotient alignment, one quotient a step: alpha1, alpha2, then alpha0
+  // Quotient alignment, one quotient a step: alpha1, alpha2, then alpha0.
+  // A left shift saturates once the quotient's length and the shift pass 31
+  // bits. The shift lies between -29 and 44 from the ranges of the block
+  // shifts and the exponent.
   logic signed [7:0]  align_shift;
+  logic [7:0]         align_right;
   logic [27:0]        align_quotient;
-  logic [71:0]        align_left;
+  logic [5:0]         quotient_length;
   logic [30:0]        aligned;
   logic signed [31:0] alpha_next;
 
-  assign align_shift    = 8'(shift_b_q) - 8'(shift_a_q) - 8'sd12 + (log_pass_q ? 8'sd16 : 8'sd31 - 8'(exponent_q));
-  assign align_quotient = (align_index == 2'd1) ? quotient[1] : (align_index == 2'd2) ? quotient[2] : quotient[0];
-  assign align_left     = 72'(align_quotient) << align_shift[5:0];
+  assign align_shift     = 8'(shift_b_q) - 8'(shift_a_q) - 8'sd12 + (log_pass_q ? 8'sd16 : 8'sd31 - 8'(exponent_q));
+  assign align_right     = 8'(-align_shift);
+  assign align_quotient  = (align_index == 2'd1) ? quotient[1] : (align_index == 2'd2) ? quotient[2] : quotient[0];
+  assign quotient_length = bit_length(48'(align_quotient));
 
   always_comb begin
-    if (align_shift >= 0)
-      aligned = (align_left[71:31] != '0) ? 31'h7FFFFFFF : align_left[30:0];
+    if (align_shift < 0)
+      aligned = (align_right >= 8'd28) ? '0 : 31'(align_quotient >> align_right[4:0]);
+    else if ((align_quotient != '0) && (7'(align_shift) + 7'(quotient_length) > 7'd31))
+      aligned = 31'h7FFFFFFF;
     else
-      aligned = 31'(align_quotient >> (-align_shift));
+      aligned = 31'(align_quotient) << align_shift[4:0];
     alpha_next = numerator_negative_q[align_index] ? -$signed({1'b0, aligned}) : $signed({1'b0, aligned});
   end
 
@@ -1378,9 +1404,9 @@ module gss_fit_solver (
     endcase
   end
 
-  assign plain_sum  = add_total(plain_total, finish_plain_q, 1'b0);
-  assign offset_sum = add_total(offset_total, finish_eta_term_q, finish_negative_q);
-  assign square_sum = add_total(a22_q, finish_square_term_q, 1'b0);
+  assign plain_sum  = add_total(plain_total, 48'(finish_plain_q), 1'b0);
+  assign offset_sum = add_total(offset_total, 48'(finish_eta_term_q), finish_negative_q);
+  assign square_sum = add_total(a22_q, times_size(48'(finish_eta_term_q), finish_size_q), 1'b0);
 
   // pass totals, a cycle after the finishing products complete
   always_ff @(posedge gate_clk[GATE_B0] or negedge rst_n)
@@ -1451,20 +1477,20 @@ module gss_fit_solver (
   always_ff @(posedge gate_clk[GATE_CX] or negedge rst_n)
     if (!rst_n)
       cx_q <= '0;
-    else if (store_4 == STORE_CX_LOG)
-      cx_q <= clamp_scan(cx_log);
-    else if (store_4 == STORE_CX_STEP)
-      cx_q <= clamp_scan(cx_step);
+    else if (((store_4 == STORE_CX_LOG) || (store_4 == STORE_CX_STEP)) && !rounded_within_20)
+      cx_q <= store_rounded[47] ? -16'sd3072 : 16'sd3328;
+    else if ((store_4 == STORE_CX_LOG) || (store_4 == STORE_CX_STEP))
+      cx_q <= clamp_scan(48'(cx_next));
     else
       cx_q <= '0;
 
   always_ff @(posedge gate_clk[GATE_CY] or negedge rst_n)
     if (!rst_n)
       cy_q <= '0;
-    else if (store_4 == STORE_CY_LOG)
-      cy_q <= clamp_track(cy_log, cy_high);
-    else if (store_4 == STORE_CY_STEP)
-      cy_q <= clamp_track(cy_step, cy_high);
+    else if (((store_4 == STORE_CY_LOG) || (store_4 == STORE_CY_STEP)) && !rounded_within_20)
+      cy_q <= store_rounded[47] ? 12'd0 : cy_high[11:0];
+    else if ((store_4 == STORE_CY_LOG) || (store_4 == STORE_CY_STEP))
+      cy_q <= clamp_track(48'(cy_next), cy_high);
     else
       cy_q <= '0;
 
@@ -1545,13 +1571,15 @@ module gss_fit_solver (
     if (!rst_n)
       level_q <= '0;
     else if (store_4 == STORE_GAIN)
-      level_q <= 34'(alpha_q[0]) + round_8;
-    else if (level_log < 0)
+      level_q <= level_sum[33:0];
+    else if (!rounded_within_33)
+      level_q <= store_rounded[47] ? 34'd0 : 34'(LEVEL_MAX);
+    else if (level_sum < 0)
       level_q <= '0;
-    else if (level_log > 48'sd1572863)
+    else if (level_sum > 35'sd1572863)
       level_q <= 34'(LEVEL_MAX);
     else
-      level_q <= level_log[33:0];
+      level_q <= level_sum[33:0];
 
   // products as they complete
   always_ff @(posedge gate_clk[GATE_DETERMINANT] or negedge rst_n)
