@@ -1,5 +1,5 @@
 #!/bin/sh
-# Source list of an own check: sources.sh LIST rtl|NETLIST TESTBENCH...
+# Source list of an own check: sources.sh LIST rtl|DESIGN.f|NETLIST TESTBENCH...
 set -eu
 
 list=$1
@@ -16,6 +16,12 @@ $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 mkdir -p "$(dirname "$list")"
 if [ "$design" = rtl ]; then
     sources=$(cat rtl/files.f)
+elif [ "${design%.f}" != "$design" ]; then
+    if [ ! -f "$design" ]; then
+        echo "sources: no design list $design" >&2
+        exit 1
+    fi
+    sources=$(cat "$design")
 else
     if [ ! -f "$design" ]; then
         echo "sources: no netlist $design" >&2
