@@ -1,4 +1,5 @@
-# Own simulation checks: four-state reset, scan shift and merge latency on netlists
+# Own simulation checks: four-state reset, scan shift and merge latency on netlists,
+# and the bench at other lane counts
 
 # The including Makefile keeps its default goal
 OWN_DEFAULT_GOAL := $(.DEFAULT_GOAL)
@@ -97,5 +98,36 @@ own-bad:
 	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) $(OWN_BAD)/latency.log gss_latency_tb $(OWN_BAD)/latency.f \
 	  2> $(OWN_BAD)/latency.err || true
 	$(OWN_VERDICT) --expect-fail $(OWN_BAD)/latency.log LATENCY
+
+# Bench runs at other lane counts, from a copy of the RTL in which only
+# FIT_LANES differs and with cases that the model writes for that count.
+# Two runs go at a time, each on two simulator threads.
+LANES := build/lanes
+LANES_COUNTS ?= 3 4
+LANES_SECONDS ?= 60
+LANES_JOBS := 2
+LANES_CHECK := $(OWN_PYTHON) tests/own/lanes.py --seconds $(LANES_SECONDS) --jobs $(LANES_JOBS)
+
+# The model refuses a workload at 4 lanes, which the backpressure run reads too
+LANES_LEAVE_OUT := 4:workload,backpressure
+
+.PHONY: lanes lanes-bad
+
+lanes:
+	mkdir -p $(LANES)
+	$(LANES_CHECK) --lanes $(LANES_COUNTS) --leave-out $(LANES_LEAVE_OUT) --out $(LANES) \
+	  > $(LANES)/report.txt 2>&1; status=$$?; cat $(LANES)/report.txt; exit $$status
+
+# Once with the row sums taken over lanes 0 and 1 only, which two lanes
+# cannot show, and once with every solve between passes seven steps late.
+# Fourteen cycles an event is the smallest slip that the schedule check's
+# allowance of 12 cycles for row writes cannot hide.
+lanes-bad:
+	mkdir -p $(LANES)/bad
+	$(LANES_CHECK) --lanes 3 --fault two-lane-sums --expect-fail --expect-check event.set \
+	  --out $(LANES)/bad/sums > $(LANES)/bad/sums.txt 2>&1; status=$$?; cat $(LANES)/bad/sums.txt; exit $$status
+	$(LANES_CHECK) --lanes 4 --fault solve-slip-7 --leave-out $(LANES_LEAVE_OUT) --expect-fail \
+	  --expect-check fit_worst.schedule --out $(LANES)/bad/slip > $(LANES)/bad/slip.txt 2>&1; \
+	  status=$$?; cat $(LANES)/bad/slip.txt; exit $$status
 
 .DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)
