@@ -41,6 +41,8 @@ step xreset make xreset
 step netlist_latency make netlist-latency
 step scan_shift make scan-shift
 step own_bad_inputs make own-bad
+step lanes make lanes
+step lanes_bad_input make lanes-bad
 step flow_to_gds make gds
 step own_routed make own-final
 step layout_figures make layout-figures
