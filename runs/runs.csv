@@ -52,3 +52,4 @@ full-06,sign-off,0.264,0.000,0.051,0,0,1582926,"whole sign-off on the route-08 l
 clean-02,sign-off,0.264,0.000,0.051,0,0,1582926,"make signoff on a clean checkout of commit 1fdba4c: SIGNOFF FAIL, rtl could not read the bound assertions (run record clean-02); 30 checks passed, record 24 of 24; fixed by reading that file only without SYNTHESIS (run rtl-07 passes)"
 clean-03,sign-off,0.264,0.000,0.051,0,0,1582926,"make signoff on a clean checkout of commit cfe8ca1 (release 1.0): SIGNOFF PASS, 31 checks pass, record 24 of 24, every own check passing, views built and checked"
 release-1.0,sign-off (release),0.264,0.000,0.051,0,0,1582926,"signoff run --release on the checkout of clean-03: SIGNOFF PASS, 31 checks pass, nothing open (run record release-1.0)"
+lanes-01,simulation (testbench at 3 and 4 lanes),,,,,,,"make lanes on the release 1.0 RTL with FIT_LANES set to 3 and 4 in a copy: 22 of 22 runs pass, workload and backpressure left out at 4 lanes (no 4-lane workload case); fit_worst 388 and 358 cycles, the shortest schedule; 12.1 s (run record lanes-01)"
