@@ -464,3 +464,51 @@ flop's clock pin off its net in a copy of the DEF (``tests/own/bad_def.py``)
 and passes only when the script stops on it; on route-07 it stopped with
 "1 of 11791 registers have no clock". On the placed DEF, which has no wires,
 it stopped with "98023 of 98023 nets have no wires".
+
+Other lane counts
+~~~~~~~~~~~~~~~~~
+
+The sign-off runs the testbench at the package's lane count only, which is
+two. ``make lanes`` runs it at FIT_LANES = 3 and 4 as well, so that a change
+to the fitter is seen at every lane count that the specification accepts.
+For each count, ``tests/own/lane_copy.py`` copies the RTL to
+``build/lanes/N/rtl/`` with only the FIT_LANES line of the package changed,
+and the model writes the cases for that count to ``build/lanes/N/cases/``.
+The testbench files are compiled with the copy as they are. Its schedule
+check in ``fit_worst``, its bound and the assertions bound to the fitter take
+the lane count from the package, so they follow the copy. Each run passes
+when the simulator exits 0 and the log ends in exactly one verdict line,
+BENCH PASS. A missing log, a verdict that can't be read, a run longer than
+``LANES_SECONDS`` (60 s) or a missing end time fails the check.
+
+The model's results do not depend on the lane count. Apart from the
+workload, the cases for 3 and 4 lanes hold the same stimulus, writes, merged
+words and records as the committed ones, and their ``meta.hex`` differs only
+in word 9. The check compares them on every run and fails on any other
+difference. The workload is laid out for its lane count (see `Cases`_), and
+at 4 lanes the generator refuses it. The ``workload`` and ``backpressure``
+runs, which read that case, are therefore left out at 4 lanes and reported
+as left out.
+
+``make lanes`` takes about 10 s on four threads (two runs at a time). In run
+lanes-01 every run passed, and ``fit_worst`` gave the shortest schedule of
+the specification at both counts.
+
+=====  ==============  ===================================  =====================
+Lanes  Runs passed     ``fit_worst`` FIT_CYCLES_MAX         workload
+                       (schedule check window)
+=====  ==============  ===================================  =====================
+3      12 of 12        388 (388 to 400)                     389 cycles, one clipped
+                                                            event every 467
+4      10 of 10        358 (358 to 370)                     not run
+=====  ==============  ===================================  =====================
+
+``make lanes-bad`` runs the same script on two faulty copies and passes only
+when the testbench fails a run on the named check. With the row sums taken
+over lanes 0 and 1 only, which two lanes cannot show, six runs at 3 lanes
+fail on ``event.set``. With every solve between passes seven steps late,
+``fit_worst`` at 4 lanes fails on ``fit_worst.schedule`` with 372 cycles.
+Note that a slip of one step a solve (two cycles an event) passes, because
+the window allows 12 cycles for row writes and ``fit_worst`` meets none.
+The check's summary therefore prints the ``fit_worst`` figure against
+268 + 360 / FIT_LANES, where such a slip shows as +2.
