@@ -15,12 +15,12 @@ while [ $# -gt 0 ]; do
     case "$1" in
         --random-start) random_start=$2; shift 2 ;;
         --seconds) seconds=$2; shift 2 ;;
-        --timescale) timescale=$2; shift 2 ;;
+        --time-unit) timescale=$2; shift 2 ;;
         --end) end_file=$2; shift 2 ;;
         *) break ;;
     esac
 done
-[ $# -ge 3 ] || fail "usage: own_sim.sh [--random-start MODULE:SEED] [--seconds N] [--timescale U/P] [--end FILE] LOG TOP FILES.f [+PLUSARG...]"
+[ $# -ge 3 ] || fail "usage: own_sim.sh [--random-start MODULE:SEED] [--seconds N] [--time-unit U/P] [--end FILE] LOG TOP FILES.f [+PLUSARG...]"
 log=$1
 top=$2
 files=$3
