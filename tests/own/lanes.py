@@ -194,7 +194,7 @@ def simulate(run, design, out, sim_list, cases, seconds):
     for stale in (log, end):
         if os.path.exists(stale):
             os.remove(stale)
-    command = [SIMULATE, "--seconds", str(seconds), "--timescale", design["timescale"], "--end", end,
+    command = [SIMULATE, "--seconds", str(seconds), "--time-unit", design["timescale"], "--end", end,
                log, design["top"], sim_list] + run.plusargs + [f"+cases={cases}",
                                                                f"+period_ns={design['period_ns']:g}"]
     start = time.monotonic()
