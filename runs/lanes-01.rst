@@ -8,7 +8,9 @@ FIT_LANES = 3;`` and ``= 4;``), had the model write the cases for each count,
 and ran the held testbench on the simulator, two runs at a time on two
 threads each. All 22 runs passed. The whole target took 12.1 s of wall time
 (37 s of CPU) with the machine's load average at about 6. An earlier run of
-the same target took 8.9 s.
+the same target took 8.9 s. At commit 3d68c4c, where only the name of the
+simulator script's time-unit option changed, the target gave the same
+verdicts, cycles and FIT_CYCLES_MAX figures in 8.7 s.
 
 .. code-block:: text
 
