@@ -74,53 +74,59 @@ above 31,000 cells, so the rule gives two lanes, and the fitter's bound is
 1,500 / 2 = 750 cycles per clipped event.
 
 The table gives the cells by unit in the synthesis of the frozen RTL (commit
-f9b3ae6, run route-07), two lanes, with the area of each flip-flop's scan twin.
+1ada040, run solver-02), two lanes, with the area of each flip-flop's scan
+twin. Release 1.0 (commit cfe8ca1) is given beside it.
 
-=================  ======  ===========
-Unit               Cells   Area (um2)
-=================  ======  ===========
-``u_merge0..3``    6,794   128,382
-``u_position``     289     16,331
-``u_regression``   5,407   79,084
-``u_detector``     4,617   82,102
-``u_linker``       9,589   210,772
-``u_reporter``     865     14,860
-``u_fitter``       53,698  811,314
-``u_event_out``    1,447   33,831
-``u_apb``          245     7,005
-``u_regs``         2,124   44,720
-other              1,363   11,757
-whole block        86,438  1,440,158
-=================  ======  ===========
+=================  ======  ===========  ===========  ===========
+Unit               Cells   Area (um2)   Cells        Area (um2)
+                                        rel. 1.0     rel. 1.0
+=================  ======  ===========  ===========  ===========
+``u_merge0..3``    6,766   128,454      6,794        128,382
+``u_position``     292     16,351       289          16,331
+``u_regression``   5,418   79,275       5,407        79,084
+``u_detector``     4,402   80,891       4,617        82,102
+``u_linker``       9,615   210,490      9,589        210,772
+``u_reporter``     869     14,998       865          14,860
+``u_fitter``       43,986  720,760      53,698       811,314
+``u_event_out``    1,420   33,579       1,447        33,831
+``u_apb``          246     6,889        245          7,005
+``u_regs``         2,088   44,407       2,124        44,720
+other              1,397   12,421       1,363        11,757
+whole block        76,499  1,348,517    86,438       1,440,158
+=================  ======  ===========  ===========  ===========
 
-The whole block has 86,438 standard cells, 11,785 flip-flops among them, and
-the six SRAMs. In the fitter the solver takes 37,719 cells and each lane
-about 6,500.
+The whole block has 76,499 standard cells and the six SRAMs. In the fitter
+the solver takes 27,954 cells (37,719 in release 1.0) and each lane about
+6,500. Small differences outside the fitter come from synthesis, which
+optimizes across the unit borders.
 
 The plan estimated 31,200 cells with about 4,700 flip-flops. The fitter's
 solver and lanes and the linker's two event queues account for most of the
-difference. A smaller solver, which the 750-cycle bound allows, is the open
-item for size.
+difference. The solver was reduced by a quarter without changing its
+schedule (run solver-02). Sharing its dividers or exponential units in time
+would save more, but the two-lane workload brings a clipped event about
+every 504 cycles, so a slower fitter would drop rows although the bound is
+750 cycles.
 
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit f9b3ae6. Its last change registers the fitter
-solver's operand selects from the next program step (see the run record
-route-07); later changes need a reason from a report, a review or a failing
-test.
+The RTL is frozen at commit 1ada040. Its last changes make the fitter's
+solver smaller with the same schedule, cycle for cycle (run solver-02);
+later changes need a reason from a report, a review or a failing test.
+Release 1.0 was frozen at commit f9b3ae6.
 
 The outline is sized from that RTL's synthesis: standard cells with their
-scan twins (1,440,158 um2) and the six SRAMs (471,699 um2) fill 54% of a core
-that is 1.5 times as wide as high. That gives 407 rows of 3.78 um and 4,808
+scan twins (1,348,517 um2) and the six SRAMs (471,699 um2) fill 54% of a core
+that is 1.5 times as wide as high. That gives 397 rows of 3.78 um and 4,690
 sites of 0.48 um:
 
-=========  ===========================  ===============
-Outline    Size (um)                    Area (um2)
-=========  ===========================  ===============
-core       2,307.84 x 1,538.46          3,550,520
-die        2,323.20 x 1,553.58          3,609,277
-=========  ===========================  ===============
+=========  ===========================  ===============  ================
+Outline    Size (um)                    Area (um2)       Release 1.0
+=========  ===========================  ===============  ================
+core       2,251.20 x 1,500.66          3,378,286        3,550,520
+die        2,266.56 x 1,515.78          3,435,606        3,609,277
+=========  ===========================  ===============  ================
 
 The die adds a ring of 7.56 um above and below the core and 7.68 um on either
 side. The floorplan script takes the rows and sites from the Makefile
@@ -910,7 +916,11 @@ while the lanes work on the next one. Between the passes the solver forms
 the cofactors, runs the three divisions in parallel (14 cycles, two quotient
 bits a cycle), updates the amplitude and centres, and tabulates the next
 pass, two columns a cycle. The first row of the next pass is read while the
-tables are built. None of this depends on the lane count, so an event of
+tables are built. Each group of solver registers that is written under one
+condition (a total, a cofactor, a stored product, the accumulator, a
+divider) has a clock gate of its own, so it holds without a multiplexer,
+and the tables fill as gated shift registers, one column pair and one row
+factor a cycle, in the order of the tabulation. None of this depends on the lane count, so an event of
 ``n`` rows takes
 
 ``268 + 3 * n * 2 * 12 / FIT_LANES`` cycles

@@ -23,7 +23,7 @@ FUNCTIONS = [
     ("pass totals", ["a00_q", "a01_q", "a11_q", "a02_q", "a12_q", "a22_q", "b0_q", "b1_q", "b2_q",
                      "finish_plain_q", "finish_eta_term_q", "finish_square_term_q", "finish_store_q",
                      "finish_negative_q", "finish_sum_q", "finish_factor_q", "finish_weight_q",
-                     "finish_eta_q", "total_"]),
+                     "finish_eta_q", "finish_size_q"]),
     ("cofactor and numerator registers", ["cofactor_q", "numerator_q", "numerator_negative_q",
                                           "determinant_q"]),
     ("block scaling", ["shift_a_q", "shift_b_q", "shift_c_q", "level_search"]),
@@ -35,6 +35,7 @@ FUNCTIONS = [
                        "build_step_q", "write_1_q", "write_2_q", "write_step_1_q", "write_step_2_q"]),
     ("exponential units", ["u_exp_even", "u_exp_odd", "u_exp_factor"]),
     ("tables", ["column", "row_factor_q", "row_weight_q"]),
+    ("clock gates", ["gen_gate"]),
     ("program control", ["program_q", "step_q", "log_pass_q", "rows_q", "store_", "index_", "negate_",
                          "load_", "issue_", "eta_"]),
 ]
