@@ -53,3 +53,5 @@ clean-02,sign-off,0.264,0.000,0.051,0,0,1582926,"make signoff on a clean checkou
 clean-03,sign-off,0.264,0.000,0.051,0,0,1582926,"make signoff on a clean checkout of commit cfe8ca1 (release 1.0): SIGNOFF PASS, 31 checks pass, record 24 of 24, every own check passing, views built and checked"
 release-1.0,sign-off (release),0.264,0.000,0.051,0,0,1582926,"signoff run --release on the checkout of clean-03: SIGNOFF PASS, 31 checks pass, nothing open (run record release-1.0)"
 lanes-01,simulation (testbench at 3 and 4 lanes),,,,,,,"make lanes on the release 1.0 RTL with FIT_LANES set to 3 and 4 in a copy: 22 of 22 runs pass, workload and backpressure left out at 4 lanes (no 4-lane workload case); fit_worst 388 and 358 cycles, the shortest schedule; 12.1 s (run record lanes-01)"
+solver-02-a1,global route,0.157,0.000,0.100,0,,1507253,"solver with its register groups behind clock gates, shared total adders and shift-register tables (30,515 solver cells); outline derived again, 400 x 4,725; worst path sweep_count_q to lane base_1"
+solver-02-a4,global route,0.208,0.000,0.100,0,,1485527,"reworked solver at 27,954 cells (release 1.0: 37,719), RTL frozen at 1ada040; outline 397 x 4,690; no overflow; worst path sweep_count_q to lane base_1"
