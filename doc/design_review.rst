@@ -4,9 +4,11 @@ Design review
 Before design work the plan was reviewed independently, with the requirements
 and nothing else, by working concrete cases through it. Only faults that a
 failing case could show were kept. A second reading of the plan and the
-requirements added cases S1 to S6. Every finding was checked against
-the plan, and the plan, now the specification, was changed as the fix column
-says. The last column names the run or assertion that covers the finding.
+requirements added cases S1 to S6. The area rework of the fitter's solver
+for release 1.1 was reviewed the same way and added cases A1 to A3. Every
+finding was checked against the plan, and the plan, now the specification,
+was changed as the fix column says. The last column names the run or
+assertion that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +210,40 @@ says. The last column names the run or assertion that covers the finding.
        to be held past a second boundary carries ``gap``, and every open
        event closes before the new track links.
      - backpressure run with the event port held for several tracks
+   * - A1
+     - high
+     - The two-lane workload brings 70 clipped events in about 35,300 cycles
+       after its first three tracks, one every 504 cycles. A solver that
+       shares one divider adds about 28 cycles to each of three solves, so a
+       fit takes about 530 cycles, the eight-deep clipped queue fills, and
+       rows are dropped, although the bound is 750 cycles.
+     - No saving that costs a cycle. The fitter keeps release 1.0's schedule
+       at every lane count, and only savings that keep it are taken (run
+       solver-02).
+     - workload run of the unchanged bench on the reworked RTL:
+       ``events_dropped`` 0, ``clipped_events`` 70 (runs solver-02 and
+       release-1.1); exact comparison with release 1.0 at 2, 3 and 4 lanes
+       (run schedule-01)
+   * - A2
+     - high
+     - With a longer schedule the unchanged bench's fit_worst run fails its
+       schedule item. Sign-off judges whole runs, so the open item would hide
+       that run's checks of the reworked arithmetic, and the mutant check and
+       both netlist simulations would fail with it.
+     - Same fix as A1: the schedule stays, so the held bench passes in full.
+       The rework adds no register to a solve step.
+     - fit_worst run: schedule item passes at 2, 3 and 4 lanes (runs
+       solver-02 and schedule-01); mutants and gate simulation pass (run
+       release-1.1)
+   * - A3
+     - medium
+     - A spare scan flop with its clock tied is either left off every chain,
+       which the plan check and the chain report fail, or stitched into a
+       chain whose clock never toggles, which the scan shift simulation
+       fails. In both cases the clock checks report a register with no
+       clock.
+     - Spare clusters hold gates, inverters, buffers and a multiplexer only,
+       with no flip-flop.
+     - plan check, scan shift simulation, the flow's clock checks and
+       sign-off's constrained check on the layout with spares (runs spares-01
+       and release-1.1)
