@@ -64,14 +64,17 @@ def changed_lines(first, second):
     return [index + 1 for index, (a, b) in enumerate(zip(one, two)) if a != b]
 
 
-def make_copy(lanes, out, fault=None):
-    """Writes out/rtl/, out/design.f and out/bench.f, and returns the lines of out/copy.txt."""
+def make_copy(lanes, out, fault=None, source=ROOT):
+    """Writes out/rtl/, out/design.f and out/bench.f, and returns the lines of out/copy.txt.
+
+    The RTL and design.json come from the tree at source, for example release
+    files taken out of git. Other listed files keep their repository paths."""
     if lanes not in ACCEPTED_LANES:
         raise CopyError(f"FIT_LANES {lanes} is not one of {ACCEPTED_LANES}")
     if fault is not None and fault not in FAULTS:
         raise CopyError(f"no fault {fault}; known: {', '.join(sorted(FAULTS))}")
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(source, "design.json")) as handle:
         design = json.load(handle)
     if PACKAGE not in design["files"]:
         raise CopyError(f"design.json does not list {PACKAGE}")
@@ -90,12 +93,12 @@ def make_copy(lanes, out, fault=None):
         copy = os.path.join(rtl_out, os.path.basename(path))
         if copy in copies.values():
             raise CopyError(f"two design files copy to {copy}")
-        shutil.copyfile(os.path.join(ROOT, path), copy)
+        shutil.copyfile(os.path.join(source, path), copy)
         copies[path] = copy
         listed.append(copy)
 
     # the package: FIT_LANES only
-    with open(os.path.join(ROOT, PACKAGE)) as handle:
+    with open(os.path.join(source, PACKAGE)) as handle:
         original = handle.read()
     matches = LANE_PATTERN.findall(original)
     if len(matches) != 1:
@@ -122,7 +125,7 @@ def make_copy(lanes, out, fault=None):
 
     # every other copy must equal its source
     for path, copy in copies.items():
-        same = digest(os.path.join(ROOT, path)) == digest(copy)
+        same = digest(os.path.join(source, path)) == digest(copy)
         expected_same = not (path == PACKAGE and lines) and not (fault and path == FAULTS[fault][0])
         if same != expected_same:
             raise CopyError(f"{copy} {'equals' if same else 'differs from'} {path}")
