@@ -1,5 +1,5 @@
 # Own simulation checks: four-state reset, scan shift and merge latency on netlists,
-# and the bench at other lane counts
+# the bench at other lane counts and the fitter schedule against the release
 
 # The including Makefile keeps its default goal
 OWN_DEFAULT_GOAL := $(.DEFAULT_GOAL)
@@ -129,5 +129,26 @@ lanes-bad:
 	$(LANES_CHECK) --lanes 4 --fault solve-slip-7 --leave-out $(LANES_LEAVE_OUT) --expect-fail \
 	  --expect-check fit_worst.schedule --out $(LANES)/bad/slip > $(LANES)/bad/slip.txt 2>&1; \
 	  status=$$?; cat $(LANES)/bad/slip.txt; exit $$status
+
+# The fitter's outputs cycle by cycle on the working RTL against release 1.0,
+# with both copies at the same lane count and on the same cases
+SCHEDULE := build/schedule
+SCHEDULE_LANES ?= 2 3 4
+SCHEDULE_RELEASE := cfe8ca1
+SCHEDULE_CHECK := $(OWN_PYTHON) tests/own/schedule.py --release $(SCHEDULE_RELEASE) --lanes $(SCHEDULE_LANES) \
+  --leave-out $(LANES_LEAVE_OUT) --seconds $(LANES_SECONDS) --jobs $(LANES_JOBS)
+
+.PHONY: schedule schedule-bad
+
+schedule:
+	mkdir -p $(SCHEDULE)
+	$(SCHEDULE_CHECK) --out $(SCHEDULE) > $(SCHEDULE)/report.txt 2>&1; status=$$?; cat $(SCHEDULE)/report.txt; exit $$status
+
+# A solve one step late passes the testbench's schedule window, so the
+# check must find it in the cycle record while every bench run passes
+schedule-bad:
+	mkdir -p $(SCHEDULE)/bad
+	$(SCHEDULE_CHECK) --fault solve-slip-1 --expect-difference --out $(SCHEDULE)/bad \
+	  > $(SCHEDULE)/bad/report.txt 2>&1; status=$$?; cat $(SCHEDULE)/bad/report.txt; exit $$status
 
 .DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)
