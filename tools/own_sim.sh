@@ -8,6 +8,7 @@ fail() {
 }
 
 seconds=300
+threads=2
 random_start=
 timescale=
 end_file=
@@ -15,12 +16,13 @@ while [ $# -gt 0 ]; do
     case "$1" in
         --random-start) random_start=$2; shift 2 ;;
         --seconds) seconds=$2; shift 2 ;;
+        --threads) threads=$2; shift 2 ;;
         --time-unit) timescale=$2; shift 2 ;;
         --end) end_file=$2; shift 2 ;;
         *) break ;;
     esac
 done
-[ $# -ge 3 ] || fail "usage: own_sim.sh [--random-start MODULE:SEED] [--seconds N] [--time-unit U/P] [--end FILE] LOG TOP FILES.f [+PLUSARG...]"
+[ $# -ge 3 ] || fail "usage: own_sim.sh [--random-start MODULE:SEED] [--seconds N] [--threads N] [--time-unit U/P] [--end FILE] LOG TOP FILES.f [+PLUSARG...]"
 log=$1
 top=$2
 files=$3
@@ -39,7 +41,7 @@ done < "$files"
 
 # Four states from an unknown start. The kit's cell models run without their
 # specify blocks and the SRAM models in their functional form.
-set -- sim -f "$files" --top "$top" --seed 1 --threads 2 --build-threads 2 -nospecify -DFUNCTIONAL "$@"
+set -- sim -f "$files" --top "$top" --seed 1 --threads "$threads" --build-threads "$threads" -nospecify -DFUNCTIONAL "$@"
 
 # Only the named module starts from random values, everything else from X
 if [ -n "$random_start" ]; then
