@@ -186,7 +186,7 @@ def read_log(run, log, expected_name):
             run.figures[match.group(1)] = int(match.group(2))
 
 
-def simulate(run, design, out, sim_list, cases, seconds):
+def simulate(run, design, out, sim_list, cases, seconds, threads=None):
     log = os.path.join(out, "logs", run.name + ".log")
     end = log[:-len(".log")] + ".end"
     run.log = log
@@ -194,9 +194,11 @@ def simulate(run, design, out, sim_list, cases, seconds):
     for stale in (log, end):
         if os.path.exists(stale):
             os.remove(stale)
-    command = [SIMULATE, "--seconds", str(seconds), "--time-unit", design["timescale"], "--end", end,
-               log, design["top"], sim_list] + run.plusargs + [f"+cases={cases}",
-                                                               f"+period_ns={design['period_ns']:g}"]
+    options = ["--seconds", str(seconds), "--time-unit", design["timescale"], "--end", end]
+    if threads:
+        options += ["--threads", str(threads)]
+    command = ([SIMULATE] + options + [log, design["top"], sim_list] + run.plusargs
+               + [f"+cases={cases}", f"+period_ns={design['period_ns']:g}"])
     start = time.monotonic()
     result = subprocess.run(command, capture_output=True, text=True)
     run.wall = time.monotonic() - start

@@ -254,6 +254,7 @@ def main():
                         help="pass only when every run ran and passed its bench and some cycle record differs")
     parser.add_argument("--seconds", type=float, default=60)
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--threads", type=int, default=1, help="simulator threads of each run")
     arguments = parser.parse_args()
     os.chdir(ROOT)
 
@@ -282,7 +283,8 @@ def main():
         sys.exit(f"schedule: {error}")
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        list(pool.map(lambda job: simulate(job[0], design, job[1], job[2], job[3], arguments.seconds), jobs))
+        list(pool.map(lambda job: simulate(job[0], design, job[1], job[2], job[3], arguments.seconds,
+                                             arguments.threads), jobs))
     for pair in pairs:
         if pair.verdict == "not run":
             compare(pair)
