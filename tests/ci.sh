@@ -43,6 +43,8 @@ step scan_shift make scan-shift
 step own_bad_inputs make own-bad
 step lanes make lanes
 step lanes_bad_input make lanes-bad
+step fitter_schedule make schedule
+step fitter_schedule_bad_input make schedule-bad
 step flow_to_gds make gds
 step own_routed make own-final
 step layout_figures make layout-figures
