@@ -512,3 +512,67 @@ Note that a slip of one step a solve (two cycles an event) passes, because
 the window allows 12 cycles for row writes and ``fit_worst`` meets none.
 The check's summary therefore prints the ``fit_worst`` figure against
 268 + 360 / FIT_LANES, where such a slip shows as +2.
+
+Fitter schedule against the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change to the fitter for area must leave its schedule exactly as in
+release 1.0 (commit cfe8ca1), at every lane count. The testbench cannot show
+that on its own. Its schedule window in ``fit_worst`` allows 12 cycles for
+row writes, so a solver that is up to six steps late a solve still passes.
+``make schedule`` therefore compares the fitter's outputs cycle by cycle
+between the release RTL and the working RTL.
+
+For each of 2, 3 and 4 lanes, ``tests/own/schedule.py`` copies two RTL trees
+to ``build/schedule/N/``: the reference, which is ``rtl/`` of the release taken
+out of git with ``git archive``, and the candidate, which is the working
+``rtl/``. Only the FIT_LANES line of the package is changed, as in `Other
+lane counts`_, and both copies read the cases that the model writes for that
+count. Every bench run is made on both copies with
+``tests/own/gss_schedule_monitor.sv`` added to the file list. That file binds
+a monitor to ``gss_fitter``, is read under ``ifndef SYNTHESIS`` and is named in
+no sign-off file list. The monitor samples at the falling edge of ``clk`` and
+writes a line for each cycle in which a value below changes or a valid or
+strobe (``win_re``, ``rep_grant``, ``rep_rdata_valid``, ``release_valid``,
+``result_valid``) is high.
+
+===========================  ===================================================
+Field                        Signals
+===========================  ===================================================
+cycle                        rising edges of ``clk`` since the first release of
+                             the fitter's ``rst_n`` (a later core reset does not
+                             restart the count)
+reset                        ``rst_n``
+fitter outputs               ``event_ready``, ``busy``, ``win_re``,
+                             ``win_raddr``, ``rep_grant``, ``rep_rdata_valid``,
+                             ``rep_rdata``, ``release_valid``, ``release_ptr``,
+                             ``result_valid``, ``result_data``,
+                             ``fit_cycles_max``
+solver state                 ``busy``, ``setting_up`` and ``building`` of
+                             ``u_solver``
+===========================  ===================================================
+
+The file starts with the package's lane count and ends with the number of
+cycles and lines, so that a record of the wrong copy or one cut short is
+caught. The two records of a run must be equal line for line. For the first
+line that differs, the check prints the lane count, the run, the cycle and
+both lines, and names the fields that differ at that cycle. A run also fails
+when either copy's bench verdict is not BENCH PASS, when the simulator fails
+or runs longer than 60 s, or when a record is missing, empty, unreadable or
+has no end line. The ``workload`` and ``backpressure`` runs are left out at
+4 lanes, for want of a 4-lane workload case, and reported as left out.
+
+In run schedule-01 the reworked solver (the RTL of commit 7c428c8, run at
+commit 792f2f8) gave the same record as the release in all 34 runs that were
+made, 12 at 2 lanes, 12 at 3 and 10 at 4. The records ran from 2 lines in
+``merge`` and ``regression``, where nothing reaches the fitter, to 17,823 in
+``backpressure`` at 2 lanes. The check took 25 s, two runs at a time on one
+simulator thread each.
+
+``make schedule-bad`` gives the candidate a solve that ends one step late
+between passes (the fault ``solve-slip-1`` of ``tests/own/lane_copy.py``). It
+passes only when every bench run passes on both copies and at least one
+record differs. In schedule-01 every bench run passed and 25 of the 34
+records differed, all of the runs that fit an event. In ``fit_worst`` at
+2 lanes, for example, the first difference is the solver's ``busy`` flag,
+which falls at cycle 3,055 in the release and at 3,056 with the fault.
