@@ -53,3 +53,4 @@ clean-02,sign-off,0.264,0.000,0.051,0,0,1582926,"make signoff on a clean checkou
 clean-03,sign-off,0.264,0.000,0.051,0,0,1582926,"make signoff on a clean checkout of commit cfe8ca1 (release 1.0): SIGNOFF PASS, 31 checks pass, record 24 of 24, every own check passing, views built and checked"
 release-1.0,sign-off (release),0.264,0.000,0.051,0,0,1582926,"signoff run --release on the checkout of clean-03: SIGNOFF PASS, 31 checks pass, nothing open (run record release-1.0)"
 lanes-01,simulation (testbench at 3 and 4 lanes),,,,,,,"make lanes on the release 1.0 RTL with FIT_LANES set to 3 and 4 in a copy: 22 of 22 runs pass, workload and backpressure left out at 4 lanes (no 4-lane workload case); fit_worst 388 and 358 cycles, the shortest schedule; 12.1 s (run record lanes-01)"
+schedule-01,simulation (fitter schedule against release 1.0),,,,,,,"make schedule: the reworked solver (RTL of 7c428c8) and release 1.0 (cfe8ca1) give equal cycle records of every fitter output and the solver flags in 34 of 34 runs at 2, 3 and 4 lanes, workload and backpressure left out at 4 lanes; a one-step solve slip differs in 25 runs while the testbench passes them all; 25 s (run record schedule-01)"
