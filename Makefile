@@ -144,7 +144,8 @@ layout-figures-bad: $(LAYOUT_FIGURES_DEF)
 
 # Hand-off views from the routed database, under build/views: the GDS, the
 # LEF abstract, Liberty models of both modes at both corners, the netlists,
-# SPEF and stand-alone constraints. Each session loads one corner only.
+# SPEF and stand-alone constraints. Each model is written in a session of its
+# own with one corner loaded, from that corner's SPEF.
 VIEWS := build/views
 VIEW_MODES := func scan_shift
 VIEW_CORNERS := slow fast
@@ -156,6 +157,13 @@ VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS)/icicle_gss_%.sdc)
 VIEW_NETLISTS := $(VIEWS)/icicle_gss.v $(VIEWS)/icicle_gss_sim.v
 VIEW_CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM)/lef/%.lef)
 
+# Corner parasitics as sign-off makes them: the nominal extraction with its
+# capacitance scaled for maximum RC at the slow corner and minimum RC at the
+# fast one, and its resistance left as extracted
+VIEW_NOMINAL_SPEF := $(VIEWS)/work/icicle_gss_nominal.spef
+VIEW_CAP_SCALE_slow := 1.12
+VIEW_CAP_SCALE_fast := 0.88
+
 .PHONY: views check-views check-views-bad
 views: $(VIEWS)/icicle_gss.gds $(VIEWS)/icicle_gss.lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_NETLISTS)
 
@@ -163,9 +171,12 @@ $(VIEWS)/icicle_gss.gds: $(FLOW)/8_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/icicle_gss_%.spef: $(FLOW)/8_final.def flow/view_extract.tcl
-	mkdir -p $(VIEWS)/logs
-	VIEW_CORNER=$* VIEW_SPEF=$@ $(call layout,flow/view_extract.tcl,$(VIEWS)/logs/extract_$*.log)
+$(VIEW_NOMINAL_SPEF): $(FLOW)/8_final.def flow/view_extract.tcl
+	mkdir -p $(VIEWS)/work $(VIEWS)/logs
+	VIEW_SPEF=$@ $(call layout,flow/view_extract.tcl,$(VIEWS)/logs/extract.log)
+
+$(VIEWS)/icicle_gss_%.spef: $(VIEW_NOMINAL_SPEF) flow/view_spef.py
+	python3 -B flow/view_spef.py --nominal $< --cap-scale $(VIEW_CAP_SCALE_$*) --out $@
 
 $(VIEW_NETLISTS) $(VIEWS)/work/abstract.lef &: $(FLOW)/8_final.def flow/view_abstract.tcl
 	mkdir -p $(VIEWS)/work $(VIEWS)/logs
@@ -180,19 +191,23 @@ $(VIEWS)/icicle_gss_%.sdc: constraints/%.sdc $(VIEW_SPEFS) flow/view_constraints
 	mkdir -p $(VIEWS)/work
 	VIEW_MODE=$* VIEW_DIR=$(VIEWS) $(call layout,flow/view_constraints.tcl,$(VIEWS)/logs/constraints_$*.log)
 
-# A timing model: $(call view_model,MODE,CORNER). Whole-line comments of the
-# writer give way to the file's own header.
+# A timing model: $(call view_model,MODE,CORNER,SPEF,CAPACITANCE FACTOR,LIB).
+# The writer's own file goes into work/ beside the model, and its whole-line
+# comments give way to the model's header.
 define view_model
-$(VIEWS)/icicle_gss_$(1)_$(2).lib: $(VIEWS)/icicle_gss_$(1).sdc $(VIEWS)/icicle_gss_$(2).spef flow/view_timing.tcl
-	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS)/work/$(1)_model.sdc VIEW_SPEF=$(VIEWS)/icicle_gss_$(2).spef \
-	  VIEW_LIB=$(VIEWS)/work/icicle_gss_$(1)_$(2).lib $$(call layout,flow/view_timing.tcl,$(VIEWS)/logs/timing_$(1)_$(2).log)
+$(5): $(VIEWS)/icicle_gss_$(1).sdc $(3) flow/view_timing.tcl
+	mkdir -p $(dir $(5))work $(dir $(5))logs
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS)/work/$(1)_model.sdc VIEW_SPEF=$(3) \
+	  VIEW_LIB=$(dir $(5))work/$(notdir $(5)) $$(call layout,flow/view_timing.tcl,$(dir $(5))logs/timing_$(1)_$(2).log)
 	{ printf '%s\n' '/* Icicle-GSS timing model, mode $(1), $(2) corner ($(VIEW_CONDITION_$(2))),' \
-	    '   written by make views from the routed database and its extracted wires.' \
+	    '   written by make views from the routed database and its extracted wires,' \
+	    '   with the nominal capacitance times $(4) and the nominal resistance.' \
 	    '   Early delays stand in the timing groups with sdf_cond "1'"'"'b1", late delays' \
 	    '   in the plain groups. Clock insertion is inside every arc. */'; \
-	  grep -v '^ */\*.*\*/ *$$$$' $(VIEWS)/work/icicle_gss_$(1)_$(2).lib; } > $$@
+	  grep -v '^ */\*.*\*/ *$$$$' $(dir $(5))work/$(notdir $(5)); } > $$@
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+view_corner_model = $(call view_model,$(1),$(2),$(VIEWS)/icicle_gss_$(2).spef,$(VIEW_CAP_SCALE_$(2)),$(VIEWS)/icicle_gss_$(1)_$(2).lib)
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_model,$(mode),$(corner)))))
 
 # Liberty against OpenSTA on the routed netlist with the same SPEF and
 # constraints, and the LEF against the DEF. The tolerance of 5 ps covers the
