@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Finishes the LEF abstract of the routed layout for the chip.
 
-The abstract writer's outline and pin shapes are kept. Its antenna lines are
-replaced by figures summed from the cell and macro LEFs over the routed nets,
-and its obstructions by the die less the pin shapes on every layer that the
-block uses.
+The abstract writer's outline and pin shapes are kept, and a port on a clock
+net becomes USE CLOCK. The writer's antenna lines are replaced by figures
+summed from the cell and macro LEFs over the routed nets, and its
+obstructions by the die less the pin shapes on every layer that the block
+uses.
 """
 import argparse
 import re
@@ -44,7 +45,8 @@ def cell_antennas(paths):
 
 
 def port_nets(path):
-    """Instances' masters and the instance pins on each net that a port is on."""
+    """Instances' masters, the instance pins on each net that a port is on, and
+    the ports whose net is a clock net."""
     text = open(path).read()
     components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
     nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
@@ -52,6 +54,7 @@ def port_nets(path):
         fail(f"{path} has no COMPONENTS or NETS")
     masters = dict(re.findall(r"^\s*- (\S+) (\S+)", components.group(1), re.M))
     ports = {}
+    clocks = set()
     for entry in re.split(r"^\s*- ", nets.group(1), flags=re.M)[1:]:
         head = entry.split("+", 1)[0]
         terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
@@ -61,7 +64,9 @@ def port_nets(path):
         loads = [(instance, pin) for instance, pin in terminals if instance != "PIN"]
         for name in names:
             ports[name] = loads
-    return masters, ports
+        if re.search(r"\+ USE CLOCK\b", entry):
+            clocks.update(names)
+    return masters, ports, clocks
 
 
 def natural(name):
@@ -105,7 +110,7 @@ def main():
     args = parser.parse_args()
 
     antennas = cell_antennas(args.cell_lef)
-    masters, ports = port_nets(args.def_file)
+    masters, ports, clocks = port_nets(args.def_file)
 
     # Abstract: size, and each pin's direction, use and port geometry
     lines = open(args.abstract).read().splitlines()
@@ -132,6 +137,10 @@ def main():
             pins[pin]["direction"] = words[1]
         elif pin and words[0] == "USE":
             pins[pin]["use"] = words[1]
+            # The abstract writer takes the DEF pin's USE, which the pin
+            # placement leaves at SIGNAL; the clock net's own USE wins.
+            if words[1] == "SIGNAL" and pin in clocks:
+                pins[pin]["use"] = "CLOCK"
         elif pin and words[0] == "PORT":
             in_port = True
             pins[pin]["port"].append("    PORT")
@@ -234,8 +243,9 @@ def main():
 
     inputs = [figures[name][0] for name in figures if pins[name]["direction"] == "INPUT"]
     outputs = [figures[name][1] for name in figures if pins[name]["direction"] == "OUTPUT"]
+    used_as_clock = sorted(name for name, pin in pins.items() if pin["use"] == "CLOCK")
     print(f"view_lef: {len(pins)} pins, gate area per input {min(inputs):.4f} to {max(inputs):.4f} um2, "
-          f"diffusion area per output {min(outputs):.4f} to {max(outputs):.4f} um2")
+          f"diffusion area per output {min(outputs):.4f} to {max(outputs):.4f} um2, clock pins {' '.join(used_as_clock)}")
 
 
 if __name__ == "__main__":
