@@ -209,26 +209,50 @@ endef
 view_corner_model = $(call view_model,$(1),$(2),$(VIEWS)/icicle_gss_$(2).spef,$(VIEW_CAP_SCALE_$(2)),$(VIEWS)/icicle_gss_$(1)_$(2).lib)
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_model,$(mode),$(corner)))))
 
-# Liberty against OpenSTA on the routed netlist with the same SPEF and
-# constraints, and the LEF against the DEF. The tolerance of 5 ps covers the
-# model's table lookup between sampled loads and the two tools' delay
-# calculation on the same wires; the largest difference seen was 4.2 ps (route-08).
+# The views against the layout: every clocked port's arcs in both modes at
+# both corners against OpenSTA on the routed netlist with that corner's SPEF,
+# the corner SPEFs against the nominal one, and the LEF against the DEF.
+# A model that is easier than the layout (an early late output, a late early
+# output, too little setup or hold) can hide a failure at the chip, and may
+# differ by 5 ps, which covers the table lookup between sampled loads and the
+# two tools' delay calculation on the same wires. The other side only costs
+# the chip margin and may differ by 10 ps. The model writer's own tables
+# stand 8 ps above its flat timing at both sample loads around 20 fF on
+# scan_out[6] at the slow corner (run views-02), which no lookup removes.
 VIEW_CHECK = python3 -B tests/own/check_views.py --netlist $(VIEWS)/icicle_gss.v \
-	--sdc $(VIEWS)/work/func_model.sdc --lef $(VIEWS)/icicle_gss.lef --def $(FLOW)/8_final.def \
-	$(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS)/icicle_gss_$(corner).spef) --tolerance-ps 5
+	--lef $(VIEWS)/icicle_gss.lef --def $(FLOW)/8_final.def --nominal-spef $(VIEW_NOMINAL_SPEF) \
+	$(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS)/icicle_gss_$(corner).spef \
+	  --cap-scale $(corner)=$(VIEW_CAP_SCALE_$(corner))) \
+	$(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEWS)/work/$(mode)_model.sdc) \
+	--optimistic-ps 5 --pessimistic-ps 10 --jobs $(THREADS)
+view_check_libs = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	--lib $(mode):$(corner)=$(VIEWS)/icicle_gss_$(mode)_$(corner).lib))
 
 check-views: views
-	$(VIEW_CHECK) --lib slow=$(VIEWS)/icicle_gss_func_slow.lib --lib fast=$(VIEWS)/icicle_gss_func_fast.lib \
-	  --work $(VIEWS)/check --report $(VIEWS)/check/report.txt
+	$(VIEW_CHECK) $(view_check_libs) --work $(VIEWS)/check --report $(VIEWS)/check/report.txt
 
-# Once with the slow model given as the fast one: the check must fail on its arcs
-check-views-bad: views
-	mkdir -p build/own/bad
-	if $(VIEW_CHECK) --lib slow=$(VIEWS)/icicle_gss_func_slow.lib --lib fast=$(VIEWS)/icicle_gss_func_slow.lib \
-	  --work build/own/bad/views --report build/own/bad/views.txt > build/own/bad/views.log 2>&1; then \
-	  echo "check-views-bad: the check passed the slow model as the fast one"; false; \
-	else grep "check_views: FAIL, [0-9]* failures" build/own/bad/views.log \
-	  && echo "check-views-bad: the check failed, as it must"; fi
+# The check on three bad inputs, where it must fail each time: the slow func
+# model given as the fast one, a slow func model written from the unscaled
+# nominal SPEF, and the nominal SPEF given as the slow corner's
+VIEW_BAD := build/own/bad/views
+VIEW_BAD_UNSCALED := $(VIEW_BAD)/icicle_gss_func_slow_unscaled.lib
+$(eval $(call view_model,func,slow,$(VIEW_NOMINAL_SPEF),1,$(VIEW_BAD_UNSCALED)))
+
+# $(call view_check_bad,NAME,WHAT,MODELS,MESSAGE[,SPEF IN PLACE OF THE SLOW ONE])
+view_check_command = $(if $(1),$(subst --spef slow=$(VIEWS)/icicle_gss_slow.spef,$(1),$(VIEW_CHECK)),$(VIEW_CHECK))
+view_check_bad = if $(call view_check_command,$(5)) $(3) \
+	  --work $(VIEW_BAD)/$(1) --report $(VIEW_BAD)/$(1).txt > $(VIEW_BAD)/$(1).log 2>&1; then \
+	  echo "check-views-bad: the check passed $(2)"; false; \
+	else grep -m 1 "$(4)" $(VIEW_BAD)/$(1).log && grep "check_views: FAIL" $(VIEW_BAD)/$(1).log \
+	  && echo "check-views-bad: the check failed on $(2), as it must"; fi
+
+check-views-bad: views $(VIEW_BAD_UNSCALED)
+	$(call view_check_bad,swapped,the slow model as the fast one,\
+	  $(subst $(VIEWS)/icicle_gss_func_fast.lib,$(VIEWS)/icicle_gss_func_slow.lib,$(view_check_libs)),FAIL$$)
+	$(call view_check_bad,unscaled_model,a slow model without the corner's capacitance,\
+	  $(subst $(VIEWS)/icicle_gss_func_slow.lib,$(VIEW_BAD_UNSCALED),$(view_check_libs)),FAIL$$)
+	$(call view_check_bad,unscaled_spef,the nominal SPEF as the slow corner's,\
+	  $(view_check_libs),nominal 1 times 1.12,--spef slow=$(VIEW_NOMINAL_SPEF))
 
 # Placed timing at the slow corner
 $(FLOW)/reports/timing.rpt: $(FLOW)/4_detail_place.odb $(STAMPS)/timing.sha

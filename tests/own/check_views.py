@@ -1,32 +1,26 @@
 #!/usr/bin/env python3
 """Checks the hand-off views against the routed layout.
 
-The Liberty arcs of a few ports of each interface are compared with the timing
-of the routed netlist in OpenSTA at the same corner, and the LEF abstract's
-size and pins with the DEF. Anything that can't be read or found fails.
+Each corner's SPEF must be the nominal extraction with its capacitance scaled
+by the corner's factor. The Liberty arcs of a few ports of each interface are
+compared, in every mode at every corner, with the timing of the routed netlist
+in OpenSTA on that corner's SPEF, and the LEF abstract's size, pins and pin
+use with the DEF. Anything that can't be read or found fails.
 """
 import argparse
 import bisect
+import concurrent.futures
 import json
 import os
 import re
 import subprocess
 import sys
 
-# Arcs that are compared: port, clock, and whether the port is timed as an
-# input (setup and hold) or an output (clock to output)
-ARCS = [
-    ("mrg_data[0]", "core_clk", "output"),
-    ("mrg_data[79]", "core_clk", "output"),
-    ("evt_valid", "core_clk", "output"),
-    ("apb_prdata[0]", "apb_clk", "output"),
-    ("apb_prdata[31]", "apb_clk", "output"),
-    ("smp_data[0]", "core_clk", "input"),
-    ("smp_data[111]", "core_clk", "input"),
-    ("evt_ready", "core_clk", "input"),
-    ("apb_pwdata[0]", "apb_clk", "input"),
-    ("apb_pwdata[31]", "apb_clk", "input"),
-]
+MODES = ["func", "scan_shift"]
+CORNERS = ["slow", "fast"]
+
+# Clock ports are USE CLOCK in the LEF, every other signal pin USE SIGNAL
+CLOCK_PORTS = {"clk", "apb_clk"}
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
@@ -149,18 +143,18 @@ class Liberty:
             fail(f"Liberty {self.path}: table of template {group[1]} does not fit its axes")
         return axes, rows
 
+    def timings(self, port, related, timing_type):
+        pin = self.pins.get(port)
+        if pin is None:
+            return []
+        return [timing for timing in pin[3] if timing[0] == "timing"
+                and timing[2].get("related_pin") == related and timing[2].get("timing_type") == timing_type]
+
     def arc(self, port, related, timing_type, table_name, early):
         pin = self.pins.get(port)
         if pin is None:
             fail(f"Liberty {self.path}: no pin {port}")
-        found = []
-        for timing in pin[3]:
-            if timing[0] != "timing":
-                continue
-            attributes = timing[2]
-            if attributes.get("related_pin") != related or attributes.get("timing_type") != timing_type:
-                continue
-            found.append(timing)
+        found = self.timings(port, related, timing_type)
         if not found:
             fail(f"Liberty {self.path}: {port} has no {timing_type} arc from {related}")
         # The writer puts early times in the group with an sdf_cond and late
@@ -218,6 +212,7 @@ class Constraints:
         self.uncertainty = {}
         self.derate = {}
         self.load = None
+        self.clocked = []
         for line in lines:
             if re.match(r"^(set_driving_cell|set_input_transition)\b", line):
                 fail(f"SDC {path}: the views' constraints must set no input slew: {line}")
@@ -231,6 +226,10 @@ class Constraints:
             match = re.match(r"^set_clock_uncertainty -(setup|hold) (\S+) \[get_clocks (\S+)\]$", line)
             if match:
                 self.uncertainty[(match.group(3), match.group(1))] = float(match.group(2))
+            match = re.match(r"^set_(input|output)_delay -clock (\S+) .*-(max|min) \S+ \[get_ports (\{[^}]*\}|\S+)\]$", line)
+            if match:
+                patterns = match.group(4).strip("{}").split()
+                self.clocked.append((patterns, match.group(2), match.group(1), match.group(3)))
             match = re.match(r"^set_load (\S+) \[all_outputs\]$", line)
             if match:
                 self.load = float(match.group(1))
@@ -238,51 +237,76 @@ class Constraints:
             fail(f"SDC {path}: no set_load on all outputs")
         if set(self.derate) != {"early", "late"}:
             fail(f"SDC {path}: no early and late cell derates")
+        if not self.clocked:
+            fail(f"SDC {path}: no port has an input or output delay")
         for clock in self.clock_port:
             for side in ("setup", "hold"):
                 if (clock, side) not in self.uncertainty:
                     fail(f"SDC {path}: no {side} uncertainty for {clock}")
 
 
+    def ports(self, names):
+        """(port, clock, input or output) of every port with a delay at both sides."""
+        sides = {}
+        for patterns, clock, direction, side in self.clocked:
+            for pattern in patterns:
+                expression = re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
+                matched = [name for name in names if expression.match(name)]
+                if not matched:
+                    fail(f"SDC: {pattern} matches no port")
+                for name in matched:
+                    sides.setdefault((name, clock, direction), set()).add(side)
+        for key, found in sides.items():
+            if found != {"max", "min"}:
+                fail(f"SDC: {key[0]} has a {key[2]} delay on {key[1]} for {' and '.join(found)} only")
+        return sorted(sides)
+
+
 # Timing of the routed netlist
 
-def arc_names():
-    for port, clock, kind in ARCS:
+def arc_names(ports):
+    for port, clock, kind in ports:
         for edge in ("rise", "fall"):
             for side in ("max", "min"):
                 yield f"{port}:{edge}:{side}", port, clock, kind, edge, side
 
 
-def run_sta(corner, args, constraints_path):
+def run_sta(mode, corner, ports, args):
+    """Path reports of every arc, by name; None where the routed netlist has no path."""
     os.makedirs(args.work, exist_ok=True)
-    arcs_path = os.path.join(args.work, "arcs.txt")
+    arcs_path = os.path.join(args.work, f"arcs_{mode}_{corner}.txt")
     with open(arcs_path, "w") as arcs:
-        for name, port, clock, kind, edge, side in arc_names():
+        for name, port, clock, kind, edge, side in arc_names(ports):
             arcs.write(f"{name} {kind} {{{port}}} {clock} {edge} {side}\n")
-    paths = os.path.join(args.work, f"paths_{corner}.json")
-    log = os.path.join(args.work, f"sta_{corner}.log")
+    paths = os.path.join(args.work, f"paths_{mode}_{corner}.json")
+    log = os.path.join(args.work, f"sta_{mode}_{corner}.log")
     if os.path.exists(paths):
         os.remove(paths)
     environment = dict(os.environ, VIEW_CORNER=corner, VIEW_NETLIST=args.netlist, VIEW_SPEF=args.spef[corner],
-                       VIEW_SDC=constraints_path, VIEW_ARCS=arcs_path, VIEW_PATHS=paths)
+                       VIEW_SDC=args.sdc[mode], VIEW_ARCS=arcs_path, VIEW_PATHS=paths)
     with open(log, "w") as output:
         try:
             result = subprocess.run([args.sta, "-no_splash", "-exit", args.sta_script], env=environment,
                                     stdout=output, stderr=subprocess.STDOUT, timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            fail(f"STA at the {corner} corner took longer than {args.timeout} s")
+            fail(f"STA of {mode} at the {corner} corner took longer than {args.timeout} s")
         except OSError as error:
             fail(f"STA could not start: {error}")
     text = open(log).read()
     if result.returncode != 0 or re.search(r"^Error", text, re.M):
-        fail(f"STA at the {corner} corner failed, see {log}:\n" + "\n".join(text.splitlines()[-10:]))
+        fail(f"STA of {mode} at the {corner} corner failed (exit {result.returncode}), see {log}:\n"
+             + "\n".join(text.splitlines()[-10:]))
     warnings = [line for line in text.splitlines() if re.match(r"^Warning", line)]
     if warnings:
-        fail(f"STA at the {corner} corner warned, see {log}:\n" + "\n".join(warnings[:10]))
+        fail(f"STA of {mode} at the {corner} corner warned, see {log}:\n" + "\n".join(warnings[:10]))
     try:
-        return {item["name"]: (item["report"], item["exact"]) for item in json.load(open(paths))}
+        found = {item["name"]: (item["report"], item["exact"]) for item in json.load(open(paths))}
     except (OSError, ValueError, KeyError, TypeError) as error:
-        fail(f"STA at the {corner} corner: {paths} can't be read: {error}")
+        fail(f"STA of {mode} at the {corner} corner: {paths} can't be read: {error}")
+    missing = [name for name, *_ in arc_names(ports) if name not in found]
+    if missing:
+        fail(f"STA of {mode} at the {corner} corner gave no report for {len(missing)} arcs, such as {missing[0]}")
+    return found
 
 
 def sta_figure(report, exact, name, port, clock, kind, side, constraints):
@@ -341,29 +365,126 @@ def liberty_figure(liberty, port, clock, kind, edge, side, point, constraints):
     return interpolate(axes, rows, point)
 
 
-def check_timing(args, report):
-    constraints = Constraints(args.sdc)
+LABELS = {("output", "max"): "late out", ("output", "min"): "early out",
+          ("input", "max"): "setup", ("input", "min"): "hold"}
+
+
+def optimism(kind, side, difference):
+    """The part of a difference by which the model is easier on the chip than the layout."""
+    return difference if (kind, side) == ("output", "min") else -difference
+
+
+def check_timing(args, ports, report):
+    """Every clocked port of each mode, at each corner; the STA sessions run side by side."""
     failures = 0
-    worst = {}
-    for corner in ("slow", "fast"):
-        liberty = Liberty(args.lib[corner])
-        reports = run_sta(corner, args, args.sdc)
-        report.append(f"timing at the {corner} corner: {args.lib[corner]}")
+    summary = []
+    constraints = {mode: Constraints(args.sdc[mode]) for mode in MODES}
+    arcs = {mode: constraints[mode].ports(ports) for mode in MODES}
+    runs = [(mode, corner) for mode in MODES for corner in CORNERS]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {run: pool.submit(run_sta, *run, arcs[run[0]], args) for run in runs}
+        results = {run: future.result() for run, future in futures.items()}
+    for mode, corner in runs:
+        liberty = Liberty(args.lib[(mode, corner)])
+        reports = results[(mode, corner)]
+        report.append(f"timing of {mode} at the {corner} corner: {args.lib[(mode, corner)]} against {args.spef[corner]}")
         report.append(f"  {'arc':28} {'kind':12} {'STA ns':>9} {'Liberty ns':>11} {'diff ps':>8}")
-        for name, port, clock, kind, edge, side in arc_names():
-            if name not in reports:
-                fail(f"STA gave no report for {name}")
-            sta_value, point = sta_figure(*reports[name], name, port, clock, kind, side, constraints)
-            liberty_value = liberty_figure(liberty, port, clock, kind, edge, side, point, constraints)
+        worst = {"optimistic": (0.0, "none"), "pessimistic": (0.0, "none")}
+        compared = 0
+        untimed = set()
+        failed = 0
+        for name, port, clock, kind, edge, side in arc_names(arcs[mode]):
+            report_json, exact = reports[name]
+            timing_type = {("output", "max"): "rising_edge", ("output", "min"): "rising_edge",
+                           ("input", "max"): "setup_rising", ("input", "min"): "hold_rising"}[(kind, side)]
+            modelled = bool(liberty.timings(port, constraints[mode].clock_port[clock], timing_type))
+            if exact is None and not modelled:
+                untimed.add(port)
+                continue
+            if exact is None or not modelled:
+                failed += 1
+                where = "the model only" if modelled else "the routed netlist only"
+                report.append(f"  {name:28} {LABELS[(kind, side)]:12} timed in {where} FAIL")
+                continue
+            sta_value, point = sta_figure(report_json, exact, name, port, clock, kind, side, constraints[mode])
+            liberty_value = liberty_figure(liberty, port, clock, kind, edge, side, point, constraints[mode])
             difference = (liberty_value - sta_value) * 1000.0
-            label = {("output", "max"): "late out", ("output", "min"): "early out",
-                     ("input", "max"): "setup", ("input", "min"): "hold"}[(kind, side)]
-            verdict = "ok" if abs(difference) <= args.tolerance_ps else "FAIL"
+            easier = optimism(kind, side, difference)
+            verdict = "ok" if -args.pessimistic_ps <= easier <= args.optimistic_ps else "FAIL"
             if verdict != "ok":
-                failures += 1
-            worst[corner] = max(worst.get(corner, 0.0), abs(difference))
-            report.append(f"  {name:28} {label:12} {sta_value:9.4f} {liberty_value:11.4f} {difference:8.1f} {verdict}")
-        report.append(f"  largest difference {worst[corner]:.1f} ps, tolerance {args.tolerance_ps} ps")
+                failed += 1
+            compared += 1
+            for direction, amount in (("optimistic", easier), ("pessimistic", -easier)):
+                if amount > worst[direction][0]:
+                    worst[direction] = (amount, f"{name} {LABELS[(kind, side)]}")
+            report.append(f"  {name:28} {LABELS[(kind, side)]:12} {sta_value:9.4f} {liberty_value:11.4f} "
+                          f"{difference:8.1f} {verdict}")
+        if compared == 0:
+            fail(f"no arc of {mode} at the {corner} corner could be compared")
+        line = (f"{mode} at the {corner} corner: {compared} arcs of {len(arcs[mode])} ports, "
+                f"largest optimistic {worst['optimistic'][0]:.1f} ps ({worst['optimistic'][1]}), "
+                f"largest pessimistic {worst['pessimistic'][0]:.1f} ps ({worst['pessimistic'][1]}), {failed} failures")
+        if untimed:
+            line += f"; no path in the layout nor the model from {' '.join(sorted(untimed))}"
+        report.append("  " + line)
+        summary.append(line)
+        failures += failed
+    report.append(f"tolerance: {args.optimistic_ps} ps where the model is optimistic, "
+                  f"{args.pessimistic_ps} ps where it is pessimistic")
+    return failures, summary
+
+
+# Parasitics
+
+def spef_header(stream, path):
+    """Header lines up to the first section after it, and the C_UNIT line's factor."""
+    lines = []
+    scale = None
+    for raw in stream:
+        lines.append(raw)
+        text = raw.decode("ascii", "replace")
+        match = re.match(r"^\*C_UNIT\s+(\S+)\s+PF\s*$", text)
+        if match:
+            scale = float(match.group(1))
+        if re.match(r"^\*(NAME_MAP|PORTS|D_NET)", text):
+            break
+    if scale is None:
+        fail(f"SPEF {path}: no C_UNIT in PF in its header")
+    return lines, scale
+
+
+def check_parasitics(args, report):
+    failures = 0
+    try:
+        with open(args.nominal_spef, "rb") as nominal:
+            nominal_header, nominal_scale = spef_header(nominal, args.nominal_spef)
+    except OSError as error:
+        fail(f"SPEF {args.nominal_spef}: {error}")
+    for corner in CORNERS:
+        path = args.spef[corner]
+        wanted = nominal_scale * args.cap_scale[corner]
+        try:
+            with open(args.nominal_spef, "rb") as nominal, open(path, "rb") as scaled:
+                spef_header(nominal, args.nominal_spef)
+                header, scale = spef_header(scaled, path)
+                others = [line for line in header if not line.startswith(b"*C_UNIT")]
+                nominal_others = [line for line in nominal_header if not line.startswith(b"*C_UNIT")]
+                same = others == nominal_others
+                while same:
+                    first = nominal.read(1 << 24)
+                    second = scaled.read(1 << 24)
+                    if first != second:
+                        same = False
+                    if not first:
+                        break
+        except OSError as error:
+            fail(f"SPEF {path}: {error}")
+        verdict = "ok" if same and abs(scale - wanted) < 1e-9 else "FAIL"
+        if verdict != "ok":
+            failures += 1
+        report.append(f"parasitics at the {corner} corner: {path}, capacitance unit {scale:g} pF "
+                      f"(nominal {nominal_scale:g} times {args.cap_scale[corner]:g}), "
+                      f"{'nets and resistance as extracted' if same else 'nets differ from the nominal extraction'} {verdict}")
     return failures
 
 
@@ -391,6 +512,7 @@ def def_pins(path):
     for entry in re.split(r"^\s*- ", section.group(2), flags=re.M)[1:]:
         name = entry.split()[0]
         direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        use = re.search(r"\+ USE (\w+)", entry)
         shapes = []
         for port in re.split(r"\+ PORT", entry) if "+ PORT" in entry else [entry]:
             place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
@@ -409,7 +531,7 @@ def def_pins(path):
                 shapes.append((layer, xs[0], ys[0], xs[1], ys[1]))
         if not direction or not shapes:
             fail(f"DEF {path}: pin {name} has no direction or shape")
-        pins[name] = (direction.group(1), sorted(shapes))
+        pins[name] = (direction.group(1), sorted(shapes), use.group(1) if use else "SIGNAL")
     if len(pins) != int(section.group(1)):
         fail(f"DEF {path}: {len(pins)} pins read of {section.group(1)}")
     return size, scale, pins
@@ -436,7 +558,7 @@ def lef_abstract(path, scale):
             size = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
             pin = words[1]
-            pins[pin] = [None, []]
+            pins[pin] = [None, [], None]
             antenna[pin] = {}
         elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin:
             pin = None
@@ -446,6 +568,8 @@ def lef_abstract(path, scale):
             in_obs = False
         elif words[0] == "DIRECTION" and pin:
             pins[pin][0] = words[1]
+        elif words[0] == "USE" and pin:
+            pins[pin][2] = words[1]
         elif words[0] == "LAYER":
             layer = words[1]
         elif words[0] == "RECT":
@@ -461,7 +585,7 @@ def lef_abstract(path, scale):
             antenna[pin][words[0]] = float(words[1])
     if size is None:
         fail(f"LEF {path}: no SIZE")
-    return size, {name: (direction, sorted(shapes)) for name, (direction, shapes) in pins.items()}, antenna, obstructions
+    return size, {name: (direction, sorted(shapes), use) for name, (direction, shapes, use) in pins.items()}, antenna, obstructions
 
 
 def overlaps(first, second):
@@ -470,6 +594,11 @@ def overlaps(first, second):
 
 def check_abstract(args, report):
     failures = []
+    clock_ports = set()
+    for mode in MODES:
+        clock_ports |= set(Constraints(args.sdc[mode]).clock_port.values())
+    if clock_ports != CLOCK_PORTS:
+        failures.append(f"the constraints clock {sorted(clock_ports)}, not {sorted(CLOCK_PORTS)}")
     def_size, scale, def_set = def_pins(args.def_file)
     lef_size, lef_set, antenna, obstructions = lef_abstract(args.lef, scale)
     if abs(def_size[0] - lef_size[0]) > 1e-6 or abs(def_size[1] - lef_size[1]) > 1e-6:
@@ -486,6 +615,9 @@ def check_abstract(args, report):
             failures.append(f"{name} is {lef_set[name][0]} in the LEF, {def_set[name][0]} in the DEF")
         if def_set[name][1] != lef_set[name][1]:
             failures.append(f"{name} has shapes {lef_set[name][1][:2]} in the LEF, {def_set[name][1][:2]} in the DEF")
+        use = "CLOCK" if name in clock_ports else def_set[name][2]
+        if lef_set[name][2] != use:
+            failures.append(f"{name} is USE {lef_set[name][2]} in the LEF, not USE {use}")
         shapes += len(def_set[name][1])
         direction = lef_set[name][0]
         if name in ("VDD", "VSS"):
@@ -497,60 +629,86 @@ def check_abstract(args, report):
     for layer in LAYERS:
         if layer not in covered:
             failures.append(f"no obstruction on {layer}")
-    pin_shapes = [shape for _, (_, shapes_of_pin) in lef_set.items() for shape in shapes_of_pin]
+    pin_shapes = [shape for _, (_, shapes_of_pin, _) in lef_set.items() for shape in shapes_of_pin]
     for shape in obstructions:
         if any(overlaps(shape, pin_shape) for pin_shape in pin_shapes):
             failures.append(f"obstruction {shape} overlaps a pin shape")
             break
+    uses = {}
+    for name, pin in lef_set.items():
+        uses[pin[2]] = uses.get(pin[2], 0) + 1
     report.append(f"abstract: size {lef_size[0]} x {lef_size[1]} um, {len(lef_set)} pins and {shapes} pin shapes "
                   f"against the DEF's {len(def_set)}, {len(obstructions)} obstructions on {len(covered)} layers")
+    report.append("  pin use: " + ", ".join(f"{count} {use}" for use, count in sorted(uses.items(), key=str))
+                  + f"; clock ports {' '.join(sorted(name for name in lef_set if lef_set[name][2] == 'CLOCK'))}")
     for failure in failures[:20]:
-        report.append(f"  FAIL {failure}")
-    return len(failures)
+        report.append(f"  {failure} FAIL")
+    ports = [name for name in def_set if def_set[name][2] not in ("POWER", "GROUND")]
+    return len(failures), ports
 
 
-def corner_paths(values, what):
-    paths = {}
+def keyed(values, what, keys):
+    """KEY=VALUE arguments, one for each of keys."""
+    found = {}
     for value in values:
-        corner, _, path = value.partition("=")
-        if corner not in ("slow", "fast") or not path:
-            fail(f"--{what} wants slow=PATH and fast=PATH, not {value}")
-        paths[corner] = path
-    if set(paths) != {"slow", "fast"}:
-        fail(f"--{what} needs both corners")
-    return paths
+        key, _, item = value.partition("=")
+        if ":" in key:
+            key = tuple(key.split(":"))
+        if key not in keys or not item:
+            fail(f"--{what} takes one of {', '.join(':'.join(key) if isinstance(key, tuple) else key for key in keys)}"
+                 f" with =VALUE, not {value}")
+        if key in found:
+            fail(f"--{what} is given twice for {value.partition('=')[0]}")
+        found[key] = item
+    if set(found) != set(keys):
+        missing = [":".join(key) if isinstance(key, tuple) else key for key in keys if key not in found]
+        fail(f"--{what} is missing for {', '.join(missing)}")
+    return found
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--lib", action="append", default=[], help="CORNER=Liberty")
+    parser.add_argument("--lib", action="append", default=[], help="MODE:CORNER=Liberty")
     parser.add_argument("--spef", action="append", default=[], help="CORNER=SPEF")
+    parser.add_argument("--cap-scale", action="append", default=[], help="CORNER=factor on the nominal capacitance")
+    parser.add_argument("--sdc", action="append", default=[], help="MODE=constraints of the models")
+    parser.add_argument("--nominal-spef", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--sdc", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--optimistic-ps", type=float, required=True)
+    parser.add_argument("--pessimistic-ps", type=float, required=True)
+    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--sta-script", default=os.path.join(os.path.dirname(__file__), "view_sta.tcl"))
-    parser.add_argument("--timeout", type=float, default=900)
+    parser.add_argument("--timeout", type=float, default=1800)
     args = parser.parse_args()
 
     report = []
+    summary = []
     try:
-        args.lib = corner_paths(args.lib, "lib")
-        args.spef = corner_paths(args.spef, "spef")
-        failures = check_abstract(args, report)
-        failures += check_timing(args, report)
-    except CheckError as error:
+        args.lib = keyed(args.lib, "lib", [(mode, corner) for mode in MODES for corner in CORNERS])
+        args.spef = keyed(args.spef, "spef", CORNERS)
+        args.sdc = keyed(args.sdc, "sdc", MODES)
+        args.cap_scale = {corner: float(value) for corner, value in keyed(args.cap_scale, "cap-scale", CORNERS).items()}
+        failures, ports = check_abstract(args, report)
+        failures += check_parasitics(args, report)
+        summary = list(report)
+        start = len(report)
+        timing_failures, timing_summary = check_timing(args, ports, report)
+        failures += timing_failures
+        summary += timing_summary + [line for line in report[start:] if line.endswith(" FAIL")] + report[-1:]
+    except (CheckError, ValueError) as error:
         report.append(f"check_views: {error}")
+        summary.append(report[-1])
         failures = None
-    text = "\n".join(report)
-    print(text)
+    print("\n".join(summary))
     os.makedirs(os.path.dirname(args.report) or ".", exist_ok=True)
     with open(args.report, "w") as output:
-        output.write(text + "\n")
+        output.write("\n".join(report) + "\n")
+    print(f"check_views: the whole table is in {args.report}")
     if failures is None:
         print("check_views: FAIL, the check could not run to the end")
         return 1

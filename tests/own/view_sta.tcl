@@ -1,6 +1,6 @@
 # Port timing of the routed netlist at one corner, for the view check.
 # Every line of VIEW_ARCS names an arc; the path report of each goes to
-# VIEW_PATHS as one JSON list.
+# VIEW_PATHS as one JSON list, with null where there is no path.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set window_macro RM_IHPSG13_1P_256x64_c2_bm_bist
 set descriptor_macro RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -39,9 +39,18 @@ foreach line [split [string trim [read $arcs]] "\n"] {
     set failed [catch {report_checks {*}$ends -path_delay $side -format json} message]
     set text [sta::redirect_string_end]
     if {$failed} { error "view_sta: arc $name: $message" }
-    # The report rounds to four digits, so the times come from the path itself
+
+    # The report rounds to four digits, so the times come from the path
+    # itself. Its objects last only until the next search. A port that
+    # reaches no register, such as an unread input, has no path.
     set ends_found [find_timing_paths {*}$ends -path_delay $side]
-    if {[llength $ends_found] != 1} { error "view_sta: arc $name has [llength $ends_found] paths" }
+    if {[llength $ends_found] > 1} { error "view_sta: arc $name has [llength $ends_found] paths" }
+    if {![llength $ends_found]} {
+        if {!$first} { puts $paths "," }
+        puts $paths "{\"name\": \"$name\", \"exact\": null, \"report\": null}"
+        set first 0
+        continue
+    }
     set end [lindex $ends_found 0]
     set start [[[$end path] start_path] arrival]
     set exact [format {{"arrival": %.6e, "required": %.6e, "start": %.6e}} \
