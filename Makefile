@@ -254,6 +254,30 @@ check-views-bad: views $(VIEW_BAD_UNSCALED)
 	$(call view_check_bad,unscaled_spef,the nominal SPEF as the slow corner's,\
 	  $(view_check_libs),nominal 1 times 1.12,--spef slow=$(VIEW_NOMINAL_SPEF))
 
+# Figures of the integration notes, from the views and the report of a whole
+# sign-off run of the same layout; RUN names that run in the tables
+SIGNOFF_REPORT ?= build/signoff/icicle_gss/report.json
+RUN ?=
+INTEGRATION_FIGURES = python3 -B doc/integration_figures.py --lef $(VIEWS)/icicle_gss.lef \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--lib $(mode):$(corner)=$(VIEWS)/icicle_gss_$(mode)_$(corner).lib)) \
+	--clock core_clk=clk --clock apb_clk=apb_clk --sdc $(VIEWS)/icicle_gss_func.sdc --def $(FLOW)/8_final.def
+
+.PHONY: integration-figures integration-figures-bad
+integration-figures: views
+	$(INTEGRATION_FIGURES) --report $(SIGNOFF_REPORT) --run "$(RUN)" --out doc/integration_figures.rst
+
+# Once on a copy of the report without its IR drop figure: the generator
+# must stop on it
+integration-figures-bad: views
+	mkdir -p build/own/bad
+	python3 -B -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["ir_drop_pct"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_REPORT) build/own/bad/report_without_ir.json
+	if $(INTEGRATION_FIGURES) --report build/own/bad/report_without_ir.json --run bad-input \
+	  --out build/own/bad/integration_figures.rst > build/own/bad/integration_figures.log 2>&1; then \
+	  echo "integration-figures-bad: the generator passed a report without ir_drop_pct"; false; \
+	else grep "has no figure ir_drop_pct" build/own/bad/integration_figures.log \
+	  && echo "integration-figures-bad: the generator stopped, as it must"; fi
+
 # Placed timing at the slow corner
 $(FLOW)/reports/timing.rpt: $(FLOW)/4_detail_place.odb $(STAMPS)/timing.sha
 	$(call layout,flow/timing.tcl,$(LOGS)/5_timing.log)
