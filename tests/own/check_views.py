@@ -2,10 +2,11 @@
 """Checks the hand-off views against the routed layout.
 
 Each corner's SPEF must be the nominal extraction with its capacitance scaled
-by the corner's factor. The Liberty arcs of a few ports of each interface are
-compared, in every mode at every corner, with the timing of the routed netlist
-in OpenSTA on that corner's SPEF, and the LEF abstract's size, pins and pin
-use with the DEF. Anything that can't be read or found fails.
+by the corner's factor. The Liberty arcs of every port that a mode's
+constraints clock are compared, in both modes at both corners, with the
+timing of the routed netlist in OpenSTA on that corner's SPEF, and the LEF
+abstract's size, pins and pin use with the DEF. Anything that can't be read
+or found fails.
 """
 import argparse
 import bisect
@@ -19,7 +20,7 @@ import sys
 MODES = ["func", "scan_shift"]
 CORNERS = ["slow", "fast"]
 
-# Clock ports are USE CLOCK in the LEF, every other signal pin USE SIGNAL
+# The clocks' ports, which the LEF gives USE CLOCK
 CLOCK_PORTS = {"clk", "apb_clk"}
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
@@ -243,7 +244,6 @@ class Constraints:
             for side in ("setup", "hold"):
                 if (clock, side) not in self.uncertainty:
                     fail(f"SDC {path}: no {side} uncertainty for {clock}")
-
 
     def ports(self, names):
         """(port, clock, input or output) of every port with a delay at both sides."""
