@@ -52,3 +52,4 @@ full-06,sign-off,0.264,0.000,0.051,0,0,1582926,"whole sign-off on the route-08 l
 clean-02,sign-off,0.264,0.000,0.051,0,0,1582926,"make signoff on a clean checkout of commit 1fdba4c: SIGNOFF FAIL, rtl could not read the bound assertions (run record clean-02); 30 checks passed, record 24 of 24; fixed by reading that file only without SYNTHESIS (run rtl-07 passes)"
 clean-03,sign-off,0.264,0.000,0.051,0,0,1582926,"make signoff on a clean checkout of commit cfe8ca1 (release 1.0): SIGNOFF PASS, 31 checks pass, record 24 of 24, every own check passing, views built and checked"
 release-1.0,sign-off (release),0.264,0.000,0.051,0,0,1582926,"signoff run --release on the checkout of clean-03: SIGNOFF PASS, 31 checks pass, nothing open (run record release-1.0)"
+views-02,hand-off views,,,,,,,"views of the route-08 layout with sign-off's corner parasitics (nominal capacitance times 1.12 slow, 0.88 fast), clk and apb_clk USE CLOCK; view check of every clocked port in both modes at both corners passes, largest 6.5 ps pessimistic and 2.9 ps optimistic (run record views-02); rebuilt 5 of 5"
