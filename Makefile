@@ -145,7 +145,8 @@ layout-figures-bad: $(LAYOUT_FIGURES_DEF)
 
 # Hand-off views from the routed database, under build/views: the GDS, the
 # LEF abstract, Liberty models of both modes at both corners, the netlists,
-# SPEF and stand-alone constraints. Each session loads one corner only.
+# SPEF and stand-alone constraints. Each model is written in a session of its
+# own with one corner loaded, from that corner's SPEF.
 VIEWS := build/views
 VIEW_MODES := func scan_shift
 VIEW_CORNERS := slow fast
@@ -157,6 +158,13 @@ VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS)/icicle_gss_%.sdc)
 VIEW_NETLISTS := $(VIEWS)/icicle_gss.v $(VIEWS)/icicle_gss_sim.v
 VIEW_CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM)/lef/%.lef)
 
+# Corner parasitics as sign-off makes them: the nominal extraction with its
+# capacitance scaled for maximum RC at the slow corner and minimum RC at the
+# fast one, and its resistance left as extracted
+VIEW_NOMINAL_SPEF := $(VIEWS)/work/icicle_gss_nominal.spef
+VIEW_CAP_SCALE_slow := 1.12
+VIEW_CAP_SCALE_fast := 0.88
+
 .PHONY: views check-views check-views-bad
 views: $(VIEWS)/icicle_gss.gds $(VIEWS)/icicle_gss.lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_NETLISTS)
 
@@ -164,9 +172,12 @@ $(VIEWS)/icicle_gss.gds: $(FLOW)/8_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/icicle_gss_%.spef: $(FLOW)/8_final.def flow/view_extract.tcl
-	mkdir -p $(VIEWS)/logs
-	VIEW_CORNER=$* VIEW_SPEF=$@ $(call layout,flow/view_extract.tcl,$(VIEWS)/logs/extract_$*.log)
+$(VIEW_NOMINAL_SPEF): $(FLOW)/8_final.def flow/view_extract.tcl
+	mkdir -p $(VIEWS)/work $(VIEWS)/logs
+	VIEW_SPEF=$@ $(call layout,flow/view_extract.tcl,$(VIEWS)/logs/extract.log)
+
+$(VIEWS)/icicle_gss_%.spef: $(VIEW_NOMINAL_SPEF) flow/view_spef.py
+	python3 -B flow/view_spef.py --nominal $< --cap-scale $(VIEW_CAP_SCALE_$*) --out $@
 
 $(VIEW_NETLISTS) $(VIEWS)/work/abstract.lef &: $(FLOW)/8_final.def flow/view_abstract.tcl
 	mkdir -p $(VIEWS)/work $(VIEWS)/logs
@@ -181,40 +192,92 @@ $(VIEWS)/icicle_gss_%.sdc: constraints/%.sdc $(VIEW_SPEFS) flow/view_constraints
 	mkdir -p $(VIEWS)/work
 	VIEW_MODE=$* VIEW_DIR=$(VIEWS) $(call layout,flow/view_constraints.tcl,$(VIEWS)/logs/constraints_$*.log)
 
-# A timing model: $(call view_model,MODE,CORNER). Whole-line comments of the
-# writer give way to the file's own header.
+# A timing model: $(call view_model,MODE,CORNER,SPEF,CAPACITANCE FACTOR,LIB).
+# The writer's own file goes into work/ beside the model, and its whole-line
+# comments give way to the model's header.
 define view_model
-$(VIEWS)/icicle_gss_$(1)_$(2).lib: $(VIEWS)/icicle_gss_$(1).sdc $(VIEWS)/icicle_gss_$(2).spef flow/view_timing.tcl
-	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS)/work/$(1)_model.sdc VIEW_SPEF=$(VIEWS)/icicle_gss_$(2).spef \
-	  VIEW_LIB=$(VIEWS)/work/icicle_gss_$(1)_$(2).lib $$(call layout,flow/view_timing.tcl,$(VIEWS)/logs/timing_$(1)_$(2).log)
+$(5): $(VIEWS)/icicle_gss_$(1).sdc $(3) flow/view_timing.tcl
+	mkdir -p $(dir $(5))work $(dir $(5))logs
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS)/work/$(1)_model.sdc VIEW_SPEF=$(3) \
+	  VIEW_LIB=$(dir $(5))work/$(notdir $(5)) $$(call layout,flow/view_timing.tcl,$(dir $(5))logs/timing_$(1)_$(2).log)
 	{ printf '%s\n' '/* Icicle-GSS timing model, mode $(1), $(2) corner ($(VIEW_CONDITION_$(2))),' \
-	    '   written by make views from the routed database and its extracted wires.' \
+	    '   written by make views from the routed database and its extracted wires,' \
+	    '   with the nominal capacitance times $(4) and the nominal resistance.' \
 	    '   Early delays stand in the timing groups with sdf_cond "1'"'"'b1", late delays' \
 	    '   in the plain groups. Clock insertion is inside every arc. */'; \
-	  grep -v '^ */\*.*\*/ *$$$$' $(VIEWS)/work/icicle_gss_$(1)_$(2).lib; } > $$@
+	  grep -v '^ */\*.*\*/ *$$$$' $(dir $(5))work/$(notdir $(5)); } > $$@
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+view_corner_model = $(call view_model,$(1),$(2),$(VIEWS)/icicle_gss_$(2).spef,$(VIEW_CAP_SCALE_$(2)),$(VIEWS)/icicle_gss_$(1)_$(2).lib)
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_model,$(mode),$(corner)))))
 
-# Liberty against OpenSTA on the routed netlist with the same SPEF and
-# constraints, and the LEF against the DEF. The tolerance of 5 ps covers the
-# model's table lookup between sampled loads and the two tools' delay
-# calculation on the same wires; the largest difference seen was 4.2 ps (route-08).
+# The views against the layout: every clocked port's arcs in both modes at
+# both corners against OpenSTA on the routed netlist with that corner's SPEF,
+# the corner SPEFs against the nominal one, and the LEF against the DEF.
+# A model that is easier than the layout (an early late output, a late early
+# output, too little setup or hold) can hide a failure at the chip, and may
+# differ by 5 ps, which covers the table lookup between sampled loads and the
+# two tools' delay calculation on the same wires. The other side only costs
+# the chip margin and may differ by 10 ps. The model writer's own tables
+# stand 8 ps above its flat timing at both sample loads around 20 fF on
+# scan_out[6] at the slow corner (run views-02), which no lookup removes.
 VIEW_CHECK = python3 -B tests/own/check_views.py --netlist $(VIEWS)/icicle_gss.v \
-	--sdc $(VIEWS)/work/func_model.sdc --lef $(VIEWS)/icicle_gss.lef --def $(FLOW)/8_final.def \
-	$(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS)/icicle_gss_$(corner).spef) --tolerance-ps 5
+	--lef $(VIEWS)/icicle_gss.lef --def $(FLOW)/8_final.def --nominal-spef $(VIEW_NOMINAL_SPEF) \
+	$(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS)/icicle_gss_$(corner).spef \
+	  --cap-scale $(corner)=$(VIEW_CAP_SCALE_$(corner))) \
+	$(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEWS)/work/$(mode)_model.sdc) \
+	--optimistic-ps 5 --pessimistic-ps 10 --jobs $(THREADS)
+view_check_libs = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	--lib $(mode):$(corner)=$(VIEWS)/icicle_gss_$(mode)_$(corner).lib))
 
 check-views: views
-	$(VIEW_CHECK) --lib slow=$(VIEWS)/icicle_gss_func_slow.lib --lib fast=$(VIEWS)/icicle_gss_func_fast.lib \
-	  --work $(VIEWS)/check --report $(VIEWS)/check/report.txt
+	$(VIEW_CHECK) $(view_check_libs) --work $(VIEWS)/check --report $(VIEWS)/check/report.txt
 
-# Once with the slow model given as the fast one: the check must fail on its arcs
-check-views-bad: views
+# The check on three bad inputs, where it must fail each time: the slow func
+# model given as the fast one, a slow func model written from the unscaled
+# nominal SPEF, and the nominal SPEF given as the slow corner's
+VIEW_BAD := build/own/bad/views
+VIEW_BAD_UNSCALED := $(VIEW_BAD)/icicle_gss_func_slow_unscaled.lib
+$(eval $(call view_model,func,slow,$(VIEW_NOMINAL_SPEF),1,$(VIEW_BAD_UNSCALED)))
+
+# $(call view_check_bad,NAME,WHAT,MODELS,MESSAGE[,SPEF IN PLACE OF THE SLOW ONE])
+view_check_command = $(if $(1),$(subst --spef slow=$(VIEWS)/icicle_gss_slow.spef,$(1),$(VIEW_CHECK)),$(VIEW_CHECK))
+view_check_bad = if $(call view_check_command,$(5)) $(3) \
+	  --work $(VIEW_BAD)/$(1) --report $(VIEW_BAD)/$(1).txt > $(VIEW_BAD)/$(1).log 2>&1; then \
+	  echo "check-views-bad: the check passed $(2)"; false; \
+	else grep -m 1 "$(4)" $(VIEW_BAD)/$(1).log && grep "check_views: FAIL" $(VIEW_BAD)/$(1).log \
+	  && echo "check-views-bad: the check failed on $(2), as it must"; fi
+
+check-views-bad: views $(VIEW_BAD_UNSCALED)
+	$(call view_check_bad,swapped,the slow model as the fast one,\
+	  $(subst $(VIEWS)/icicle_gss_func_fast.lib,$(VIEWS)/icicle_gss_func_slow.lib,$(view_check_libs)),FAIL$$)
+	$(call view_check_bad,unscaled_model,a slow model without the corner's capacitance,\
+	  $(subst $(VIEWS)/icicle_gss_func_slow.lib,$(VIEW_BAD_UNSCALED),$(view_check_libs)),FAIL$$)
+	$(call view_check_bad,unscaled_spef,the nominal SPEF as the slow corner's,\
+	  $(view_check_libs),nominal 1 times 1.12,--spef slow=$(VIEW_NOMINAL_SPEF))
+
+# Figures of the integration notes, from the views and the report of a whole
+# sign-off run of the same layout; RUN names that run in the tables
+SIGNOFF_REPORT ?= build/signoff/icicle_gss/report.json
+RUN ?=
+INTEGRATION_FIGURES = python3 -B doc/integration_figures.py --lef $(VIEWS)/icicle_gss.lef \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--lib $(mode):$(corner)=$(VIEWS)/icicle_gss_$(mode)_$(corner).lib)) \
+	--clock core_clk=clk --clock apb_clk=apb_clk --sdc $(VIEWS)/icicle_gss_func.sdc --def $(FLOW)/8_final.def
+
+.PHONY: integration-figures integration-figures-bad
+integration-figures: views
+	$(INTEGRATION_FIGURES) --report $(SIGNOFF_REPORT) --run "$(RUN)" --out doc/integration_figures.rst
+
+# Once on a copy of the report without its IR drop figure: the generator
+# must stop on it
+integration-figures-bad: views
 	mkdir -p build/own/bad
-	if $(VIEW_CHECK) --lib slow=$(VIEWS)/icicle_gss_func_slow.lib --lib fast=$(VIEWS)/icicle_gss_func_slow.lib \
-	  --work build/own/bad/views --report build/own/bad/views.txt > build/own/bad/views.log 2>&1; then \
-	  echo "check-views-bad: the check passed the slow model as the fast one"; false; \
-	else grep "check_views: FAIL, [0-9]* failures" build/own/bad/views.log \
-	  && echo "check-views-bad: the check failed, as it must"; fi
+	python3 -B -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["ir_drop_pct"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_REPORT) build/own/bad/report_without_ir.json
+	if $(INTEGRATION_FIGURES) --report build/own/bad/report_without_ir.json --run bad-input \
+	  --out build/own/bad/integration_figures.rst > build/own/bad/integration_figures.log 2>&1; then \
+	  echo "integration-figures-bad: the generator passed a report without ir_drop_pct"; false; \
+	else grep "has no figure ir_drop_pct" build/own/bad/integration_figures.log \
+	  && echo "integration-figures-bad: the generator stopped, as it must"; fi
 
 # Placed timing at the slow corner
 $(FLOW)/reports/timing.rpt: $(FLOW)/4_detail_place.odb $(STAMPS)/timing.sha

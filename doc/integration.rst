@@ -6,8 +6,9 @@ Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The chip places it
 with its samples arriving on the west edge, its merged intensities and
 event records leaving on the east edge, and the APB and scan pins on the
 north edge. These notes give what the chip must bring and what it may
-assume. Every figure comes from release 1.0, the layout of run route-08 and its
-release sign-off (run release-1.0), unless a run is named beside it.
+assume. The layout is that of run route-08. Its measured figures stand in
+the tables of section "Figures" at the end, which name the sign-off run
+they come from.
 
 Views
 -----
@@ -27,14 +28,43 @@ File                                  Contents
 ``icicle_gss_scan_shift_fast.lib``    timing model, mode ``scan_shift``, fast
 ``icicle_gss.v``                      final netlist, every cell
 ``icicle_gss_sim.v``                  netlist without fill cells and antenna diodes
-``icicle_gss_slow.spef``,             extracted wires; the kit's extraction rules
-``icicle_gss_fast.spef``              hold one model, so both files are equal
+``icicle_gss_slow.spef``,             extracted wires at each corner, the nominal
+``icicle_gss_fast.spef``              capacitance times 1.12 (slow) or 0.88 (fast)
 ``icicle_gss_func.sdc``,              the block's constraints per mode, standing
 ``icicle_gss_scan_shift.sdc``         alone (no other file is sourced)
 ====================================  ============================================
 
 The fast models use the SRAMs' -55 C views, since the kit has no -40 C view
 of them.
+
+Sign-off times the slow corner with maximum RC and the fast corner with
+minimum RC. It extracts the routed layout once, at nominal, and its corners
+take that extraction's capacitance times 1.12 (slow) and 0.88 (fast) with
+the resistance unchanged, and with the kit's via resistance from the
+technology LEF. ``make views`` builds its parasitics the same way. The
+router extracts the layout once, and each corner's SPEF is that file with
+its ``C_UNIT`` scaled, so both files hold the same nets. Each Liberty model
+is then written in a session of its own, with one corner loaded and that
+corner's SPEF read. With both corners in one session the fast model would
+take the slow clock-to-output delays, which hides hold misses at the chip.
+
+``make check-views`` holds the views to the routed layout. The two corner
+SPEFs must be the nominal extraction with exactly the corner's factor. For
+both modes at both corners, the setup and hold arcs of every clocked input
+and the clock-to-output arcs of every clocked output are looked up in the
+model at the slew and load that the chip's timer would use, and compared
+with OpenSTA on the routed netlist with that corner's SPEF and the mode's
+constraints. A model that is easier on the chip than the layout (an early
+late output, a late early output, too little setup or hold) may differ by 5
+ps, which covers the table lookup and the two timers' delay calculation. The
+other side only costs the chip margin and may differ by 10 ps, because the
+model writer's own tables were seen to stand 8 ps above its flat timing at
+their sample loads (``scan_out[6]`` at the slow corner, run views-02). The
+LEF must match the DEF in size, pins, pin shapes and directions, carry an
+antenna figure on every signal pin, and give ``clk`` and ``apb_clk`` USE
+CLOCK. ``make check-views-bad`` shows the check failing on a slow model
+given as the fast one, on a slow model written from the unscaled extraction
+and on the unscaled SPEF given as the slow one.
 
 Outline and pins
 ----------------
@@ -57,14 +87,15 @@ north   Metal2  2.88 um  x = 27.84 um, from the west   ``apb_clk``, ``apb_rst_n`
 The east pitch of 1.68 um matches the fixed pin rows of both neighbours, so
 the merged and event buses run straight across. The LEF obstructs Metal1 to
 TopMetal1 over the whole die but for the pin shapes, so the chip routes over
-the block on TopMetal2 only.
+the block on TopMetal2 only. ``clk`` and ``apb_clk`` are USE CLOCK, the
+supplies USE POWER and USE GROUND, and every other pin USE SIGNAL.
 
 Each signal pin carries its antenna figures in the LEF: ANTENNAGATEAREA on
-an input (the gate area of every load on its net in the block, from 0.11 to
-1.45 um2, ``clk`` and ``apb_clk`` the largest) and ANTENNADIFFAREA on an
-output (the diffusion area of its driver, 0.63 to 0.71 um2). ``scan_en``
-also has an antenna diode in the block. ``apb_paddr[1:0]`` are not read,
-because every register is a 32-bit word.
+an input (the gate area of every load on its net in the block) and
+ANTENNADIFFAREA on an output (the diffusion area of its driver, with any
+diode on its net). The table "Antenna figures" gives their ranges and the
+largest inputs. ``apb_paddr[1:0]`` are not read, because every register is
+a 32-bit word, and have no gate area.
 
 Supplies
 --------
@@ -76,14 +107,15 @@ supply ``VDDARRAY!`` is joined to VDD inside the block. The chip brings its
 TopMetal2 grid across the block and drops vias onto these straps, where it
 crosses them.
 
-Static IR drop inside the block was 0.24% of the supply on each rail at the
-workload, computed with ideal supplies on every TopMetal1 strap along its
-full length. That asks the chip to hold each strap at the supply everywhere,
-so a TopMetal2 strap should cross every TopMetal1 pair at least every
-80 um or so of its length, and the chip's own drop down to TopMetal1 adds to
-the block's. The limit of 3% is shared between the two levels.
+Static IR drop inside the block at the workload is given for each rail in
+the table of sign-off figures. It was computed with ideal supplies on every
+TopMetal1 strap along its full length. That asks the chip to hold each strap
+at the supply everywhere, so a TopMetal2 strap should cross every TopMetal1
+pair at least every 80 um or so of its length, and the chip's own drop down
+to TopMetal1 adds to the block's. The limit of 3% is shared between the two
+levels.
 
-Power at the workload is 90.7 mW at the typical corner (1.20 V,
+Power at the workload (same table) is taken at the typical corner (1.20 V,
 25 C), from the sustained workload's activity on the routed netlist without
 cell delays, so glitch power is left out.
 
@@ -99,28 +131,22 @@ apb_clk     ``apb_clk``  20 ns (50 MHz)                      APB bridge and regi
 
 The two clocks are asynchronous to each other. Each has a buffer tree
 inside the block. Its insertion delay from the port to the registers, as the
-Liberty models give it (``min_clock_tree_path`` and ``max_clock_tree_path``
-at the smallest input slew), is:
-
-==========  ====================  ====================
-Clock       slow corner           fast corner
-==========  ====================  ====================
-core_clk    1.62 to 2.01 ns       0.70 to 0.86 ns
-apb_clk     0.54 to 0.57 ns       0.24 to 0.25 ns
-==========  ====================  ====================
+Liberty models give it (``min_clock_tree_path`` to ``max_clock_tree_path``,
+rising, at the smallest input slew), is in the table "Clock insertion".
 
 The Liberty models already count this insertion in every arc, so the chip
 balances its tree to the clock port and adds nothing for the block's tree.
 The models carry no clock uncertainty, which the chip adds. Their
-clock-to-output arcs carry no derate, and the chip's own
-``set_timing_derate -cell_delay`` (0.95 early, 1.05 late in the block's
-sign-off) applies to them. Their setup and hold arcs already hold the
-block's derates. Note that the router's extraction, from which the views
-are written, puts the mean ``core_clk`` arrival at the slow corner at
-1.87 ns, where sign-off's own extraction gave 2.00 ns, so the models can
-be some 0.13 ns early on the clock path against sign-off. Sign-off's skew
-between registers that a path joins was 0.32 ns on ``core_clk`` (typical
-corner).
+clock-to-output arcs carry no derate, and the chip's own ``set_timing_derate
+-cell_delay`` (0.95 early, 1.05 late in the block's sign-off) applies to
+them. Their setup and hold arcs already hold the block's derates. Note that
+the router's extraction, from which the views are written, is not
+sign-off's. With the same corner factors it still puts the mean arrival of
+each clock at the registers some tens of picoseconds before sign-off's at
+both corners (table "Mean clock arrival"), so the models can be that much
+early on the clock path against sign-off. The view check compares the models
+with the router's extraction only. Sign-off's skew between registers that a
+path joins is in the table of sign-off figures.
 
 Resets
 ------
@@ -187,6 +213,17 @@ Keep-outs and routing over the block
 The chip may route over the block on TopMetal2 only, and places nothing
 inside its outline. Signals meet the pins on the same layer at the edge.
 
+Figures
+-------
+
+The tables below are generated by ``make integration-figures RUN=NAME
+SIGNOFF_REPORT=PATH`` from the built views and the report of a whole
+sign-off run. The generator stops if a figure is missing or the report is of
+another layout than the views, so it is run again, and these notes with it,
+whenever the layout changes.
+
+.. include:: integration_figures.rst
+
 What sign-off did not check
 ---------------------------
 
@@ -196,10 +233,13 @@ What sign-off did not check
 * The SRAMs are black boxes in DRC and LVS.
 * IR drop assumed ideal supplies on every TopMetal1 strap (see Supplies).
 * Power leaves out glitch power.
-* The block's hold margin at the fast corner is 0.051 ns, from
-  ``u_detector`` into the data inputs of ``u_window3``. It lies inside the
-  block and no port budget moves it, but the clock uncertainty that the
-  block's sign-off assumed (0.05 ns for hold) must cover the chip's jitter
-  at the ``clk`` port.
-* The ``scan_shift`` models were built but not compared with the routed
-  block's own timing; the view check covers ``func`` only.
+* The block's worst hold margin and its path are in the table of sign-off
+  figures. The path lies inside the block and no port budget moves it, but
+  the clock uncertainty that the block's sign-off assumed (0.05 ns for
+  hold) must cover the chip's jitter at the ``clk`` port.
+* The view check compares the models with the router's extraction, not
+  with sign-off's (see Clocks).
+* In each mode, the ports that only the other mode times also carry arcs in
+  the models: the model writer turns the bounds on asynchronous inputs into
+  setup arcs and drops the bounds on outputs. The chip sets its own
+  exceptions for those ports, and the view check does not compare them.
