@@ -29,6 +29,7 @@ STAMPS := $(FLOW)/stamps
 STAMP_synth := $(RTL) rtl/files.f constraints/func.sdc tools/synth.tcl tools/tools.mk
 STAMP_floorplan := flow/kit.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl flow/slices.tcl $(CONSTRAINTS)
 STAMP_global_place := flow/kit.tcl flow/global_place.tcl
+STAMP_spares := flow/kit.tcl flow/spares.tcl
 STAMP_scan := flow/kit.tcl flow/scan_stitch.tcl
 STAMP_detail_place := flow/kit.tcl flow/detail_place.tcl
 STAMP_timing := flow/kit.tcl flow/timing.tcl $(CONSTRAINTS)
@@ -55,7 +56,11 @@ $(FLOW)/1_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.sha
 $(FLOW)/2_global_place.odb: $(FLOW)/1_floorplan.odb $(STAMPS)/global_place.sha
 	$(call layout,flow/global_place.tcl,$(LOGS)/2_global_place.log)
 
-$(FLOW)/3_scan.odb: $(FLOW)/2_global_place.odb $(STAMPS)/scan.sha
+# Spare gate clusters for metal-only ECOs
+$(FLOW)/2_spares.odb: $(FLOW)/2_global_place.odb $(STAMPS)/spares.sha
+	$(call layout,flow/spares.tcl,$(LOGS)/2_spares.log)
+
+$(FLOW)/3_scan.odb: $(FLOW)/2_spares.odb $(STAMPS)/scan.sha
 	$(call layout,flow/scan_stitch.tcl,$(LOGS)/3_scan.log)
 
 $(FLOW)/4_detail_place.odb: $(FLOW)/3_scan.odb $(STAMPS)/detail_place.sha

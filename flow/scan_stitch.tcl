@@ -1,7 +1,7 @@
 # Scan chains stitched by location: seven on core_clk, one on apb_clk
 source flow/kit.tcl
 
-read_db $flow_dir/2_global_place.odb
+read_db $flow_dir/2_spares.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
