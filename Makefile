@@ -231,6 +231,22 @@ checks: $(FLOW)/reports/timing.rpt flow/checks.tcl flow/check_plan.tcl flow/chec
 	$(call layout,flow/check_plan.tcl,$(LOGS)/check_plan.log)
 	$(call layout,flow/check_slices.tcl,$(LOGS)/check_slices.log)
 
+# Once on a copy of the placed design with five faults among the spares: a
+# cluster removed, a floating input, a wired output, a flop and a spare
+# whose name gives no cluster. The plan check must fail on each.
+BAD_SPARE_FAULTS := "is missing" "is floating" "drives bad_spare_output" "is a sequential cell" "spare_mux2_0 is not named"
+
+.PHONY: check-plan-bad
+check-plan-bad: $(FLOW)/4_detail_place.odb
+	mkdir -p build/own/bad
+	BAD_DB=build/own/bad/spares.odb $(call layout,tests/own/bad_spares.tcl,build/own/bad/bad_spares.log)
+	if CHECK_DB=build/own/bad/spares.odb CHECK_REPORT=build/own/bad/check_plan.rpt \
+	  $(call layout,flow/check_plan.tcl,build/own/bad/check_plan.log); then \
+	  echo "check-plan-bad: the check passed a design with faulty spares"; false; \
+	else for fault in $(BAD_SPARE_FAULTS); do \
+	    grep "spares: .*$$fault" build/own/bad/check_plan.rpt || { echo "check-plan-bad: no failure '$$fault'"; exit 1; }; \
+	  done; echo "check-plan-bad: the check failed on each fault, as it must"; fi
+
 equiv: $(FLOW)/4_detail_place.odb
 	$(call equivalence,$(FLOW)/equiv,$(FLOW)/4_detail_place.v,$(FLOW)/synth/stages) > $(LOGS)/equiv.log 2>&1 || (tail -30 $(LOGS)/equiv.log; false)
 

@@ -212,11 +212,147 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spare cells
+# The tile table of the spares stage gives each tile's cell area and the part
+# of it in the fitter, linker and merge units at global placement. The rule
+# is applied to those figures here again: a cluster where the units hold more
+# than half the cell area and the cells cover a tenth of the tile.
+set cluster_cells {nand2 {sg13g2_nand2_2 2} nor2 {sg13g2_nor2_2 2} inv {sg13g2_inv_2 2} buf {sg13g2_buf_4 1} mux2 {sg13g2_mux2_2 1}}
+set tile_table $flow_dir/reports/spare_tiles.tsv
+if {[info exists ::env(CHECK_SPARE_TILES)]} { set tile_table $::env(CHECK_SPARE_TILES) }
+set expected {}
+set tile_boxes {}
+if {[catch {open $tile_table} file]} {
+    fail "spares: no tile table ($tile_table)"
+} else {
+    set lines [lrange [split [string trim [read $file]] \n] 1 end]
+    close $file
+    foreach line $lines {
+        if {![regexp {^(\d+)\t(\d+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t\S+$} $line -> column row x0 y0 x1 y1 cells units]} {
+            fail "spares: unread line in the tile table: $line"
+            continue
+        }
+        dict set tile_boxes "$column $row" [list $x0 $y0 $x1 $y1]
+        if {$units > 0.5 * $cells && $cells >= 0.1 * ($x1 - $x0) * ($y1 - $y0)} {
+            lappend expected spare_x${column}_y${row}
+        }
+    }
+}
+set columns [expr {max(1, round([um [$core dx]] / 200.0))}]
+set rows [expr {max(1, round([um [$core dy]] / 200.0))}]
+if {[dict size $tile_boxes] != $columns * $rows} {
+    fail "spares: the tile table holds [dict size $tile_boxes] tiles, where the core makes $columns x $rows"
+} else {
+    lassign [dict get $tile_boxes {0 0}] x0 y0
+    lassign [dict get $tile_boxes "[expr {$columns - 1}] [expr {$rows - 1}]"] - - x1 y1
+    if {abs($x0 - [um [$core xMin]]) > 0.01 || abs($y0 - [um [$core yMin]]) > 0.01 ||
+        abs($x1 - [um [$core xMax]]) > 0.01 || abs($y1 - [um [$core yMax]]) > 0.01} {
+        fail "spares: the tile table spans $x0 $y0 $x1 $y1, not the core"
+    }
+}
+
+set clusters {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare* $name]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(spare_x(\d+)_y(\d+))_([a-z0-9]+)_(\d+)$} $name -> cluster column row kind index]} {
+        fail "spares: $name is not named spare_x<column>_y<row>_<cell>_<index>"
+        continue
+    }
+    dict lappend clusters $cluster $inst
+    if {[get_property [get_lib_cells */$master] is_sequential]} {
+        fail "spares: $name is a sequential cell ($master)"
+    }
+    if {$kind eq "tielo"} {
+        set wanted sg13g2_tielo
+    } elseif {[dict exists $cluster_cells $kind]} {
+        set wanted [lindex [dict get $cluster_cells $kind] 0]
+    } else {
+        set wanted ""
+    }
+    if {$master ne $wanted} {
+        fail "spares: $name is a $master, which its name does not give"
+    }
+    if {![$inst isDoNotTouch]} { fail "spares: $name is not dont_touch" }
+    if {[dict exists $tile_boxes "$column $row"]} {
+        lassign [dict get $tile_boxes "$column $row"] x0 y0 x1 y1
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+            fail "spares: $name lies at [format {%.2f %.2f} $x $y], outside its tile"
+        }
+    } else {
+        fail "spares: $name names a tile that the table does not hold"
+    }
+
+    # Gate inputs tied low by a tie cell of their own cluster, outputs open
+    if {$kind eq "tielo"} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} {
+                fail "spares: $name/$pin is floating"
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match ${cluster}_tielo_* [[$driver getInst] getName]]} {
+                fail "spares: $name/$pin is on [$net getName], not tied by a tie cell of $cluster"
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            fail "spares: $name/$pin drives [$net getName]"
+        }
+    }
+}
+
+# Tie nets serve their own cluster only, within the kit's fanout of eight
+dict for {cluster insts} $clusters {
+    foreach inst $insts {
+        if {![string match *_tielo_* [$inst getName]]} continue
+        set net [[$inst findITerm L_LO] getNet]
+        if {$net eq "NULL"} continue
+        if {![$net isDoNotTouch]} { fail "spares: tie net [$net getName] is not dont_touch" }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {![string match ${cluster}_* [[$iterm getInst] getName]]} {
+                fail "spares: tie net [$net getName] of $cluster also drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {$loads > 8 || [llength [$net getBTerms]]} {
+            fail "spares: tie net [$net getName] drives $loads pins and [llength [$net getBTerms]] ports"
+        }
+    }
+}
+
+# One cluster for each tile that the rule picks, each with every cell
+foreach cluster [lsort [dict keys $clusters]] {
+    if {$cluster ni $expected} { fail "spares: $cluster stands in a tile that the rule does not pick" }
+}
+foreach cluster $expected {
+    if {![dict exists $clusters $cluster]} {
+        fail "spares: $cluster is missing"
+        continue
+    }
+    dict for {kind wanted} $cluster_cells {
+        lassign $wanted master count
+        set found [llength [lsearch -all -glob [lmap inst [dict get $clusters $cluster] { $inst getName }] ${cluster}_${kind}_*]]
+        if {$found != $count} { fail "spares: $cluster holds $found $kind cells, not $count" }
+    }
+}
+set spare_count [tcl::mathop::+ 0 {*}[lmap insts [dict values $clusters] { llength $insts }]]
+
 # verdict
-set report [open $flow_dir/reports/check_plan.rpt w]
+set report_file $flow_dir/reports/check_plan.rpt
+if {[info exists ::env(CHECK_REPORT)]} { set report_file $::env(CHECK_REPORT) }
+set report [open $report_file w]
 puts $report "design $design"
 puts $report "utilization [format %.1f $utilization] %"
 puts $report "chains [join $core_counts { }] [llength [dict get $chains 7]]"
+puts $report "spares [dict size $clusters] clusters of [llength $expected] expected, $spare_count cells"
 foreach failure $failures { puts $report $failure }
 close $report
 if {[llength $failures]} {
@@ -224,4 +360,4 @@ if {[llength $failures]} {
     foreach failure [lrange $failures 0 19] { puts "  $failure" }
     exit 1
 }
-puts "plan check: pass (utilization [format %.1f $utilization] %, chains [join $core_counts { }] [llength [dict get $chains 7]])"
+puts "plan check: pass (utilization [format %.1f $utilization] %, chains [join $core_counts { }] [llength [dict get $chains 7]], spares [dict size $clusters] clusters, $spare_count cells)"

@@ -37,6 +37,7 @@ step model_test make model-test
 step cases_match make cases-check
 step signoff_function signoff_step build/signoff/ci signoff/icicle_gss.toml --only lock,design,bench,coverage,mutants
 step flow_to_placement make ci-flow
+step plan_check_bad_input make check-plan-bad
 step xreset make xreset
 step netlist_latency make netlist-latency
 step scan_shift make scan-shift
