@@ -67,12 +67,64 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Open rows
+# A fixed cell may not stand on a slice register or under any keep-out,
+# density-limited channels included, so those are taken out of the rows.
+# What is left gives each tile's open area and each bin's room.
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend obstacles [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set y [expr {[$core yMin] + max(0, ([$box yMin] - [$core yMin]) / $row_height) * $row_height}]
+    for {} {$y < [$box yMax]} {incr y $row_height} {
+        dict lappend obstacles $y [list [$box xMin] [$box xMax]]
+    }
+}
+set free {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set start [$box xMin]
+    set blocked [expr {[dict exists $obstacles $y] ? [dict get $obstacles $y] : {}}]
+    foreach span [lsort -integer -index 0 [concat $blocked [list [list [$box xMax] [$box xMax]]]]] {
+        lassign $span from to
+        if {$to <= $start || $from > [$box xMax]} continue
+        if {$from > $start} { dict lappend free $y [list $start [expr {min($from, [$box xMax])}] [$row getOrient]] }
+        set start [expr {max($start, $to)}]
+    }
+}
+set open {}
+set room {}
+dict for {y stretches} $free {
+    set tile_row [expr {min($rows - 1, int(($y + $row_height / 2 - [$core yMin]) / $tile_height))}]
+    foreach stretch $stretches {
+        lassign $stretch from to
+        for {set x $from} {$x < $to} {set x $next} {
+            set column [expr {min($columns - 1, int(($x - [$core xMin]) / $tile_width))}]
+            set next [expr {min($to, [$core xMin] + ([lindex [bin $x $y] 0] + 1) * $bin_width,
+                int(ceil([$core xMin] + ($column + 1) * $tile_width)))}]
+            set area [expr {($next - $x) * $row_height / double($dbu * $dbu)}]
+            set key [list $column $tile_row]
+            dict set open $key [expr {([dict exists $open $key] ? [dict get $open $key] : 0.0) + $area}]
+            set key [bin $x $y]
+            dict set room $key [expr {([dict exists $room $key] ? [dict get $room $key] : 0.0) + $area}]
+        }
+    }
+}
+
 # Rule: a tile gets a cluster where these units hold more than half of its
-# cell area, and its cells cover at least a tenth of it. Tiles that are
-# mostly SRAM or keep-out hold too little logic for a cluster of their own
-# and are served from the next tile.
+# cell area, its cells cover at least a tenth of it, and a tenth of it is
+# open. Tiles that are mostly SRAM, keep-out or channel are served from a
+# neighbouring tile. So are the merge band's tiles under the window column,
+# whose only open rows lie between the slices: fixed clusters there left the
+# global route one track over (run spares-01).
 set least_share 0.5
 set least_fill 0.1
+set least_open 0.2
 
 # A cluster: the cells and their count
 # Two-input gates at drive 2 and a 4x buffer, since a patch gate drives a
@@ -88,70 +140,14 @@ set cluster_cells {
 set tie_master [$db findMaster sg13g2_tielo]
 set tie_fanout 8
 
-# Free stretches of each row, and the room in each bin
-# Fixed cells (the slices) and keep-outs are taken out of the rows. Channels
-# held to a lower density are left out too, where the tile has room
-# elsewhere. The legalizer pushes a cluster that lands on a slice or in a
-# full bin aside, in trials by up to 130 um and out of its tile.
-proc free_stretches {obstacles} {
-    set free {}
-    foreach row [$::block getRows] {
-        set box [$row getBBox]
-        set y [$box yMin]
-        set start [$box xMin]
-        set blocked [expr {[dict exists $obstacles $y] ? [lsort -integer -index 0 [dict get $obstacles $y]] : {}}]
-        foreach span $blocked {
-            lassign $span from to
-            if {$to <= $start || $from >= [$box xMax]} continue
-            if {$from > $start} { dict lappend free $y [list $start $from [$row getOrient]] }
-            set start [expr {max($start, $to)}]
-        }
-        if {$start < [$box xMax]} { dict lappend free $y [list $start [$box xMax] [$row getOrient]] }
-    }
-    return $free
-}
-proc room {free} {
-    global core bin_width row_height dbu
-    set room {}
-    dict for {y stretches} $free {
-        foreach stretch $stretches {
-            lassign $stretch from to
-            for {set x $from} {$x < $to} {set x $next} {
-                set next [expr {min($to, [$core xMin] + ([lindex [bin $x $y] 0] + 1) * $bin_width)}]
-                set area [expr {($next - $x) * $row_height / double($dbu * $dbu)}]
-                dict set room [bin $x $y] [expr {([dict exists $room [bin $x $y]] ? [dict get $room [bin $x $y]] : 0.0) + $area}]
-            }
-        }
-    }
-    return $room
-}
-set hard {}
-foreach inst [$block getInsts] {
-    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend hard [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set all $hard
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    set y [expr {[$core yMin] + max(0, ([$box yMin] - [$core yMin]) / $row_height) * $row_height}]
-    for {} {$y < [$box yMax]} {incr y $row_height} {
-        dict lappend all $y [list [$box xMin] [$box xMax]]
-        if {[$blockage getMaxDensity] == 0} { dict lappend hard $y [list [$box xMin] [$box xMax]] }
-    }
-}
-set choices {}
-foreach obstacles [list $all $hard] {
-    set free [free_stretches $obstacles]
-    lappend choices [list $free [room $free]]
-}
-
-# Nearest place to the spot for a cluster, within a tile
-# With a fill limit, the bins under the cluster must hold it with their
-# cells at no more than that fill of their free area.
+# Nearest open place to the spot for a cluster, within a tile
+# With a fill limit, the bins around the cluster must hold it with their
+# cells at no more than that fill of their room. The cluster is fixed there,
+# because the legalizer pushed movable clusters up to 212 um out of their
+# tiles where repair fills the merge band with buffers.
 set fill_limit 0.75
-proc nearest_place {free room spot_x spot_y width area x0 y0 x1 y1 limit} {
-    global core site_width row_height bin_width used
+proc nearest_place {spot_x spot_y width area x0 y0 x1 y1 limit} {
+    global core site_width row_height bin_width free room used
     set best ""
     dict for {y stretches} $free {
         if {$y < $y0 || $y + $row_height > $y1} continue
@@ -189,7 +185,7 @@ proc nearest_place {free room spot_x spot_y width area x0 y0 x1 y1 limit} {
 }
 
 set tile_report [open $flow_dir/reports/spare_tiles.tsv w]
-puts $tile_report "column\trow\tx0_um\ty0_um\tx1_um\ty1_um\tcell_area_um2\tunit_area_um2\tcluster"
+puts $tile_report "column\trow\tx0_um\ty0_um\tx1_um\ty1_um\tcell_area_um2\tunit_area_um2\topen_area_um2\tcluster"
 set report [open $flow_dir/reports/spares.tsv w]
 puts $report "cluster\tunit\tunit_area_um2\tcell_area_um2\tx_um\ty_um\tcells"
 set clusters 0
@@ -202,11 +198,13 @@ dict for {tile figures} $tiles {
     set cells [dict get $figures cells]
     set units [dict get $figures units]
     set unit_area [tcl::mathop::+ 0.0 {*}[dict values $units]]
-    set cluster [expr {$unit_area > $least_share * $cells && $cells >= $least_fill * $tile_area && [dict get $figures spot] ne ""}]
+    set open_area [expr {[dict exists $open $tile] ? [dict get $open $tile] : 0.0}]
+    set cluster [expr {$unit_area > $least_share * $cells && $cells >= $least_fill * $tile_area &&
+        $open_area >= $least_open * $tile_area && [dict get $figures spot] ne ""}]
     set name spare_x${column}_y${row}
-    puts $tile_report [format "%d\t%d\t%.2f\t%.2f\t%.2f\t%.2f\t%.0f\t%.0f\t%s" $column $row \
+    puts $tile_report [format "%d\t%d\t%.2f\t%.2f\t%.2f\t%.2f\t%.0f\t%.0f\t%.0f\t%s" $column $row \
         [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
-        $cells $unit_area [expr {$cluster ? $name : "-"}]]
+        $cells $unit_area $open_area [expr {$cluster ? $name : "-"}]]
     if {!$cluster} continue
     incr clusters
 
@@ -217,21 +215,16 @@ dict for {tile figures} $tiles {
     }
     set area [expr {$width * $row_height / double($dbu * $dbu)}]
     lassign [dict get $figures spot] spot_x spot_y
-    set best ""
-    foreach limit [list $fill_limit ""] {
-        foreach choice $choices {
-            lassign $choice free room
-            set best [nearest_place $free $room $spot_x $spot_y $width $area $x0 $y0 $x1 $y1 $limit]
-            if {$best ne ""} break
-        }
-        if {$best ne ""} break
+    set best [nearest_place $spot_x $spot_y $width $area $x0 $y0 $x1 $y1 $fill_limit]
+    if {$best eq ""} {
+        puts "spares: $name finds no bin with room and stands in the nearest open place"
+        set best [nearest_place $spot_x $spot_y $width $area $x0 $y0 $x1 $y1 ""]
     }
     if {$best eq ""} {
-        error "spares: tile $column $row has no free stretch of [expr {$width / double($dbu)}] um"
+        error "spares: tile $column $row has no open place of [expr {$width / double($dbu)}] um"
     }
     lassign $best - x y orient
     set cluster_x $x
-    if {$limit eq ""} { puts "spares: $name has no bin with room, placed in the nearest free stretch" }
 
     set ties {}
     set tie_loads $tie_fanout
