@@ -213,10 +213,11 @@ foreach inst [$block getInsts] {
 }
 
 # Spare cells
-# The tile table of the spares stage gives each tile's cell area and the part
-# of it in the fitter, linker and merge units at global placement. The rule
-# is applied to those figures here again: a cluster where the units hold more
-# than half the cell area and the cells cover a tenth of the tile.
+# The tile table of the spares stage gives each tile's cell area, the part of
+# it in the fitter, linker and merge units at global placement, and its open
+# area. The rule is applied to those figures here again: a cluster where the
+# units hold more than half the cell area, the cells cover a tenth of the
+# tile and a fifth of it is open.
 set cluster_cells {nand2 {sg13g2_nand2_2 2} nor2 {sg13g2_nor2_2 2} inv {sg13g2_inv_2 2} buf {sg13g2_buf_4 1} mux2 {sg13g2_mux2_2 1}}
 set tile_table $flow_dir/reports/spare_tiles.tsv
 if {[info exists ::env(CHECK_SPARE_TILES)]} { set tile_table $::env(CHECK_SPARE_TILES) }
@@ -228,12 +229,13 @@ if {[catch {open $tile_table} file]} {
     set lines [lrange [split [string trim [read $file]] \n] 1 end]
     close $file
     foreach line $lines {
-        if {![regexp {^(\d+)\t(\d+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t\S+$} $line -> column row x0 y0 x1 y1 cells units]} {
+        if {![regexp {^(\d+)\t(\d+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t([\d.]+)\t\S+$} $line -> column row x0 y0 x1 y1 cells units open]} {
             fail "spares: unread line in the tile table: $line"
             continue
         }
         dict set tile_boxes "$column $row" [list $x0 $y0 $x1 $y1]
-        if {$units > 0.5 * $cells && $cells >= 0.1 * ($x1 - $x0) * ($y1 - $y0)} {
+        set tile_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+        if {$units > 0.5 * $cells && $cells >= 0.1 * $tile_area && $open >= 0.2 * $tile_area} {
             lappend expected spare_x${column}_y${row}
         }
     }
