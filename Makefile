@@ -253,6 +253,13 @@ equiv: $(FLOW)/4_detail_place.odb
 early: $(FLOW)/4_detail_place.odb
 	signoff run signoff/icicle_gss.toml --early $(FLOW)/4_detail_place.def
 
+# The integration notes' table of spare clusters, from the spares stage's reports
+SPARE_RUN ?= spares-01
+.PHONY: spare-table
+spare-table: $(FLOW)/2_spares.odb flow/spare_table.py
+	python3 -B flow/spare_table.py --clusters $(FLOW)/reports/spares.tsv --tiles $(FLOW)/reports/spare_tiles.tsv \
+	  --run $(SPARE_RUN) --out doc/spare_cells.rst
+
 # A small picture of the routed layout with the units shaded, kept with the runs
 picture: $(FLOW)/8_final.def flow/unit_boxes.tcl flow/unit_picture.py
 	UNIT_DEF=$(FLOW)/8_final.def UNIT_BOXES=$(FLOW)/reports/unit_boxes.tsv \
