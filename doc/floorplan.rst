@@ -239,6 +239,53 @@ overlaps the last unload.
 Repair buffers ``scan_en`` before detailed placement, and the clock-tree stage
 builds its tree anew (see below).
 
+Spare cells
+-----------
+
+Clusters of spare gates wait for metal-only ECOs in the fitter, linker and
+merge logic. They are made right after global placement, when the units
+have their places. The core is cut into tiles of about 200 x 200 um: its
+width and height are each divided by 200 um and rounded, which gives 12 x 8
+tiles of 192.32 x 192.31 um on this outline. Each placed cell counts in the
+tile that holds its centre. A tile gets a cluster when
+
+* the cells of ``u_fitter``, ``u_linker``, ``u_merge0`` to ``u_merge3`` and
+  ``u_position`` hold more than half of its cell area,
+* its cells cover at least a tenth of it, and
+* at least a fifth of it is open, that is, rows off the fixed slice
+  registers and outside every keep-out, density-limited channels included.
+
+Tiles that are mostly SRAM, keep-out or channel fail one of the last two
+tests and are served from a neighbouring tile. The open-area test also
+leaves out the two tiles of the merge band under the window column, whose
+only open rows lie between the slices (13% of each tile). With clusters
+there, the global route ended one track over at the west end of
+``u_window3``, where the corridor under the column is already full (run
+spares-01). On the placement of run spares-01 the rule picked 73 of the 96
+tiles. Everything is found by query, so the grid and the clusters follow the
+outline when the core shrinks.
+
+A cluster stands in one row, 28.32 um long, at the open place of its tile
+nearest the cell of those units that lies closest to the tile centre. The
+bins of 40 um and eight rows around it must stay below 75% full with the
+cluster added; a tile without such a place takes its nearest open place. The
+cells are then fixed, and the legalizer moves the logic around them. In a
+trial where they were left movable, the clusters in the merge band under the
+window column were pushed up to 212 um away and out of their tiles, because
+repair fills that area with buffers after global placement. A fixed cell may
+not lie under a keep-out, which is why the open rows exclude the channels.
+
+The cells are named after their tile: ``spare_x<column>_y<row>_<cell>_<index>``,
+with columns counted from the west and rows from the south, both from 0
+(``spare_x3_y5_nand2_0``). Every input is tied low by one of the cluster's
+two ``sg13g2_tielo`` cells (nets ``spare_x<column>_y<row>_low_<index>``),
+which drive at most eight inputs each, the kit's fanout limit. No output is
+connected, and no spare is a flop. The cells and their tie nets are set
+dont_touch, so that repair and buffer removal leave them alone. The stage
+writes ``spares.tsv`` (one line per cluster) and ``spare_tiles.tsv`` (every
+tile with its figures). The integration notes list the cells and the
+clusters.
+
 Clock trees
 -----------
 
@@ -366,5 +413,13 @@ The flow fails on a constraint that matches nothing, an endpoint that no mode
 times, a macro that is misplaced or turned, and a supply pin or grid piece
 that is not connected. The plan check holds the placed design to this
 document: outline ratio, utilization, macro column and orientation, keep-outs,
-pin edges, layers, order and pitch, routing layers, and the eight chains. The
-slice check holds every scripted register to its slice.
+pin edges, layers, order and pitch, routing layers, and the eight chains. It
+also applies the spare rule again to the tile figures of the spares stage
+(cell area, the units' part of it and open area) and expects one cluster in
+each tile that the rule picks, with all its cells,
+every name giving its tile, every cell inside that tile and dont_touch, every
+gate input tied by its own cluster's tie cells, every output open and no
+sequential cell. ``make check-plan-bad`` runs it on a copy of the placement
+with five planted faults (a cluster removed, a floating input, a wired
+output, a flop and a misnamed spare), and it must report each. The slice
+check holds every scripted register to its slice.

@@ -181,6 +181,47 @@ RM_IHPSG13_1P_256x32_c2_bm_bist) have their BIST pins tied off inside the
 block, so the chip cannot test them through BIST. Their delay inputs are
 tied to 1, as the datasheet asks.
 
+Spare cells
+-----------
+
+The block holds 73 clusters of spare gates for metal-only ECOs, one in each
+tile of about 192 x 192 um where the fitter, linker and merge logic holds
+most of the cell area (Icicle-GSS floorplan, section "Spare cells"). A
+cluster is one row of fixed cells, from west to east:
+
+================  =====  ==========================================================
+Cell              Count  Use in an ECO
+================  =====  ==========================================================
+sg13g2_nand2_2    2      any two-input function with the inverters
+sg13g2_nor2_2     2      any two-input function with the inverters
+sg13g2_inv_2      2      an inverted signal, or with a NAND2 or NOR2 an AND or OR
+sg13g2_buf_4      1      a repeater on a long or newly loaded net, or a delay
+sg13g2_mux2_2     1      a select between an old and a new signal
+sg13g2_tielo      2      ties the gate inputs low, at most eight each
+================  =====  ==========================================================
+
+The farthest corner of a tile is typically 150 um from its cluster, and
+200 um at most, so a spare's output wire is longer than that of the gate
+that it patches. We therefore took drive 2 for the gates, with half the
+output resistance of drive 1 at twice its input capacitance, and drive 4 for
+the buffer, the cell for a patched net that gains loads or length.
+
+To use a spare, the ECO picks the nearest cluster, cuts the gate's inputs off
+the tie net and wires them to the new signals, and wires the output to its
+loads, on Metal1 to Metal5 only. The cells and tie nets are dont_touch in the
+database, which refuses to connect or disconnect their pins, so the ECO
+script clears dont_touch (``unset_dont_touch``) on exactly the cells and nets
+that it changes. Inputs that the function does not use stay on the tie
+net. The ties give only a low level, so a NAND2 with one input held high is
+not available, and an inverter is taken from the inverters or from a NOR2
+with one input left tied. Note that a used spare no longer passes the plan
+check's spare rules (its output is connected), so an ECO layout lists the
+spares that it used. The clusters of run spares-01, with the share of each
+tile's cell area that the fitter, linker and merge units held at global
+placement:
+
+.. include:: spare_cells.rst
+
 Keep-outs and routing over the block
 ------------------------------------
 
