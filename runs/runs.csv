@@ -52,3 +52,4 @@ full-06,sign-off,0.264,0.000,0.051,0,0,1582926,"whole sign-off on the route-08 l
 clean-02,sign-off,0.264,0.000,0.051,0,0,1582926,"make signoff on a clean checkout of commit 1fdba4c: SIGNOFF FAIL, rtl could not read the bound assertions (run record clean-02); 30 checks passed, record 24 of 24; fixed by reading that file only without SYNTHESIS (run rtl-07 passes)"
 clean-03,sign-off,0.264,0.000,0.051,0,0,1582926,"make signoff on a clean checkout of commit cfe8ca1 (release 1.0): SIGNOFF PASS, 31 checks pass, record 24 of 24, every own check passing, views built and checked"
 release-1.0,sign-off (release),0.264,0.000,0.051,0,0,1582926,"signoff run --release on the checkout of clean-03: SIGNOFF PASS, 31 checks pass, nothing open (run record release-1.0)"
+spares-01,sign-off (lock design gatesim logic layout decks timing),0.032,0.000,0.069,0,0,1585858,"73 spare clusters of ten cells fixed after global placement where fitter, linker and merge logic dominates a tile with a fifth of it open (run record spares-01); flow setup 0.154 ns after repair on extracted wires; 25 checks pass, none on the spares; views and runs/signoff.csv not redone"
