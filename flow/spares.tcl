@@ -117,7 +117,7 @@ dict for {y stretches} $free {
 }
 
 # Rule: a tile gets a cluster where these units hold more than half of its
-# cell area, its cells cover at least a tenth of it, and a tenth of it is
+# cell area, its cells cover at least a tenth of it, and a fifth of it is
 # open. Tiles that are mostly SRAM, keep-out or channel are served from a
 # neighbouring tile. So are the merge band's tiles under the window column,
 # whose only open rows lie between the slices: fixed clusters there left the
