@@ -30,6 +30,7 @@ STAMPS := $(FLOW)/stamps
 STAMP_synth := $(RTL) rtl/files.f constraints/func.sdc tools/synth.tcl tools/tools.mk
 STAMP_floorplan := flow/kit.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl flow/slices.tcl $(CONSTRAINTS)
 STAMP_global_place := flow/kit.tcl flow/global_place.tcl
+STAMP_spares := flow/kit.tcl flow/spares.tcl
 STAMP_scan := flow/kit.tcl flow/scan_stitch.tcl
 STAMP_detail_place := flow/kit.tcl flow/detail_place.tcl
 STAMP_timing := flow/kit.tcl flow/timing.tcl $(CONSTRAINTS)
@@ -56,7 +57,11 @@ $(FLOW)/1_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.sha
 $(FLOW)/2_global_place.odb: $(FLOW)/1_floorplan.odb $(STAMPS)/global_place.sha
 	$(call layout,flow/global_place.tcl,$(LOGS)/2_global_place.log)
 
-$(FLOW)/3_scan.odb: $(FLOW)/2_global_place.odb $(STAMPS)/scan.sha
+# Spare gate clusters for metal-only ECOs
+$(FLOW)/2_spares.odb: $(FLOW)/2_global_place.odb $(STAMPS)/spares.sha
+	$(call layout,flow/spares.tcl,$(LOGS)/2_spares.log)
+
+$(FLOW)/3_scan.odb: $(FLOW)/2_spares.odb $(STAMPS)/scan.sha
 	$(call layout,flow/scan_stitch.tcl,$(LOGS)/3_scan.log)
 
 $(FLOW)/4_detail_place.odb: $(FLOW)/3_scan.odb $(STAMPS)/detail_place.sha
@@ -290,11 +295,34 @@ checks: $(FLOW)/reports/timing.rpt flow/checks.tcl flow/check_plan.tcl flow/chec
 	$(call layout,flow/check_plan.tcl,$(LOGS)/check_plan.log)
 	$(call layout,flow/check_slices.tcl,$(LOGS)/check_slices.log)
 
+# Once on a copy of the placed design with five faults among the spares: a
+# cluster removed, a floating input, a wired output, a flop and a spare
+# whose name gives no cluster. The plan check must fail on each.
+BAD_SPARE_FAULTS := "is missing" "is floating" "drives bad_spare_output" "is a sequential cell" "spare_mux2_0 is not named"
+
+.PHONY: check-plan-bad
+check-plan-bad: $(FLOW)/4_detail_place.odb
+	mkdir -p build/own/bad
+	BAD_DB=build/own/bad/spares.odb $(call layout,tests/own/bad_spares.tcl,build/own/bad/bad_spares.log)
+	if CHECK_DB=build/own/bad/spares.odb CHECK_REPORT=build/own/bad/check_plan.rpt \
+	  $(call layout,flow/check_plan.tcl,build/own/bad/check_plan.log); then \
+	  echo "check-plan-bad: the check passed a design with faulty spares"; false; \
+	else for fault in $(BAD_SPARE_FAULTS); do \
+	    grep "spares: .*$$fault" build/own/bad/check_plan.rpt || { echo "check-plan-bad: no failure '$$fault'"; exit 1; }; \
+	  done; echo "check-plan-bad: the check failed on each fault, as it must"; fi
+
 equiv: $(FLOW)/4_detail_place.odb
 	$(call equivalence,$(FLOW)/equiv,$(FLOW)/4_detail_place.v,$(FLOW)/synth/stages) > $(LOGS)/equiv.log 2>&1 || (tail -30 $(LOGS)/equiv.log; false)
 
 early: $(FLOW)/4_detail_place.odb
 	signoff run signoff/icicle_gss.toml --early $(FLOW)/4_detail_place.def
+
+# The integration notes' table of spare clusters, from the spares stage's reports
+SPARE_RUN ?= spares-01
+.PHONY: spare-table
+spare-table: $(FLOW)/2_spares.odb flow/spare_table.py
+	python3 -B flow/spare_table.py --clusters $(FLOW)/reports/spares.tsv --tiles $(FLOW)/reports/spare_tiles.tsv \
+	  --run $(SPARE_RUN) --out doc/spare_cells.rst
 
 # A small picture of the routed layout with the units shaded, kept with the runs
 picture: $(FLOW)/8_final.def flow/unit_boxes.tcl flow/unit_picture.py
