@@ -7,8 +7,10 @@ edge. Samples enter on the west edge and merged intensities leave on the east
 edge, so the merge data cross the block once, west to east. The window macros
 stand near the east edge in facing pairs, and the fitter sits in the bands
 between them, where every ``A_DOUT`` pin faces its capture register. The
-figures below are those of the synthesis of the frozen RTL (commit f9b3ae6,
-run route-07), and the outline is frozen with it.
+figures below are those of the synthesis of the frozen RTL (commit 1ada040,
+run solver-02) and of the layout of run route-09, and the outline is frozen
+with them. Release 1.0 had a core of 407 rows by 4,808 sites and a die of
+3,609,277 um2. Figures from earlier runs name their run.
 
 Outline
 -------
@@ -16,23 +18,23 @@ Outline
 The core holds the standard cells, with every flop counted as its scan twin,
 and the macros at 54% utilization, and it is 1.5 times as wide as it is high.
 At RTL freeze the floorplan script computed this from the netlist of the
-frozen RTL (86,438 cells), and the result is frozen in the Makefile:
+frozen RTL (76,499 cells), and the result is frozen in the Makefile:
 
 ====================================  ==================================
 Figure                                Value
 ====================================  ==================================
-cell area with scan flops             1,440,158 um2
+cell area with scan flops             1,348,517 um2
 macro area (4 x 256x64, 2 x 256x32)   471,699 um2
-core area at 54%                      3,540,476 um2
-core height, rounded up to rows       407 rows of 3.78 um = 1538.46 um
-core width, 1.5 x height              4808 sites of 0.48 um = 2307.84 um
-die                                   2323.20 x 1553.58 um = 3,609,277 um2
-utilization as built                  53.8%
+core area at 54%                      3,370,770 um2
+core height, rounded up to rows       397 rows of 3.78 um = 1500.66 um
+core width, 1.5 x height              4690 sites of 0.48 um = 2251.20 um
+die                                   2266.56 x 1515.78 um = 3,435,606 um2
+utilization as built                  53.9%
 ====================================  ==================================
 
 The die adds 7.56 um north and south and 7.68 um west and east, two rows and
 sixteen sites. The script takes the frozen rows and sites from ``CORE_ROWS``
-and ``CORE_SITES`` (407 and 4808); with both empty it sizes the core from the
+and ``CORE_SITES`` (397 and 4690); with both empty it sizes the core from the
 synthesis again.
 
 Cell area by unit, with scan flops:
@@ -40,23 +42,23 @@ Cell area by unit, with scan flops:
 ================  ========  ============
 Unit              Cells     Area (um2)
 ================  ========  ============
-u_merge0..3       6,794     128,382
-u_position        289       16,331
-u_regression      5,407     79,084
-u_detector        4,617     82,102
-u_linker          9,589     210,772
-u_reporter        865       14,860
-u_fitter          53,698    811,314
-u_event_out       1,447     33,831
-u_apb, u_regs     2,369     51,725
-other             1,363     11,757
+u_merge0..3       6,766     128,454
+u_position        292       16,351
+u_regression      5,418     79,275
+u_detector        4,402     80,891
+u_linker          9,615     210,490
+u_reporter        869       14,998
+u_fitter          43,986    720,760
+u_event_out       1,420     33,579
+u_apb, u_regs     2,334     51,296
+other             1,397     12,421
 ================  ========  ============
 
 Bands
 -----
 
 The merge band is sized from the area of the merge pipelines and the position
-pipeline (144,690 um2) at a density of 0.55 over the full core width. That
+pipeline (144,805 um2) at a density of 0.55 over the full core width. That
 gives 31 rows, below the least of 40 rows (151.20 um) that the script allows
 so that each of the band's five lanes keeps eight rows.
 
@@ -67,13 +69,15 @@ channel, through which the wires from band B turn round the west end of
 
 .. code-block:: text
 
-   (407 - 40 - 6 - 4 x 32) / 2 = 116 rows = 438.48 um
+   (397 - 40 - 6 - 4 x 32) / 2 = 111.5, rounded down to 111 rows = 419.58 um
 
-Each fitter band is then 784.48 x 438.48 um (344,000 um2). Both bands
-together hold 688,000 um2 against the fitter's 807,758 um2 of cells, so even
-at full density the fitter spills west of the window column, into the space
-between the columns. The linker band between the descriptor macros is made
-the same height as fitter band A, so both pairs share their rows.
+The row that is left over lies between the channel and ``u_window3``,
+under the macro's keep-out. Each fitter band is then 784.48 x 419.58 um
+(329,152 um2). Both bands together hold 658,304 um2 against the fitter's
+720,760 um2 of cells, so even at full density the fitter spills west of the
+window column, into the space between the columns. The linker band between
+the descriptor macros is made the same height as fitter band A, so both
+pairs share their rows.
 
 Macros
 ------
@@ -85,12 +89,12 @@ the bottom edge, so R0 faces them south and MX north.
 ================  ===========  ==================  ===============================
 Macro             Orientation  Origin (um)         Faces
 ================  ===========  ==================  ===============================
-u_window0         R0           1400.64 1425.06     fitter band A, from above
-u_window1         MX           1400.64 865.62      fitter band A, from below
-u_window2         R0           1400.64 744.66      fitter band B, from above
-u_window3         MX           1400.64 185.22      fitter band B, from below
-u_descriptor0     R0           783.84 1425.06      linker band, from above
-u_descriptor1     MX           783.84 865.62       linker band, from below
+u_window0         R0           1344.00 1387.26     fitter band A, from above
+u_window1         MX           1344.00 846.72      fitter band A, from below
+u_window2         R0           1344.00 725.76      fitter band B, from above
+u_window3         MX           1344.00 185.22      fitter band B, from below
+u_descriptor0     R0           727.20 1387.26      linker band, from above
+u_descriptor1     MX           727.20 846.72       linker band, from below
 ================  ===========  ==================  ===============================
 
 The window pair ``u_window1`` and ``u_window2`` stands back to back, a wall
@@ -164,13 +168,23 @@ of those tracks. Static IR drop rose from 0.03% to 0.24% with the sparser
 straps (run route-08), far inside the 3% limit. The derivation and the
 trials are in the run record route-08.
 
+The script centres a VDD strap 40 um east of the column's west end and
+repeats it every 80 um, with each VSS strap 8 um east of its VDD strap. On
+this outline that puts the VDD straps at x = 24 um and every 80 um up to
+24 + 27 x 80 = 2,184 um, 28 of each within the core's east edge at
+2,258.88 um. The column's west end (1,344.00 um) lies 30 um east of the VSS
+strap at 1,310 to 1,314 um and 38 um west of the VDD strap at 1,382 to
+1,386 um.
+
 Each SRAM has its own grid of Metal5 straps, 2.0 um wide at a 12 um pitch,
 connected down to its Metal4 supply pins and up to the TopMetal1 straps. The
 pins ``VDD!`` cover only the third of the macro next to its signal pins
 (0 to 38.8 um in the LEF) and ``VDDARRAY!`` the rest (45.5 to 118.8 um), so
 the script reads the ``VDD!`` pin shapes of each placed macro, mirrors them
 for MX, and phases the straps 4 um inside that band. It then checks that a
-power strap falls on both bands of every macro. ``VDDARRAY!`` joins VDD.
+power strap falls on both bands of every macro. ``VDDARRAY!`` joins VDD. In
+route-09 every SRAM carries nine VDD straps, three over ``VDD!`` and six over
+``VDDARRAY!``.
 
 Slices
 ------
@@ -186,7 +200,8 @@ the south, then the position pipeline. The slice of stage k (``s<k>_*``
 registers) uses the middle six rows of its lane and is centred at (k - 1)/6 of
 the core width, so stage 1 sits at the west edge, stage 7 at the east edge,
 and the logic of each stage falls between two slices. For example, stage 3 of
-collector 0 (54 flops) takes nine flops a row over six rows, 172.8 um wide.
+collector 0 (54 flops) takes nine flops a row over six rows, 172.8 um wide,
+and on this outline runs from x = 674.88 to 847.68 um.
 
 The accumulators of fitter lane i (``u_fitter/gen_lane[i].u_lane/acc_q``)
 are placed in the middle rows of the fitter bands. Band B holds two lanes and
@@ -198,6 +213,14 @@ flops abut, and a hard keep-out covers the rest of each slice row, so the
 lane's multipliers stay out of those rows. A keep-out over the whole slice
 would lie over the fixed flops, which the legality check refuses, and a soft
 one let about 150 lane cells into the slice rows in a trial.
+
+With two lanes, each takes half of band B (784.48 / 2 = 392.24 um). Less
+10 um of margin that holds (392.24 - 10) / 19.2 = 19.9, so the slice is sized
+for 19 flops a row (364.80 um) and 200 / 19 = 10.5, so 11 rows. On this
+outline the slices run from y = 495.18 to 536.76 um, from x = 1,357.44 um for
+lane 0 and 1,749.60 um for lane 1. The 200 accumulator flops of a lane
+(``sg13g2_sdfrbpq_1``, 16.8 um) abut 21 to a row, so they fill nine rows and
+half the tenth, and the keep-out covers the rest.
 
 The capture register of each ``A_DOUT`` bit is found by query as the one flop
 that the pin drives. It is centred on its pin in the two rows just outside
@@ -215,26 +238,27 @@ Every flop is swapped to its scan twin right after the pins are placed, before
 the power grid (``sg13g2_dfrbp_1`` to ``sg13g2_sdfrbp_1``, ``sg13g2_dfrbpq_1``
 to ``sg13g2_sdfrbpq_1`` and the ``_2`` sizes alike), with ``SCE`` on
 ``scan_en``. After global placement the flops are sorted by their clock port.
-The core flops are split by x into seven columns of equal count, and each
-column is walked in bands of four rows from the north, east and west in turn.
-The APB flops form chain 7 in the same way. A chain never ends on the first
-stage of a synchronizer, because that stage would then drive a port as well
-as its second stage. The chains replace the tie that the RTL puts on
+The core flops are split by x into seven columns of nearly equal count, and
+each column is walked in bands of four rows from the north, east and west in
+turn. The APB flops form chain 7 in the same way. A chain never ends on the
+first stage of a synchronizer, because that stage would then drive a port as
+well as its second stage. The chains replace the tie that the RTL puts on
 ``scan_out``.
 
-=====  ==========  =====
+=====  ==========  ===============
 Chain  Clock       Flops
-=====  ==========  =====
-0..6   core_clk    1,671
+=====  ==========  ===============
+0..6   core_clk    1,661 or 1,662
 7      apb_clk     88
-=====  ==========  =====
+=====  ==========  ===============
 
-The block holds 11,785 flops, so the seven core chains are 1,671 flops long.
-The plan's 660 a chain assumed about 4,700 flops, and these lengths are now
-the plan. In ``scan_shift`` both clocks run at 50 MHz
-(20 ns), so loading or unloading a pattern takes 1,671 shift cycles, 33.4 us,
-and one pattern with its capture cycle about 33.5 us, since the next load
-overlaps the last unload.
+The block holds 11,717 flops, 11,629 of them on core_clk and 88 on apb_clk.
+Seven core chains of 11,629 / 7 = 1,661.3 flops give five of 1,661 and two of
+1,662 (chains 3 and 6). The plan's 660 a chain assumed about 4,700 flops, and
+these lengths are now the plan. In ``scan_shift`` both clocks run at 50 MHz
+(20 ns), so loading or unloading a pattern takes 1,662 shift cycles, 33.24 us,
+and one pattern with its capture cycle 1,663 cycles, 33.26 us, since the next
+load overlaps the last unload.
 
 Repair buffers ``scan_en`` before detailed placement, and the clock-tree stage
 builds its tree anew (see below).
@@ -243,11 +267,12 @@ Spare cells
 -----------
 
 Clusters of spare gates wait for metal-only ECOs in the fitter, linker and
-merge logic. They are made right after global placement, when the units
-have their places. The core is cut into tiles of about 200 x 200 um: its
-width and height are each divided by 200 um and rounded, which gives 12 x 8
-tiles of 192.32 x 192.31 um on this outline. Each placed cell counts in the
-tile that holds its centre. A tile gets a cluster when
+merge logic. They are made right after global placement, when the units have
+their places. The core is cut into tiles of about 200 x 200 um: its width and
+height are each divided by 200 um and rounded. On this outline that gives
+2,251.20 / 200 = 11.26 and 1,500.66 / 200 = 7.50, so 11 x 8 tiles of
+204.65 x 187.58 um. Each placed cell counts in the tile that holds its
+centre. A tile gets a cluster when
 
 * the cells of ``u_fitter``, ``u_linker``, ``u_merge0`` to ``u_merge3`` and
   ``u_position`` hold more than half of its cell area,
@@ -255,25 +280,32 @@ tile that holds its centre. A tile gets a cluster when
 * at least a fifth of it is open, that is, rows off the fixed slice
   registers and outside every keep-out, density-limited channels included.
 
-Tiles that are mostly SRAM, keep-out or channel fail one of the last two
-tests and are served from a neighbouring tile. The open-area test also
-leaves out the two tiles of the merge band under the window column, whose
-only open rows lie between the slices (13% of each tile). With clusters
-there, the global route ended one track over at the west end of
-``u_window3``, where the corridor under the column is already full (run
-spares-01). On the placement of run spares-01 the rule picked 73 of the 96
-tiles. Everything is found by query, so the grid and the clusters follow the
-outline when the core shrinks.
+Tiles that are mostly SRAM, keep-out or channel fail one of the last two tests
+and are served from a neighbouring tile. The open-area test also keeps
+clusters out of most of the merge band under the window column, whose only
+open rows lie between the slices. On release 1.0's outline two tiles of that
+band had 13% of their area open. With clusters there, the global route ended
+one track over at the west end of ``u_window3``, where the corridor under the
+column is already full (run spares-01).
+
+On the placement of run route-09 the rule picked 70 of the 88 tiles (700
+cells). Three tiles of the merge band lie wholly under the window column.
+Two of them get no cluster, with 8% (x8_y0) and 19% (x9_y0) of their area
+open, but x7_y0, which holds most of the stage 5 slices, has 22% open and gets
+``spare_x7_y0``. The global route of route-09 still ended with no crowded
+gcell edge. Everything is found by query, so the grid and the clusters
+follow the outline when the core shrinks.
 
 A cluster stands in one row, 28.32 um long, at the open place of its tile
-nearest the cell of those units that lies closest to the tile centre. The
-bins of 40 um and eight rows around it must stay below 75% full with the
-cluster added; a tile without such a place takes its nearest open place. The
-cells are then fixed, and the legalizer moves the logic around them. In a
-trial where they were left movable, the clusters in the merge band under the
-window column were pushed up to 212 um away and out of their tiles, because
-repair fills that area with buffers after global placement. A fixed cell may
-not lie under a keep-out, which is why the open rows exclude the channels.
+nearest the cell of those units that lies closest to the tile centre. The bins
+of 40 um and eight rows around it must stay below 75% full with the cluster
+added; a tile without such a place takes its nearest open place. The cells are
+then fixed, and the legalizer moves the logic around them. In a trial of run
+spares-01 where they were left movable, the clusters in the merge band under
+the window column were pushed up to 212 um away and out of their tiles,
+because repair fills that area with buffers after global placement. A fixed
+cell may not lie under a keep-out, which is why the open rows exclude the
+channels.
 
 The cells are named after their tile: ``spare_x<column>_y<row>_<cell>_<index>``,
 with columns counted from the west and rows from the south, both from 0
@@ -317,30 +349,33 @@ core_clk   11,703  1.42 to 1.90 ns         0.47 ns        0.66 to 0.92 ns
 apb_clk    88      0.58 to 0.67 ns         0.09 ns        0.28 to 0.33 ns
 =========  ======  ======================  =============  ======================
 
-The core_clk sinks are 11,697 registers and the six SRAMs. Sign-off gave a
-mean core_clk arrival of 1.728 ns at the slow corner, 0.303 ns of skew
-between registers that a path joins, at most 0.092 ns between a port
-register and the mean, and a clock-pin slew of 66.5 ps at the typical corner.
+In route-07 the core_clk sinks were 11,697 registers and the six SRAMs.
+Sign-off of route-07 gave a mean core_clk arrival of 1.728 ns at the slow
+corner, 0.303 ns of skew between registers that a path joins, at most
+0.092 ns between a port register and the mean, and a clock-pin slew of
+66.5 ps at the typical corner.
 
 Once the trees stand, the stage sets ``clock_tree_built`` and reads the
 functional constraints again, so the port budgets count from the mean clock
 arrival at the registers, as sign-off counts them.
 
 The resets and ``scan_en`` are not clocks, but each reaches about 11,000 pins
-(every flop has a clear pin and a scan enable). Repair buffers such a net as
-a chain, which on the core reset was 28 stages deep. The clock-tree stage
-takes out every buffer and inverter behind the net's driver (the reset
-synchronizer's bypass mux, or the ``scan_en`` port), groups the pins by place
-into clusters of at most eight, puts a buffer in the middle of each cluster
-and repeats with those buffers. The core reset's 11,598 clear pins then hang
-on four levels of 1,658 buffers, where repair had strung 2,169.
+(every flop has a clear pin and a scan enable). Repair buffers such a net as a
+chain, which on the core reset was 28 stages deep in run route-01. The
+clock-tree stage takes out every buffer and inverter behind the net's driver
+(the reset synchronizer's bypass mux, or the ``scan_en`` port), groups the
+pins by place into clusters of at most eight, puts a buffer in the middle of
+each cluster and repeats with those buffers. In run route-01 the core reset's
+11,598 clear pins then hung on four levels of 1,658 buffers, where repair had
+strung 2,169.
 
-Timing is then repaired at both corners. Setup is repaired at the slow
-corner, and hold at the slow and fast corners with a margin of 0.1 ns, which
-covers the step from estimated to extracted wires. The SRAM inputs need about
-0.97 ns of hold at the slow corner and 0.42 ns at the fast one, which the
-repair gives them with delay cells. The router's own cures against crosstalk
-are turned off (``tools/layout_hooks.tcl``), because no limit asks for them.
+Timing is then repaired at both corners. Setup is repaired at the slow corner,
+and hold at the slow and fast corners with a margin of 0.1 ns, which covers
+the step from estimated to extracted wires. In runs flow-07 and route-01 the
+SRAM inputs needed about 0.97 ns of hold at the slow corner and 0.42 ns at the
+fast one, which the repair gives them with delay cells. The router's own cures
+against crosstalk are turned off (``tools/layout_hooks.tcl``), because no
+limit asks for them.
 
 Routing
 -------
@@ -355,15 +390,16 @@ The window column shapes the route. Vertical wires can use only Metal2 and
 Metal4, and neither crosses an SRAM, so every wire between the two fitter
 bands passes the back-to-back pair ``u_window1`` and ``u_window2`` in one of
 the channels beside it. Most of these wires have their pins in the east half
-of the bands, so they take the east channel, about 360 of them at the
-middle of the pair. That channel is 130 um wide and holds no cells beside
-the pair, which gives it about 420 tracks on Metal2 and Metal4 together.
-Cells in a 40 um strip along the column's west edge are kept to 40% density,
-and six rows separate the merge band from ``u_window3``, so that wires can
-turn round the west ends of the macros. The
-two fitter lanes stand side by side in band B, so that their sums meet
-without crossing the pair, and only the capture registers of ``u_window0``
-and ``u_window1`` send data across it.
+of the bands, so they take the east channel, about 360 of them at the middle
+of the pair in run route-01. In route-09, 279 wires on Metal2 and Metal4 cross
+the middle of the pair in that channel. That channel is 130 um wide and holds
+no cells beside the pair, which gives it about 420 tracks on Metal2 and Metal4
+together. Cells in a 40 um strip along the column's west edge are kept to 40%
+density, and six rows separate the merge band from ``u_window3``, so that
+wires can turn round the west ends of the macros. The two fitter lanes stand
+side by side in band B, so that their sums meet without crossing the pair, and
+only the capture registers of ``u_window0`` and ``u_window1`` send data across
+it.
 
 Before it routes, the global-route stage puts an antenna diode
 (``sg13g2_antennanp``) one row beyond the keep-out beside each of the 386
@@ -376,12 +412,13 @@ diodes on the nets that need them with a margin of 30% on the ratio, and
 routes once more in full.
 
 Detailed routing starts from a global route with at most 40 crowded gcell
-edges, none over its adjusted capacity by more than three tracks: the
-capacity held back for pin access leaves free tracks on each such edge. The
-global route of route-07 ended 2 tracks over on 2 edges by the west end of
-``u_window3``, and detailed routing ended with no violation. Fill cells
-(``sg13g2_fill_1`` to ``_8``) go in before it. Decap cells are left out,
-because they break the kit's rule M1.b.
+edges, none over its adjusted capacity by more than three tracks: the capacity
+held back for pin access leaves free tracks on each such edge. The global
+route of route-07 ended 2 tracks over on 2 edges by the west end of
+``u_window3``, and that of route-09 with no crowded edge. Detailed routing
+ended with no violation in both. Fill cells (``sg13g2_fill_1`` to ``_8``) go
+in before detailed routing. Decap cells are left out, because they break the
+kit's rule M1.b.
 
 A last stage repairs timing on extracted wires (``flow/eco.tcl``), once under
 the functional constraints and once under ``scan_shift``, whose shift paths
