@@ -58,3 +58,5 @@ solver-02-a4,global route,0.208,0.000,0.100,0,,1485527,"reworked solver at 27,95
 schedule-01,simulation (fitter schedule against release 1.0),,,,,,,"make schedule: the reworked solver (RTL of 7c428c8) and release 1.0 (cfe8ca1) give equal cycle records of every fitter output and the solver flags in 34 of 34 runs at 2, 3 and 4 lanes, workload and backpressure left out at 4 lanes; a one-step solve slip differs in 25 runs while the testbench passes them all; 25 s (run record schedule-01)"
 views-02,hand-off views,,,,,,,"views of the route-08 layout with sign-off's corner parasitics (nominal capacitance times 1.12 slow, 0.88 fast), clk and apb_clk USE CLOCK; view check of every clocked port in both modes at both corners passes, largest 6.5 ps pessimistic and 2.9 ps optimistic (run record views-02); rebuilt 5 of 5"
 spares-01,sign-off (lock design gatesim logic layout decks timing),0.032,0.000,0.069,0,0,1585858,"73 spare clusters of ten cells fixed after global placement where fitter, linker and merge logic dominates a tile with a fifth of it open (run record spares-01); flow setup 0.154 ns after repair on extracted wires; 25 checks pass, none on the spares; views and runs/signoff.csv not redone"
+route-09-f1,global route,0.111,0.000,0.100,0,,1498244,"frozen RTL 1ada040 on the 397 x 4,690 outline with 70 spare clusters; sweep_count_q to lane base_1 with its launch clock 0.3 ns late (run record route-09)"
+route-09,routed (GDS),0.120,0.000,0.060,0,0,1495790,"route-09-f1 with two buffers ahead of the lanes' base_1 clock pins on each leaf net: +0.251 ns at global route, no overflow, 0 DRC, 0 antenna; worst routed path in u_merge1 (run record route-09)"
