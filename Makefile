@@ -318,7 +318,7 @@ early: $(FLOW)/4_detail_place.odb
 	signoff run signoff/icicle_gss.toml --early $(FLOW)/4_detail_place.def
 
 # The integration notes' table of spare clusters, from the spares stage's reports
-SPARE_RUN ?= spares-01
+SPARE_RUN ?= route-09
 .PHONY: spare-table
 spare-table: $(FLOW)/2_spares.odb flow/spare_table.py
 	python3 -B flow/spare_table.py --clusters $(FLOW)/reports/spares.tsv --tiles $(FLOW)/reports/spare_tiles.tsv \

@@ -1,12 +1,12 @@
 Icicle-GSS integration notes
 ============================
 
-Icicle-GSS is a hard block of 2,323.20 x 1,553.58 um on IHP SG13G2. It uses
+Icicle-GSS is a hard block of 2,266.56 x 1,515.78 um on IHP SG13G2. It uses
 Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The chip places it
 with its samples arriving on the west edge, its merged intensities and
 event records leaving on the east edge, and the APB and scan pins on the
 north edge. These notes give what the chip must bring and what it may
-assume. The layout is that of run route-08. Its measured figures stand in
+assume. The layout is that of run route-09. Its measured figures stand in
 the tables of section "Figures" at the end, which name the sign-off run
 they come from.
 
@@ -69,7 +69,7 @@ and on the unscaled SPEF given as the slow one.
 Outline and pins
 ----------------
 
-The die is 2,323.20 x 1,553.58 um (3,609,277 um2). Every signal pin is a
+The die is 2,266.56 x 1,515.78 um (3,435,606 um2). Every signal pin is a
 0.30 x 0.80 um rectangle on the die edge, its centre on a routing track.
 
 ======  ======  =======  ============================  ==============================================
@@ -189,12 +189,13 @@ held at 0.
 Scan
 ----
 
-Every flop is a scan flop (11,785 in all) on eight chains. Chains 0 to 6
-hold 1,671 flops each on ``core_clk``, and chain 7 holds 88 on ``apb_clk``.
+Every flop is a scan flop (11,717 in all) on eight chains. Chains 0 to 6
+hold 1,661 or 1,662 flops each on ``core_clk``, and chain 7 holds 88 on
+``apb_clk``.
 ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it. ``scan_en`` = 1
 shifts. ``scan_mode`` = 1 during test hands the resets to the ports. In
-shift both clocks run at 50 MHz (20 ns), so loading a pattern takes 1,671
-cycles, 33.4 us. The chip times shift with the ``scan_shift`` models, or
+shift both clocks run at 50 MHz (20 ns), so loading a pattern takes 1,662
+cycles, 33.24 us. The chip times shift with the ``scan_shift`` models, or
 with ``icicle_gss_scan_shift.sdc`` on the netlist and SPEF. The chains were
 shifted through in simulation on the routed netlist, but no test patterns
 were generated.
@@ -210,8 +211,8 @@ tied to 1, as the datasheet asks.
 Spare cells
 -----------
 
-The block holds 73 clusters of spare gates for metal-only ECOs, one in each
-tile of about 192 x 192 um where the fitter, linker and merge logic holds
+The block holds 70 clusters of spare gates for metal-only ECOs, one in each
+tile of about 205 x 188 um where the fitter, linker and merge logic holds
 most of the cell area (Icicle-GSS floorplan, section "Spare cells"). A
 cluster is one row of fixed cells, from west to east:
 
@@ -242,7 +243,7 @@ net. The ties give only a low level, so a NAND2 with one input held high is
 not available, and an inverter is taken from the inverters or from a NOR2
 with one input left tied. Note that a used spare no longer passes the plan
 check's spare rules (its output is connected), so an ECO layout lists the
-spares that it used. The clusters of run spares-01, with the share of each
+spares that it used. The clusters of run route-09, with the share of each
 tile's cell area that the fitter, linker and merge units held at global
 placement:
 

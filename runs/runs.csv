@@ -60,3 +60,4 @@ views-02,hand-off views,,,,,,,"views of the route-08 layout with sign-off's corn
 spares-01,sign-off (lock design gatesim logic layout decks timing),0.032,0.000,0.069,0,0,1585858,"73 spare clusters of ten cells fixed after global placement where fitter, linker and merge logic dominates a tile with a fifth of it open (run record spares-01); flow setup 0.154 ns after repair on extracted wires; 25 checks pass, none on the spares; views and runs/signoff.csv not redone"
 route-09-f1,global route,0.111,0.000,0.100,0,,1498244,"frozen RTL 1ada040 on the 397 x 4,690 outline with 70 spare clusters; sweep_count_q to lane base_1 with its launch clock 0.3 ns late (run record route-09)"
 route-09,routed (GDS),0.120,0.000,0.060,0,0,1495790,"route-09-f1 with two buffers ahead of the lanes' base_1 clock pins on each leaf net: +0.251 ns at global route, no overflow, 0 DRC, 0 antenna; worst routed path in u_merge1 (run record route-09)"
+full-07,sign-off,0.146,0.000,0.050,0,0,1495790,"whole sign-off on the route-09 layout with its views: 30 checks pass, record fails because the recorded figures are release 1.0's (cell area, core, die, power 73.8 mW, synthesized cells, wire length); IR 0.24%, coverage 99.1% lines and 98.0% branches, mutants 28 of 30 and 19 of 20"
