@@ -391,8 +391,7 @@ Metal4, and neither crosses an SRAM, so every wire between the two fitter
 bands passes the back-to-back pair ``u_window1`` and ``u_window2`` in one of
 the channels beside it. Most of these wires have their pins in the east half
 of the bands, so they take the east channel, about 360 of them at the middle
-of the pair in run route-01. In route-09, 279 wires on Metal2 and Metal4 cross
-the middle of the pair in that channel. That channel is 130 um wide and holds
+of the pair in run route-01. That channel is 130 um wide and holds
 no cells beside the pair, which gives it about 420 tracks on Metal2 and Metal4
 together. Cells in a 40 um strip along the column's west edge are kept to 40%
 density, and six rows separate the merge band from ``u_window3``, so that

@@ -61,3 +61,6 @@ spares-01,sign-off (lock design gatesim logic layout decks timing),0.032,0.000,0
 route-09-f1,global route,0.111,0.000,0.100,0,,1498244,"frozen RTL 1ada040 on the 397 x 4,690 outline with 70 spare clusters; sweep_count_q to lane base_1 with its launch clock 0.3 ns late (run record route-09)"
 route-09,routed (GDS),0.120,0.000,0.060,0,0,1495790,"route-09-f1 with two buffers ahead of the lanes' base_1 clock pins on each leaf net: +0.251 ns at global route, no overflow, 0 DRC, 0 antenna; worst routed path in u_merge1 (run record route-09)"
 full-07,sign-off,0.146,0.000,0.050,0,0,1495790,"whole sign-off on the route-09 layout with its views: 30 checks pass, record fails because the recorded figures are release 1.0's (cell area, core, die, power 73.8 mW, synthesized cells, wire length); IR 0.24%, coverage 99.1% lines and 98.0% branches, mutants 28 of 30 and 19 of 20"
+clean-04,sign-off,0.146,0.000,0.050,0,0,1495790,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of commit 8ddd2c3 (release 1.1) with an empty HOME: the route-09 layout again, SIGNOFF PASS, 30 checks pass, 22 figures recorded, every own check passing, views checked in both modes; 30 minutes"
+ci-1.1,continuous integration,,,,,,,".ci/run on a clean checkout of commit 8ddd2c3 with an empty HOME: 19 of 19 steps pass in 29.6 minutes, beside run clean-04"
+release-1.1,sign-off (release),0.146,0.000,0.050,0,0,1495790,"signoff run --release on the checkout of clean-04: SIGNOFF PASS, 31 checks pass, record 24 of 24, nothing open (run record release-1.1)"

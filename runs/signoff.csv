@@ -6,18 +6,18 @@ icicle_gss,bench_fit_cycles_max,450
 icicle_gss,bench_fit_lanes,2
 icicle_gss,bench_merge_latency_cycles,7
 icicle_gss,bench_merged_dropped,0
-icicle_gss,cell_area_um2,1.58293e+06
+icicle_gss,cell_area_um2,1.49579e+06
 icicle_gss,clipped_interval_at_3_lanes,375.333
-icicle_gss,core_area_um2,3.55052e+06
-icicle_gss,die_area_um2,3.60928e+06
+icicle_gss,core_area_um2,3.37829e+06
+icicle_gss,die_area_um2,3.43561e+06
 icicle_gss,excepted_endpoints,2988
 icicle_gss,exceptions,28
 icicle_gss,fit_cycles_at_3_lanes,300
-icicle_gss,hold_slack_ns,0.051445
+icicle_gss,hold_slack_ns,0.049736
 icicle_gss,max_delays_ns,27.142
 icicle_gss,period_ns,7.142
-icicle_gss,power_mw,90.7417
-icicle_gss,setup_slack_ns,0.263903
-icicle_gss,synth_cells,86438
-icicle_gss,timed_endpoints,60121
-icicle_gss,wire_length_um,6.21225e+06
+icicle_gss,power_mw,73.8009
+icicle_gss,setup_slack_ns,0.146018
+icicle_gss,synth_cells,76499
+icicle_gss,timed_endpoints,59885
+icicle_gss,wire_length_um,5.43909e+06
