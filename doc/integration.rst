@@ -102,7 +102,7 @@ Supplies
 
 VDD and VSS are TopMetal1 straps running north to south over the full
 height, 4.0 um wide, in VDD and VSS pairs 4 um apart every 80 um, 28 straps
-of each (VDD at x = 78.64 + 80 k um, VSS 8 um east of it). The SRAMs' array
+of each (VDD centred at x = 24 + 80 k um, VSS 8 um east of it). The SRAMs' array
 supply ``VDDARRAY!`` is joined to VDD inside the block. The chip brings its
 TopMetal2 grid across the block and drops vias onto these straps, where it
 crosses them.
