@@ -421,6 +421,13 @@ Chain  Clock     Length  Measured  Bits compared
 7      apb_clk   88      88        305
 =====  ========  ======  ========  =============
 
+On the layout of release 1.1 (run clean-04: RTL frozen at commit 1ada040,
+layout of route-09 with its spare clusters) the same checks passed on the
+synthesized, placed and routed netlists, with the same cycle and word
+counts. Its chains hold the 11,717 scan flops, none inverted: chains 0, 1,
+2, 4 and 5 measured 1,661 flops (3,451 bits compared), chains 3 and 6 1,662
+(3,453 bits), and chain 7 88 (305 bits), with no mismatch and no unknown.
+
 Faulty inputs
 ~~~~~~~~~~~~~
 

@@ -79,6 +79,11 @@ core_clk insertion, slow / fast  1.78 to 2.49 ns / 0.80 to 1.18 ns (layout
 DRC, LVS, antenna                0 violations, clean, 0 violations
 ===============================  ==============================================
 
+The integration notes of the release commit still gave release 1.0's
+strap positions and the figure tables of run full-06. The two commits that
+follow the release (b8286c6 and 56b2bf3) replace them with route-09's
+positions and clean-04's figures. They change documents and records only.
+
 What the release did not check, as its notes say: the kit's extra DRC rules
 and metal density, the SRAMs' insides (black boxes in DRC and LVS), glitch
 power, IR drop with real feed points, and a trial ECO on the spare cells.
