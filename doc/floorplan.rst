@@ -355,6 +355,25 @@ corner, 0.303 ns of skew between registers that a path joins, at most
 0.092 ns between a port register and the mean, and a clock-pin slew of
 66.5 ps at the typical corner.
 
+On the routed layout of route-09, the layout of release 1.1, the same
+figures read as follows (run clean-04):
+
+=========  ======  ======================  =============  ======================
+Clock      Sinks   Insertion, slow         Spread, slow   Insertion, fast
+=========  ======  ======================  =============  ======================
+core_clk   11,635  1.78 to 2.49 ns         0.71 ns        0.80 to 1.18 ns
+apb_clk    88      0.66 to 0.76 ns         0.10 ns        0.29 to 0.34 ns
+=========  ======  ======================  =============  ======================
+
+The core_clk sinks are 11,629 registers and the six SRAMs. The latest are
+the lanes' ``base_1`` registers, whose clock the tree stage delays on
+purpose by two buffers on each of their 15 leaf nets, about 0.3 ns, because
+the fitter's sweep counter that feeds them sits on the free tree and the
+lanes behind the fitter's clock gate (run record route-09). Sign-off of
+clean-04 gave a mean core_clk arrival of 2.136 ns at the slow corner, 0.49
+ns of skew between registers that a path joins, with the delayed ``base_1``
+clocks in it, and at most 0.130 ns between a port register and the mean.
+
 Once the trees stand, the stage sets ``clock_tree_built`` and reads the
 functional constraints again, so the port budgets count from the mean clock
 arrival at the registers, as sign-off counts them.
