@@ -64,3 +64,4 @@ full-07,sign-off,0.146,0.000,0.050,0,0,1495790,"whole sign-off on the route-09 l
 clean-04,sign-off,0.146,0.000,0.050,0,0,1495790,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of commit 8ddd2c3 (release 1.1) with an empty HOME: the route-09 layout again, SIGNOFF PASS, 30 checks pass, 22 figures recorded, every own check passing, views checked in both modes; 30 minutes"
 ci-1.1,continuous integration,,,,,,,".ci/run on a clean checkout of commit 8ddd2c3 with an empty HOME: 19 of 19 steps pass in 29.6 minutes, beside run clean-04"
 release-1.1,sign-off (release),0.146,0.000,0.050,0,0,1495790,"signoff run --release on the checkout of clean-04: SIGNOFF PASS, 31 checks pass, record 24 of 24, nothing open (run record release-1.1)"
+rebuild-1.0,sign-off (release),0.264,0.000,0.051,0,0,1582926,"make signoff SIGNOFF_FLAGS=--release on a clean checkout of commit cfe8ca1 (release 1.0) with an empty HOME, after release 1.1: SIGNOFF PASS, 31 checks pass, nothing open, every own check passing; release 1.0 stays buildable"
