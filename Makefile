@@ -373,3 +373,6 @@ ci:
 	tests/ci.sh
 
 include tests/own/own.mk
+
+# Revision A1, the metal-only ECO on this layout
+include eco/a1/a1.mk

@@ -1,0 +1,33 @@
+# Revision A1: two read-only register fields added on the metal layers of
+# release 1.1's layout (revision A0), with its spare cells
+
+A1 := build/a1
+A1_TREE := $(A1)/tree
+A1_PATCHES := $(sort $(wildcard eco/a1/*.patch))
+
+# The patched copy: every committed file but the views and run records, with
+# the RTL, model and testbench patches applied and the cases written again by
+# the patched model. Files are copied by content, so that the copy's own
+# stamps decide what its build redoes.
+.PHONY: a1-tree a1-design a1-synth a1-bench
+a1-tree:
+	rm -rf $(A1)/tree.new
+	mkdir -p $(A1)/tree.new
+	git ls-files -z -- . ':!views' ':!runs' ':!eco' | xargs -0 cp --parents -t $(A1)/tree.new
+	for patch in $(A1_PATCHES); do patch -s --batch -p1 -d $(A1)/tree.new < $$patch || exit 1; done
+	rm -rf $(A1)/tree.new/tests/cases/*/
+	cd $(A1)/tree.new && python3 -B model/gen_cases.py > /dev/null
+	mkdir -p $(A1_TREE)
+	rsync -rc --delete --exclude /build $(A1)/tree.new/ $(A1_TREE)/
+	rm -rf $(A1)/tree.new
+
+# Sign-off's description of the patched design, with paths from the project's root
+a1-design: a1-tree
+	python3 -B eco/a1/design.py --tree $(A1_TREE) --out $(A1)/design.json
+
+# The reference netlist: the patched RTL through the frozen synthesis script
+a1-synth: a1-tree
+	$(MAKE) -C $(A1_TREE) synth
+
+a1-bench: a1-design
+	signoff run signoff/icicle_gss_a1.toml --only lock,design,bench --out build/signoff/a1-bench

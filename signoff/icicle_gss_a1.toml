@@ -1,0 +1,49 @@
+include = ["signoff/icicle_gss.limits.toml", "signoff/icicle_gss.common.toml"]
+
+# Revision A1: the patched design, its reference synthesis and the layout
+# that the metal-only ECO builds from revision A0's routed layout
+design = "build/a1/design.json"
+
+[files]
+synth = "build/a1/tree/build/flow/synth/icicle_gss.v"
+def = "build/a1/eco/8_final.def"
+gds = "build/a1/eco/8_final.gds"
+
+# Revision A0's final layout, as make builds it, is the start. Only the
+# spare cells' connections and the wires of the ECO's nets may change.
+[frozen]
+start = "build/flow/8_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "a metal-only revision: every cell, the clock trees, pins and outline stay as revision A0 has them, and the ECO routes no wire above the layers it names"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The nets of the ECO table, eco/a1/changes.tsv
+[[goal]]
+figure = "nets_rerouted"
+min = 0
+max = 0
+
+# Hand-off views of revision A1
+[[rebuilt]]
+committed = "views/a1/icicle_gss.lef"
+built = "build/a1/views/icicle_gss.lef"
+
+[[rebuilt]]
+committed = "views/a1/*.lib"
+built = "build/a1/views/*.lib"
