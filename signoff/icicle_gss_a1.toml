@@ -2,12 +2,17 @@ include = ["signoff/icicle_gss.limits.toml", "signoff/icicle_gss.common.toml"]
 
 # Revision A1: the patched design, its reference synthesis and the layout
 # that the metal-only ECO builds from revision A0's routed layout
-design = "build/a1/design.json"
+design = "$a1/design.json"
+
+# The folder of revision A1. The bench also runs once, with -D a1=FOLDER, on
+# a copy without the RTL patch, where it must fail.
+[vars]
+a1 = "build/a1"
 
 [files]
-synth = "build/a1/tree/build/flow/synth/icicle_gss.v"
-def = "build/a1/eco/8_final.def"
-gds = "build/a1/eco/8_final.gds"
+synth = "$a1/tree/build/flow/synth/icicle_gss.v"
+def = "$a1/eco/8_final.def"
+gds = "$a1/eco/8_final.gds"
 
 # Revision A0's final layout, as make builds it, is the start. Only the
 # spare cells' connections and the wires of the ECO's nets may change.

@@ -1,9 +1,9 @@
 # Revision A1: two read-only register fields added on the metal layers of
 # release 1.1's layout (revision A0), with its spare cells
 
-A1 := build/a1
-A1_TREE := $(A1)/tree
-A1_PATCHES := $(sort $(wildcard eco/a1/*.patch))
+A1 ?= build/a1
+A1_TREE = $(A1)/tree
+A1_PATCHES ?= $(sort $(wildcard eco/a1/*.patch))
 
 # The patched copy: every committed file but the views and run records, with
 # the RTL, model and testbench patches applied and the cases written again by
@@ -31,3 +31,12 @@ a1-synth: a1-tree
 
 a1-bench: a1-design
 	signoff run signoff/icicle_gss_a1.toml --only lock,design,bench --out build/signoff/a1-bench
+
+# The patched bench and model on revision A0's RTL, where the bench must fail
+A1_BAD := build/a1-on-a0
+.PHONY: a1-bench-bad
+a1-bench-bad:
+	$(MAKE) a1-design A1=$(A1_BAD) A1_PATCHES="$(filter-out eco/a1/rtl.patch,$(A1_PATCHES))"
+	if signoff run signoff/icicle_gss_a1.toml -D a1=$(A1_BAD) --only design,bench --out build/signoff/a1-bench-bad \
+	  > $(A1_BAD)/bench.log 2>&1; then echo "a1-bench-bad: the A1 bench passed on revision A0's RTL"; false; \
+	else grep "SIGNOFF FAIL" $(A1_BAD)/bench.log && echo "a1-bench-bad: the A1 bench failed on revision A0's RTL, as it must"; fi
