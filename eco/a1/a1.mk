@@ -13,7 +13,7 @@ A1_PATCHES ?= $(sort $(wildcard eco/a1/*.patch))
 a1-tree:
 	rm -rf $(A1)/tree.new
 	mkdir -p $(A1)/tree.new
-	git ls-files -z -- . ':!views' ':!runs' ':!eco' | xargs -0 cp --parents -t $(A1)/tree.new
+	git ls-files -z -- . ':!views' ':!runs' | xargs -0 cp --parents -t $(A1)/tree.new
 	for patch in $(A1_PATCHES); do patch -s --batch -p1 -d $(A1)/tree.new < $$patch || exit 1; done
 	rm -rf $(A1)/tree.new/tests/cases/*/
 	cd $(A1)/tree.new && python3 -B model/gen_cases.py > /dev/null
