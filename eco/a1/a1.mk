@@ -40,3 +40,47 @@ a1-bench-bad:
 	if signoff run signoff/icicle_gss_a1.toml -D a1=$(A1_BAD) --only design,bench --out build/signoff/a1-bench-bad \
 	  > $(A1_BAD)/bench.log 2>&1; then echo "a1-bench-bad: the A1 bench passed on revision A0's RTL"; false; \
 	else grep "SIGNOFF FAIL" $(A1_BAD)/bench.log && echo "a1-bench-bad: the A1 bench failed on revision A0's RTL, as it must"; fi
+
+# The ECO on a copy of revision A0's final DEF, in a folder of its own, so
+# that A0's files stay as make built them. The first session makes the
+# table's connections and holds every other net as special wiring, the second
+# routes the touched nets up to Metal3, and the layers above stay A0's.
+A1_ECO = $(A1)/eco
+A1_TOP_LAYER := Metal3
+A1_ITERATIONS := 64
+STAMP_a1_prepare := eco/a1/changes.tsv eco/a1/route.py $(FLOW)/8_final.def
+STAMP_a1_route := eco/a1/route.tcl flow/kit.tcl tools/backend.mk
+STAMP_a1_splice := eco/a1/splice.py
+
+.PHONY: a1-route a1-layout
+a1-route: $(A1_ECO)/scratch/routed.def
+a1-layout: $(A1_ECO)/8_final.def $(A1_ECO)/8_final.v $(A1_ECO)/8_final.gds
+
+$(A1_ECO)/scratch/prepared.def: $(FLOW)/8_final.def $(STAMPS)/a1_prepare.sha
+	mkdir -p $(A1_ECO)/scratch
+	ECO_DEF=$(FLOW)/8_final.def ECO_TABLE=eco/a1/changes.tsv ECO_OUT=$(A1_ECO)/scratch ECO_THREADS=$(THREADS) \
+	  openroad -python -no_splash -exit eco/a1/route.py > $(A1_ECO)/scratch/prepare.log 2>&1 \
+	  || (tail -20 $(A1_ECO)/scratch/prepare.log; rm -f $@; false)
+	@grep -q "eco route: prepared" $(A1_ECO)/scratch/prepare.log || (echo "ECO preparation did not finish"; rm -f $@; false)
+
+# The router's last check also counts the held nets' own shapes, which stand
+# apart as special wires, so only violations that name an ECO net stop here.
+$(A1_ECO)/scratch/routed.def: $(A1_ECO)/scratch/prepared.def $(STAMPS)/a1_route.sha
+	FLOW_DIR=$(A1_ECO)/scratch ECO_OUT=$(A1_ECO)/scratch ECO_TOP_LAYER=$(A1_TOP_LAYER) ECO_ITERATIONS=$(A1_ITERATIONS) \
+	  $(call backend_layout,eco/a1/route.tcl,$(A1_ECO)/scratch/route.log)
+	python3 -B eco/a1/route_violations.py --report $(A1_ECO)/scratch/route_drc.rpt \
+	  --nets $(A1_ECO)/scratch/nets.txt --antenna $(A1_ECO)/scratch/antenna.rpt || (rm -f $@; false)
+
+$(A1_ECO)/8_final.def: $(A1_ECO)/scratch/routed.def $(STAMPS)/a1_splice.sha
+	python3 -B eco/a1/splice.py --base $(FLOW)/8_final.def --routed $(A1_ECO)/scratch/routed.def \
+	  --nets $(A1_ECO)/scratch/nets.txt --out $@
+
+$(A1_ECO)/8_final.v: $(A1_ECO)/8_final.def eco/a1/netlist.tcl
+	ECO_DEF=$< ECO_NETLIST=$@ openroad -no_splash -exit eco/a1/netlist.tcl > $(A1_ECO)/netlist.log 2>&1 \
+	  || (tail -20 $(A1_ECO)/netlist.log; rm -f $@; false)
+
+$(A1_ECO)/8_final.gds: $(A1_ECO)/8_final.def $(STAMPS)/gds.sha
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(A1_ECO)/gds.log 2>&1 || (tail -20 $(A1_ECO)/gds.log; rm -f $@; false)
+	@if grep -q "Invalid via\|Macro not found" $(A1_ECO)/gds.log; then \
+	  grep -m 5 "Invalid via\|Macro not found" $(A1_ECO)/gds.log; rm -f $@; false; fi

@@ -48,7 +48,7 @@ def read_table(path):
 
 
 environment = {name: os.environ.get(name) for name in
-               ("ECO_DEF", "ECO_TABLE", "ECO_OUT", "ECO_THREADS", "ECO_TOP_LAYER", "PDK_ROOT", "FLOW_HOME")}
+               ("ECO_DEF", "ECO_TABLE", "ECO_OUT", "ECO_THREADS", "PDK_ROOT", "FLOW_HOME")}
 for name, value in environment.items():
     if not value:
         fail(f"{name} is not set")
@@ -227,16 +227,6 @@ with open(os.path.join(out, "nets.txt"), "w") as handle:
 print(f"eco route: {len(touched)} nets to route ({len(created)} new), {len(removed)} tie nets removed, "
       f"{held} nets held with {held_shapes} shapes")
 
-# Route the touched nets only, below the layers that stay as they are
-def run(command):
-    # A command that fails stops the session
-    status = design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ puts \"eco route: $message\"; exit 1 }}")
-
-
-top = environment["ECO_TOP_LAYER"]
-run(f"set_routing_layers -signal Metal2-{top}")
-run(f"global_route -guide_file {out}/route.guide -congestion_report_file {out}/congestion.rpt")
-run(f"detailed_route -output_drc {out}/route_drc.rpt -verbose 1")
-run(f"check_antennas -report_file {out}/antenna.rpt")
-run(f"write_def {out}/routed.def")
-print("eco route: done")
+# The routing session reads this DEF
+design.evalTclString(f"write_def {out}/prepared.def")
+print("eco route: prepared")
