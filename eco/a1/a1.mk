@@ -69,7 +69,7 @@ $(A1_ECO)/scratch/routed.def: $(A1_ECO)/scratch/prepared.def $(STAMPS)/a1_route.
 	FLOW_DIR=$(A1_ECO)/scratch ECO_OUT=$(A1_ECO)/scratch ECO_TOP_LAYER=$(A1_TOP_LAYER) ECO_ITERATIONS=$(A1_ITERATIONS) \
 	  $(call backend_layout,eco/a1/route.tcl,$(A1_ECO)/scratch/route.log)
 	python3 -B eco/a1/route_violations.py --report $(A1_ECO)/scratch/route_drc.rpt \
-	  --nets $(A1_ECO)/scratch/nets.txt --antenna $(A1_ECO)/scratch/antenna.rpt || (rm -f $@; false)
+	  --nets $(A1_ECO)/scratch/nets.txt --antenna $(A1_ECO)/scratch/antenna.txt || (rm -f $@; false)
 
 $(A1_ECO)/8_final.def: $(A1_ECO)/scratch/routed.def $(STAMPS)/a1_splice.sha
 	python3 -B eco/a1/splice.py --base $(FLOW)/8_final.def --routed $(A1_ECO)/scratch/routed.def \
