@@ -54,7 +54,7 @@ STAMP_a1_splice := eco/a1/splice.py
 
 .PHONY: a1-route a1-layout
 a1-route: $(A1_ECO)/scratch/routed.def
-a1-layout: $(A1_ECO)/8_final.def $(A1_ECO)/8_final.v $(A1_ECO)/8_final.gds
+a1-layout: $(A1_ECO)/8_final.def $(A1_ECO)/8_final.odb $(A1_ECO)/8_final.v $(A1_ECO)/8_final.gds
 
 $(A1_ECO)/scratch/prepared.def: $(FLOW)/8_final.def $(STAMPS)/a1_prepare.sha
 	mkdir -p $(A1_ECO)/scratch
@@ -75,12 +75,31 @@ $(A1_ECO)/8_final.def: $(A1_ECO)/scratch/routed.def $(STAMPS)/a1_splice.sha
 	python3 -B eco/a1/splice.py --base $(FLOW)/8_final.def --routed $(A1_ECO)/scratch/routed.def \
 	  --nets $(A1_ECO)/scratch/nets.txt --out $@
 
-$(A1_ECO)/8_final.v: $(A1_ECO)/8_final.def eco/a1/netlist.tcl
-	ECO_DEF=$< ECO_NETLIST=$@ openroad -no_splash -exit eco/a1/netlist.tcl > $(A1_ECO)/netlist.log 2>&1 \
-	  || (tail -20 $(A1_ECO)/netlist.log; rm -f $@; false)
+$(A1_ECO)/8_final.odb $(A1_ECO)/8_final.v &: $(A1_ECO)/8_final.def eco/a1/database.tcl flow/kit.tcl
+	FLOW_DIR=$(A1_ECO) ECO_DEF=$< $(call layout,eco/a1/database.tcl,$(A1_ECO)/database.log)
 
 $(A1_ECO)/8_final.gds: $(A1_ECO)/8_final.def $(STAMPS)/gds.sha
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ \
 		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(A1_ECO)/gds.log 2>&1 || (tail -20 $(A1_ECO)/gds.log; rm -f $@; false)
 	@if grep -q "Invalid via\|Macro not found" $(A1_ECO)/gds.log; then \
 	  grep -m 5 "Invalid via\|Macro not found" $(A1_ECO)/gds.log; rm -f $@; false; fi
+
+# Hand-off views of revision A1, written by the same rules as A0's from A1's
+# database, and checked in both modes at both corners. The sub-make takes
+# A1's final DEF and GDS as they are, since its rules would build them from
+# the flow's stages.
+A1_VIEWS = $(A1)/views
+A1_VIEW_MAKE = $(MAKE) FLOW=$(A1_ECO) VIEWS=$(A1_VIEWS) -o $(A1_ECO)/8_final.def -o $(A1_ECO)/8_final.gds
+
+.PHONY: a1-views a1-check-views a1-own
+a1-views: a1-layout
+	$(A1_VIEW_MAKE) views
+	python3 -B eco/a1/lef_pins.py views/icicle_gss.lef $(A1_VIEWS)/icicle_gss.lef
+
+a1-check-views: a1-views
+	$(A1_VIEW_MAKE) check-views
+
+# Scan shift, four-state reset and merge latency on A1's netlist, with A0's
+# chains, which the ECO leaves as they are
+a1-own: a1-layout
+	$(MAKE) own-final OWN=$(A1)/own OWN_NETLIST_final=$(A1_ECO)/8_final.v OWN_CHAIN_TABLE=$(FLOW)/reports/chains.tsv

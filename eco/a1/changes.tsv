@@ -19,10 +19,7 @@ spare_x2_y3_mux2_0	spare_x2_y3	OR of the last two groups (selects itself)	S=eco_
 spare_x3_y2_mux2_0	spare_x3_y2	drops_seen: OR of all sixteen DROP_COUNT bits	S=eco_drop_or_01 A1=eco_drop_or_01 A0=eco_drop_or_23 X=eco_drops_seen
 spare_x3_y2_nand2_0	spare_x3_y2	STATUS read with drops_seen, inverted	A=u_regs._0240_ B=eco_drops_seen Y=eco_status_drops_n
 spare_x1_y3_mux2_0	spare_x1_y3	bit 4 read value, inverted, with drops_seen joined (A0 stays tied low)	S=eco_status_drops_n A1=net9325 X=eco_rdata4_n
-spare_x1_y3_inv_1	spare_x1_y3	bit 8 decode factor, inverted	A=net7354 Y=eco_rdata8_decode_n
-spare_x1_y3_nand2_0	spare_x1_y3	bit 8 decode factor, or CAPABILITY	A=eco_rdata8_decode_n B=_4424_ Y=eco_rdata8_decode
-spare_x1_y3_nand2_1	spare_x1_y3	bit 8 read terms, unless CAPABILITY, inverted	A=u_regs._1591_ B=_4424_ Y=eco_rdata8_terms
-spare_x1_y3_inv_0	spare_x1_y3	bit 8 read terms, inverted, zero for CAPABILITY	A=eco_rdata8_terms Y=eco_rdata8_terms_n
+spare_x1_y3_nand2_1	spare_x1_y3	read value 8, with CAPABILITY joined	A=u_regs._1591_ B=_4424_ Y=eco_rdata8_terms
+spare_x1_y3_inv_0	spare_x1_y3	read value 8 with CAPABILITY joined, inverted	A=eco_rdata8_terms Y=eco_rdata8_terms_n
 u_regs._3226_	-	ack_rdata[4] load: read value 4, inverted, ahead of the write gate (was net9325)	A1=eco_rdata4_n
-u_regs._2480_	-	ack_rdata[8] load: decode factor of read value 8, ahead of the write gate (was net7354)	A=eco_rdata8_decode
-u_regs._3213_	-	ack_rdata[8] load: read terms of read value 8, inverted (was u_regs._1591_)	A2=eco_rdata8_terms_n
+u_regs._3213_	-	ack_rdata[8] load: read value 8, inverted, ahead of the write gate (was u_regs._1591_)	A2=eco_rdata8_terms_n
