@@ -1,15 +1,26 @@
 # The placed design against its floorplan and scan targets
 source flow/kit.tcl
 
+# The placed database, or a DEF over the kit's LEFs
+# A DEF holds no dont_touch flag and no routing layer setting, so the rules
+# on those are reported as not checked or checked on the wires instead.
 set design $flow_dir/4_detail_place.odb
 if {[info exists ::env(CHECK_DB)]} { set design $::env(CHECK_DB) }
-read_db $design
+set from_def [info exists ::env(CHECK_DEF)]
+if {$from_def} {
+    set design $::env(CHECK_DEF)
+    read_def $design
+} else {
+    read_db $design
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
+set unchecked {}
 
 proc um {value} { expr {$value / double($::dbu)} }
 proc fail {text} { lappend ::failures $text }
+proc unchecked {text} { lappend ::unchecked $text }
 
 # Outline and utilization
 set core [$block getCoreArea]
@@ -17,9 +28,11 @@ set aspect [expr {[$core dx] / double([$core dy])}]
 if {abs($aspect - 1.5) > 0.01} {
     fail "outline: core is [format %.3f $aspect] times as wide as high, not 1.5"
 }
+# Filler cells of a routed layout are left out
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
@@ -125,8 +138,37 @@ check_edge north Metal2 [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrit
     [bus apb_prdata 32] apb_pready apb_pslverr scan_en scan_mode [bus scan_in 8] [bus scan_out 8]]
 
 # Layers: signals up to Metal5, the grid on Metal1 to TopMetal1, nothing on TopMetal2
+# A DEF has no routing layer setting, so there the signal wires themselves
+# must stay on Metal5 and below.
 set top_layer [$block getMaxRoutingLayer]
-if {$top_layer == 0} {
+if {$from_def} {
+    set wire_top 0
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION || $opcode == $odb::dbWireDecoder_SHORT} {
+                set layer [$decoder getLayer]
+            } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+                set layer [[$decoder getTechVia] getTopLayer]
+            } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+                set layer [[$decoder getVia] getTopLayer]
+            } else {
+                continue
+            }
+            if {[$layer getRoutingLevel] > $wire_top} {
+                set wire_top [$layer getRoutingLevel]
+                set wire_top_net [$net getName]
+            }
+        }
+    }
+    if {$wire_top == 0} {
+        unchecked "layers: the DEF holds neither a routing layer setting nor signal wires"
+    } elseif {$wire_top > [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]} {
+        fail "layers: $wire_top_net has wires on [[[ord::get_db_tech] findRoutingLayer $wire_top] getName], above Metal5"
+    }
+} elseif {$top_layer == 0} {
     fail "layers: the design holds no routing layer setting"
 } elseif {[[[ord::get_db_tech] findRoutingLayer $top_layer] getName] ne "Metal5"} {
     fail "layers: signals may route up to [[[ord::get_db_tech] findRoutingLayer $top_layer] getName], not Metal5"
@@ -152,14 +194,15 @@ foreach net {VDD VSS} {
 }
 
 # Scan chains: scan_in to scan_out through SCD and Q, seven on clk and one on apb_clk
-# Repair may have put buffers or inverter pairs between a Q and the next SCD,
-# so the trace goes through them and keeps count of the inversions.
+# Repair may have put buffers, inverter pairs or hold delay cells between a Q
+# and the next SCD, so the trace goes through them and keeps count of the
+# inversions.
 proc buffered {net {inverted 0} {depth 0}} {
     set nets [list [list $net $inverted]]
     if {$depth > 20} { return $nets }
     foreach iterm [$net getITerms] {
         set cell [[[$iterm getInst] getMaster] getName]
-        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $cell -> kind]} continue
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} $cell -> kind]} continue
         set output [[[$iterm getInst] getFirstOutput] getNet]
         lappend nets {*}[buffered $output [expr {$inverted ^ ($kind eq "inv")}] [expr {$depth + 1}]]
     }
@@ -253,6 +296,112 @@ if {[dict size $tile_boxes] != $columns * $rows} {
     }
 }
 
+# ECO table of a metal-only revision: the spare cells used and the pins moved
+# Nets are named as in the netlist, where the database escapes bus brackets.
+proc plain {name} { string map {\\[ [ \\] ]} $name }
+set eco {}
+set eco_table ""
+if {[info exists ::env(CHECK_ECO_TABLE)]} {
+    set eco_table $::env(CHECK_ECO_TABLE)
+    if {[catch {open $eco_table} file]} {
+        fail "eco: no ECO table ($eco_table)"
+    } else {
+        set header {}
+        foreach line [split [read $file] \n] {
+            if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+            set fields [split $line \t]
+            if {![llength $header]} {
+                set header $fields
+                foreach column {instance cluster pins} {
+                    if {$column ni $header} { fail "eco: the ECO table has no $column column" }
+                }
+                continue
+            }
+            if {[llength $fields] != [llength $header]} {
+                fail "eco: unread line in the ECO table: $line"
+                continue
+            }
+            set row {}
+            foreach column $header field $fields { dict set row $column $field }
+            set instance [dict get $row instance]
+            set pins {}
+            foreach item [regexp -all -inline {\S+} [dict get $row pins]] {
+                if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $item -> pin net] || [dict exists $pins $pin]} {
+                    fail "eco: unread pin entry $item of $instance in the ECO table"
+                    continue
+                }
+                dict set pins $pin $net
+            }
+            if {[dict exists $eco $instance]} { fail "eco: the ECO table lists $instance twice" }
+            dict set eco $instance [dict create cluster [dict get $row cluster] pins $pins]
+        }
+        close $file
+        if {![dict size $eco]} { fail "eco: the ECO table lists no change" }
+    }
+}
+
+# Tie nets of the base layout and the pins they tied
+# The base layout is the DEF that the ECO started from (revision A0's for
+# A1), read as text because the session holds one design. A tie net that is
+# gone from the design was removed by the ECO, and every pin that it tied
+# must be a listed pin.
+set base_ties {}
+if {$eco_table ne ""} {
+    set base_def $flow_dir/8_final.def
+    if {[info exists ::env(CHECK_ECO_BASE)]} { set base_def $::env(CHECK_ECO_BASE) }
+    if {[catch {open $base_def} file]} {
+        fail "eco: no base layout ($base_def)"
+    } else {
+        set in_nets 0
+        set open_entry 0
+        while {[gets $file line] >= 0} {
+            if {!$in_nets} {
+                set in_nets [regexp {^NETS\s} $line]
+                continue
+            }
+            if {[string match "END NETS*" $line]} break
+            if {[regexp {^\s*- (\S+)(.*)$} $line -> base_net text]} {
+                set open_entry 1
+            } elseif {$open_entry} {
+                append text " " $line
+            }
+            if {!$open_entry || ![regexp {^([^+;]*)[+;]} $text -> connections]} continue
+            set open_entry 0
+            if {![string match *_tielo_* $connections]} continue
+            set tie ""
+            set loads {}
+            foreach {- instance pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $connections] {
+                if {[regexp {^spare_x\d+_y\d+_tielo_\d+$} $instance] && $pin eq "L_LO"} {
+                    set tie $instance
+                } else {
+                    lappend loads $instance $pin
+                }
+            }
+            if {$tie ne ""} { dict set base_ties $tie [list $base_net $loads] }
+        }
+        close $file
+        if {![dict size $base_ties]} { fail "eco: the base layout $base_def holds no spare tie net" }
+    }
+}
+set removed {}
+dict for {tie entry} $base_ties {
+    lassign $entry base_net loads
+    if {[$block findNet $base_net] ne "NULL"} continue
+    lappend removed $base_net
+    set inst [$block findInst $tie]
+    if {$inst eq "NULL"} {
+        fail "spares: $tie is missing"
+        continue
+    }
+    set net [[$inst findITerm L_LO] getNet]
+    if {$net ne "NULL"} { fail "spares: $tie drives [plain [$net getName]], where its tie net $base_net is gone" }
+    foreach {instance pin} $loads {
+        if {![dict exists $eco [plain $instance] pins $pin]} {
+            fail "spares: $instance/$pin lost its tie net $base_net, but the ECO table does not list it"
+        }
+    }
+}
+
 set clusters {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -276,7 +425,7 @@ foreach inst [$block getInsts] {
     if {$master ne $wanted} {
         fail "spares: $name is a $master, which its name does not give"
     }
-    if {![$inst isDoNotTouch]} { fail "spares: $name is not dont_touch" }
+    if {!$from_def && ![$inst isDoNotTouch]} { fail "spares: $name is not dont_touch" }
     if {[dict exists $tile_boxes "$column $row"]} {
         lassign [dict get $tile_boxes "$column $row"] x0 y0 x1 y1
         set box [$inst getBBox]
@@ -290,10 +439,13 @@ foreach inst [$block getInsts] {
     }
 
     # Gate inputs tied low by a tie cell of their own cluster, outputs open
+    # The pins that the ECO table lists are checked with its other rows.
     if {$kind eq "tielo"} continue
+    set listed [expr {[dict exists $eco $name] ? [dict get $eco $name pins] : {}}]
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
+        if {[dict exists $listed $pin]} continue
         if {[$iterm isInputSignal]} {
             if {$net eq "NULL"} {
                 fail "spares: $name/$pin is floating"
@@ -314,8 +466,15 @@ dict for {cluster insts} $clusters {
     foreach inst $insts {
         if {![string match *_tielo_* [$inst getName]]} continue
         set net [[$inst findITerm L_LO] getNet]
-        if {$net eq "NULL"} continue
-        if {![$net isDoNotTouch]} { fail "spares: tie net [$net getName] is not dont_touch" }
+        if {$net eq "NULL"} {
+            if {$eco_table ne "" && ![dict exists $base_ties [$inst getName]]} {
+                fail "spares: [$inst getName] is open, and drove no tie net in the base layout"
+            } elseif {$eco_table ne "" && [lindex [dict get $base_ties [$inst getName]] 0] ni $removed} {
+                fail "spares: [$inst getName] is open, where its tie net [lindex [dict get $base_ties [$inst getName]] 0] remains"
+            }
+            continue
+        }
+        if {!$from_def && ![$net isDoNotTouch]} { fail "spares: tie net [$net getName] is not dont_touch" }
         set loads 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -327,8 +486,54 @@ dict for {cluster insts} $clusters {
         if {$loads > 8 || [llength [$net getBTerms]]} {
             fail "spares: tie net [$net getName] drives $loads pins and [llength [$net getBTerms]] ports"
         }
+        if {$eco_table ne "" && !$loads} {
+            fail "spares: tie net [$net getName] ties no pin, so the ECO must remove it"
+        }
     }
 }
+if {$from_def} {
+    unchecked "spares: dont_touch of the spare cells and tie nets, which a DEF does not hold"
+}
+
+# ECO rows: each listed pin on the listed net, and each such net with one driver
+set driven {}
+dict for {instance row} $eco {
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $instance]] }
+    if {$inst eq "NULL"} {
+        fail "eco: $instance is missing"
+        continue
+    }
+    set cluster [dict get $row cluster]
+    if {$cluster eq "-" && [string match spare* $instance]} {
+        fail "eco: $instance is a spare cell, where the table gives no cluster"
+    } elseif {$cluster ne "-" && ![string match ${cluster}_* $instance]} {
+        fail "eco: $instance is not a cell of $cluster"
+    }
+    dict for {pin wanted} [dict get $row pins] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            fail "eco: $instance has no pin $pin"
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            fail "eco: $instance/$pin is open, where the table lists $wanted"
+            continue
+        }
+        if {[plain [$net getName]] ne $wanted} {
+            fail "eco: $instance/$pin is on [plain [$net getName]], where the table lists $wanted"
+            continue
+        }
+        if {[dict exists $driven $wanted]} continue
+        set drivers [llength [lmap each [$net getITerms] { expr {[$each isOutputSignal] ? $each : [continue]} }]]
+        incr drivers [llength [lmap each [$net getBTerms] { expr {[$each getIoType] eq "INPUT" ? $each : [continue]} }]]
+        dict set driven $wanted $drivers
+        if {$drivers != 1} { fail "eco: $wanted of $instance/$pin has $drivers drivers" }
+    }
+}
+set used_clusters [lsort -unique [lmap {instance row} $eco { expr {[dict get $row cluster] eq "-" ? [continue] : [dict get $row cluster]} }]]
+set used_spares [llength [lmap {instance row} $eco { expr {[dict get $row cluster] eq "-" ? [continue] : $instance} }]]
 
 # One cluster for each tile that the rule picks, each with every cell
 foreach cluster [lsort [dict keys $clusters]] {
@@ -355,8 +560,16 @@ puts $report "design $design"
 puts $report "utilization [format %.1f $utilization] %"
 puts $report "chains [join $core_counts { }] [llength [dict get $chains 7]]"
 puts $report "spares [dict size $clusters] clusters of [llength $expected] expected, $spare_count cells"
+if {$eco_table ne ""} {
+    puts $report "eco $eco_table: [dict size $eco] cells, $used_spares spares in [llength $used_clusters] clusters, tie nets removed: [expr {[llength $removed] ? [join [lsort $removed] {, }] : {none}}]"
+}
+if {$from_def && $wire_top} {
+    puts $report "layers: signal wires up to [[[ord::get_db_tech] findRoutingLayer $wire_top] getName], read from the wires since a DEF holds no routing layer setting"
+}
+foreach line $unchecked { puts $report "not checked: $line" }
 foreach failure $failures { puts $report $failure }
 close $report
+foreach line $unchecked { puts "plan check: not checked: $line" }
 if {[llength $failures]} {
     puts "plan check: [llength $failures] failures"
     foreach failure [lrange $failures 0 19] { puts "  $failure" }

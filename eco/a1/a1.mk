@@ -84,3 +84,5 @@ $(A1_ECO)/8_final.gds: $(A1_ECO)/8_final.def $(STAMPS)/gds.sha
 		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(A1_ECO)/gds.log 2>&1 || (tail -20 $(A1_ECO)/gds.log; rm -f $@; false)
 	@if grep -q "Invalid via\|Macro not found" $(A1_ECO)/gds.log; then \
 	  grep -m 5 "Invalid via\|Macro not found" $(A1_ECO)/gds.log; rm -f $@; false; fi
+
+include eco/a1/plan.mk

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of a DEF with one instance pin taken off its net, to see a layout check fail."""
+"""Copy of a DEF with one instance pin taken off its net, or moved onto another
+net, to see a layout check fail."""
 
 import argparse
 import re
@@ -12,6 +13,7 @@ def main():
     parser.add_argument("target")
     parser.add_argument("instance", help="instance name as the DEF writes it")
     parser.add_argument("pin")
+    parser.add_argument("--onto", help="net, as the DEF writes it, that the pin moves onto")
     args = parser.parse_args()
 
     with open(args.source) as handle:
@@ -24,9 +26,15 @@ def main():
     nets, count = token.subn("", text[start:end])
     if count != 1:
         sys.exit(f"bad_def: {args.instance} {args.pin} found {count} times in NETS, not once")
+    if args.onto:
+        entry = re.compile(r"^(\s*- " + re.escape(args.onto) + r")(?=\s)", re.MULTILINE)
+        nets, count = entry.subn(lambda match: f"{match.group(1)} ( {args.instance} {args.pin} )", nets)
+        if count != 1:
+            sys.exit(f"bad_def: net {args.onto} found {count} times in NETS, not once")
     with open(args.target, "w") as handle:
         handle.write(text[:start] + nets + text[end:])
-    print(f"bad_def: {args.instance}/{args.pin} taken off its net in {args.target}")
+    where = f"moved onto {args.onto}" if args.onto else "taken off its net"
+    print(f"bad_def: {args.instance}/{args.pin} {where} in {args.target}")
 
 
 if __name__ == "__main__":
