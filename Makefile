@@ -317,12 +317,13 @@ equiv: $(FLOW)/4_detail_place.odb
 early: $(FLOW)/4_detail_place.odb
 	signoff run signoff/icicle_gss.toml --early $(FLOW)/4_detail_place.def
 
-# The integration notes' table of spare clusters, from the spares stage's reports
+# The integration notes' table of spare clusters, from the spares stage's
+# reports, with the cells that revision A1 uses
 SPARE_RUN ?= route-09
 .PHONY: spare-table
-spare-table: $(FLOW)/2_spares.odb flow/spare_table.py
+spare-table: $(FLOW)/2_spares.odb flow/spare_table.py eco/a1/changes.tsv
 	python3 -B flow/spare_table.py --clusters $(FLOW)/reports/spares.tsv --tiles $(FLOW)/reports/spare_tiles.tsv \
-	  --run $(SPARE_RUN) --out doc/spare_cells.rst
+	  --run $(SPARE_RUN) --eco eco/a1/changes.tsv --revision A1 --out doc/spare_cells.rst
 
 # A small picture of the routed layout with the units shaded, kept with the runs
 picture: $(FLOW)/8_final.def flow/unit_boxes.tcl flow/unit_picture.py
