@@ -241,11 +241,30 @@ script clears dont_touch (``unset_dont_touch``) on exactly the cells and nets
 that it changes. Inputs that the function does not use stay on the tie
 net. The ties give only a low level, so a NAND2 with one input held high is
 not available, and an inverter is taken from the inverters or from a NOR2
-with one input left tied. Note that a used spare no longer passes the plan
-check's spare rules (its output is connected), so an ECO layout lists the
-spares that it used. The clusters of run route-09, with the share of each
-tile's cell area that the fitter, linker and merge units held at global
-placement:
+with one input left tied.
+
+An ECO comes with a table of the cells that it uses and the pins that it
+moves, one row per cell with its pins given as PIN=NET. The plan check holds
+the layout to that table when it is given one. A listed spare must have
+exactly the listed connections, with its other inputs still on a tie net of
+its own cluster, and every spare that the table does not list must still
+pass the rules for an unused spare (inputs tied within the cluster, output
+open). A tie net that loses every load is removed and its tie cell's output
+is left open, and the check then requires every pin that the net tied in the
+base layout to be a listed pin.
+
+Revision A1 uses 21 spare cells in five clusters: seven in spare_x1_y3, five
+in spare_x3_y2, four each in spare_x3_y1 and spare_x2_y3, and one in
+spare_x3_y3. These are eight NOR2, seven NAND2, four MUX2 and two inverters,
+and no buffer. The ECO also moves three pins of existing cells in u_regs onto
+the new nets, and it takes every load of the tie nets spare_x1_y3_low_0 and
+spare_x3_y2_low_0, which are removed. ``make a1-check-plan`` checks A1's
+routed DEF against the ECO table. A DEF holds no dont_touch flag, so the
+report lists that rule as not checked there.
+
+The clusters of run route-09, with the share of each tile's cell area that
+the fitter, linker and merge units held at global placement and the cells
+that revision A1 uses:
 
 .. include:: spare_cells.rst
 
