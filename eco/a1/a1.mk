@@ -103,3 +103,5 @@ a1-check-views: a1-views
 # chains, which the ECO leaves as they are
 a1-own: a1-layout
 	$(MAKE) own-final OWN=$(A1)/own OWN_NETLIST_final=$(A1_ECO)/8_final.v OWN_CHAIN_TABLE=$(FLOW)/reports/chains.tsv
+
+include eco/a1/plan.mk
