@@ -339,7 +339,7 @@ clean-flow:
 	rm -rf $(FLOW)
 
 # Reference model, cases and testbench
-.PHONY: model-test cases cases-check bench coverage-mutants signoff ci
+.PHONY: model-test cases cases-check bench coverage-mutants signoff signoff-a1 ci
 
 model-test:
 	python3 -B model/test_model.py
@@ -368,6 +368,13 @@ signoff: $(FLOW)/8_final.gds views
 	$(MAKE) xreset netlist-latency scan-shift own-final
 	$(MAKE) layout-figures
 	$(MAKE) check-views
+	$(MAKE) signoff-a1
+
+# Revision A1, the metal-only ECO on revision A0's layout, with its own checks
+signoff-a1: $(FLOW)/8_final.gds
+	$(MAKE) a1-design a1-synth a1-layout a1-views
+	signoff run signoff/icicle_gss_a1.toml $(SIGNOFF_FLAGS)
+	$(MAKE) a1-check-plan a1-masks a1-own a1-check-views
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:

@@ -1111,6 +1111,16 @@ FIT_CYCLES_MAX is kept by the fitter, and a write to it gives the fitter one
 ``fit_cycles_clear`` pulse. CAPABILITY reads ``FIT_LANES`` from ``gss_pkg``
 and 4 collectors.
 
+Revision A1 of the layout adds two read-only fields without a flip-flop.
+CAPABILITY[11:8] reads the metal revision, 1 in A1, and STATUS[4]
+(``drops_seen``) is the OR of the sixteen DROP_COUNT bits, so it follows the
+counter in the same cycle and reads 0 wherever the counter does. Both join
+the read value ahead of the write gate and the ``serve`` load of the held
+read data, like every other field, so a write or an unmapped address still
+answers 0 and the word does not change while the APB half copies it. In
+revision A0 both fields read 0. The RTL of the frozen design is A0's, and A1's
+change is kept as a patch (section "Revision A1" below).
+
 Memories
 --------
 

@@ -36,6 +36,9 @@ signoff_step() {
 step model_test make model-test
 step cases_match make cases-check
 step signoff_function signoff_step build/signoff/ci signoff/icicle_gss.toml --only lock,design,bench,coverage,mutants
+step a1_source make a1-design
+step a1_function signoff_step build/signoff/ci-a1 signoff/icicle_gss_a1.toml --only lock,design,bench
+step a1_bench_on_a0_rtl make a1-bench-bad
 step flow_to_placement make ci-flow
 step plan_check_bad_input make check-plan-bad
 step xreset make xreset

@@ -105,3 +105,17 @@ a1-own: a1-layout
 	$(MAKE) own-final OWN=$(A1)/own OWN_NETLIST_final=$(A1_ECO)/8_final.v OWN_CHAIN_TABLE=$(FLOW)/reports/chains.tsv
 
 include eco/a1/plan.mk
+
+# The pin comparison once on a copy of A0's LEF whose first pin shape is
+# moved by one manufacturing grid, where it must fail
+.PHONY: a1-lef-pins-bad
+a1-lef-pins-bad:
+	mkdir -p build/own/bad
+	python3 -B -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("\n  PIN "); match = re.compile(r"RECT +([0-9.]+) ").search(text, start); \
+	  moved = f"RECT {float(match.group(1)) + 0.005:.3f} "; \
+	  open(sys.argv[2], "w").write(text[:match.start()] + moved + text[match.end():])' \
+	  views/icicle_gss.lef build/own/bad/moved_pin.lef
+	if python3 -B eco/a1/lef_pins.py views/icicle_gss.lef build/own/bad/moved_pin.lef > build/own/bad/lef_pins.log 2>&1; then \
+	  echo "a1-lef-pins-bad: the comparison passed a moved pin"; false; \
+	else cat build/own/bad/lef_pins.log; echo "a1-lef-pins-bad: the comparison failed, as it must"; fi
