@@ -5,7 +5,8 @@ Before design work the plan was reviewed independently, with the requirements
 and nothing else, by working concrete cases through it. Only faults that a
 failing case could show were kept. A second reading of the plan and the
 requirements added cases S1 to S6. The area rework of the fitter's solver
-for release 1.1 was reviewed the same way and added cases A1 to A3. Every
+for release 1.1 was reviewed the same way and added cases A1 to A3, and the
+metal-only revision A1 of release 1.2 added cases B1 to B5. Every
 finding was checked against the plan, and the plan, now the specification,
 was changed as the fix column says. The last column names the run or
 assertion that covers the finding.
@@ -247,3 +248,61 @@ assertion that covers the finding.
      - plan check, scan shift simulation, the flow's clock checks and
        sign-off's constrained check on the layout with spares (runs spares-01
        and release-1.1)
+   * - B1
+     - high
+     - The ECO nets are routed on the routed database, and the router also
+       moves neighbouring nets and the clock trunks, whatever their wire
+       type. Every mask from Metal1 to Metal5 then changes, release 1.1's
+       margins (setup +0.146 ns, hold +0.050 ns into ``u_descriptor1``
+       A_WEN) can go negative on nets the ECO cannot repair, and a moved
+       neighbour can break the antenna rule again.
+     - The ECO nets are routed in a scratch copy of A0's DEF in which every
+       other net is held as special wiring of the same shapes, and their
+       wires are spliced into a copy of A0's DEF. The frozen layers list
+       every layer that A1 leaves alone, and ``nets_rerouted`` is held to the
+       ECO table's count.
+     - A1 sign-off: frozen and goals (nets rerouted), slack and antenna in
+       both modes, the mask comparison (runs eco-a1 and release-1.2)
+   * - B2
+     - high
+     - ``ack_rdata`` loads only when a read is served and answers 0 on a
+       write or an unmapped address. A term such as "held address is STATUS
+       and drops_seen" ORed at ``ack_rdata[4]``'s D pin reloads the bit every
+       core cycle, so a drop after the served read changes the word while the
+       APB side copies it, a write to STATUS answers with bit 4 set, and
+       equivalence fails on ``ack_rdata[4]`` and ``[8]``.
+     - Each new term joins the read value ahead of the write gate and the
+       ``serve`` load, with its select from complete decodes of the held
+       address, and the ECO table names the insertion net of each bit.
+     - A1 equivalence with the reference synthesis, which also caught a
+       first insertion on the serve term (run eco-a1); A1 bench: writes to
+       STATUS and CAPABILITY, and STATUS reads swept against a drop
+   * - B3
+     - high
+     - The held testbench requires CAPABILITY[31:8] and STATUS[31:4] to read
+       0, and the link case ends with DROP_COUNT at 1, so revision A1 fails
+       it. A test patch written by the author of the RTL patch would be a
+       bench that its designer wrote.
+     - A0's bench stays as it is and passes on A0. The A1 test patch is
+       written from the revised interface document apart from the RTL patch,
+       and it fails on A0's RTL.
+     - A1 bench passes on A1 and fails on A0's RTL (``make a1-bench-bad``,
+       in CI); A0's bench unchanged and ``signoff lock`` passes
+   * - B4
+     - medium
+     - A ``[frozen]`` start that names the router's database cannot be read
+       by sign-off, so frozen fails. If the ECO writes into A0's build
+       folder, A0's configuration and views judge A1, or the ECO overwrites
+       its own start.
+     - The ECO runs in a folder of its own (``build/a1``). The start is A0's
+       final DEF, and A1's files and views point at A1's folder.
+     - ``make signoff`` signs off A0 and A1 from one clean checkout (run
+       clean-05)
+   * - B5
+     - not a fault
+     - A configuration named ``icicle_gss_a1`` was expected to fail the lock,
+       since no locked limits file carries its name.
+     - None needed: the lock check of such a configuration passes and checks
+       the inclusion of limits only where a locked file of its name exists.
+       A1's configuration includes the locked limits of the block.
+     - A1 sign-off: lock passes; the configuration's include line

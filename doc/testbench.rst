@@ -548,3 +548,38 @@ What the bench does not cover
   of those verdicts.
 * Scan shift is not exercised. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_mode`` is
   1 only at the end of ``apb_core_reset``.
+
+Revision A1
+-----------
+
+Revision A1 adds CAPABILITY[11:8] and STATUS[4] (``drops_seen``), and its
+bench and model are the patches ``eco/a1/bench.patch`` and
+``eco/a1/model.patch``, applied to a copy (``make a1-tree``). They were
+written from the interface document's register map, and the bench above
+stays A0's. Every run of the patched bench fails on A0's RTL, at least on
+the revision check (``make a1-bench-bad``). Its changes:
+
+* CAPABILITY must read revision 1 in bits 11:8 and 0 above, in place of 0
+  in bits 31:8.
+* The model writes two more lines to each case's ``meta.hex``: line 11 is
+  the expected STATUS at the end of the case and line 12 the expected
+  CAPABILITY. The end-of-case STATUS must equal line 11 in full, so the link
+  case expects bit 4 set. In ``backpressure`` bit 4 follows the DROP_COUNT
+  that was read, since the stalls make their own drops.
+* Writes to STATUS and CAPABILITY must answer with data 0 and change
+  nothing, also while ``drops_seen`` is 1. A STATUS read while ``rst_n`` is
+  low must end with an error and data 0 (``core_reset``).
+* The ``registers`` run ends with a drop scene driven from the ports: a long
+  track whose rows after the first two are dropped, one every 7 cycles. It
+  checks ``drops_seen`` before and after the first drop, sweeps the clearing
+  write against a drop one clock at a time over 24 offsets (the outcome must
+  change exactly once, at the offset where they meet, and DROP_COUNT and
+  ``drops_seen`` must agree after every trial), sweeps a STATUS read the same
+  way (the returned bit must change at that same offset, and the reads one
+  and two cycles after the serve must return 0), and takes the counter to
+  0xFFFF and some 700 rows beyond before the clearing write.
+
+The sweeps rest on the two-flop synchronizer of the specification for the
+cycles between the serve and the APB answer, which the bench does not
+measure. A core reset that clears a DROP_COUNT that is not 0 is not
+exercised.

@@ -144,6 +144,8 @@ Line   meta.hex
 8      expected EVENT_COUNT
 9      FIT_LANES the case was generated for
 10     cycles to keep running after the last stimulus cycle before checking
+11     expected STATUS at the end (revision A1's cases only)
+12     expected CAPABILITY (revision A1's cases only)
 =====  ==============================================================
 
 An APB line with cycle 0 is performed before streaming, in file order, after
