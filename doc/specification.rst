@@ -1141,3 +1141,26 @@ BIST inputs low, ``A_DLY`` high and the bit mask to all ones.
 The read data of a macro appear about 5.4 ns after the clock edge at the slow
 corner, so ``A_DOUT`` drives nothing but a capture register, and data read at
 edge k are used from edge k+1 on.
+
+Revision A1
+-----------
+
+Release 1.1's layout is revision A0. Revision A1 (release 1.2) adds the two
+register fields of the section "Register file" on the metal and via layers
+only, with the spare clusters that A0 placed, so A0's base layers, cells,
+placement, clock trees, scan chains, pins and outline are A1's too. The
+frozen RTL, testbench, model and scripts stay A0's, and ``make`` still
+builds A0. A1's RTL, model and testbench changes are the patches in
+``eco/a1``, which ``make a1-tree`` applies to a copy of the repository. That
+copy's synthesis is the reference netlist for A1's equivalence check.
+
+The ECO (``make a1-layout``) starts from A0's final DEF. Its table,
+``eco/a1/changes.tsv``, names each spare cell used, its function and the net
+on each of its pins, and the two pins of the register file that move to new
+nets. ``drops_seen`` is an OR tree of eight NOR2, four NAND2 and three MUX2
+over the DROP_COUNT bits, and the two fields join the read value of bits 4
+and 8 where it enters the gate that loads ``ack_rdata``. The touched nets
+are routed on Metal1 to Metal3 with every other net held as it is (run
+eco-a1), so Via3 and every layer above it are A0's. A1 has its own sign-off
+configuration, ``signoff/icicle_gss_a1.toml``, with the same limits and a
+frozen table that holds it to A0's final DEF.

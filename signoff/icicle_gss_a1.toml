@@ -38,11 +38,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets of the ECO table, eco/a1/changes.tsv
+# The nets that the ECO table, eco/a1/changes.tsv, states: 29 whose pins
+# change and 19 new
 [[goal]]
 figure = "nets_rerouted"
-min = 0
-max = 0
+min = 48
+max = 48
 
 # Hand-off views of revision A1
 [[rebuilt]]

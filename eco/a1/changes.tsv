@@ -1,6 +1,7 @@
 # Revision A1 ECO: the spare cells used, with the net on each pin, and the existing pins moved to new nets.
 # Pins not listed keep their nets; a spare's unlisted inputs stay on its cluster's tie-low net.
 # Planned from revision A0's netlist and placement (run record eco-a1).
+# Nets rerouted: 48 (29 whose pins change and 19 new)
 instance	cluster	function	pins
 spare_x3_y1_nor2_0	spare_x3_y1	NOR of DROP_COUNT bits 11 and 13	A=u_regs.drop_count[11] B=u_regs.drop_count[13] Y=eco_drop_nor_11_13
 spare_x3_y1_nor2_1	spare_x3_y1	NOR of DROP_COUNT bits 12 and 5	A=u_regs.drop_count[12] B=u_regs.drop_count[5] Y=eco_drop_nor_12_5
@@ -17,7 +18,7 @@ spare_x2_y3_nand2_1	spare_x2_y3	OR of DROP_COUNT bits 9, 7, 6 and 15	A=eco_drop_
 spare_x3_y1_mux2_0	spare_x3_y1	OR of the first two groups (selects itself)	S=eco_drop_or_0 A1=eco_drop_or_0 A0=eco_drop_or_1 X=eco_drop_or_01
 spare_x2_y3_mux2_0	spare_x2_y3	OR of the last two groups (selects itself)	S=eco_drop_or_2 A1=eco_drop_or_2 A0=eco_drop_or_3 X=eco_drop_or_23
 spare_x3_y2_mux2_0	spare_x3_y2	drops_seen: OR of all sixteen DROP_COUNT bits	S=eco_drop_or_01 A1=eco_drop_or_01 A0=eco_drop_or_23 X=eco_drops_seen
-spare_x3_y2_nand2_0	spare_x3_y2	STATUS read with drops_seen, inverted	A=u_regs._0240_ B=eco_drops_seen Y=eco_status_drops_n
+spare_x3_y3_nand2_0	spare_x3_y3	STATUS read with drops_seen, inverted	A=u_regs._0240_ B=eco_drops_seen Y=eco_status_drops_n
 spare_x1_y3_mux2_0	spare_x1_y3	bit 4 read value, inverted, with drops_seen joined (A0 stays tied low)	S=eco_status_drops_n A1=net9325 X=eco_rdata4_n
 spare_x1_y3_nand2_1	spare_x1_y3	read value 8, with CAPABILITY joined	A=u_regs._1591_ B=_4424_ Y=eco_rdata8_terms
 spare_x1_y3_inv_0	spare_x1_y3	read value 8 with CAPABILITY joined, inverted	A=eco_rdata8_terms Y=eco_rdata8_terms_n

@@ -15,10 +15,10 @@ a1-check-plan: $(A1_ECO)/8_final.def $(FLOW)/8_final.def flow/check_plan.tcl eco
 # Three bad inputs, where the check must fail and name the pin: a copy of the
 # A1 DEF with a NOR input moved to the neighbouring DROP_COUNT bit, and the
 # A1 DEF against two copies of the table, one with a NAND input on the wrong
-# NOR and one without the row of a NAND whose tie net A1 removed.
+# NOR and one without the row of a used NAND.
 A1_PLAN_MOVED_PIN := eco: spare_x3_y1_nor2_0/A is on u_regs.drop_count[12], where the table lists u_regs.drop_count[11]
 A1_PLAN_WRONG_ROW := eco: spare_x2_y3_nand2_0/B is on eco_drop_nor_3_1, where the table lists eco_drop_nor_4_0
-A1_PLAN_MISSING_ROW := spares: spare_x3_y2_nand2_0/A lost its tie net spare_x3_y2_low_0, but the ECO table does not list it
+A1_PLAN_MISSING_ROW := spares: spare_x3_y2_nand2_1/A is on eco_drop_nor_14_8, not tied by a tie cell of spare_x3_y2
 
 # $(call a1_check_plan_bad,NAME,DEF,TABLE,WHAT,FAILURE)
 a1_check_plan_bad = if $(call a1_check_plan,$(2),$(3),$(A1_PLAN_BAD)/$(1).rpt); then \
@@ -34,5 +34,5 @@ a1-check-plan-bad: $(A1_ECO)/8_final.def $(FLOW)/8_final.def flow/check_plan.tcl
 	sed '/^spare_x2_y3_nand2_0\t/s/B=eco_drop_nor_3_1/B=eco_drop_nor_4_0/' eco/a1/changes.tsv > $(A1_PLAN_BAD)/changes.tsv
 	@if cmp -s eco/a1/changes.tsv $(A1_PLAN_BAD)/changes.tsv; then echo "a1-check-plan-bad: the table copy is unchanged"; false; fi
 	$(call a1_check_plan_bad,wrong_row,$(A1_ECO)/8_final.def,$(A1_PLAN_BAD)/changes.tsv,a table row with a wrong net,$(A1_PLAN_WRONG_ROW))
-	grep -v '^spare_x3_y2_nand2_0	' eco/a1/changes.tsv > $(A1_PLAN_BAD)/changes_short.tsv
+	grep -v '^spare_x3_y2_nand2_1	' eco/a1/changes.tsv > $(A1_PLAN_BAD)/changes_short.tsv
 	$(call a1_check_plan_bad,missing_row,$(A1_ECO)/8_final.def,$(A1_PLAN_BAD)/changes_short.tsv,a table without a used spare,$(A1_PLAN_MISSING_ROW))

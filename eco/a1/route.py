@@ -8,10 +8,14 @@ and the clock trunks whatever their wire type, so each held net's wires are
 turned into fixed special shapes before it runs."""
 
 import os
+import re
 import sys
 
 import odb
 from openroad import Design, Tech
+
+
+stated_nets = None
 
 
 def fail(message):
@@ -20,11 +24,15 @@ def fail(message):
 
 
 def read_table(path):
+    global stated_nets
     rows = []
     with open(path) as handle:
         header = None
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
+            match = re.match(r"# Nets rerouted: (\d+)", line)
+            if match:
+                stated_nets = int(match.group(1))
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split("\t")
@@ -114,6 +122,8 @@ for name in sorted(touched):
     elif not loads or len(drivers) != 1 or net.getBTerms():
         fail(f"net {name} has {len(drivers)} drivers and {len(loads)} loads after the change")
 touched -= set(removed)
+if stated_nets != len(touched) + len(removed):
+    fail(f"the table states {stated_nets} nets rerouted, and the change touches {len(touched) + len(removed)}")
 
 # Held nets: each wire becomes special shapes of the same size
 decoder = odb.dbWireDecoder()
