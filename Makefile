@@ -372,7 +372,7 @@ signoff: $(FLOW)/8_final.gds views
 
 # Revision A1, the metal-only ECO on revision A0's layout, with its own checks
 signoff-a1: $(FLOW)/8_final.gds
-	$(MAKE) a1-design a1-synth a1-layout a1-views
+	$(MAKE) a1-design a1-synth a1-check-logic a1-layout a1-views
 	signoff run signoff/icicle_gss_a1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) a1-check-plan a1-masks a1-own a1-check-views
 

@@ -50,6 +50,8 @@ step lanes_bad_input make lanes-bad
 step fitter_schedule make schedule
 step fitter_schedule_bad_input make schedule-bad
 step flow_to_gds make gds
+step a1_table_logic make a1-check-logic
+step a1_table_logic_bad_input make a1-check-logic-bad
 step own_routed make own-final
 step layout_figures make layout-figures
 step layout_figures_bad_input make layout-figures-bad

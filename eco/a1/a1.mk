@@ -119,3 +119,21 @@ a1-lef-pins-bad:
 	if python3 -B eco/a1/lef_pins.py views/icicle_gss.lef build/own/bad/moved_pin.lef > build/own/bad/lef_pins.log 2>&1; then \
 	  echo "a1-lef-pins-bad: the comparison passed a moved pin"; false; \
 	else cat build/own/bad/lef_pins.log; echo "a1-lef-pins-bad: the comparison failed, as it must"; fi
+
+# The table's logic on A0's netlist before routing, and once on a copy of the
+# table in which bit 8's new term drives the serve input of its load gate,
+# where the check must fail
+A1_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+a1_check_logic = python3 -B eco/a1/check_logic.py --netlist $(FLOW)/8_final.v --liberty $(A1_LIBERTY) --table $(1)
+
+.PHONY: a1-check-logic a1-check-logic-bad
+a1-check-logic: $(FLOW)/8_final.v
+	$(call a1_check_logic,eco/a1/changes.tsv)
+
+a1-check-logic-bad: $(FLOW)/8_final.v
+	mkdir -p build/own/bad
+	sed 's/^u_regs\._3213_\t\(.*\)\tA2=eco_rdata8_terms_n$$/u_regs._2480_\t\1\tA=eco_rdata8_terms/' eco/a1/changes.tsv > build/own/bad/changes_serve.tsv
+	@if cmp -s eco/a1/changes.tsv build/own/bad/changes_serve.tsv; then echo "a1-check-logic-bad: the table copy is unchanged"; false; fi
+	if $(call a1_check_logic,build/own/bad/changes_serve.tsv) > build/own/bad/check_logic.log 2>&1; then \
+	  echo "a1-check-logic-bad: the check passed a term after the serve load"; false; \
+	else cat build/own/bad/check_logic.log; echo "a1-check-logic-bad: the check failed, as it must"; fi
