@@ -1,10 +1,5 @@
 # Settings that both revisions of the layout share
 
-# Activity for power and drop comes from the sustained workload run
-[power]
-mode = "func"
-workload = "test=workload"
-
 # The extra rules of the kit's deck run on one core and are left out above
 # 10,000 cells at a release too
 [decks]

@@ -14,6 +14,12 @@ synth = "$a1/tree/build/flow/synth/icicle_gss.v"
 def = "$a1/eco/8_final.def"
 gds = "$a1/eco/8_final.gds"
 
+# Activity for power and drop comes from the sustained workload run, whose
+# name carries the copy's cases folder
+[power]
+mode = "func"
+workload = "test=workload,cases=cases"
+
 # Revision A0's final layout, as make builds it, is the start. Only the
 # spare cells' connections and the wires of the ECO's nets may change.
 [frozen]
