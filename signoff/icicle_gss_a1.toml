@@ -25,8 +25,8 @@ workload = "test=workload,cases=cases"
 [frozen]
 start = "build/flow/8_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "a metal-only revision: every cell, the clock trees, pins and outline stay as revision A0 has them, and the ECO routes no wire above the layers it names"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only revision: every cell, the clock trees, pins and outline stay as revision A0 has them, and the ECO routes on Metal1 to Metal3 only, so Via3 and every layer above stay A0's"
 
 [[goal]]
 figure = "cells_added"
@@ -44,12 +44,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets that the ECO table, eco/a1/changes.tsv, states: 29 whose pins
-# change and 19 new
+# The nets that the ECO table, eco/a1/changes.tsv, states: 18 new, 18 that
+# gain loads and keep their wires, and 11 rerouted
 [[goal]]
 figure = "nets_rerouted"
-min = 48
-max = 48
+min = 47
+max = 47
 
 # Hand-off views of revision A1
 [[rebuilt]]

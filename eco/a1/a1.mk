@@ -132,7 +132,7 @@ a1-check-logic: $(FLOW)/8_final.v
 
 a1-check-logic-bad: $(FLOW)/8_final.v
 	mkdir -p build/own/bad
-	sed 's/^u_regs\._3213_\t\(.*\)\tA2=eco_rdata8_terms_n$$/u_regs._2480_\t\1\tA=eco_rdata8_terms/' eco/a1/changes.tsv > build/own/bad/changes_serve.tsv
+	sed 's/^u_regs\._3212_\t\(.*\)\tB=eco_rdata8_term$$/u_regs._2480_\t\1\tA=eco_rdata8_term/' eco/a1/changes.tsv > build/own/bad/changes_serve.tsv
 	@if cmp -s eco/a1/changes.tsv build/own/bad/changes_serve.tsv; then echo "a1-check-logic-bad: the table copy is unchanged"; false; fi
 	if $(call a1_check_logic,build/own/bad/changes_serve.tsv) > build/own/bad/check_logic.log 2>&1; then \
 	  echo "a1-check-logic-bad: the check passed a term after the serve load"; false; \

@@ -1,7 +1,7 @@
 # Revision A1 ECO: the spare cells used, with the net on each pin, and the existing pins moved to new nets.
 # Pins not listed keep their nets; a spare's unlisted inputs stay on its cluster's tie-low net.
 # Planned from revision A0's netlist and placement (run record eco-a1).
-# Nets rerouted: 48 (29 whose pins change and 19 new)
+# Nets rerouted: 47 (18 new, 18 that gain loads and keep their wires, 11 rerouted)
 instance	cluster	function	pins
 spare_x3_y1_nor2_0	spare_x3_y1	NOR of DROP_COUNT bits 11 and 13	A=u_regs.drop_count[11] B=u_regs.drop_count[13] Y=eco_drop_nor_11_13
 spare_x3_y1_nor2_1	spare_x3_y1	NOR of DROP_COUNT bits 12 and 5	A=u_regs.drop_count[12] B=u_regs.drop_count[5] Y=eco_drop_nor_12_5
@@ -18,9 +18,8 @@ spare_x2_y3_nand2_1	spare_x2_y3	OR of DROP_COUNT bits 9, 7, 6 and 15	A=eco_drop_
 spare_x3_y1_mux2_0	spare_x3_y1	OR of the first two groups (selects itself)	S=eco_drop_or_0 A1=eco_drop_or_0 A0=eco_drop_or_1 X=eco_drop_or_01
 spare_x2_y3_mux2_0	spare_x2_y3	OR of the last two groups (selects itself)	S=eco_drop_or_2 A1=eco_drop_or_2 A0=eco_drop_or_3 X=eco_drop_or_23
 spare_x3_y2_mux2_0	spare_x3_y2	drops_seen: OR of all sixteen DROP_COUNT bits	S=eco_drop_or_01 A1=eco_drop_or_01 A0=eco_drop_or_23 X=eco_drops_seen
-spare_x3_y3_nand2_0	spare_x3_y3	STATUS read with drops_seen, inverted	A=u_regs._0240_ B=eco_drops_seen Y=eco_status_drops_n
-spare_x1_y3_mux2_0	spare_x1_y3	bit 4 read value, inverted, with drops_seen joined (A0 stays tied low)	S=eco_status_drops_n A1=net9325 X=eco_rdata4_n
-spare_x1_y3_nand2_1	spare_x1_y3	read value 8, with CAPABILITY joined	A=u_regs._1591_ B=_4424_ Y=eco_rdata8_terms
-spare_x1_y3_inv_0	spare_x1_y3	read value 8 with CAPABILITY joined, inverted	A=eco_rdata8_terms Y=eco_rdata8_terms_n
-u_regs._3226_	-	ack_rdata[4] load: read value 4, inverted, ahead of the write gate (was net9325)	A1=eco_rdata4_n
-u_regs._3213_	-	ack_rdata[8] load: read value 8, inverted, ahead of the write gate (was u_regs._1591_)	A2=eco_rdata8_terms_n
+spare_x1_y3_mux2_0	spare_x1_y3	read term of bit 4, or drops_seen with the STATUS address	S=u_regs._0240_ A0=u_regs._1239_ A1=eco_drops_seen X=eco_rdata4_term
+spare_x1_y3_inv_0	spare_x1_y3	read term of bit 8, inverted	A=u_regs._0532_ Y=eco_rdata8_term_n
+spare_x1_y3_nand2_1	spare_x1_y3	read term of bit 8, or the CAPABILITY address	A=eco_rdata8_term_n B=_4424_ Y=eco_rdata8_term
+u_regs._3225_	-	bit 4 read value: OR of four terms ahead of the write gate (was u_regs._1239_)	A=eco_rdata4_term
+u_regs._3212_	-	bit 8 read value: OR of three terms ahead of the write gate (was u_regs._0532_)	B=eco_rdata8_term

@@ -83,6 +83,8 @@ def find_net(name):
 # connections from the table
 touched = set()
 created = set()
+losing = set()
+gained = {}
 for row in read_table(environment["ECO_TABLE"]):
     instance = block.findInst(row["instance"])
     if instance is None:
@@ -104,9 +106,11 @@ for row in read_table(environment["ECO_TABLE"]):
             if old.getName() == net.getName():
                 fail(f"{row['instance']}/{pin} is already on {name}")
             touched.add(old.getName())
+            losing.add(old.getName())
             iterm.disconnect()
         iterm.connect(net)
         touched.add(net.getName())
+        gained.setdefault(net.getName(), []).append(iterm)
 
 # A tie net that has lost every load is removed with its wires, and its tie
 # cell's output is left open like any unused spare output.
@@ -224,17 +228,46 @@ for net in block.getNets():
     held += 1
     held_shapes += len(rectangles) + len(vias)
 
-for name in touched:
+# A net that only gains loads keeps its wires. Its new pins move to a tap
+# net whose port is those wires, so the router adds a branch to them and
+# leaves the rest, which may reach layers that the ECO does not route.
+tapped = {}
+routing_layers = {layer.getName() for layer in tech.getDB().getTech().getLayers() if layer.getRoutingLevel() > 0}
+for name in sorted(touched - losing - created):
+    net = block.findNet(name)
+    wire = net.getWire()
+    if wire is None:
+        fail(f"net {name} gains loads but has no wires to tap")
+    tap_name = f"eco_tap_{len(tapped)}"
+    tap = odb.dbNet_create(block, tap_name)
+    for iterm in gained[name]:
+        iterm.disconnect()
+        iterm.connect(tap)
+    port = odb.dbBTerm_create(tap, tap_name)
+    port.setIoType("INPUT")
+    pin = odb.dbBPin_create(port)
+    rectangles, vias = shapes_of(wire)
+    for layer, x1, y1, x2, y2 in rectangles:
+        if layer.getName() in routing_layers:
+            odb.dbBox_create(pin, layer, x1, y1, x2, y2)
+    pin.setPlacementStatus("FIRM")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    tapped[name] = tap_name
+
+for name in touched - set(tapped):
     net = block.findNet(name)
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 
 with open(os.path.join(out, "nets.txt"), "w") as handle:
     for name in sorted(touched):
-        handle.write(f"{name}\t{'new' if name in created else 'rerouted'}\n")
+        kind = "new" if name in created else "tapped" if name in tapped else "rerouted"
+        handle.write(f"{name}\t{kind}\t{tapped.get(name, '-')}\t"
+                     f"{' '.join(f'{i.getInst().getName()}/{i.getMTerm().getName()}' for i in gained.get(name, []))}\n")
     for name in removed:
-        handle.write(f"{name}\tremoved\n")
-print(f"eco route: {len(touched)} nets to route ({len(created)} new), {len(removed)} tie nets removed, "
+        handle.write(f"{name}\tremoved\t-\t\n")
+print(f"eco route: {len(touched)} nets to route ({len(created)} new, {len(tapped)} tapped), {len(removed)} tie nets removed, "
       f"{held} nets held with {held_shapes} shapes")
 
 # The routing session reads this DEF

@@ -13,8 +13,15 @@ def main():
     parser.add_argument("--antenna", required=True, help="the antenna summary of the routing session")
     args = parser.parse_args()
 
+    nets = set()
+    base_of = {}
     with open(args.nets) as handle:
-        nets = {line.split()[0] for line in handle if line.strip()}
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            nets.add(fields[0])
+            if len(fields) > 2 and fields[2] != "-":
+                nets.add(fields[2])
+                base_of[fields[2]] = fields[0]
     if not nets:
         sys.exit(f"route_violations: {args.nets} lists no net")
 
@@ -38,7 +45,14 @@ def main():
             else:
                 sys.exit(f"route_violations: {args.report}:{number}: unread line: {text[:80]}")
 
-    own = [violation for violation in violations if nets & set(violation[1])]
+    # A tap net's port is a copy of its base net's wires, and both are one
+    # net in the layout, so shapes of a tap and its base alone are not
+    # judged here. Sign-off's DRC judges them in the GDS.
+    def one_net(sources):
+        return any(set(sources) <= {tap, base} for tap, base in base_of.items())
+
+    own = [violation for violation in violations if nets & set(violation[1]) and not one_net(violation[1])]
+    own_net = [violation for violation in violations if nets & set(violation[1]) and one_net(violation[1])]
     for kind, sources, box in own:
         print(f"route_violations: {kind} on {' '.join(sources)}, {box}")
 
@@ -49,7 +63,8 @@ def main():
     antenna = int(match.group(1))
 
     print(f"route_violations: {len(own)} violations on the ECO's {len(nets)} nets "
-          f"({len(violations)} in the whole report), {antenna} antenna violations")
+          f"({len(own_net)} within a tapped net and its tap, {len(violations)} in the whole report), "
+          f"{antenna} antenna violations")
     if own or antenna:
         sys.exit(1)
 

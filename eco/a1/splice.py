@@ -71,25 +71,51 @@ def main():
     routed, routed_sections = read(args.routed)
 
     changes = {}
+    taps = {}
     with open(args.nets) as handle:
         for line in handle:
-            name, kind = line.split()
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                fail(f"{args.nets}: unread line {line.strip()[:80]}")
+            name, kind, tap, pins = fields
             changes[name] = kind
+            if kind == "tapped":
+                taps[name] = (tap, [pin.rsplit("/", 1) for pin in pins.split()])
     if not changes:
         fail(f"{args.nets} lists no net")
 
     base_nets, base_order = entries(base, *base_sections["NETS"])
     routed_nets, _ = entries(routed, *routed_sections["NETS"])
     for name, kind in changes.items():
-        if kind in ("rerouted", "removed") and name not in base_nets:
+        if kind in ("rerouted", "removed", "tapped") and name not in base_nets:
             fail(f"{kind} net {name} is not in {args.base}")
         if kind == "new" and name in base_nets:
             fail(f"new net {name} is already in {args.base}")
-        if kind in ("rerouted", "new"):
-            if name not in routed_nets:
-                fail(f"net {name} is not in {args.routed}")
-            if not any("ROUTED" in line for line in routed_nets[name]):
-                fail(f"net {name} has no wires in {args.routed}")
+        if kind in ("rerouted", "new", "tapped"):
+            source = taps[name][0] if kind == "tapped" else name
+            if source not in routed_nets:
+                fail(f"net {source} is not in {args.routed}")
+            if not any("ROUTED" in line for line in routed_nets[source]):
+                fail(f"net {source} has no wires in {args.routed}")
+
+    def tapped_entry(name):
+        # A0's entry with the new pins and the tap's wires added
+        tap, pins = taps[name]
+        lines = list(base_nets[name])
+        added = "".join(f" ( {instance} {pin} )" for instance, pin in pins)
+        if " + USE SIGNAL" not in lines[0]:
+            fail(f"net {name}: no '+ USE SIGNAL' on the first line of its entry")
+        lines[0] = lines[0].replace(" + USE SIGNAL", added + " + USE SIGNAL", 1)
+        if not lines[-1].rstrip().endswith(";"):
+            fail(f"net {name}: its entry does not end with ';'")
+        lines[-1] = re.sub(r"\s*;\s*$", "\n", lines[-1])
+        wiring = [line for line in routed_nets[tap] if re.match(r"^\s*(\+ ROUTED|NEW) ", line)]
+        if not wiring:
+            fail(f"tap {tap} of {name} has no wires")
+        for line in wiring:
+            lines.append(re.sub(r"^(\s*)\+ ROUTED ", r"\1NEW ", line).replace(" ;", ""))
+        lines[-1] = lines[-1].rstrip("\n") + " ;\n"
+        return lines
 
     # The placement must be the base's, line for line
     base_components = base[base_sections["COMPONENTS"][0]:base_sections["COMPONENTS"][1]]
@@ -103,7 +129,7 @@ def main():
     used = set()
     for name, kind in changes.items():
         if kind != "removed":
-            for line in routed_nets[name]:
+            for line in routed_nets[taps[name][0] if kind == "tapped" else name]:
                 used.update(re.findall(r"\)\s+(\S+)\s*$", line.rstrip(" ;\n")))
     added_vias = [name for name in routed_via_order if name not in base_vias and name in used]
 
@@ -126,7 +152,13 @@ def main():
             continue
         elif number == net_end:
             for name in kept:
-                out.extend(routed_nets[name] if changes.get(name) == "rerouted" else base_nets[name])
+                kind = changes.get(name)
+                if kind == "rerouted":
+                    out.extend(routed_nets[name])
+                elif kind == "tapped":
+                    out.extend(tapped_entry(name))
+                else:
+                    out.extend(base_nets[name])
                 net_count += 1
             for name in new:
                 out.extend(routed_nets[name])
@@ -137,8 +169,8 @@ def main():
 
     with open(args.out, "w") as handle:
         handle.writelines(out)
-    counts = {kind: sum(1 for value in changes.values() if value == kind) for kind in ("rerouted", "new", "removed")}
-    print(f"splice: {net_count} nets, {counts['rerouted']} rerouted, {counts['new']} new, "
+    counts = {kind: sum(1 for value in changes.values() if value == kind) for kind in ("rerouted", "tapped", "new", "removed")}
+    print(f"splice: {net_count} nets, {counts['rerouted']} rerouted, {counts['tapped']} tapped, {counts['new']} new, "
           f"{counts['removed']} removed, {len(added_vias)} vias added")
 
 
