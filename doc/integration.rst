@@ -253,9 +253,9 @@ open). A tie net that loses every load is removed and its tie cell's output
 is left open, and the check then requires every pin that the net tied in the
 base layout to be a listed pin.
 
-Revision A1 uses 19 spare cells in five clusters: five in spare_x1_y3, four
-each in spare_x3_y2, spare_x3_y1 and spare_x2_y3, and two in spare_x3_y3.
-These are eight NOR2, six NAND2, four MUX2 and one inverter, and no buffer.
+Revision A1 uses 18 spare cells in five clusters: five in spare_x1_y3, four
+each in spare_x3_y2, spare_x3_y1 and spare_x2_y3, and one in spare_x3_y3.
+These are eight NOR2, five NAND2, four MUX2 and one inverter, and no buffer.
 The ECO also moves two pins of existing cells in u_regs onto the new nets.
 Every tie net keeps at least one load, so no tie net is removed. A removed
 one left its tie cell with no connection, which sign-off's frozen check
