@@ -75,13 +75,13 @@ Routing
 
 Every net that the ECO does not touch is held: ``eco/a1/route.py`` turns its
 wires into special shapes of the same size in a scratch copy of A0's DEF.
-The 18 existing nets that only gain a load (the sixteen DROP_COUNT bits and
-both decodes) keep their A0 wires, and their new pins go to a tap net whose
-port is a copy of those wires, so the router adds only a branch. The 11 nets
-that lose a pin (the two read terms and nine tie nets) and the 18 new nets
-are routed whole. The router routes up to Metal3, and ``eco/a1/splice.py``
-puts the routed nets and branches into a copy of A0's DEF and keeps every
-other line of it.
+Four existing nets that only gain a load (DROP_COUNT bits 0, 2, 7 and 13)
+have A0 wires on Metal4. They keep their wires, and their new pins go to a
+tap net whose port is a copy of those wires, so the router adds only a
+branch. The other 25 touched nets (twelve DROP_COUNT bits, both decodes,
+the two read terms and nine tie nets) and the 18 new nets are routed whole.
+The router routes up to Metal3, and ``eco/a1/splice.py`` puts the routed
+nets and branches into a copy of A0's DEF and keeps every other line of it.
 
 ==================================  ===================  ===============================
 Trial                               Violations on ECO    Note
@@ -93,8 +93,11 @@ flow's router, Metal1 to Metal3     1 (Metal1 spacing)   spare_x2_y3_nor2_0's tw
                                                          under held wires
 that NOR2 moved to spare_x3_y3      0                    Metal4 and Via3 change, where
                                                          six rerouted nets had A0 wires
-gaining nets tapped, read terms     0                    Metal1 to Metal3 and Via1 to
-below Metal4 (this run)                                  Via2 change
+all 18 gaining nets tapped, read  0                    one same-net Metal2 notch where
+terms below Metal4                                       a branch met ``_4424_``'s wire
+                                                         (sign-off's routing check)
+only the four gaining nets with     see below            this run
+Metal4 wires tapped
 ==================================  ===================  ===============================
 
 The open tool's router put vias straight onto pins that lie under held Metal2

@@ -48,7 +48,7 @@ a1-bench-bad:
 A1_ECO = $(A1)/eco
 A1_TOP_LAYER := Metal3
 A1_ITERATIONS := 64
-STAMP_a1_prepare := eco/a1/changes.tsv eco/a1/route.py $(FLOW)/8_final.def
+STAMP_a1_prepare := eco/a1/changes.tsv eco/a1/route.py $(FLOW)/8_final.def eco/a1/a1.mk
 STAMP_a1_route := eco/a1/route.tcl flow/kit.tcl tools/backend.mk
 STAMP_a1_splice := eco/a1/splice.py
 
@@ -58,20 +58,25 @@ a1-layout: $(A1_ECO)/8_final.def $(A1_ECO)/8_final.odb $(A1_ECO)/8_final.v $(A1_
 
 $(A1_ECO)/scratch/prepared.def: $(FLOW)/8_final.def $(STAMPS)/a1_prepare.sha
 	mkdir -p $(A1_ECO)/scratch
-	ECO_DEF=$(FLOW)/8_final.def ECO_TABLE=eco/a1/changes.tsv ECO_OUT=$(A1_ECO)/scratch ECO_THREADS=$(THREADS) \
+	ECO_DEF=$(FLOW)/8_final.def ECO_TABLE=eco/a1/changes.tsv ECO_OUT=$(A1_ECO)/scratch ECO_THREADS=$(THREADS) ECO_TOP_LAYER=$(A1_TOP_LAYER) \
 	  openroad -python -no_splash -exit eco/a1/route.py > $(A1_ECO)/scratch/prepare.log 2>&1 \
 	  || (tail -20 $(A1_ECO)/scratch/prepare.log; rm -f $@; false)
 	@grep -q "eco route: prepared" $(A1_ECO)/scratch/prepare.log || (echo "ECO preparation did not finish"; rm -f $@; false)
 
 # The router's last check also counts the held nets' own shapes, which stand
-# apart as special wires, so only violations that name an ECO net stop here.
+# apart as special wires, and its own view of wires that A0 already had, so
+# only violations that touch a wire that the ECO added stop here.
 $(A1_ECO)/scratch/routed.def: $(A1_ECO)/scratch/prepared.def $(STAMPS)/a1_route.sha
 	FLOW_DIR=$(A1_ECO)/scratch ECO_OUT=$(A1_ECO)/scratch ECO_TOP_LAYER=$(A1_TOP_LAYER) ECO_ITERATIONS=$(A1_ITERATIONS) \
 	  $(call backend_layout,eco/a1/route.tcl,$(A1_ECO)/scratch/route.log)
-	python3 -B eco/a1/route_violations.py --report $(A1_ECO)/scratch/route_drc.rpt \
-	  --nets $(A1_ECO)/scratch/nets.txt --antenna $(A1_ECO)/scratch/antenna.txt || (rm -f $@; false)
 
-$(A1_ECO)/8_final.def: $(A1_ECO)/scratch/routed.def $(STAMPS)/a1_splice.sha
+$(A1_ECO)/scratch/route.ok: $(A1_ECO)/scratch/routed.def eco/a1/route_violations.py
+	python3 -B eco/a1/route_violations.py --report $(A1_ECO)/scratch/route_drc.rpt \
+	  --nets $(A1_ECO)/scratch/nets.txt --antenna $(A1_ECO)/scratch/antenna.txt \
+	  --base $(FLOW)/8_final.def --routed $(A1_ECO)/scratch/routed.def
+	touch $@
+
+$(A1_ECO)/8_final.def: $(A1_ECO)/scratch/route.ok $(STAMPS)/a1_splice.sha
 	python3 -B eco/a1/splice.py --base $(FLOW)/8_final.def --routed $(A1_ECO)/scratch/routed.def \
 	  --nets $(A1_ECO)/scratch/nets.txt --out $@
 

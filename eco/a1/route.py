@@ -56,7 +56,7 @@ def read_table(path):
 
 
 environment = {name: os.environ.get(name) for name in
-               ("ECO_DEF", "ECO_TABLE", "ECO_OUT", "ECO_THREADS", "PDK_ROOT", "FLOW_HOME")}
+               ("ECO_DEF", "ECO_TABLE", "ECO_OUT", "ECO_THREADS", "ECO_TOP_LAYER", "PDK_ROOT", "FLOW_HOME")}
 for name, value in environment.items():
     if not value:
         fail(f"{name} is not set")
@@ -228,16 +228,24 @@ for net in block.getNets():
     held += 1
     held_shapes += len(rectangles) + len(vias)
 
-# A net that only gains loads keeps its wires. Its new pins move to a tap
-# net whose port is those wires, so the router adds a branch to them and
-# leaves the rest, which may reach layers that the ECO does not route.
+# A net that only gains loads and has wires above the ECO's top layer keeps
+# its wires, so those layers stay as they are. Its new pins move to a tap
+# net whose port is those wires, and the router adds only a branch. Every
+# other touched net is routed whole, which leaves no notch between a branch
+# and the wires that it joins.
 tapped = {}
-routing_layers = {layer.getName() for layer in tech.getDB().getTech().getLayers() if layer.getRoutingLevel() > 0}
+routing_layers = {layer.getName(): layer.getRoutingLevel()
+                  for layer in tech.getDB().getTech().getLayers() if layer.getRoutingLevel() > 0}
+top_level = routing_layers.get(environment["ECO_TOP_LAYER"])
+if top_level is None:
+    fail(f"{environment['ECO_TOP_LAYER']} is not a routing layer")
 for name in sorted(touched - losing - created):
     net = block.findNet(name)
     wire = net.getWire()
     if wire is None:
         fail(f"net {name} gains loads but has no wires to tap")
+    if max(routing_layers.get(rectangle[0].getName(), 0) for rectangle in shapes_of(wire)[0]) <= top_level:
+        continue
     tap_name = f"eco_tap_{len(tapped)}"
     tap = odb.dbNet_create(block, tap_name)
     for iterm in gained[name]:
