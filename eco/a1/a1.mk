@@ -40,3 +40,6 @@ a1-bench-bad:
 	if signoff run signoff/icicle_gss_a1.toml -D a1=$(A1_BAD) --only design,bench --out build/signoff/a1-bench-bad \
 	  > $(A1_BAD)/bench.log 2>&1; then echo "a1-bench-bad: the A1 bench passed on revision A0's RTL"; false; \
 	else grep "SIGNOFF FAIL" $(A1_BAD)/bench.log && echo "a1-bench-bad: the A1 bench failed on revision A0's RTL, as it must"; fi
+
+# Mask comparison with revision A0
+include eco/a1/masks.mk
