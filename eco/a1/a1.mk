@@ -142,3 +142,6 @@ a1-check-logic-bad: $(FLOW)/8_final.v
 	if $(call a1_check_logic,build/own/bad/changes_serve.tsv) > build/own/bad/check_logic.log 2>&1; then \
 	  echo "a1-check-logic-bad: the check passed a term after the serve load"; false; \
 	else cat build/own/bad/check_logic.log; echo "a1-check-logic-bad: the check failed, as it must"; fi
+
+# Mask comparison with revision A0
+include eco/a1/masks.mk
