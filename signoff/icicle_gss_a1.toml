@@ -44,8 +44,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets that the ECO table, eco/a1/changes.tsv, states: 18 new, 4 that
-# gain loads and keep their wires, and 25 routed whole
+# The nets that the ECO table, eco/a1/changes.tsv, states: 18 new, 17 that
+# gain loads and keep their wires, and 12 routed whole
 [[goal]]
 figure = "nets_rerouted"
 min = 47

@@ -1,7 +1,8 @@
 # Revision A1 ECO: the spare cells used, with the net on each pin, and the existing pins moved to new nets.
 # Pins not listed keep their nets; a spare's unlisted inputs stay on its cluster's tie-low net.
 # Planned from revision A0's netlist and placement (run record eco-a1).
-# Nets rerouted: 47 (18 new, 4 that gain loads and keep their wires up to Metal4, 25 routed whole)
+# Nets rerouted: 47 (18 new, 17 that gain loads and keep their wires, 12 routed whole)
+# Routed whole: _4424_
 instance	cluster	function	pins
 spare_x3_y1_nor2_0	spare_x3_y1	NOR of DROP_COUNT bits 11 and 13	A=u_regs.drop_count[11] B=u_regs.drop_count[13] Y=eco_drop_nor_11_13
 spare_x3_y1_nor2_1	spare_x3_y1	NOR of DROP_COUNT bits 12 and 5	A=u_regs.drop_count[12] B=u_regs.drop_count[5] Y=eco_drop_nor_12_5

@@ -16,6 +16,7 @@ from openroad import Design, Tech
 
 
 stated_nets = None
+whole = set()
 
 
 def fail(message):
@@ -33,6 +34,9 @@ def read_table(path):
             match = re.match(r"# Nets rerouted: (\d+)", line)
             if match:
                 stated_nets = int(match.group(1))
+            match = re.match(r"# Routed whole: (.*)", line)
+            if match:
+                whole.update(find_net(name).getName() for name in match.group(1).split())
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split("\t")
@@ -228,11 +232,11 @@ for net in block.getNets():
     held += 1
     held_shapes += len(rectangles) + len(vias)
 
-# A net that only gains loads and has wires above the ECO's top layer keeps
-# its wires, so those layers stay as they are. Its new pins move to a tap
-# net whose port is those wires, and the router adds only a branch. Every
-# other touched net is routed whole, which leaves no notch between a branch
-# and the wires that it joins.
+# A net that only gains loads keeps its wires, so layers above the ECO's top
+# layer stay as they are and its pins keep their access. Its new pins move to
+# a tap net whose port is those wires, and the router adds only a branch.
+# Nets that the table lists as routed whole are the exception, where a
+# branch left a notch against the wires that it joins.
 tapped = {}
 routing_layers = {layer.getName(): layer.getRoutingLevel()
                   for layer in tech.getDB().getTech().getLayers() if layer.getRoutingLevel() > 0}
@@ -244,7 +248,7 @@ for name in sorted(touched - losing - created):
     wire = net.getWire()
     if wire is None:
         fail(f"net {name} gains loads but has no wires to tap")
-    if max(routing_layers.get(rectangle[0].getName(), 0) for rectangle in shapes_of(wire)[0]) <= top_level:
+    if name in whole:
         continue
     tap_name = f"eco_tap_{len(tapped)}"
     tap = odb.dbNet_create(block, tap_name)

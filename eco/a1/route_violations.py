@@ -104,7 +104,7 @@ def main():
             elif text.startswith("bbox"):
                 if kind is None or sources is None:
                     sys.exit(f"route_violations: {args.report}:{number}: a box without its type or sources")
-                corners = re.fullmatch(r"bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\) on Layer \S+", text)
+                corners = re.fullmatch(r"bbox = \(\s*(\S+),\s*(\S+)\s*\)\s*-\s*\(\s*(\S+),\s*(\S+)\s*\) on Layer \S+", text)
                 if not corners:
                     sys.exit(f"route_violations: {args.report}:{number}: unread box: {text[:80]}")
                 box = tuple(float(value) * 1000 for value in corners.groups())
