@@ -75,13 +75,16 @@ Routing
 
 Every net that the ECO does not touch is held: ``eco/a1/route.py`` turns its
 wires into special shapes of the same size in a scratch copy of A0's DEF.
-Four existing nets that only gain a load (DROP_COUNT bits 0, 2, 7 and 13)
-have A0 wires on Metal4. They keep their wires, and their new pins go to a
-tap net whose port is a copy of those wires, so the router adds only a
-branch. The other 25 touched nets (twelve DROP_COUNT bits, both decodes,
-the two read terms and nine tie nets) and the 18 new nets are routed whole.
-The router routes up to Metal3, and ``eco/a1/splice.py`` puts the routed
-nets and branches into a copy of A0's DEF and keeps every other line of it.
+The 18 existing nets that only gain a load (the sixteen DROP_COUNT bits and
+both decodes) keep their A0 wires, so their pins keep A0's access and the
+four of them with wires on Metal4 leave that layer alone. Their new pins go
+to a tap net whose port is a copy of those wires, and the router adds only a
+branch. The exception is ``_4424_``, which the table lists as routed whole,
+since its branch left a Metal2 notch against its own wire. The other 11 nets
+that lose a pin (the two read terms and nine tie nets), ``_4424_`` and the 18
+new nets are routed whole. The router routes up to Metal3, and
+``eco/a1/splice.py`` puts the routed nets and branches into a copy of A0's
+DEF and keeps every other line of it.
 
 ==================================  ===================  ===============================
 Trial                               Violations on ECO    Note
@@ -96,8 +99,9 @@ that NOR2 moved to spare_x3_y3      0                    Metal4 and Via3 change,
 all 18 gaining nets tapped, read  0                    one same-net Metal2 notch where
 terms below Metal4                                       a branch met ``_4424_``'s wire
                                                          (sign-off's routing check)
-only the four gaining nets with     see below            this run
-Metal4 wires tapped
+only the four gaining nets with     1 (Metal2 spacing)   DROP_COUNT bit 14, routed
+Metal4 wires tapped                                      whole, under a held wire
+all tapped but ``_4424_``           0                    this run
 ==================================  ===================  ===============================
 
 The open tool's router put vias straight onto pins that lie under held Metal2
@@ -107,5 +111,8 @@ some 31,800 violations between the held nets' own shapes, which are
 separate special rectangles in the scratch copy, and between a tap port and
 the net it copies. None names an ECO net with any other net. A1's DEF carries
 A0's wires for those nets, and sign-off's routing and DRC checks judge it.
-The routed nets and branches come to 9,739 um (Metal1 63, Metal2 4,925,
-Metal3 4,750) with 315 vias, and no antenna violation.
+The routed nets and branches come to 9,790 um (Metal1 65, Metal2 4,963,
+Metal3 4,761) with 333 vias, and no antenna violation. The router's check
+keeps a violation only where it lies within 0.3 um of a wire that the ECO
+added, since a whole-routed net can also be flagged where its wires lie
+exactly as in A0, which A0's sign-off judged.

@@ -145,3 +145,20 @@ a1-check-logic-bad: $(FLOW)/8_final.v
 
 # Mask comparison with revision A0
 include eco/a1/masks.mk
+
+# The route check once on a copy of the router's report with one short added
+# on the first wire of a new net, where it must fail
+.PHONY: a1-route-check-bad
+a1-route-check-bad: $(A1_ECO)/scratch/routed.def
+	mkdir -p build/own/bad
+	python3 -B -c 'import re, sys; text = open(sys.argv[2]).read(); \
+	  entry = text[text.index("\n    - eco_drop_or_0 "):]; \
+	  x, y = re.search(r"ROUTED \w+ \( (\d+) (\d+) \)", entry).groups(); x, y = int(x) / 1000, int(y) / 1000; \
+	  open(sys.argv[3], "w").write(open(sys.argv[1]).read() + \
+	    f"violation type: Short\n\tsrcs: net:eco_drop_or_0 net:held_neighbour\n\tbbox = ( {x:.4f}, {y:.4f} ) - ( {x + 0.1:.4f}, {y + 0.1:.4f} ) on Layer Metal2\n")' \
+	  $(A1_ECO)/scratch/route_drc.rpt $(A1_ECO)/scratch/routed.def build/own/bad/route_drc.rpt
+	if python3 -B eco/a1/route_violations.py --report build/own/bad/route_drc.rpt \
+	  --nets $(A1_ECO)/scratch/nets.txt --antenna $(A1_ECO)/scratch/antenna.txt \
+	  --base $(FLOW)/8_final.def --routed $(A1_ECO)/scratch/routed.def > build/own/bad/route_check.log 2>&1; then \
+	  echo "a1-route-check-bad: the check passed a short on a new net"; false; \
+	else cat build/own/bad/route_check.log; echo "a1-route-check-bad: the check failed, as it must"; fi
