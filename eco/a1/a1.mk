@@ -162,3 +162,9 @@ a1-route-check-bad: $(A1_ECO)/scratch/routed.def
 	  --base $(FLOW)/8_final.def --routed $(A1_ECO)/scratch/routed.def > build/own/bad/route_check.log 2>&1; then \
 	  echo "a1-route-check-bad: the check passed a short on a new net"; false; \
 	else cat build/own/bad/route_check.log; echo "a1-route-check-bad: the check failed, as it must"; fi
+
+# The next all-layer revision: the patched copy through the normal flow to
+# global route, recorded and not released (run a1-full-01)
+.PHONY: a1-global-route
+a1-global-route: a1-tree
+	$(MAKE) -C $(A1_TREE) global-route
