@@ -65,3 +65,5 @@ clean-04,sign-off,0.146,0.000,0.050,0,0,1495790,"make signoff SIGNOFF_FLAGS=--re
 ci-1.1,continuous integration,,,,,,,".ci/run on a clean checkout of commit 8ddd2c3 with an empty HOME: 19 of 19 steps pass in 29.6 minutes, beside run clean-04"
 release-1.1,sign-off (release),0.146,0.000,0.050,0,0,1495790,"signoff run --release on the checkout of clean-04: SIGNOFF PASS, 31 checks pass, record 24 of 24, nothing open (run record release-1.1)"
 rebuild-1.0,sign-off (release),0.264,0.000,0.051,0,0,1582926,"make signoff SIGNOFF_FLAGS=--release on a clean checkout of commit cfe8ca1 (release 1.0) with an empty HOME, after release 1.1: SIGNOFF PASS, 31 checks pass, nothing open, every own check passing; release 1.0 stays buildable"
+eco-a1,ECO (routed),0.146,0.000,0.050,0,0,1495790,"revision A1: 18 spare cells and 47 nets on Metal1 to Metal3 from A0's final DEF, other nets held; masks Metal1, Via1, Metal2, Via2, Metal3; equiv, frozen, routing, DRC, LVS, antenna and slack pass (sign-off --only); trials with a notch and spacing misses in run record eco-a1"
+a1-full-01,global route,-0.433,-6.229,0.100,0,,1499915,"revision A1's RTL through the normal flow (next all-layer revision, not released): synthesis 78,452 cells (A0: 76,505), misses in the solver's a22_q, lane 0's value_t_3 and u_merge3, not in the changed logic (run record a1-full-01)"
