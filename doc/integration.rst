@@ -10,6 +10,15 @@ assume. The layout is that of run route-09. Its measured figures stand in
 the tables of section "Figures" at the end, which name the sign-off run
 they come from.
 
+The block comes in two revisions with the same outline, pins and base
+layers. Revision A0 is release 1.1. Revision A1 (release 1.2) adds two
+read-only register fields on Metal1 to Metal3 and Via1 to Via2 with spare
+cells (section "Spare cells"), and its views are built and checked in the
+same way into ``build/a1/views/`` by ``make a1-views`` and committed under
+``views/a1/``. Its LEF has exactly A0's pins, so the chip's floorplan takes
+either revision. Its timing models come from A1's own extraction and pass
+the same view check; they were not compared with A0's arc by arc.
+
 Views
 -----
 
