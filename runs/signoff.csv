@@ -21,3 +21,25 @@ icicle_gss,setup_slack_ns,0.146018
 icicle_gss,synth_cells,76499
 icicle_gss,timed_endpoints,59885
 icicle_gss,wire_length_um,5.43909e+06
+icicle_gss_a1,bench_clipped_events,70
+icicle_gss_a1,bench_clipped_interval_cycles,563
+icicle_gss_a1,bench_events_dropped,0
+icicle_gss_a1,bench_fit_cycles_max,450
+icicle_gss_a1,bench_fit_lanes,2
+icicle_gss_a1,bench_merge_latency_cycles,7
+icicle_gss_a1,bench_merged_dropped,0
+icicle_gss_a1,cell_area_um2,1.49579e+06
+icicle_gss_a1,clipped_interval_at_3_lanes,375.333
+icicle_gss_a1,core_area_um2,3.37829e+06
+icicle_gss_a1,die_area_um2,3.43561e+06
+icicle_gss_a1,excepted_endpoints,2988
+icicle_gss_a1,exceptions,28
+icicle_gss_a1,fit_cycles_at_3_lanes,300
+icicle_gss_a1,hold_slack_ns,0.049737
+icicle_gss_a1,max_delays_ns,27.142
+icicle_gss_a1,period_ns,7.142
+icicle_gss_a1,power_mw,73.8066
+icicle_gss_a1,setup_slack_ns,0.146018
+icicle_gss_a1,synth_cells,78446
+icicle_gss_a1,timed_endpoints,59885
+icicle_gss_a1,wire_length_um,5.44858e+06
