@@ -70,6 +70,15 @@ The table ``eco/a1/changes.tsv`` gives every cell, its function and the net
 on each of its pins, 18 spare cells (8 NOR2, 5 NAND2, 4 MUX2, 1 inverter)
 and the two moved pins, and states the 47 nets that the ECO touches.
 
+.. image:: eco-a1.png
+   :width: 640
+
+The picture (``make a1-picture``) shows the wires that the ECO added, Metal2
+in red and Metal3 in green, over the register file's cells (lilac) between
+spare_x1_y3 in the north-west and the clusters to the east. Most of the
+vertical wires are the DROP_COUNT bits and the two read terms, which run
+from the counter and the read logic up to spare_x1_y3.
+
 Routing
 -------
 

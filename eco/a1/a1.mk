@@ -168,3 +168,10 @@ a1-route-check-bad: $(A1_ECO)/scratch/routed.def
 .PHONY: a1-global-route
 a1-global-route: a1-tree
 	$(MAKE) -C $(A1_TREE) global-route
+
+# A picture of the ECO's added wires over the register file, kept with run
+# record eco-a1
+.PHONY: a1-picture
+a1-picture: $(A1_ECO)/8_final.def eco/a1/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r eco/a1/picture.py -rd base=$(FLOW)/8_final.def -rd eco=$(A1_ECO)/8_final.def \
+	  -rd nets=$(A1_ECO)/scratch/nets.txt -rd table=eco/a1/changes.tsv -rd out=runs/eco-a1.png
