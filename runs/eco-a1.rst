@@ -75,9 +75,9 @@ and the two moved pins, and states the 47 nets that the ECO touches.
 
 The picture (``make a1-picture``) shows the wires that the ECO added, Metal2
 in red and Metal3 in green, over the register file's cells (lilac) between
-spare_x1_y3 in the north-west and the clusters to the east. Most of the
-vertical wires are the DROP_COUNT bits and the two read terms, which run
-from the counter and the read logic up to spare_x1_y3.
+spare_x1_y3 in the north-west and the clusters to the east. The vertical
+wires under spare_x1_y3 join it to four DROP_COUNT bits, both decodes, the
+two read terms and the two gates that they now feed.
 
 Routing
 -------
