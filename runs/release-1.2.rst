@@ -64,7 +64,14 @@ Run release-1.2
 
 .. code-block:: text
 
-   {RELEASE}
+   PASS  lock      2 of 2 items passed
+   PASS  rebuilt   5 of 5 items passed
+   PASS  frozen    15 of 15 items passed
+   PASS  drc       3 of 3 items passed
+   PASS  lvs       11 of 11 items passed
+   PASS  goals     15 of 15 items passed
+   PASS  record    24 of 24 items passed
+   SIGNOFF PASS icicle_gss_a1: 32 passed; not applicable: levels, faults
 
 A0 against A1
 -------------

@@ -69,3 +69,4 @@ eco-a1,ECO (routed),0.146,0.000,0.050,0,0,1495790,"revision A1: 18 spare cells a
 a1-full-01,global route,-0.433,-6.229,0.100,0,,1499915,"revision A1's RTL through the normal flow (next all-layer revision, not released): synthesis 78,452 cells (A0: 76,505), misses in the solver's a22_q, lane 0's value_t_3 and u_merge3, not in the changed logic (run record a1-full-01)"
 clean-05,sign-off,0.146,0.000,0.050,0,0,1495790,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of commit 2d37af8 (release 1.2) with an empty HOME: revision A0 SIGNOFF PASS (30 checks, figures of release 1.1), revision A1 SIGNOFF PASS (31 checks: frozen 15 of 15, 47 nets rerouted, no cell changed), every own check of both passing; 54 minutes"
 ci-1.2,continuous integration,,,,,,,".ci/run on a clean checkout of commit 2d37af8 with an empty HOME: 24 of 24 steps pass in 34 minutes, beside run clean-05"
+release-1.2,sign-off (release),0.146,0.000,0.050,0,0,1495790,"signoff run signoff/icicle_gss_a1.toml --release on the checkout of clean-05: SIGNOFF PASS, 32 checks pass, record 24 of 24, nothing open (run record release-1.2)"
