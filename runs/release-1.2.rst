@@ -97,6 +97,9 @@ address into ``ack_rdata``, was not reported separately.
 CI (``.ci/run``) ran on a clean checkout of the same commit with an empty
 HOME beside clean-05 and passed 24 of 24 steps in 34 minutes (run ci-1.2).
 
-The README, run records and documents of the release commit still held
-figure placeholders and draft lines; the commits after it fill them in with
-the figures above, and change no source, script or configuration.
+The README of the release commit still held placeholders for these figures.
+The commits after it fill them in, add the run records, the sign-off record
+``runs/signoff.csv``, notes in the integration notes and ``tools/README.rst``,
+and the ECO picture with its script (``eco/a1/picture.py``, ``make
+a1-picture``). They change no source, no script or setting of either
+revision's build, and no sign-off configuration.
