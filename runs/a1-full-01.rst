@@ -22,7 +22,13 @@ overflow                 none           none
 =======================  =============  =============
 
 The change itself is some twenty gates, yet synthesis came out 1,947 cells and
-20,000 um2 larger, and the placement that followed differs everywhere. The ten
+20,000 um2 larger, and the placement that followed differs everywhere. Most
+of the growth is in the fitter, whose RTL is unchanged: 45,414 cells against
+43,986, while ``u_regs`` came out 5 cells smaller. The synthesis tool
+optimizes the flat netlist as a whole, so its result moves with any change
+in it. The worst path, from ``u_fitter.u_solver.finish_eta_term_q[3]`` to
+``a22_q[45]``, has 51 stages and 7.0 ns of logic, and its capture clock
+arrives 0.16 ns before its launch clock. The ten
 failing endpoints lie in the fitter and a merge pipeline, far from the
 register file: ``u_fitter.u_solver.a22_q[44:47]`` (worst -0.43 ns),
 ``u_fitter.gen_lane[0].u_lane.value_t_3[19:24]`` and
