@@ -127,10 +127,10 @@ table says that it clears a counter.
 Offset      Name              Access  Reset         Fields
 ==========  ================  ======  ============  ==============================================
 0x000       CAPABILITY        RO      see fields    [3:0] fitter lanes (FIT_LANES), [7:4] collectors = 4,
-                                                    [11:8] metal revision (0 in A0, 1 in A1)
+                                                    [11:8] register-map revision = 1
 0x004       CONTROL           RW      0x0000_0000   [0] cal_enable, [1] detect_enable
 0x008       STATUS            RO      0             [0] descriptors_ready, [2:1] cal_collector, [3] fitter_busy,
-                                                    [4] drops_seen (A1 only; 0 in A0)
+                                                    [4] drops_seen
 0x010       DETECT_CONFIG     RW (s)  0x0000_0450   [1:0] collector, [7:4] bin_shift (4 to 8), [10:8] tolerance
 0x014       PEAK_THRESHOLD    RW (s)  0x0000_2000   [19:0] peak threshold
 0x018       FIT_SHAPE         RW      0x8000_2000   [15:0] kx, [31:16] ky (unsigned Q0.16, 1/(2 sigma^2))
@@ -152,8 +152,13 @@ at the detector, where every open event is closed first and the new value then
 applies. RO/C marks a counter: it saturates at 0xFFFF, and any write clears
 it to 0. A counter incremented and written in the same cycle reads 0 after it.
 
-Revision A1 of the layout adds two read-only fields, and revision A0 reads
-0 in both. CAPABILITY[11:8] gives the metal revision: 0 in A0 and 1 in A1.
+CAPABILITY[11:8] gives the register-map revision. It reads 1 in revision
+B0: the register map of this document, with STATUS[4]. That map came with
+revision A1 of release 1.2's layout, and B0 keeps it exactly, so the field
+reads 1 in A1 and B0 alike and does not tell the two apart; revisions A0
+(releases 1.0 and 1.1), whose map has no STATUS[4], read 0 in both fields.
+The speed grade is chosen at test and is not held in a register.
+
 STATUS[4] (``drops_seen``) is 1 while DROP_COUNT is not 0. It is 0 after
 reset, becomes 1 with the first counted drop, stays 1 while the counter is
 held at 0xFFFF, and is 0 again after the write that clears DROP_COUNT. In the
@@ -162,8 +167,7 @@ cycle where a drop and the clearing write meet, DROP_COUNT reads 0, so
 nothing, as for every read-only register, and the write's response carries
 no read data. Both fields are part of the word that the core takes when it
 serves the read, like every other field, so a drop after that cycle does not
-change the word that ``apb_prdata`` returns. The revisions differ in nothing
-else that the ports or registers show.
+change the word that ``apb_prdata`` returns.
 
 A write to OFFSET_c copies the staged gain of collector c and the written
 offset into the pending set in one cycle, so software loads a gain and an
@@ -181,7 +185,7 @@ OFFSET_c commit and a regression result for c,          the APB values are taken
 same cycle                                              discarded; CAL_UPDATES still counts the solve
 A pending write and a track boundary, same cycle        the boundary copies the values from before the write
 Counter increment and counter write, same cycle         the counter reads 0; for DROP_COUNT, ``drops_seen``
-                                                        reads 0 as well (A1)
+                                                        reads 0 as well
 Row write to window memory and a fitter or reporter     the row write goes first; the read waits a cycle
 read, same cycle
 Sweep and row update on one descriptor                  serialised; each descriptor is decided once a track

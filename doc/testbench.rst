@@ -549,15 +549,15 @@ What the bench does not cover
 * Scan shift is not exercised. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_mode`` is
   1 only at the end of ``apb_core_reset``.
 
-Revision A1
------------
+Register-map revision
+---------------------
 
-Revision A1 adds CAPABILITY[11:8] and STATUS[4] (``drops_seen``), and its
-bench and model are the patches ``eco/a1/bench.patch`` and
-``eco/a1/model.patch``, applied to a copy (``make a1-tree``). They were
-written from the interface document's register map, and the bench above
-stays A0's. Every run of the patched bench fails on A0's RTL, at least on
-the revision check (``make a1-bench-bad``). Its changes:
+CAPABILITY[11:8] and STATUS[4] (``drops_seen``) came with revision A1 of
+release 1.2, whose bench and model changes were written from the interface
+document's register map as patches on release 1.0's bench. Revision B0
+holds them in its sources, so the testbench above is release 1.0's with
+those changes, and every one of its runs failed on release 1.1's RTL. The
+changes:
 
 * CAPABILITY must read revision 1 in bits 11:8 and 0 above, in place of 0
   in bits 31:8.

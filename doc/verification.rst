@@ -144,8 +144,8 @@ Line   meta.hex
 8      expected EVENT_COUNT
 9      FIT_LANES the case was generated for
 10     cycles to keep running after the last stimulus cycle before checking
-11     expected STATUS at the end (revision A1's cases only)
-12     expected CAPABILITY (revision A1's cases only)
+11     expected STATUS at the end
+12     expected CAPABILITY
 =====  ==============================================================
 
 An APB line with cycle 0 is performed before streaming, in file order, after
@@ -585,33 +585,3 @@ record differs. In schedule-01 every bench run passed and 25 of the 34
 records differed, all of the runs that fit an event. In ``fit_worst`` at
 2 lanes, for example, the first difference is the solver's ``busy`` flag,
 which falls at cycle 3,055 in the release and at 3,056 with the fault.
-
-Revision A1's own checks
-------------------------
-
-Revision A1 has the same netlist checks as A0, run on A1's routed netlist
-with A0's chain table (``make a1-own``), and checks of its own for the ECO.
-Each was seen to fail on its bad input, which the target ending in ``-bad``
-builds.
-
-=========================  ===============================================  ===============================================
-Target                     What it checks                                   Bad input
-=========================  ===============================================  ===============================================
-``a1-bench-bad``           the A1 testbench and model on A0's RTL           A0's RTL, where every run must fail
-``a1-check-logic``         the ECO table applied to A0's netlist: each of   bit 8's term moved onto the ``serve`` input of
-                           the 32 read-data bits over every word address,   its load gate
-                           both directions and both serve states, the held
-                           bit both ways
-``a1-route-check-bad``     the router's violations near wires that the      a short added on a new net's first wire
-                           ECO added, and its antenna count
-``a1-check-plan``          used spares against the ECO table, unused ones   a moved spare pin, a wrong table net, a used
-                           against the unused-spare rules                   spare missing from the table
-``a1-masks``               A1's GDS against A0's, layer by layer: only      a shape on Activ, a shape on Metal2 where it is
-                           Metal1 to Metal3 and Via1 to Via2 may change,    not allowed, and a spare inverter moved by a
-                           and no cell may move                             site
-``a1-views``               A1's LEF pins against A0's                       a pin shape moved by 5 nm (``a1-lef-pins-bad``)
-=========================  ===============================================  ===============================================
-
-The logic check is a quick test before routing, by simulation of the
-register file's gates. Sign-off's equivalence check of A1 against the
-reference synthesis of the patched RTL is the proof.

@@ -492,7 +492,8 @@ def write_case(directory, builder, model, merged, schedule, lanes):
     counters = model.counters
     meta = [len(builder.stimulus), len(merged), len(model.records), len(builder.writes),
             counters["drop_count"], counters["cal_updates"], counters["cal_errors"],
-            counters["cal_timeouts"], counters["event_count"], lanes, drain]
+            counters["cal_timeouts"], counters["event_count"], lanes, drain,
+            model.apb_read(gm.REG_STATUS), model.apb_read(gm.REG_CAPABILITY)]
 
     def save(file_name, lines):
         with open(os.path.join(directory, file_name), "w") as handle:

@@ -13,6 +13,10 @@ COUNTER_MAX = 0xFFFF
 WINDOW_ROWS = 256
 DESCRIPTORS = 256
 EVENT_QUEUE_DEPTH = 8
+COLLECTORS = 4
+
+# metal revision of the layout, read in CAPABILITY[11:8]
+METAL_REVISION = 1
 
 # a write at cycle N > 0 lands somewhere inside this many cycles
 APB_WINDOW = 400
@@ -405,6 +409,46 @@ class Model:
             elif field == 0x8:
                 self.pending[collector].gain = self.staged_gain[collector]
                 self.pending[collector].offset = signed(data, 16)
+
+    # Register reads. The model has no timing of the descriptor clear or the
+    # fitter, so STATUS is the word of a block whose event path has gone idle.
+
+    def status(self):
+        collector = self.next_collector if self.turn_collector is None else self.turn_collector
+        drops_seen = int(self.counters["drop_count"] != 0)
+        return 1 | collector << 1 | drops_seen << 4
+
+    def apb_read(self, address):
+        """The word that a read returns, or None where the access ends with an error."""
+        address &= 0xFFC
+        if address == REG_CAPABILITY:
+            return METAL_REVISION << 8 | COLLECTORS << 4 | self.fit_lanes
+        if address == REG_CONTROL:
+            return self.control
+        if address == REG_STATUS:
+            return self.status()
+        if address == REG_DETECT_CONFIG:
+            return self.live_detect_config
+        if address == REG_PEAK_THRESHOLD:
+            return self.live_peak_threshold
+        if address == REG_FIT_SHAPE:
+            return self.fit_shape
+        if address == REG_CAL_FLOOR:
+            return self.cal_floor
+        if address == REG_CAL_TURN_TRACKS:
+            return self.cal_turn_tracks
+        if address in COUNTERS:
+            return self.counters[COUNTERS[address]]
+        if REG_COLLECTOR_BASE <= address < REG_COLLECTOR_BASE + 0x40:
+            pending = self.pending[(address - REG_COLLECTOR_BASE) >> 4]
+            field = address & 0xF
+            if field == 0x0:
+                return pending.threshold
+            if field == 0x4:
+                return pending.gain
+            if field == 0x8:
+                return pending.offset & MASK16
+        return None
 
     # regression engine
 

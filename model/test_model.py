@@ -411,6 +411,71 @@ def test_counters_clear_and_saturate():
     assert model.control == 0
 
 
+def test_register_reset_values():
+    model = gm.Model(fit_lanes=3)
+    expected = {
+        0x000: 0x143, 0x004: 0, 0x008: 0x1, 0x010: 0x450, 0x014: 0x2000, 0x018: 0x80002000,
+        0x01C: 0x100, 0x020: 8, 0x030: 0, 0x034: 0, 0x038: 0, 0x03C: 0, 0x040: 0, 0x044: 0,
+    }
+    for collector in range(4):
+        base = 0x100 + 16 * collector
+        expected.update({base: 0x3800, base + 4: 0x10000, base + 8: 0})
+    for address, value in expected.items():
+        assert model.apb_read(address) == value, "%03x reads %r" % (address, model.apb_read(address))
+    assert gm.Model(fit_lanes=2).apb_read(0x000) == 0x142
+    for address in (0x00C, 0x024, 0x048, 0x10C, 0x140, 0xFFC):
+        assert model.apb_read(address) is None
+    # the low address bits are ignored, and read-only registers ignore writes
+    assert model.apb_read(0x00B) == 0x1
+    model.apb_write(0x000, 0xFFFFFFFF)
+    model.apb_write(0x008, 0xFFFFFFFF)
+    assert model.apb_read(0x000) == 0x143
+    assert model.apb_read(0x008) == 0x1
+
+
+def test_drops_seen():
+    model = gm.Model()
+    model.count("drop_count")
+    assert model.apb_read(0x030) == 1
+    assert model.apb_read(0x008) == 0x11
+    # held at 0xFFFF, it still reads 1
+    model.counters["drop_count"] = 0xFFFE
+    for _ in range(3):
+        model.count("drop_count")
+        assert model.apb_read(0x030) == 0xFFFF
+        assert model.apb_read(0x008) & 0x10
+    # a write to STATUS changes nothing, the write to DROP_COUNT clears it
+    model.apb_write(0x008, 0)
+    assert model.apb_read(0x008) == 0x11
+    model.apb_write(0x030, 0xFFFFFFFF)
+    assert model.apb_read(0x030) == 0
+    assert model.apb_read(0x008) == 0x1
+
+
+def drop_stream(track_length):
+    """Three rows at one angle on collector 0, so that the third is dropped, then a new track."""
+    low = gm.pack_data([(100, 6)] * 4)
+    peak = gm.pack_data([(9000, 560)] + [(100, 6)] * 3)
+    stimulus = []
+    for i in range(track_length):
+        data = peak if i in (6, 13, 20) else low
+        stimulus.append((1, 0x0300 << 16 | 0x1000, data))
+    for _ in range(20):
+        stimulus.append((1, 0x0301 << 16 | 0x1000, low))
+    return stimulus
+
+
+def test_drop_and_clear_meet():
+    # the row drops when the boundary at cycle 40 closes the track
+    stimulus = drop_stream(40)
+    for cycle, count, status in ((39, 1, 0x11), (40, 0, 0x1), (41, 0, 0x1)):
+        model = gm.Model()
+        model.run(stimulus, [(0, 0x004, 2), (cycle, 0x030, 0)])
+        assert len(model.linker.open_events()) == 2
+        assert model.apb_read(0x030) == count, "clear at %d" % cycle
+        assert model.apb_read(0x008) == status, "clear at %d" % cycle
+
+
 def test_case_rules_refuse():
     codes = [(100, 6)] * 4
     stimulus = stream(3000, codes, 1000)

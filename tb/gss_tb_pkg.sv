@@ -18,6 +18,12 @@ package gss_tb_pkg;
   localparam logic [11:0] ADDR_EVENT_COUNT     = 12'h040;
   localparam logic [11:0] ADDR_FIT_CYCLES_MAX  = 12'h044;
 
+  // metal revision of the layout, read in CAPABILITY[11:8]
+  localparam logic [3:0] METAL_REVISION = 4'd1;
+
+  // STATUS.drops_seen
+  localparam int STATUS_DROPS_SEEN = 4;
+
   function automatic logic [11:0] addr_threshold(int collector);
     return 12'h100 + 12'(16 * collector);
   endfunction
