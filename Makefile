@@ -318,12 +318,12 @@ early: $(FLOW)/4_detail_place.odb
 	signoff run signoff/icicle_gss.toml --early $(FLOW)/4_detail_place.def
 
 # The integration notes' table of spare clusters, from the spares stage's
-# reports, with the cells that revision A1 uses
+# reports
 SPARE_RUN ?= route-09
 .PHONY: spare-table
-spare-table: $(FLOW)/2_spares.odb flow/spare_table.py eco/a1/changes.tsv
+spare-table: $(FLOW)/2_spares.odb flow/spare_table.py
 	python3 -B flow/spare_table.py --clusters $(FLOW)/reports/spares.tsv --tiles $(FLOW)/reports/spare_tiles.tsv \
-	  --run $(SPARE_RUN) --eco eco/a1/changes.tsv --revision A1 --out doc/spare_cells.rst
+	  --run $(SPARE_RUN) --out doc/spare_cells.rst
 
 # A small picture of the routed layout with the units shaded, kept with the runs
 picture: $(FLOW)/8_final.def flow/unit_boxes.tcl flow/unit_picture.py
@@ -339,7 +339,7 @@ clean-flow:
 	rm -rf $(FLOW)
 
 # Reference model, cases and testbench
-.PHONY: model-test cases cases-check bench coverage-mutants signoff signoff-a1 ci
+.PHONY: model-test cases cases-check bench coverage-mutants signoff ci
 
 model-test:
 	python3 -B model/test_model.py
@@ -368,19 +368,9 @@ signoff: $(FLOW)/8_final.gds views
 	$(MAKE) xreset netlist-latency scan-shift own-final
 	$(MAKE) layout-figures
 	$(MAKE) check-views
-	$(MAKE) signoff-a1
-
-# Revision A1, the metal-only ECO on revision A0's layout, with its own checks
-signoff-a1: $(FLOW)/8_final.gds
-	$(MAKE) a1-design a1-synth a1-check-logic a1-layout a1-views
-	signoff run signoff/icicle_gss_a1.toml $(SIGNOFF_FLAGS)
-	$(MAKE) a1-check-plan a1-masks a1-own a1-check-views
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:
 	tests/ci.sh
 
 include tests/own/own.mk
-
-# Revision A1, the metal-only ECO on this layout
-include eco/a1/a1.mk

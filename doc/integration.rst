@@ -10,14 +10,10 @@ assume. The layout is that of run route-09. Its measured figures stand in
 the tables of section "Figures" at the end, which name the sign-off run
 they come from.
 
-The block comes in two revisions with the same outline, pins and base
-layers. Revision A0 is release 1.1. Revision A1 (release 1.2) adds two
-read-only register fields on Metal1 to Metal3 and Via1 to Via2 with spare
-cells (section "Spare cells"), and its views are built and checked in the
-same way into ``build/a1/views/`` by ``make a1-views`` and committed under
-``views/a1/``. Its LEF has exactly A0's pins, so the chip's floorplan takes
-either revision. Its timing models come from A1's own extraction and pass
-the same view check; they were not compared with A0's arc by arc.
+These notes and the committed views are still those of revision A0
+(release 1.1, whose metal-only revision A1 is release 1.2). Revision B0
+keeps the pins' edges, order and pitch, and its figures replace these once
+its layout is built.
 
 Views
 -----
@@ -262,19 +258,8 @@ open). A tie net that loses every load is removed and its tie cell's output
 is left open, and the check then requires every pin that the net tied in the
 base layout to be a listed pin.
 
-Revision A1 uses 18 spare cells in five clusters: five in spare_x1_y3, four
-each in spare_x3_y2, spare_x3_y1 and spare_x2_y3, and one in spare_x3_y3.
-These are eight NOR2, five NAND2, four MUX2 and one inverter, and no buffer.
-The ECO also moves two pins of existing cells in u_regs onto the new nets.
-Every tie net keeps at least one load, so no tie net is removed. A removed
-one left its tie cell with no connection, which sign-off's frozen check
-counts as a removed cell. ``make a1-check-plan`` checks A1's
-routed DEF against the ECO table. A DEF holds no dont_touch flag, so the
-report lists that rule as not checked there.
-
 The clusters of run route-09, with the share of each tile's cell area that
-the fitter, linker and merge units held at global placement and the cells
-that revision A1 uses:
+the fitter, linker and merge units held at global placement:
 
 .. include:: spare_cells.rst
 

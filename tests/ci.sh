@@ -36,9 +36,6 @@ signoff_step() {
 step model_test make model-test
 step cases_match make cases-check
 step signoff_function signoff_step build/signoff/ci signoff/icicle_gss.toml --only lock,design,bench,coverage,mutants
-step a1_source make a1-design
-step a1_function signoff_step build/signoff/ci-a1 signoff/icicle_gss_a1.toml --only lock,design,bench
-step a1_bench_on_a0_rtl make a1-bench-bad
 step flow_to_placement make ci-flow
 step plan_check_bad_input make check-plan-bad
 step xreset make xreset
@@ -50,8 +47,6 @@ step lanes_bad_input make lanes-bad
 step fitter_schedule make schedule
 step fitter_schedule_bad_input make schedule-bad
 step flow_to_gds make gds
-step a1_table_logic make a1-check-logic
-step a1_table_logic_bad_input make a1-check-logic-bad
 step own_routed make own-final
 step layout_figures make layout-figures
 step layout_figures_bad_input make layout-figures-bad
