@@ -356,6 +356,17 @@ cases-check:
 bench:
 	signoff run signoff/icicle_gss.toml --only lock,design,bench --out build/signoff/bench
 
+# Sign-off's description of the 150 MHz grade, whose runs apply 6.666 ns
+.PHONY: design-150 bench-150
+design-150: build/design_150.json
+
+build/design_150.json: design.json flow/grade_design.py
+	mkdir -p build
+	python3 -B flow/grade_design.py --design design.json --period-ns 6.667 --bench-period-ns 6.666 --out $@
+
+bench-150: build/design_150.json
+	signoff run signoff/icicle_gss_150.toml --only lock,design,bench --out build/signoff/bench-150
+
 # The whole sign-off from the sources: the flow to GDS, the sign-off run and
 # the project's own checks. The design is signed off when the run gives
 # SIGNOFF PASS and every own check passes.

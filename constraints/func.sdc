@@ -1,7 +1,15 @@
 # Icicle-GSS, functional mode
 
 # core clock
-create_clock -name core_clk -period 7.142 [get_ports clk]
+# The core clock's period is the speed grade's. The layout is built at the
+# 150 MHz grade (6.667 ns); sign-off at the mission's 140 MHz grade passes
+# CORE_PERIOD_NS = 7.142. Every bound below that is one core period follows it.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 6.667
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.215 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -50,11 +58,11 @@ set_output_delay {*}$apb_edge -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_
 # Scan pins
 # They carry data only in scan_shift, which times them against the clocks.
 # Here they are bounded like asynchronous pins.
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # A pin without a clock has no hold relation.
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # The last flop of each chain drives its scan output in this mode too.
-set_max_delay 7.142 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # A pin without a clock has no hold relation.
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
@@ -62,7 +70,7 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # The request level goes through a two-flop synchronizer, and the held
 # address, data and direction are read only once that level has settled, so
 # a bound of one core period keeps them stable ahead of the read.
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # No hold relation exists between the asynchronous clocks.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The acknowledge level is synchronized in the APB domain, and the held read
@@ -74,7 +82,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Resets
 # Both resets assert asynchronously and are released through their own
 # synchronizers, so only their spread across the clear pins is bounded.
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]
 # The APB reset reaches only its own synchronizer and the APB domain.

@@ -4,20 +4,22 @@ Icicle-GSS specification
 Icicle-GSS merges the high-gain and low-gain samples of four light collectors
 into one 20-bit intensity stream, keeps the gain and offset of each collector
 calibrated from the samples themselves, and sizes the events that clip. It is
-one flat block, ``icicle_gss``, on IHP SG13G2 with six single-port SRAMs,
-closed at 140 MHz at the slow corner (1.08 V, 125 C). What the ports and
+one flat block, ``icicle_gss``, on IHP SG13G2 with six single-port SRAMs.
+It is laid out at a speed grade of 150 MHz and signed off there and at the
+mission's 140 MHz, at the slow corner (1.08 V, 125 C). What the ports and
 registers show is in the interface document; this document says how the
 block is built.
 
 Clocks, resets and modes
 ------------------------
 
-==========  ============  ==================  ====================================
-Clock       Port          Period              Domain
-==========  ============  ==================  ====================================
-core_clk    ``clk``       7.142 ns (140 MHz)  every unit except the APB bridge
-apb_clk     ``apb_clk``   20 ns (50 MHz)      the APB side of the bridge
-==========  ============  ==================  ====================================
+==========  ============  =========================  ====================================
+Clock       Port          Period                     Domain
+==========  ============  =========================  ====================================
+core_clk    ``clk``       7.142 ns (140 MHz) or      every unit except the APB bridge
+                          6.667 ns (150 MHz grade)
+apb_clk     ``apb_clk``   20 ns (50 MHz)             the APB side of the bridge
+==========  ============  =========================  ====================================
 
 The two clocks are asynchronous. Each has its own reset, released through a
 two-flop reset synchronizer (``gss_reset_sync``) in its own domain and
@@ -26,7 +28,8 @@ except the held registers of the APB bridge (see below).
 
 There are two timing modes. In ``func`` both ``scan_en`` and ``scan_mode`` are
 0. In ``scan_shift`` both are 1 and both clocks run at 20 ns. Setup
-uncertainty is 3% of each period and hold uncertainty 50 ps.
+uncertainty is 0.215 ns on ``core_clk`` (3% of 7.142 ns, 3.2% of 6.667 ns)
+and 0.6 ns on the 20 ns clocks, and hold uncertainty is 50 ps.
 
 Only these signals cross between the domains: the APB request level and the
 held access (address, data, direction) into the core domain, the
@@ -1111,15 +1114,13 @@ FIT_CYCLES_MAX is kept by the fitter, and a write to it gives the fitter one
 ``fit_cycles_clear`` pulse. CAPABILITY reads ``FIT_LANES`` from ``gss_pkg``
 and 4 collectors.
 
-Revision A1 of the layout adds two read-only fields without a flip-flop.
-CAPABILITY[11:8] reads the metal revision, 1 in A1, and STATUS[4]
-(``drops_seen``) is the OR of the sixteen DROP_COUNT bits, so it follows the
-counter in the same cycle and reads 0 wherever the counter does. Both join
-the read value ahead of the write gate and the ``serve`` load of the held
-read data, like every other field, so a write or an unmapped address still
-answers 0 and the word does not change while the APB half copies it. In
-revision A0 both fields read 0. The RTL of the frozen design is A0's, and A1's
-change is kept as a patch (section "Revision A1" below).
+CAPABILITY[11:8] reads the register-map revision, 1, and STATUS[4]
+(``drops_seen``) is the OR of the sixteen DROP_COUNT bits, without a
+flip-flop, so it follows the counter in the same cycle and reads 0 wherever
+the counter does. Both join the read value ahead of the write gate and the
+``serve`` load of the held read data, like every other field, so a write or
+an unmapped address still answers 0 and the word does not change while the
+APB half copies it.
 
 Memories
 --------
@@ -1142,25 +1143,36 @@ The read data of a macro appear about 5.4 ns after the clock edge at the slow
 corner, so ``A_DOUT`` drives nothing but a capture register, and data read at
 edge k are used from edge k+1 on.
 
-Revision A1
------------
+Revisions
+---------
 
-Release 1.1's layout is revision A0. Revision A1 (release 1.2) adds the two
-register fields of the section "Register file" on the metal and via layers
-only, with the spare clusters that A0 placed, so A0's base layers, cells,
-placement, clock trees, scan chains, pins and outline are A1's too. The
-frozen RTL, testbench, model and scripts stay A0's, and ``make`` still
-builds A0. A1's RTL, model and testbench changes are the patches in
-``eco/a1``, which ``make a1-tree`` applies to a copy of the repository. That
-copy's synthesis is the reference netlist for A1's equivalence check.
+Revision A0 is the layout of releases 1.0 and 1.1. Revision A1 (release 1.2)
+added CAPABILITY[11:8] and STATUS[4] on the metal and via layers alone, with
+A0's spare cells, and kept its RTL change as a patch. Revision B0 is the next
+all-layer revision. Its sources hold A1's function, so its register map is
+A1's exactly, and it is laid out and closed at a faster speed grade (section
+"Speed grades").
 
-The ECO (``make a1-layout``) starts from A0's final DEF. Its table,
-``eco/a1/changes.tsv``, names each spare cell used, its function and the net
-on each of its pins, and the two pins of the register file that move to new
-nets. ``drops_seen`` is an OR tree of eight NOR2, four NAND2 and three MUX2
-over the DROP_COUNT bits, and the two fields join the read value of bits 4
-and 8 where it enters the gate that loads ``ack_rdata``. The touched nets
-are routed on Metal1 to Metal3 with every other net held as it is (run
-eco-a1), so Via3 and every layer above it are A0's. A1 has its own sign-off
-configuration, ``signoff/icicle_gss_a1.toml``, with the same limits and a
-frozen table that holds it to A0's final DEF.
+Speed grades
+------------
+
+Revision B0 has one layout and two speed grades. The mission runs the core
+clock at 140 MHz (7.142 ns), and the layout is closed at 150 MHz (6.667 ns),
+so that the mission's grade keeps about 0.47 ns of setup margin more than the
+faster one. The grade is chosen at test and no register tells the two apart.
+Every cycle count is the same at both grades: the merge latency of 7 cycles,
+the fitter's ``268 + 72 n / FIT_LANES`` cycles, the row writes, the linker's
+pipeline and the APB handshake in core cycles.
+
+The SRAMs set the faster grade. At the slow corner the window and descriptor
+macros give their read data 5.04 to 5.46 ns after ``A_CLK``, and 5.7 ns with
+the 5% late derate. At 6.667 ns, after the 0.215 ns setup uncertainty and the
+capture flop's setup, about 0.6 ns is left for the wire into the capture
+register and the clock difference between macro and register. At 6.25 ns
+(160 MHz) less than 0.2 ns would be left.
+
+Both functional constraints files take the period from ``CORE_PERIOD_NS``
+and default to 6.667 ns, which synthesis, the flow and the views at 150 MHz
+use. The 140 MHz sign-off sets it to 7.142 ns. The port budgets (2.9 ns in,
+3.6 ns out, 9 ns on the APB) stay in ns at both grades, and so do the APB and
+scan shift clocks at 20 ns.

@@ -154,29 +154,6 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -max_skew 0.25 -apply_ndr root_only
 
-# Useful skew for the lanes' first sample registers
-# The fitter's sweep counter selects the column factor that base_1 takes.
-# The counter sits on the free tree and the lanes behind the fitter's clock
-# gate, and the tree builder left their clocks about 0.3 ns apart the wrong
-# way (run route-09). Paths out of base_1 have over 5 ns of slack and hold
-# into it over 1.4 ns, so each leaf net gives its base_1 registers two
-# buffers of their own, which delay their clock by about 0.3 ns. With one
-# buffer the global route still ended at +0.06 ns.
-set lane_skew_levels 2
-set lane_clock_pins {}
-foreach pin [get_pins -hierarchical {u_fitter.gen_lane*.u_lane.base_1*/CLK}] {
-    dict lappend lane_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
-}
-if {[dict size $lane_clock_pins] == 0} {
-    error "cts: no clock pins of the lanes' base_1 registers"
-}
-dict for {net pins} $lane_clock_pins {
-    for {set level 0} {$level < $lane_skew_levels} {incr level} {
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name lane_skew -net_name lane_skew
-    }
-}
-puts "cts: [llength [get_pins -hierarchical {u_fitter.gen_lane*.u_lane.base_1*/CLK}]] base_1 clock pins behind [expr {[dict size $lane_clock_pins] * $lane_skew_levels}] skew buffers"
-
 # Port budgets count from the mean arrival once the tree stands
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

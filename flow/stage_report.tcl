@@ -31,4 +31,39 @@ proc stage_report {stage} {
     puts $figures "cells $cells"
     close $figures
     puts [exec cat $flow_dir/reports/${stage}_figures.txt]
+    path_groups $stage
+}
+
+# Endpoints within 0.2 ns of failing at the slow corner, by register group,
+# each with its worst path's start, stages and delay from the launching Q
+proc path_groups {stage} {
+    global flow_dir
+    set ends [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0.2 -sort_by_slack]
+    set groups {}
+    foreach path_end $ends {
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        regsub {(\[[0-9]+\])*(\$_[A-Z0-9_]+)?(/[A-Z_]+)?$} $endpoint {} group
+        if {[dict exists $groups $group]} {
+            dict set groups $group count [expr {[dict get $groups $group count] + 1}]
+            continue
+        }
+        set points [get_property $path_end points]
+        set first [get_property [lindex $points 0] arrival]
+        set last [get_property [lindex $points end] arrival]
+        set stages 0
+        foreach point $points {
+            if {[get_property [get_property $point pin] direction] eq "output"} { incr stages }
+        }
+        dict set groups $group [dict create count 1 slack [get_property $path_end slack] \
+            start [get_full_name [get_property $path_end startpoint]] stages $stages delay [expr {$last - $first}]]
+    }
+    set report [open $flow_dir/reports/${stage}_paths.txt w]
+    puts $report [format "%-50s %6s %8s %6s %8s  %s" group ends slack stages q_to_d start]
+    dict for {group figures} $groups {
+        dict with figures {
+            puts $report [format "%-50s %6d %8.3f %6d %8.3f  %s" $group $count $slack $stages $delay $start]
+        }
+    }
+    close $report
 }

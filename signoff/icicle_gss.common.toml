@@ -1,4 +1,4 @@
-# Settings that both revisions of the layout share
+# Settings that both speed grades share
 
 # The extra rules of the kit's deck run on one core and are left out above
 # 10,000 cells at a release too
@@ -10,14 +10,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

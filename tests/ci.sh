@@ -36,6 +36,8 @@ signoff_step() {
 step model_test make model-test
 step cases_match make cases-check
 step signoff_function signoff_step build/signoff/ci signoff/icicle_gss.toml --only lock,design,bench,coverage,mutants
+step design_150 make design-150
+step bench_150 signoff_step build/signoff/ci-150 signoff/icicle_gss_150.toml --only lock,design,bench
 step flow_to_placement make ci-flow
 step plan_check_bad_input make check-plan-bad
 step xreset make xreset

@@ -130,12 +130,12 @@ lanes-bad:
 	  --expect-check fit_worst.schedule --out $(LANES)/bad/slip > $(LANES)/bad/slip.txt 2>&1; \
 	  status=$$?; cat $(LANES)/bad/slip.txt; exit $$status
 
-# The fitter's outputs cycle by cycle on the working RTL against release 1.0,
+# The fitter's outputs cycle by cycle on the working RTL against release 1.1,
 # with both copies at the same lane count and on the same cases. Two runs go
 # at a time on one simulator thread each, which is as fast as two threads.
 SCHEDULE := build/schedule
 SCHEDULE_LANES ?= 2 3 4
-SCHEDULE_RELEASE := cfe8ca1
+SCHEDULE_RELEASE := 8ddd2c3
 SCHEDULE_JOBS := 2
 SCHEDULE_CHECK := $(OWN_PYTHON) tests/own/schedule.py --release $(SCHEDULE_RELEASE) --lanes $(SCHEDULE_LANES) \
   --leave-out $(LANES_LEAVE_OUT) --seconds $(LANES_SECONDS) --jobs $(SCHEDULE_JOBS) --threads 1
