@@ -133,11 +133,15 @@ lanes-bad:
 # The fitter's outputs cycle by cycle on the working RTL against release 1.1,
 # with both copies at the same lane count and on the same cases. Two runs go
 # at a time on one simulator thread each, which is as fast as two threads.
+# The working testbench checks revision A1's register map, so the reference
+# takes release 1.2's register-file patch, which leaves the fitter as it is.
 SCHEDULE := build/schedule
 SCHEDULE_LANES ?= 2 3 4
 SCHEDULE_RELEASE := 8ddd2c3
+SCHEDULE_RELEASE_PATCH := 2d37af8:eco/a1/rtl.patch
 SCHEDULE_JOBS := 2
-SCHEDULE_CHECK := $(OWN_PYTHON) tests/own/schedule.py --release $(SCHEDULE_RELEASE) --lanes $(SCHEDULE_LANES) \
+SCHEDULE_CHECK := $(OWN_PYTHON) tests/own/schedule.py --release $(SCHEDULE_RELEASE) \
+  --release-patch $(SCHEDULE_RELEASE_PATCH) --lanes $(SCHEDULE_LANES) \
   --leave-out $(LANES_LEAVE_OUT) --seconds $(LANES_SECONDS) --jobs $(SCHEDULE_JOBS) --threads 1
 
 .PHONY: schedule schedule-bad

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The fitter's cycle record on the working RTL against release 1.0, run by run and lane count by lane count."""
+"""The fitter's cycle record on the working RTL against a release, run by run and lane count by lane count."""
 
 import argparse
 import concurrent.futures
@@ -16,7 +16,7 @@ import time
 from lane_copy import ROOT, CopyError, make_copy
 from lanes import RUN_CASES, SOURCES, Run, generate_cases, read_design, simulate
 
-RELEASE = "cfe8ca1"
+RELEASE = "8ddd2c3"
 MONITOR = "tests/own/gss_schedule_monitor.sv"
 SIDES = ("reference", "candidate")
 
@@ -98,6 +98,20 @@ class Pair:
         self.verdict = "not run"
         self.reason = ""
         self.difference = []
+
+
+def apply_release_patch(tree, patch):
+    """Applies COMMIT:PATH, a patch kept in git, to the release's RTL; a reversed or failed patch stops."""
+    commit, _, path = patch.partition(":")
+    text = subprocess.run(["git", "show", f"{commit}:{path}"], capture_output=True)
+    if text.returncode != 0 or not path:
+        raise CopyError(f"no patch {patch}: {text.stderr.decode(errors='replace').strip()}")
+    # --forward refuses a patch that is already applied, which --batch would reverse
+    result = subprocess.run(["patch", "--forward", "--batch", "-s", "-p1", "-d", tree], input=text.stdout,
+                            capture_output=True)
+    if result.returncode != 0:
+        output = (result.stdout + result.stderr).decode(errors="replace").strip()
+        raise CopyError(f"patch {patch} does not apply to the release: {output}")
 
 
 def take_release(commit, out):
@@ -246,6 +260,9 @@ def main():
     parser.add_argument("--lanes", type=int, nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--release", default=RELEASE, help="commit of the reference RTL")
+    parser.add_argument("--release-patch", action="append", default=[], metavar="COMMIT:PATH",
+                        help="a patch from git applied to the reference RTL, such as a register-map change "
+                             "that the working testbench expects")
     parser.add_argument("--runs", nargs="*", default=[], help="bench runs by name; all of them when none")
     parser.add_argument("--leave-out", action="append", default=[], metavar="LANES:RUN,RUN",
                         help="runs not made at that lane count, reported as left out")
@@ -269,7 +286,9 @@ def main():
             raise CopyError(f"no bench run {', '.join(sorted(unknown))}")
         os.makedirs(arguments.out, exist_ok=True)
         release_tree, commit = take_release(arguments.release, arguments.out)
-        print(f"reference: rtl/ of {commit}")
+        for patch in arguments.release_patch:
+            apply_release_patch(release_tree, patch)
+        print(f"reference: rtl/ of {commit}" + "".join(f", with {patch}" for patch in arguments.release_patch))
         print(describe_candidate(arguments.fault))
         print(changed_files(release_tree))
         print(bench_note(arguments.release))
