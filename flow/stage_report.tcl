@@ -34,12 +34,12 @@ proc stage_report {stage} {
     path_groups $stage
 }
 
-# Endpoints within 0.2 ns of failing at the slow corner, by register group,
+# Endpoints within 0.5 ns of failing at the slow corner, by register group,
 # each with its worst path's start, stages and delay from the launching Q
 proc path_groups {stage} {
     global flow_dir
     set ends [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0.2 -sort_by_slack]
+        -endpoint_path_count 1 -slack_max 0.5 -sort_by_slack]
     set groups {}
     foreach path_end $ends {
         set endpoint [get_full_name [get_property $path_end endpoint]]
