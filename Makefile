@@ -159,7 +159,10 @@ VIEW_CONDITION_slow := 1.08 V, 125 C
 VIEW_CONDITION_fast := 1.32 V, -40 C, SRAMs at -55 C
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/icicle_gss_$(mode)_$(corner).lib))
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS)/icicle_gss_%.spef)
-VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS)/icicle_gss_%.sdc)
+VIEW_GRADES := 140 150
+VIEW_PERIOD_140 := 7.142
+VIEW_PERIOD_150 := 6.667
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach grade,$(VIEW_GRADES),$(VIEWS)/icicle_gss_$(mode)_$(grade).sdc))
 VIEW_NETLISTS := $(VIEWS)/icicle_gss.v $(VIEWS)/icicle_gss_sim.v
 VIEW_CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM)/lef/%.lef)
 
@@ -192,18 +195,24 @@ $(VIEWS)/icicle_gss.lef: $(VIEWS)/work/abstract.lef flow/view_lef.py
 	python3 -B flow/view_lef.py --abstract $< --def $(FLOW)/8_final.def \
 	  $(VIEW_CELL_LEFS:%=--cell-lef %) --out $@
 
-# The integrator's constraints and the models' copy without driving cells
-$(VIEWS)/icicle_gss_%.sdc: constraints/%.sdc $(VIEW_SPEFS) flow/view_constraints.tcl flow/corners.tcl
+# The integrator's constraints of each mode at each speed grade, and the
+# models' copy without driving cells. The models are written at the 150 MHz
+# grade that the layout is built at.
+define view_constraints
+$(VIEWS)/icicle_gss_$(1)_$(2).sdc $(VIEWS)/work/$(1)_$(2)_model.sdc &: constraints/$(1).sdc $(VIEW_SPEFS) flow/view_constraints.tcl flow/corners.tcl
 	mkdir -p $(VIEWS)/work
-	VIEW_MODE=$* VIEW_DIR=$(VIEWS) $(call layout,flow/view_constraints.tcl,$(VIEWS)/logs/constraints_$*.log)
+	VIEW_MODE=$(1) VIEW_GRADE=$(2) VIEW_PERIOD=$(VIEW_PERIOD_$(2)) VIEW_DIR=$(VIEWS) \
+	  $$(call layout,flow/view_constraints.tcl,$(VIEWS)/logs/constraints_$(1)_$(2).log)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach grade,$(VIEW_GRADES),$(eval $(call view_constraints,$(mode),$(grade)))))
 
 # A timing model: $(call view_model,MODE,CORNER,SPEF,CAPACITANCE FACTOR,LIB).
 # The writer's own file goes into work/ beside the model, and its whole-line
 # comments give way to the model's header.
 define view_model
-$(5): $(VIEWS)/icicle_gss_$(1).sdc $(3) flow/view_timing.tcl
+$(5): $(VIEWS)/work/$(1)_150_model.sdc $(3) flow/view_timing.tcl
 	mkdir -p $(dir $(5))work $(dir $(5))logs
-	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS)/work/$(1)_model.sdc VIEW_SPEF=$(3) \
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS)/work/$(1)_150_model.sdc VIEW_SPEF=$(3) \
 	  VIEW_LIB=$(dir $(5))work/$(notdir $(5)) $$(call layout,flow/view_timing.tcl,$(dir $(5))logs/timing_$(1)_$(2).log)
 	{ printf '%s\n' '/* Icicle-GSS timing model, mode $(1), $(2) corner ($(VIEW_CONDITION_$(2))),' \
 	    '   written by make views from the routed database and its extracted wires,' \
@@ -229,7 +238,7 @@ VIEW_CHECK = python3 -B tests/own/check_views.py --netlist $(VIEWS)/icicle_gss.v
 	--lef $(VIEWS)/icicle_gss.lef --def $(FLOW)/8_final.def --nominal-spef $(VIEW_NOMINAL_SPEF) \
 	$(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS)/icicle_gss_$(corner).spef \
 	  --cap-scale $(corner)=$(VIEW_CAP_SCALE_$(corner))) \
-	$(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEWS)/work/$(mode)_model.sdc) \
+	$(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEWS)/work/$(mode)_150_model.sdc) \
 	--optimistic-ps 5 --pessimistic-ps 10 --jobs $(THREADS)
 view_check_libs = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	--lib $(mode):$(corner)=$(VIEWS)/icicle_gss_$(mode)_$(corner).lib))
@@ -266,7 +275,7 @@ SIGNOFF_REPORT ?= build/signoff/icicle_gss/report.json
 RUN ?=
 INTEGRATION_FIGURES = python3 -B doc/integration_figures.py --lef $(VIEWS)/icicle_gss.lef \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--lib $(mode):$(corner)=$(VIEWS)/icicle_gss_$(mode)_$(corner).lib)) \
-	--clock core_clk=clk --clock apb_clk=apb_clk --sdc $(VIEWS)/icicle_gss_func.sdc --def $(FLOW)/8_final.def
+	--clock core_clk=clk --clock apb_clk=apb_clk --sdc $(VIEWS)/icicle_gss_func_150.sdc --def $(FLOW)/8_final.def
 
 .PHONY: integration-figures integration-figures-bad
 integration-figures: views

@@ -10,6 +10,11 @@ set mode $::env(VIEW_MODE)
 set view_dir $::env(VIEW_DIR)
 set source_sdc constraints/$mode.sdc
 
+# Speed grade: its name, and the core period that the constraints take
+set grade $::env(VIEW_GRADE)
+set period $::env(VIEW_PERIOD)
+set ::env(CORE_PERIOD_NS) $period
+
 read_db $flow_dir/8_final.odb
 read_spef -corner slow $view_dir/icicle_gss_slow.spef
 read_spef -corner fast $view_dir/icicle_gss_fast.spef
@@ -41,11 +46,11 @@ foreach line $lines {
 if {![dict size $budgets]} { error "view_constraints: $source_sdc has no at_mean_arrival" }
 
 # The integrator's copy keeps the driving cells; the model's leaves them out
-set integrator [open $view_dir/icicle_gss_$mode.sdc w]
-set model [open $view_dir/work/${mode}_model.sdc w]
-puts $integrator [lindex $lines 0]
+set integrator [open $view_dir/icicle_gss_${mode}_$grade.sdc w]
+set model [open $view_dir/work/${mode}_${grade}_model.sdc w]
+puts $integrator "[lindex $lines 0], $grade MHz grade"
 puts $integrator "# Resolved on the routed layout by make views, and read without any other file"
-puts $model [lindex $lines 0]
+puts $model "[lindex $lines 0], $grade MHz grade"
 puts $model "# For the timing models: no driving cells, so that the arcs take their input"
 puts $model "# slew from the chip and count no port driver"
 foreach line [lrange $lines 1 end] {
@@ -61,11 +66,14 @@ foreach line [lrange $lines 1 end] {
         continue
     }
     if {[regexp {^set \w+ \[at_mean_arrival \w+\]$} $line]} continue
+    if {[regexp {^set core_period .*CORE_PERIOD_NS} $line]} {
+        set line "set core_period $period"
+    }
     dict for {name budget} $budgets {
         set words "-clock [dict get $budget clock] -reference_pin \[get_pins {[dict get $budget pin]}\]"
         set line [string map [list "{*}\$$name" $words] $line]
     }
-    if {[regexp {\{\*\}\$|at_mean_arrival|^source } $line]} {
+    if {[regexp {\{\*\}\$|at_mean_arrival|^source |::env} $line]} {
         error "view_constraints: line left unresolved: $line"
     }
     puts $integrator $line

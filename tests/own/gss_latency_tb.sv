@@ -4,7 +4,14 @@
 module gss_latency_tb;
   import gss_pkg::*;
 
-  localparam real CORE_PERIOD  = 7.142;
+  // The speed grade's core period, 7.142 ns unless +period_ns gives another
+  function automatic real core_period_from_plusargs();
+    real period = 7.142;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  real core_period = core_period_from_plusargs();
   localparam real APB_PERIOD   = 20.0;
   localparam int  LATENCY      = 7;
   localparam int  HISTORY      = 12;
@@ -51,7 +58,7 @@ module gss_latency_tb;
     .apb_pslverr (apb_pslverr)
   );
 
-  always #(CORE_PERIOD / 2.0) clk = ~clk;
+  always #(core_period / 2.0) clk = ~clk;
 
   initial begin
     #3.3;
@@ -215,7 +222,7 @@ module gss_latency_tb;
 
   // watchdog
   initial begin
-    #(20000 * CORE_PERIOD);
+    #(20000 * core_period);
     $display("LATENCY ERROR time-out");
     $display("LATENCY FAIL");
     $fatal(1, "time-out");
@@ -272,7 +279,8 @@ module gss_latency_tb;
       $display("LATENCY %s coefficients: samples %0d, low-gain intensities %0d, saturated %0d, zero %0d",
                phase == 0 ? "reset" : "written", phase_samples[phase], low_path[phase], saturated[phase],
                clamped[phase]);
-    $display("LATENCY cycles checked %0d, merged outputs %0d of %0d", cycles_checked, outputs_seen, outputs_expected);
+    $display("LATENCY core period %0.3f ns, cycles checked %0d, merged outputs %0d of %0d", core_period, cycles_checked,
+             outputs_seen, outputs_expected);
     for (int collector = 0; collector < 4; collector++)
       $display("LATENCY collector %0d checked %0d mismatches %0d", collector, collector_checked[collector],
                collector_faults[collector]);

@@ -4,7 +4,14 @@
 module gss_xreset_tb;
   import gss_pkg::*;
 
-  localparam real CORE_PERIOD  = 7.142;
+  // The speed grade's core period, 7.142 ns unless +period_ns gives another
+  function automatic real core_period_from_plusargs();
+    real period = 7.142;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  real core_period = core_period_from_plusargs();
   localparam real APB_PERIOD   = 20.0;
   localparam int  QUIET_CYCLES = 2500;
   localparam int  SAMPLES      = 16;
@@ -55,7 +62,7 @@ module gss_xreset_tb;
   );
 
   // clocks, the APB clock off the core edges
-  always #(CORE_PERIOD / 2.0) clk = ~clk;
+  always #(core_period / 2.0) clk = ~clk;
 
   initial begin
     #3.3;
@@ -149,7 +156,7 @@ module gss_xreset_tb;
 
   // watchdog
   initial begin
-    #((QUIET_CYCLES + SAMPLES + TAIL_CYCLES + 2000) * CORE_PERIOD);
+    #((QUIET_CYCLES + SAMPLES + TAIL_CYCLES + 2000) * core_period);
     $display("XRESET ERROR time-out");
     $display("XRESET FAIL");
     $fatal(1, "time-out");
@@ -203,7 +210,7 @@ module gss_xreset_tb;
     if (merged_seen != SAMPLES)
       fault("merged count", $sformatf("%0d merged outputs for %0d samples", merged_seen, SAMPLES));
 
-    $display("XRESET memory start %s", memory_start);
+    $display("XRESET memory start %s, core period %0.3f ns", memory_start, core_period);
     $display("XRESET core cycles checked %0d, APB cycles checked %0d", core_checked, apb_checked);
     $display("XRESET STATUS %h, merged outputs %0d, events offered %0d", status, merged_seen, events_seen);
     foreach (fault_order[index])

@@ -27,6 +27,11 @@ OWN_MEMORY_SEED ?= 7
 
 OWN_APB := tests/own/gss_own_apb_master.sv
 
+# Core periods of the speed grades, on the simulators' 1 ps grid
+OWN_GRADES ?= 140 150
+OWN_PERIOD_140 := 7.142
+OWN_PERIOD_150 := 6.666
+
 .PHONY: xreset scan-shift netlist-latency own-bad own-final
 
 # The three checks on the routed netlist
@@ -41,13 +46,20 @@ OWN_XRESET_RUNS := $(addprefix own-xreset-,$(OWN_XRESET_DESIGNS))
 
 xreset: $(OWN_XRESET_RUNS)
 
+# $(call xreset_grade,DESIGN,GRADE)
+define xreset_grade
+	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) $(OWN)/xreset/$(1)-$(2)-unknown.log gss_xreset_tb $(OWN)/xreset/$(1).f \
+	  +memory=unknown +period_ns=$(OWN_PERIOD_$(2))
+	$(OWN_VERDICT) $(OWN)/xreset/$(1)-$(2)-unknown.log XRESET
+	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) --random-start $(OWN_MEMORY_MODEL):$(OWN_MEMORY_SEED) \
+	  $(OWN)/xreset/$(1)-$(2)-random.log gss_xreset_tb $(OWN)/xreset/$(1).f +memory=random +period_ns=$(OWN_PERIOD_$(2))
+	$(OWN_VERDICT) $(OWN)/xreset/$(1)-$(2)-random.log XRESET
+
+endef
+
 $(OWN_XRESET_RUNS): own-xreset-%:
 	tests/own/sources.sh $(OWN)/xreset/$*.f $(call own_design,$*) $(OWN_APB) tests/own/gss_xreset_tb.sv
-	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) $(OWN)/xreset/$*-unknown.log gss_xreset_tb $(OWN)/xreset/$*.f +memory=unknown
-	$(OWN_VERDICT) $(OWN)/xreset/$*-unknown.log XRESET
-	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) --random-start $(OWN_MEMORY_MODEL):$(OWN_MEMORY_SEED) \
-	  $(OWN)/xreset/$*-random.log gss_xreset_tb $(OWN)/xreset/$*.f +memory=random
-	$(OWN_VERDICT) $(OWN)/xreset/$*-random.log XRESET
+	$(foreach grade,$(OWN_GRADES),$(call xreset_grade,$*,$(grade)))
 
 # scan shift through the stitched chains
 scan-shift:
@@ -65,10 +77,17 @@ OWN_LATENCY_RUNS := $(addprefix own-latency-,$(OWN_LATENCY_DESIGNS))
 
 netlist-latency: $(OWN_LATENCY_RUNS)
 
+# $(call latency_grade,DESIGN,GRADE)
+define latency_grade
+	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) $(OWN)/latency/$(1)-$(2).log gss_latency_tb $(OWN)/latency/$(1).f \
+	  +period_ns=$(OWN_PERIOD_$(2))
+	$(OWN_VERDICT) $(OWN)/latency/$(1)-$(2).log LATENCY
+
+endef
+
 $(OWN_LATENCY_RUNS): own-latency-%:
 	tests/own/sources.sh $(OWN)/latency/$*.f $(call own_design,$*) $(OWN_APB) tests/own/gss_latency_tb.sv
-	$(OWN_SIM) --seconds $(OWN_SIM_SECONDS) $(OWN)/latency/$*.log gss_latency_tb $(OWN)/latency/$*.f
-	$(OWN_VERDICT) $(OWN)/latency/$*.log LATENCY
+	$(foreach grade,$(OWN_GRADES),$(call latency_grade,$*,$(grade)))
 
 # Each check once on a netlist with one fault, where its testbench must run to
 # the end and report the failure: a lost reset in the event output queue, a
