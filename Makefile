@@ -376,18 +376,20 @@ build/design_150.json: design.json flow/grade_design.py
 bench-150: build/design_150.json
 	signoff run signoff/icicle_gss_150.toml --only lock,design,bench --out build/signoff/bench-150
 
-# The whole sign-off from the sources: the flow to GDS, the sign-off run and
-# the project's own checks. The design is signed off when the run gives
-# SIGNOFF PASS and every own check passes.
-# SIGNOFF_FLAGS passes --record or --release to the sign-off run. The views
-# are built first, since sign-off holds the committed ones to them.
+# The whole sign-off from the sources: the flow to GDS, the sign-off runs of
+# both speed grades on the same files and the project's own checks. The
+# design is signed off when both runs give SIGNOFF PASS and every own check
+# passes. SIGNOFF_FLAGS passes --record or --release to the sign-off runs.
+# The views are built first, since sign-off holds the committed ones to them.
+# The view check's bad inputs run here rather than in CI, for their time.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW)/8_final.gds views
+signoff: $(FLOW)/8_final.gds views build/design_150.json
 	signoff run signoff/icicle_gss.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/icicle_gss_150.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	$(MAKE) xreset netlist-latency scan-shift own-final
 	$(MAKE) layout-figures
-	$(MAKE) check-views
+	$(MAKE) check-views check-views-bad
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:

@@ -53,7 +53,6 @@ step own_routed make own-final
 step layout_figures make layout-figures
 step layout_figures_bad_input make layout-figures-bad
 step views_check make check-views
-step views_check_bad_input make check-views-bad
 
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "ci: ${passed} passed, ${failed} failed"
