@@ -35,9 +35,11 @@ RUN_CASES = {
 # whose stimulus and results may differ between lane counts.
 LAYOUT_CASES = {"workload"}
 
-# meta.hex words that may differ: the lane count and the drain cycles
+# meta.hex words that may differ: the lane count and the drain cycles, and in
+# the expected CAPABILITY its lane field [3:0] alone
 META_LANES = 9
 META_FREE = {META_LANES, 10}
+META_CAPABILITY = 12
 
 TIME_UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
 
@@ -140,6 +142,10 @@ def compare_cases(cases, lanes):
                 problems.append(f"{name}/meta.hex has {len(second)} words, the committed one {len(first)}")
                 continue
             for index, (a, b) in enumerate(zip(first, second)):
+                if index == META_CAPABILITY:
+                    if int(a, 16) & ~0xF != int(b, 16) & ~0xF or int(b, 16) & 0xF != lanes:
+                        problems.append(f"{name}/meta.hex CAPABILITY {b} is not the committed {a} with {lanes} lanes")
+                    continue
                 if a != b and index not in META_FREE:
                     problems.append(f"{name}/meta.hex word {index} is {b}, the committed one {a}")
                 elif a != b and index != META_LANES:
