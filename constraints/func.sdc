@@ -1,9 +1,9 @@
 # Icicle-GSS, functional mode
 
 # core clock
-# The core clock's period is the speed grade's. The layout is built at the
-# 150 MHz grade (6.667 ns); sign-off at the mission's 140 MHz grade passes
-# CORE_PERIOD_NS = 7.142. Every bound below that is one core period follows it.
+# The period is the speed grade's, 6.667 ns at the 150 MHz grade that the
+# layout is built at and 7.142 ns at the mission's 140 MHz grade. Bounds of
+# one core period below follow it.
 set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 6.667}]
 create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.215 [get_clocks core_clk]

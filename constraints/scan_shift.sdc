@@ -62,8 +62,7 @@ set_false_path -hold -to [get_ports {mrg_valid mrg_data[*] mrg_pos[*] evt_valid 
 # APB bridge crossings
 # No chain crosses between the clocks, but the bridge's functional paths stay
 # in the netlist. They keep the bounds of the functional mode, whose core
-# period is the speed grade's: 6.667 ns at the 150 MHz grade that the layout
-# is built at, and CORE_PERIOD_NS = 7.142 at the mission's 140 MHz grade.
+# period is the speed grade's.
 set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 6.667}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # No hold relation exists between the asynchronous clocks.

@@ -6,7 +6,8 @@ and nothing else, by working concrete cases through it. Only faults that a
 failing case could show were kept. A second reading of the plan and the
 requirements added cases S1 to S6. The area rework of the fitter's solver
 for release 1.1 was reviewed the same way and added cases A1 to A3, and the
-metal-only revision A1 of release 1.2 added cases B1 to B5. Every
+metal-only revision A1 of release 1.2 added cases B1 to B5, and revision B0
+at the 150 MHz speed grade added cases C1 to C5. Every
 finding was checked against the plan, and the plan, now the specification,
 was changed as the fix column says. The last column names the run or
 assertion that covers the finding.
@@ -287,7 +288,8 @@ assertion that covers the finding.
        written from the revised interface document apart from the RTL patch,
        and it fails on A0's RTL.
      - A1 bench passes on A1 and fails on A0's RTL (``make a1-bench-bad``,
-       in CI); A0's bench unchanged and ``signoff lock`` passes
+       in CI of release 1.2); A0's bench unchanged and ``signoff lock``
+       passed at release 1.2
    * - B4
      - medium
      - A ``[frozen]`` start that names the router's database cannot be read
@@ -306,3 +308,63 @@ assertion that covers the finding.
        the inclusion of limits only where a locked file of its name exists.
        A1's configuration includes the locked limits of the block.
      - A1 sign-off: lock passes; the configuration's include line
+   * - C1
+     - high
+     - The RTL was to be done when placed timing came within 5% of 6.667 ns.
+       That admits the 7.0 ns path of run a1-full-01 at -0.333 ns. Release
+       1.1 lost 0.105 ns between global route and sign-off, so B0 would sign
+       off near -0.44 ns at 150 MHz and about +0.04 ns at 140 MHz, below
+       release 1.2's +0.146 ns, with only clock offsets left to close it.
+     - The RTL freezes only when the flow at 6.667 ns, on the outline
+       derived from that synthesis, reaches global route at +0.2 ns or
+       better without deliberate clock offsets.
+     - COVER_C1
+   * - C2
+     - medium
+     - Release 1.1's clock offsets are two skew buffers ahead of every
+       lane's ``base_1`` clock pins, for the path from
+       ``u_fitter.sweep_count_q`` through 5.8 ns of select logic. The list of
+       long paths left it out, since run a1-full-01 had the buffers in.
+       Without them it had +0.111 ns at global route at 140 MHz, about
+       -0.36 ns at 150 MHz. Running the counter a cycle early or renaming it
+       fails the locked internal assertion on ``sweep_count_q``.
+     - The path is cut with a registered lane control beside an unchanged
+       ``sweep_count_q``, and the signals that the locked assertions bind to
+       keep their names and cycle behaviour. The skew-buffer step leaves the
+       flow.
+     - COVER_C2
+   * - C3
+     - medium
+     - After the fold, applying ``eco/a1/*.patch`` with ``patch --batch``
+       takes each patch as reversed, removes it and exits 0. The A1 copy then
+       holds A0's sources, A1's bench passes on A0, and ``make signoff`` ends
+       in A1's ECO, whose table names A0's nets, on B0's layout. The older
+       releases' ``make signoff`` stops at the failing lock.
+     - The fold takes the ``eco/a1`` targets, A1's CI steps, A1's part of
+       ``make signoff`` and ``signoff/icicle_gss_a1.toml`` out of main, and
+       release 1.2's commit keeps them. The README gives the commands that
+       run an old release's checks past its failing lock.
+     - COVER_C3
+   * - C4
+     - medium
+     - The lock was to take A1's testbench before it had run at 6.667 ns.
+       There the APB clock is three core periods to within picoseconds, so
+       each scene sees nearly one clock phase, and the drop scene's meeting
+       with the request moves about two offsets later in a fixed window. A
+       bench run at 6.667 ns applies 6.668 ns at its 1 ps resolution, which
+       sign-off's bench check rejects against a 6.667 ns clock.
+     - A1's testbench ran on A1's RTL at 150 MHz before it was locked, all
+       twelve runs passing with ``period_ns`` 6.666 and 6.668. The 150 MHz
+       design description states ``clk`` at 6.667 ns and its runs pass
+       ``period_ns`` 6.666.
+     - COVER_C4
+   * - C5
+     - medium
+     - The die was to be derived after the freeze. Release 1.0's cells met
+       the locked die of 3,609,300 um2 with 23 um2 to spare, and A1's RTL
+       already needs 1,368,212 um2 of cells, which leaves about 5% for the
+       cuts and a faster synthesis. Past that, the 54% and 1.5 : 1 rule gives
+       a die over the limit, and neither may move.
+     - The outline is derived from every synthesis tried for the freeze,
+       and the RTL freezes only where that die is at most 3,609,300 um2.
+     - COVER_C5
