@@ -318,7 +318,7 @@ assertion that covers the finding.
      - The RTL freezes only when the flow at 6.667 ns, on the outline
        derived from that synthesis, reaches global route at +0.2 ns or
        better without deliberate clock offsets.
-     - COVER_C1
+     - open: the RTL freeze run of B0
    * - C2
      - medium
      - Release 1.1's clock offsets are two skew buffers ahead of every
@@ -332,7 +332,7 @@ assertion that covers the finding.
        ``sweep_count_q``, and the signals that the locked assertions bind to
        keep their names and cycle behaviour. The skew-buffer step leaves the
        flow.
-     - COVER_C2
+     - open: the clock tree log and the RTL freeze run of B0
    * - C3
      - medium
      - After the fold, applying ``eco/a1/*.patch`` with ``patch --batch``
@@ -344,7 +344,7 @@ assertion that covers the finding.
        ``make signoff`` and ``signoff/icicle_gss_a1.toml`` out of main, and
        release 1.2's commit keeps them. The README gives the commands that
        run an old release's checks past its failing lock.
-     - COVER_C3
+     - CI on the fold commits; ``signoff lock`` passes on main
    * - C4
      - medium
      - The lock was to take A1's testbench before it had run at 6.667 ns.
@@ -357,7 +357,7 @@ assertion that covers the finding.
        twelve runs passing with ``period_ns`` 6.666 and 6.668. The 150 MHz
        design description states ``clk`` at 6.667 ns and its runs pass
        ``period_ns`` 6.666.
-     - COVER_C4
+     - ``make bench-150`` (in CI): twelve of twelve runs at 6.666 ns with ``clk`` stated at 6.667 ns
    * - C5
      - medium
      - The die was to be derived after the freeze. Release 1.0's cells met
@@ -367,4 +367,4 @@ assertion that covers the finding.
        a die over the limit, and neither may move.
      - The outline is derived from every synthesis tried for the freeze,
        and the RTL freezes only where that die is at most 3,609,300 um2.
-     - COVER_C5
+     - open: the floorplan report of the freeze synthesis
