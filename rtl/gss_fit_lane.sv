@@ -9,23 +9,24 @@ module gss_fit_lane #(
   parameter int LANE  = 0,
   parameter int LANES = 3
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              issue,
-  input  logic              weight_cycle,
-  input  logic              log_pass,
-  input  logic              first,
-  input  logic [2:0]        step,
-  input  logic [11:0][20:0] row_samples,
-  input  logic [3:0]        offset,
-  input  logic [20:0]       row_term,
-  input  logic [4:0]        centre,
-  input  logic [16:0]       kx2,
-  input  logic [25:0][16:0] column,
-  output logic [4:0][39:0]  sums,
-  output logic              candidate_valid,
-  output logic [19:0]       candidate_intensity,
-  output logic [5:0]        candidate_x
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                issue,
+  input  logic                weight_cycle,
+  input  logic                log_pass,
+  input  logic                first,
+  input  logic [2:0]          step,
+  input  logic [12/LANES-1:0] select,
+  input  logic [11:0][20:0]   row_samples,
+  input  logic [3:0]          offset,
+  input  logic [20:0]         row_term,
+  input  logic [4:0]          centre,
+  input  logic [16:0]         kx2,
+  input  logic [25:0][16:0]   column,
+  output logic [4:0][39:0]    sums,
+  output logic                candidate_valid,
+  output logic [19:0]         candidate_intensity,
+  output logic [5:0]          candidate_x
 );
 
   localparam logic signed [40:0] SUM_HIGH = 41'sd549755813887;
@@ -45,7 +46,14 @@ module gss_fit_lane #(
   logic [16:0]        factor;
 
   assign index        = 4'(LANE) + 4'(step) * 4'(LANES);
-  assign sample       = (index < 4'd12) ? row_samples[index] : '0;
+
+  // The fitter registers the sample select one-hot, one bit a step, so that
+  // the select stays off the sweep counter's decode.
+  always_comb begin
+    sample = '0;
+    for (int k = 0; k < 12 / LANES; k++)
+      sample = sample | ({21{select[k]}} & row_samples[LANE + k * LANES]);
+  end
 
   assign clipped      = sample[20];
   assign intensity    = sample[19:0];
@@ -101,7 +109,7 @@ module gss_fit_lane #(
   logic              usable_1;
   logic signed [6:0] xi_1;
   logic [9:0]        xi_square_1;
-  logic [21:0]       base_1;
+  logic [20:0]       base_1;
   logic [19:0]       operand_a_1;
   logic [16:0]       operand_b_1;
 
@@ -125,13 +133,26 @@ module gss_fit_lane #(
       usable_1    <= issue && usable;
       xi_1        <= xi;
       xi_square_1 <= xi_square;
-      base_1      <= 22'(log_base) + 22'(row_term);
+      base_1      <= log_base;
       operand_a_1 <= operand_a;
       operand_b_1 <= operand_b;
     end
   end
 
-  // stage 2: partial products
+  // stage 2: partial products. The rounding of stage 3 and, in a log value
+  // cycle, the base with the row term are formed here as one addend, whose
+  // bits 35:14 are held in addend_2.
+  logic [21:0]       addend;
+
+  always_comb begin
+    if (log_1 && !weight_1)
+      addend = 22'(base_1) + 22'(row_term);
+    else if (!log_1 && weight_1)
+      addend = 22'd2;
+    else
+      addend = '0;
+  end
+
   logic              weight_2;
   logic              log_2;
   logic              clear_t_2;
@@ -139,7 +160,7 @@ module gss_fit_lane #(
   logic              usable_2;
   logic signed [6:0] xi_2;
   logic [9:0]        xi_square_2;
-  logic [21:0]       base_2;
+  logic [21:0]       addend_2;
   logic [28:0]       partial_low_2;
   logic [27:0]       partial_high_2;
 
@@ -152,7 +173,7 @@ module gss_fit_lane #(
       usable_2       <= 1'b0;
       xi_2           <= '0;
       xi_square_2    <= '0;
-      base_2         <= '0;
+      addend_2       <= '0;
       partial_low_2  <= '0;
       partial_high_2 <= '0;
     end else begin
@@ -163,16 +184,18 @@ module gss_fit_lane #(
       usable_2       <= usable_1;
       xi_2           <= xi_1;
       xi_square_2    <= xi_square_1;
-      base_2         <= base_1;
+      addend_2       <= addend;
       partial_low_2  <= operand_a_1 * operand_b_1[8:0];
       partial_high_2 <= operand_a_1 * operand_b_1[16:9];
     end
   end
 
-  // stage 3: product, value and weight
-  logic [36:0] product;
+  // stage 3: product with its rounding, value and weight
+  logic [13:0] round_low;
+  logic [36:0] rounded;
 
-  assign product = 37'(partial_low_2) + (37'(partial_high_2) << 9);
+  assign round_low = weight_2 ? 14'd0 : log_2 ? 14'd8192 : 14'd128;
+  assign rounded   = 37'(partial_low_2) + (37'(partial_high_2) << 9) + {1'b0, addend_2, round_low};
 
   logic [29:0] value_t;
   logic [16:0] value_g;
@@ -185,18 +208,18 @@ module gss_fit_lane #(
     update_t = 1'b0;
     update_g = 1'b0;
     if (log_2 && !weight_2) begin
-      value_t  = 30'(base_2) + 30'((product + 37'd8192) >> 14);
+      value_t  = 30'(rounded >> 14);
       update_t = usable_2;
     end else if (log_2) begin
-      value_t  = 30'(product);
+      value_t  = 30'(rounded);
       value_g  = 17'd65536;
       update_t = usable_2;
       update_g = usable_2;
     end else if (!weight_2) begin
-      value_t  = 30'((product + 37'd128) >> 8);
+      value_t  = 30'(rounded >> 8);
       update_t = usable_2;
     end else begin
-      value_g  = 17'((product + 37'd32768) >> 16);
+      value_g  = 17'(rounded >> 16);
       update_g = usable_2;
     end
   end
@@ -235,7 +258,7 @@ module gss_fit_lane #(
       log_3         <= log_2;
       xi_negative_3 <= xi_2[6];
       xi_size_3     <= 5'(xi_2[6] ? -xi_2 : xi_2);
-      xi_square_3   <= xi_square_2;
+      xi_square_3   <= update_g ? xi_square_2 : '0;
       value_t_3     <= value_t;
       value_g_3     <= value_g;
     end
@@ -243,7 +266,7 @@ module gss_fit_lane #(
 
   // stage 4: moment terms. One small product by |xi| serves T1 and, in a
   // Gauss-Newton weight cycle, G1. In the log-linear pass h is 1.0, so G1
-  // there is a shift.
+  // there is a shift. xi_square_3 is already cleared when G2 takes no term.
   logic [29:0] moment_source;
   logic [34:0] moment;
   logic [26:0] square_moment;
@@ -279,7 +302,7 @@ module gss_fit_lane #(
       term_t1_4  <= update_t_3 ? moment : '0;
       term_g0_4  <= update_g_3 ? value_g_3 : '0;
       term_g1_4  <= !update_g_3 ? '0 : log_3 ? {1'b0, xi_size_3, 16'd0} : moment[21:0];
-      term_g2_4  <= update_g_3 ? square_moment : '0;
+      term_g2_4  <= square_moment;
     end
   end
 

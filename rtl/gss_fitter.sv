@@ -35,6 +35,7 @@ module gss_fitter
 );
 
   localparam int          SWEEP_CYCLES     = 2 * (12 / FIT_LANES);
+  localparam int          SWEEP_STEPS      = 12 / FIT_LANES;
   localparam int          OCCUPANCY_LIMIT  = 1500 / FIT_LANES;
   localparam int          ROW_DONE_DELAY   = 5;
 
@@ -164,6 +165,33 @@ module gss_fitter
     end
   end
 
+  // Sample select of the lanes, one-hot by step. It is loaded with
+  // sweep_count_q and takes the step of the counter's next value, so the
+  // lanes' sample multiplexers start from a register.
+  logic [3:0]             sweep_count_next;
+  logic [SWEEP_STEPS-1:0] sample_select_q;
+
+  assign sweep_count_next = sweep_last ? 4'd0 : sweep_count_q + 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sample_select_q <= SWEEP_STEPS'(1);
+    else if (accept)
+      sample_select_q <= SWEEP_STEPS'(1);
+    else if (sweeping)
+      sample_select_q <= SWEEP_STEPS'(1) << sweep_count_next[3:1];
+  end
+
+  // row term, a stage behind like the lanes' logarithm
+  logic [20:0] row_term_q;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n)
+      row_term_q <= '0;
+    else
+      row_term_q <= row_term;
+  end
+
   // lanes
   logic [25:0][16:0]             column;
   logic [4:0]                    centre_x;
@@ -184,9 +212,10 @@ module gss_fitter
       .log_pass            (log_pass),
       .first               (sweep_count_q < 4'd2),
       .step                (3'(sweep_count_q >> 1)),
+      .select              (sample_select_q),
       .row_samples         (row_samples),
       .offset              (offset),
-      .row_term            (row_term),
+      .row_term            (row_term_q),
       .centre              (centre_x),
       .kx2                 (kx2),
       .column              (column),
@@ -263,26 +292,45 @@ module gss_fitter
   );
 
   // largest unclipped sample, the result when the fit fails
-  logic              best_found_q;
-  logic [19:0]       best_intensity_q;
-  logic signed [5:0] best_x_q;
-  logic [2:0]        best_row_q;
-  logic              step_found;
-  logic [19:0]       step_intensity;
-  logic [5:0]        step_x;
+  logic                 best_found_q;
+  logic [19:0]          best_intensity_q;
+  logic signed [5:0]    best_x_q;
+  logic [2:0]           best_row_q;
+  logic [FIT_LANES-1:0] step_wins;
+  logic [FIT_LANES-1:0] above_best;
+  logic                 step_better;
+  logic [19:0]          step_intensity;
+  logic [5:0]           step_x;
+
+  // The step's largest candidate, the lowest lane on a tie, and every
+  // candidate against the best so far, all compared side by side. One
+  // comparison a pair of lanes serves both lanes.
+  always_comb begin
+    step_wins = candidate_valid;
+    for (int lane = 0; lane < FIT_LANES; lane++) begin
+      for (int lower = 0; lower < lane; lower++) begin
+        if (candidate_intensity[lane] > candidate_intensity[lower]) begin
+          if (candidate_valid[lane])
+            step_wins[lower] = 1'b0;
+        end else begin
+          if (candidate_valid[lower])
+            step_wins[lane] = 1'b0;
+        end
+      end
+      above_best[lane] = !best_found_q || candidate_intensity[lane] > best_intensity_q;
+    end
+  end
 
   always_comb begin
-    step_found     = 1'b0;
     step_intensity = '0;
     step_x         = '0;
     for (int lane = 0; lane < FIT_LANES; lane++) begin
-      if (candidate_valid[lane] && (!step_found || candidate_intensity[lane] > step_intensity)) begin
-        step_found     = 1'b1;
-        step_intensity = candidate_intensity[lane];
-        step_x         = candidate_x[lane];
-      end
+      step_intensity = step_intensity | ({20{step_wins[lane]}} & candidate_intensity[lane]);
+      step_x         = step_x | ({6{step_wins[lane]}} & candidate_x[lane]);
     end
   end
+
+  assign step_better = |(step_wins & above_best);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,7 +343,7 @@ module gss_fitter
       best_intensity_q <= '0;
       best_x_q         <= '0;
       best_row_q       <= '0;
-    end else if (step_found && (!best_found_q || step_intensity > best_intensity_q)) begin
+    end else if (step_better) begin
       best_found_q     <= 1'b1;
       best_intensity_q <= step_intensity;
       best_x_q         <= step_x;
