@@ -139,18 +139,20 @@ module gss_fit_lane #(
     end
   end
 
-  // stage 2: partial products. The rounding of stage 3 and, in a log value
-  // cycle, the base with the row term are formed here as one addend, whose
-  // bits 35:14 are held in addend_2.
-  logic [21:0]       addend;
+  // stage 2: partial products, and the addend that stage 3 adds to their
+  // sum: the rounding, and in a log value cycle the base with the row term
+  // above it
+  logic [35:0]       addend;
 
   always_comb begin
     if (log_1 && !weight_1)
-      addend = 22'(base_1) + 22'(row_term);
-    else if (!log_1 && weight_1)
-      addend = 22'd2;
-    else
+      addend = {22'(base_1) + 22'(row_term), 14'd8192};
+    else if (log_1)
       addend = '0;
+    else if (!weight_1)
+      addend = 36'd128;
+    else
+      addend = 36'd32768;
   end
 
   logic              weight_2;
@@ -160,7 +162,7 @@ module gss_fit_lane #(
   logic              usable_2;
   logic signed [6:0] xi_2;
   logic [9:0]        xi_square_2;
-  logic [21:0]       addend_2;
+  logic [35:0]       addend_2;
   logic [28:0]       partial_low_2;
   logic [27:0]       partial_high_2;
 
@@ -190,12 +192,10 @@ module gss_fit_lane #(
     end
   end
 
-  // stage 3: product with its rounding, value and weight
-  logic [13:0] round_low;
+  // stage 3: rounded product, value and weight
   logic [36:0] rounded;
 
-  assign round_low = weight_2 ? 14'd0 : log_2 ? 14'd8192 : 14'd128;
-  assign rounded   = 37'(partial_low_2) + (37'(partial_high_2) << 9) + {1'b0, addend_2, round_low};
+  assign rounded = 37'(partial_low_2) + (37'(partial_high_2) << 9) + 37'(addend_2);
 
   logic [29:0] value_t;
   logic [16:0] value_g;
