@@ -34,6 +34,9 @@ module gss_fit_lane #(
 
   // sample of this lane
   logic [3:0]         index;
+  logic signed [5:0]  index_x;
+  logic signed [6:0]  index_xi;
+  logic [4:0]         index_column;
   logic [20:0]        sample;
   logic               clipped;
   logic [19:0]        intensity;
@@ -47,6 +50,11 @@ module gss_fit_lane #(
 
   assign index        = 4'(LANE) + 4'(step) * 4'(LANES);
 
+  // x, xi and the column at offset 0, ready before the row's angle arrives
+  assign index_x      = $signed({2'b00, index}) - 6'sd5;
+  assign index_xi     = 7'(index_x) - 7'($signed(centre));
+  assign index_column = 5'(index) + 5'd7;
+
   // The fitter registers the sample select one-hot, one bit a step, so that
   // the select stays off the sweep counter's decode.
   always_comb begin
@@ -57,9 +65,9 @@ module gss_fit_lane #(
 
   assign clipped      = sample[20];
   assign intensity    = sample[19:0];
-  assign x            = $signed({{2{offset[3]}}, offset}) + $signed({2'b00, index}) - 6'sd5;
-  assign column_index = 5'(x + 6'sd12);
-  assign xi           = 7'(x) - 7'($signed(centre));
+  assign x            = $signed({{2{offset[3]}}, offset}) + index_x;
+  assign column_index = {offset[3], offset} + index_column;
+  assign xi           = $signed({{3{offset[3]}}, offset}) + index_xi;
   assign xi_square    = 10'(xi * xi);
   assign x_square     = 8'(x * x);
   assign usable       = !clipped && (!log_pass || intensity != 20'd0);
@@ -81,17 +89,19 @@ module gss_fit_lane #(
     .fraction (log_fraction)
   );
 
-  // operands
+  // Operands. The log value product is taken four times and the log weight
+  // product 256 times, so that every value leaves stage 3 at a shift of 8 or
+  // 16 bits.
   logic [19:0] operand_a;
   logic [16:0] operand_b;
 
   always_comb begin
     if (log_pass && !weight_cycle) begin
-      operand_a = {8'd0, log_step};
+      operand_a = {6'd0, log_step, 2'd0};
       operand_b = {3'd0, log_fraction};
     end else if (log_pass) begin
       operand_a = {3'd0, kx2};
-      operand_b = {9'd0, x_square};
+      operand_b = {1'd0, x_square, 8'd0};
     end else if (!weight_cycle) begin
       operand_a = intensity;
       operand_b = factor;
@@ -142,17 +152,15 @@ module gss_fit_lane #(
   // stage 2: partial products, and the addend that stage 3 adds to their
   // sum: the rounding, and in a log value cycle the base with the row term
   // above it
-  logic [35:0]       addend;
+  logic [37:0]       addend;
 
   always_comb begin
     if (log_1 && !weight_1)
-      addend = {22'(base_1) + 22'(row_term), 14'd8192};
-    else if (log_1)
-      addend = '0;
-    else if (!weight_1)
-      addend = 36'd128;
+      addend = {22'(base_1) + 22'(row_term), 16'd32768};
+    else if (!log_1 && weight_1)
+      addend = 38'd32768;
     else
-      addend = 36'd32768;
+      addend = 38'd128;
   end
 
   logic              weight_2;
@@ -162,7 +170,7 @@ module gss_fit_lane #(
   logic              usable_2;
   logic signed [6:0] xi_2;
   logic [9:0]        xi_square_2;
-  logic [35:0]       addend_2;
+  logic [37:0]       addend_2;
   logic [28:0]       partial_low_2;
   logic [27:0]       partial_high_2;
 
@@ -192,34 +200,31 @@ module gss_fit_lane #(
     end
   end
 
-  // stage 3: rounded product, value and weight
-  logic [36:0] rounded;
+  // stage 3: rounded product. One register holds p or, in a Gauss-Newton
+  // weight cycle, h.
+  logic [38:0] rounded;
 
-  assign rounded = 37'(partial_low_2) + (37'(partial_high_2) << 9) + 37'(addend_2);
+  assign rounded = 39'(partial_low_2) + (39'(partial_high_2) << 9) + 39'(addend_2);
 
-  logic [29:0] value_t;
-  logic [16:0] value_g;
+  logic [29:0] value;
   logic        update_t;
   logic        update_g;
 
   always_comb begin
-    value_t  = '0;
-    value_g  = '0;
     update_t = 1'b0;
     update_g = 1'b0;
     if (log_2 && !weight_2) begin
-      value_t  = 30'(rounded >> 14);
+      value    = 30'(rounded >> 16);
       update_t = usable_2;
     end else if (log_2) begin
-      value_t  = 30'(rounded);
-      value_g  = 17'd65536;
+      value    = 30'(rounded >> 8);
       update_t = usable_2;
       update_g = usable_2;
     end else if (!weight_2) begin
-      value_t  = 30'(rounded >> 8);
+      value    = 30'(rounded >> 8);
       update_t = usable_2;
     end else begin
-      value_g  = 17'(rounded >> 16);
+      value    = 30'(rounded[32:16]);
       update_g = usable_2;
     end
   end
@@ -228,13 +233,11 @@ module gss_fit_lane #(
   logic              clear_g_3;
   logic              update_t_3;
   logic              update_g_3;
-  logic              moment_g_3;
   logic              log_3;
   logic              xi_negative_3;
   logic [4:0]        xi_size_3;
   logic [9:0]        xi_square_3;
-  logic [29:0]       value_t_3;
-  logic [16:0]       value_g_3;
+  logic [29:0]       value_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,38 +245,35 @@ module gss_fit_lane #(
       clear_g_3     <= 1'b0;
       update_t_3    <= 1'b0;
       update_g_3    <= 1'b0;
-      moment_g_3    <= 1'b0;
       log_3         <= 1'b0;
       xi_negative_3 <= 1'b0;
       xi_size_3     <= '0;
       xi_square_3   <= '0;
-      value_t_3     <= '0;
-      value_g_3     <= '0;
+      value_3       <= '0;
     end else begin
       clear_t_3     <= clear_t_2;
       clear_g_3     <= clear_g_2;
       update_t_3    <= update_t;
       update_g_3    <= update_g;
-      moment_g_3    <= weight_2 && !log_2;
       log_3         <= log_2;
       xi_negative_3 <= xi_2[6];
       xi_size_3     <= 5'(xi_2[6] ? -xi_2 : xi_2);
       xi_square_3   <= update_g ? xi_square_2 : '0;
-      value_t_3     <= value_t;
-      value_g_3     <= value_g;
+      value_3       <= value;
     end
   end
 
   // stage 4: moment terms. One small product by |xi| serves T1 and, in a
   // Gauss-Newton weight cycle, G1. In the log-linear pass h is 1.0, so G1
-  // there is a shift. xi_square_3 is already cleared when G2 takes no term.
-  logic [29:0] moment_source;
+  // and G2 there are shifts. xi_square_3 is already cleared when G2 takes no
+  // term.
+  logic [16:0] value_g;
   logic [34:0] moment;
   logic [26:0] square_moment;
 
-  assign moment_source = moment_g_3 ? 30'(value_g_3) : value_t_3;
-  assign moment        = moment_source * xi_size_3;
-  assign square_moment = value_g_3 * xi_square_3;
+  assign value_g       = log_3 ? 17'd65536 : value_3[16:0];
+  assign moment        = value_3 * xi_size_3;
+  assign square_moment = log_3 ? 27'({xi_square_3, 16'd0}) : 27'(value_3[16:0] * xi_square_3);
 
   logic        clear_t_4;
   logic        clear_g_4;
@@ -298,9 +298,9 @@ module gss_fit_lane #(
       clear_t_4  <= clear_t_3;
       clear_g_4  <= clear_g_3;
       negative_4 <= xi_negative_3;
-      term_t0_4  <= update_t_3 ? value_t_3 : '0;
+      term_t0_4  <= update_t_3 ? value_3 : '0;
       term_t1_4  <= update_t_3 ? moment : '0;
-      term_g0_4  <= update_g_3 ? value_g_3 : '0;
+      term_g0_4  <= update_g_3 ? value_g : '0;
       term_g1_4  <= !update_g_3 ? '0 : log_3 ? {1'b0, xi_size_3, 16'd0} : moment[21:0];
       term_g2_4  <= square_moment;
     end
