@@ -101,7 +101,7 @@ module gss_fit_lane #(
       operand_b = {3'd0, log_fraction};
     end else if (log_pass) begin
       operand_a = {3'd0, kx2};
-      operand_b = {1'd0, x_square, 8'd0};
+      operand_b = {1'b0, x_square, 8'd0};
     end else if (!weight_cycle) begin
       operand_a = intensity;
       operand_b = factor;
@@ -200,17 +200,19 @@ module gss_fit_lane #(
     end
   end
 
-  // stage 3: rounded product. One register holds p or, in a Gauss-Newton
-  // weight cycle, h.
+  // stage 3: rounded product. value_3 holds p or, in a Gauss-Newton weight
+  // cycle, h, and value_g_3 holds h for the G terms.
   logic [38:0] rounded;
 
   assign rounded = 39'(partial_low_2) + (39'(partial_high_2) << 9) + 39'(addend_2);
 
   logic [29:0] value;
+  logic [16:0] value_g;
   logic        update_t;
   logic        update_g;
 
   always_comb begin
+    value_g  = '0;
     update_t = 1'b0;
     update_g = 1'b0;
     if (log_2 && !weight_2) begin
@@ -218,6 +220,7 @@ module gss_fit_lane #(
       update_t = usable_2;
     end else if (log_2) begin
       value    = 30'(rounded >> 8);
+      value_g  = 17'd65536;
       update_t = usable_2;
       update_g = usable_2;
     end else if (!weight_2) begin
@@ -225,6 +228,7 @@ module gss_fit_lane #(
       update_t = usable_2;
     end else begin
       value    = 30'(rounded[32:16]);
+      value_g  = rounded[32:16];
       update_g = usable_2;
     end
   end
@@ -238,6 +242,7 @@ module gss_fit_lane #(
   logic [4:0]        xi_size_3;
   logic [9:0]        xi_square_3;
   logic [29:0]       value_3;
+  logic [16:0]       value_g_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,6 +255,7 @@ module gss_fit_lane #(
       xi_size_3     <= '0;
       xi_square_3   <= '0;
       value_3       <= '0;
+      value_g_3     <= '0;
     end else begin
       clear_t_3     <= clear_t_2;
       clear_g_3     <= clear_g_2;
@@ -260,20 +266,18 @@ module gss_fit_lane #(
       xi_size_3     <= 5'(xi_2[6] ? -xi_2 : xi_2);
       xi_square_3   <= update_g ? xi_square_2 : '0;
       value_3       <= value;
+      value_g_3     <= value_g;
     end
   end
 
   // stage 4: moment terms. One small product by |xi| serves T1 and, in a
   // Gauss-Newton weight cycle, G1. In the log-linear pass h is 1.0, so G1
-  // and G2 there are shifts. xi_square_3 is already cleared when G2 takes no
-  // term.
-  logic [16:0] value_g;
+  // there is a shift. xi_square_3 is already cleared when G2 takes no term.
   logic [34:0] moment;
   logic [26:0] square_moment;
 
-  assign value_g       = log_3 ? 17'd65536 : value_3[16:0];
   assign moment        = value_3 * xi_size_3;
-  assign square_moment = log_3 ? 27'({xi_square_3, 16'd0}) : 27'(value_3[16:0] * xi_square_3);
+  assign square_moment = value_g_3 * xi_square_3;
 
   logic        clear_t_4;
   logic        clear_g_4;
@@ -300,7 +304,7 @@ module gss_fit_lane #(
       negative_4 <= xi_negative_3;
       term_t0_4  <= update_t_3 ? value_3 : '0;
       term_t1_4  <= update_t_3 ? moment : '0;
-      term_g0_4  <= update_g_3 ? value_g : '0;
+      term_g0_4  <= update_g_3 ? value_g_3 : '0;
       term_g1_4  <= !update_g_3 ? '0 : log_3 ? {1'b0, xi_size_3, 16'd0} : moment[21:0];
       term_g2_4  <= square_moment;
     end
