@@ -212,7 +212,6 @@ module gss_fit_lane #(
   logic        update_g;
 
   always_comb begin
-    value_g  = '0;
     update_t = 1'b0;
     update_g = 1'b0;
     if (log_2 && !weight_2) begin
@@ -220,7 +219,6 @@ module gss_fit_lane #(
       update_t = usable_2;
     end else if (log_2) begin
       value    = 30'(rounded >> 8);
-      value_g  = 17'd65536;
       update_t = usable_2;
       update_g = usable_2;
     end else if (!weight_2) begin
@@ -228,10 +226,13 @@ module gss_fit_lane #(
       update_t = usable_2;
     end else begin
       value    = 30'(rounded[32:16]);
-      value_g  = rounded[32:16];
       update_g = usable_2;
     end
   end
+
+  // h is taken after the value multiplexer, not from the sum, so that the
+  // sum drives no more inputs than value_3 needs
+  assign value_g = log_2 ? 17'd65536 : value[16:0];
 
   logic              clear_t_3;
   logic              clear_g_3;
