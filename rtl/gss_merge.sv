@@ -2,8 +2,8 @@
 // below the threshold, otherwise the low-gain code is scaled by gain and
 // offset, rounded and saturated to 20 bits. A track boundary loads the
 // pending set at the end of its stage-1 cycle. Threshold and gain are read at
-// stages 1 and 2 and need one register each, while the offset, read at stage
-// 4, has two banks and every sample carries its bank bit from stage 3 on.
+// stages 1 and 2 and need one register each, while the offset has two banks
+// and every sample takes its bank's offset into its stage-4 register.
 module gss_merge (
   input  logic        clk,
   input  logic        rst_n,
@@ -48,9 +48,9 @@ module gss_merge (
 
   logic [13:0] s4_hi;
   logic [21:0] s4_product;
+  logic [16:0] s4_offset;
   logic        s4_use_high;
   logic        s4_clipped;
-  logic        s4_bank;
 
   logic [13:0] s5_hi;
   logic [21:0] s5_sum;
@@ -73,6 +73,10 @@ module gss_merge (
   // because the coefficients only take the pending set at the end of this cycle.
   // The offset banks hold O + 2, the rounding half in units of 1024, so that
   // stage 4 adds two operands only.
+  logic [16:0] offset_written;
+
+  assign offset_written = {pend_offset[15], pend_offset} + 17'd2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_threshold <= THRESHOLD_RESET;
@@ -83,7 +87,7 @@ module gss_merge (
       active_threshold          <= pend_threshold;
       active_gain               <= pend_gain;
       active_bank               <= !active_bank;
-      bank_offset[!active_bank] <= {pend_offset[15], pend_offset} + 17'd2;
+      bank_offset[!active_bank] <= offset_written;
     end
   end
 
@@ -105,10 +109,13 @@ module gss_merge (
   assign s3_product = 22'(({10'd0, s3_partial_low} + {1'b0, s3_partial_high}) >> 1);
 
   // stage 4: offset and rounding half, in units of 1024, then drop two bits
-  logic [16:0] s4_offset;
+  // The offset is picked into s4_offset at the end of stage 3. A boundary in
+  // that cycle may refill the sample's own bank, so the new offset is taken
+  // as the bank would read one cycle later.
+  logic [16:0] s3_offset;
   logic [21:0] s4_sum;
 
-  assign s4_offset = bank_offset[s4_bank];
+  assign s3_offset = (s1_switch && active_bank != s3_bank) ? offset_written : bank_offset[s3_bank];
   assign s4_sum    = 22'(({2'b00, s4_product} + {{7{s4_offset[16]}}, s4_offset}) >> 2);
 
   // stage 5: saturate and select
@@ -142,9 +149,9 @@ module gss_merge (
       s3_bank         <= 1'b0;
       s4_hi           <= '0;
       s4_product      <= '0;
+      s4_offset       <= OFFSET_RESET;
       s4_use_high     <= 1'b0;
       s4_clipped      <= 1'b0;
-      s4_bank         <= 1'b0;
       s5_hi           <= '0;
       s5_sum          <= '0;
       s5_use_high     <= 1'b0;
@@ -166,9 +173,9 @@ module gss_merge (
       s3_bank         <= active_bank;
       s4_hi           <= s3_hi;
       s4_product      <= s3_product;
+      s4_offset       <= s3_offset;
       s4_use_high     <= s3_use_high;
       s4_clipped      <= s3_clipped;
-      s4_bank         <= s3_bank;
       s5_hi           <= s4_hi;
       s5_sum          <= s4_sum;
       s5_use_high     <= s4_use_high;
