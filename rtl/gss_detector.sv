@@ -135,15 +135,72 @@ module gss_detector
   logic           peak_found;
   logic           peak;
 
+  // low halves of the compares, one cycle ahead
+  // The incoming sample is compared on bits 7:0 with the window and threshold
+  // as they will stand when it reaches d1, and only the upper bits are left
+  // to the d1 cycle. The results matter only when d1 is valid, which is when
+  // the sample was taken, so they load with d1_value.
+  localparam int LOW_BITS = 8;
+
+  logic [19:0]                    incoming;
+  logic [REACH-1:0][LOW_BITS-1:0] window_low_next;
+  logic [LOW_BITS-1:0]            threshold_low_next;
+  logic [REACH:1]                 low_newer;
+  logic                           low_above;
+  logic [REACH:1]                 d1_low_newer;
+  logic                           d1_low_above;
+
+  assign incoming           = s5_intensity[collector];
+  assign threshold_low_next = take_config ? cfg_threshold[LOW_BITS-1:0] : active_threshold[LOW_BITS-1:0];
+
+  always_comb begin
+    for (int k = 0; k < REACH; k++) begin
+      if (!d1_valid)
+        window_low_next[k] = window_value[k][LOW_BITS-1:0];
+      else if (k == 0)
+        window_low_next[k] = d1_value[LOW_BITS-1:0];
+      else
+        window_low_next[k] = window_value[k-1][LOW_BITS-1:0];
+    end
+    for (int k = 1; k <= REACH; k++)
+      low_newer[k] = incoming[LOW_BITS-1:0] > window_low_next[k-1];
+    low_above = incoming[LOW_BITS-1:0] > threshold_low_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d1_low_newer <= '0;
+      d1_low_above <= 1'b0;
+    end else if (s5_valid) begin
+      d1_low_newer <= low_newer;
+      d1_low_above <= low_above;
+    end
+  end
+
   // Sample n is compared with n-k, k = 1 to 6. The same compare gives the
   // strict left test of n and the non-strict right test of n-k.
+  // The upper bits go in three groups of four, compared side by side.
+  function automatic logic greater(input logic [19:0] value, input logic [19:0] other,
+                                   input logic low_greater);
+    logic [2:0] group_greater;
+    logic [2:0] group_equal;
+    for (int g = 0; g < 3; g++) begin
+      group_greater[g] = value[LOW_BITS+4*g +: 4] > other[LOW_BITS+4*g +: 4];
+      group_equal[g]   = value[LOW_BITS+4*g +: 4] == other[LOW_BITS+4*g +: 4];
+    end
+    return group_greater[2] ||
+           (group_equal[2] && (group_greater[1] ||
+                               (group_equal[1] && (group_greater[0] ||
+                                                   (group_equal[0] && low_greater)))));
+  endfunction
+
   always_comb begin
     for (int k = 1; k <= REACH; k++)
-      newer[k] = d1_value > window_value[k-1];
+      newer[k] = greater(d1_value, window_value[k-1], d1_low_newer[k]);
   end
 
   // the shadow already holds this track's threshold
-  assign above      = d1_value > active_threshold;
+  assign above      = greater(d1_value, active_threshold, d1_low_above);
   assign track_full = !d1_boundary && (window_fill == 3'(REACH));
   assign left_new   = above && track_full && (&newer);
   assign peak_found = search_active && d1_valid && track_full &&
@@ -183,12 +240,27 @@ module gss_detector
   logic         free_any;
   logic [7:0]   lowest_next;
 
+  // The search runs in groups of 16 rows, and the lowest group with a free
+  // row picks its own lowest row.
+  logic [15:0]      group_any;
+  logic [15:0][3:0] group_lowest;
+  logic [3:0]       group_first;
+
   always_comb begin
-    lowest_next = '0;
-    for (int r = 255; r >= 0; r--) begin
-      if (free_map[r])
-        lowest_next = 8'(r);
+    for (int g = 0; g < 16; g++) begin
+      group_any[g]    = |free_map[16*g +: 16];
+      group_lowest[g] = '0;
+      for (int r = 15; r >= 0; r--) begin
+        if (free_map[16*g + r])
+          group_lowest[g] = 4'(r);
+      end
     end
+    group_first = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g])
+        group_first = 4'(g);
+    end
+    lowest_next = {group_first, group_lowest[group_first]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -197,7 +269,7 @@ module gss_detector
       free_any    <= 1'b1;
     end else begin
       free_lowest <= lowest_next;
-      free_any    <= |free_map;
+      free_any    <= |group_any;
     end
   end
 
