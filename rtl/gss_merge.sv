@@ -73,9 +73,16 @@ module gss_merge (
   // because the coefficients only take the pending set at the end of this cycle.
   // The offset banks hold O + 2, the rounding half in units of 1024, so that
   // stage 4 adds two operands only.
-  logic [16:0] offset_written;
+  logic [16:0]      offset_written;
+  logic [1:0][16:0] bank_offset_next;
 
   assign offset_written = {pend_offset[15], pend_offset} + 17'd2;
+
+  always_comb begin
+    bank_offset_next = bank_offset;
+    if (s1_switch)
+      bank_offset_next[!active_bank] = offset_written;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,7 +94,7 @@ module gss_merge (
       active_threshold          <= pend_threshold;
       active_gain               <= pend_gain;
       active_bank               <= !active_bank;
-      bank_offset[!active_bank] <= offset_written;
+      bank_offset               <= bank_offset_next;
     end
   end
 
@@ -110,12 +117,12 @@ module gss_merge (
 
   // stage 4: offset and rounding half, in units of 1024, then drop two bits
   // The offset is picked into s4_offset at the end of stage 3. A boundary in
-  // that cycle may refill the sample's own bank, so the new offset is taken
-  // as the bank would read one cycle later.
+  // that cycle may refill the sample's own bank, so it is read from the banks
+  // as they will stand one cycle later.
   logic [16:0] s3_offset;
   logic [21:0] s4_sum;
 
-  assign s3_offset = (s1_switch && active_bank != s3_bank) ? offset_written : bank_offset[s3_bank];
+  assign s3_offset = bank_offset_next[s3_bank];
   assign s4_sum    = 22'(({2'b00, s4_product} + {{7{s4_offset[16]}}, s4_offset}) >> 2);
 
   // stage 5: saturate and select
