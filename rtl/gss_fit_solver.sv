@@ -122,25 +122,10 @@ module gss_fit_solver (
   localparam logic [4:0] STORE_FINISH_G1   = 5'd25;
   localparam logic [4:0] STORE_FINISH_G2   = 5'd26;
 
-  // product with the size of the row offset eta (0 to 4); applied twice, it
-  // gives the product with the square
-  function automatic logic signed [47:0] times_size(input logic signed [47:0] value, input logic [2:0] size);
-    case (size)
-      3'd1:    return value;
-      3'd2:    return value <<< 1;
-      3'd3:    return (value <<< 1) + value;
-      3'd4:    return value <<< 2;
-      default: return 48'sd0;
-    endcase
-  endfunction
-
   // A finishing term is a row sum (40 bits) times a factor of at most one
   // (65,536), rounded by 16 bits, so it lies in [-2^39, 2^39) and takes 40
   // bits, 42 with the offset and 44 with its square. The totals cannot
   // overflow 48 bits.
-  function automatic logic signed [47:0] add_total(input logic signed [47:0] total, input logic signed [47:0] term, input logic subtract);
-    return subtract ? total - term : total + term;
-  endfunction
 
   function automatic logic [5:0] bit_length(input logic [47:0] value);
     logic [5:0] length;
@@ -256,6 +241,14 @@ module gss_fit_solver (
   assign u0 = -16'sd3072 - cx_q;
   assign w0 = -$signed({4'd0, cy_q});
 
+  // The level operands are u0 and w0 times 2^9 plus one, formed as
+  // (u0 + 2^7) times 2^9 on 17 bits rather than with a 48-bit adder.
+  logic signed [16:0] u0_level;
+  logic signed [16:0] w0_level;
+
+  assign u0_level = 17'(u0) + 17'sd128;
+  assign w0_level = 17'(w0) + 17'sd128;
+
   // finisher inputs
   logic signed [39:0] finish_sum_q [5];
   logic [16:0]        finish_factor_q;
@@ -335,8 +328,8 @@ module gss_fit_solver (
       SOURCE_W0:     return 48'(w0);
       SOURCE_U2:     return 48'(u2_q);
       SOURCE_W2:     return 48'(w2_q);
-      SOURCE_UL:     return 48'(u0 <<< 9) + 48'sd65536;
-      SOURCE_WL:     return 48'(w0 <<< 9) + 48'sd65536;
+      SOURCE_UL:     return 48'(u0_level) <<< 9;
+      SOURCE_WL:     return 48'(w0_level) <<< 9;
       default:       return 48'sd0;
     endcase
   endfunction
@@ -817,6 +810,7 @@ module gss_fit_solver (
   logic       take_shift_ab;
   logic       take_shift_c;
   logic       start_divide;
+  // the alignment steps, registered from the next step like the sources
   logic       align_now;
   logic [1:0] align_index;
   logic       take_exp;
@@ -838,8 +832,6 @@ module gss_fit_solver (
   assign take_shift_ab = control_now.take_shift_ab;
   assign take_shift_c = control_now.take_shift_c;
   assign start_divide = control_now.start_divide;
-  assign align_now = control_now.align_now;
-  assign align_index = control_now.align_index;
   assign take_exp = control_now.take_exp;
   assign normalise_level = control_now.normalise_level;
   assign start_builder = control_now.start_builder;
@@ -894,6 +886,8 @@ module gss_fit_solver (
       group_a_q  <= '0;
       group_b_q  <= '0;
       clamp_a_q  <= 1'b0;
+      align_now  <= 1'b0;
+      align_index <= '0;
     end else begin
       program_q  <= program_d;
       step_q     <= step_d;
@@ -903,6 +897,8 @@ module gss_fit_solver (
       group_a_q  <= group_next_a[1:0];
       group_b_q  <= {group_next_b[2], group_next_b[0]};
       clamp_a_q  <= source_clamped(control_next.source_a);
+      align_now  <= control_next.align_now;
+      align_index <= control_next.align_index;
       if (start_event)
         rows_q <= rows;
     end
@@ -945,7 +941,38 @@ module gss_fit_solver (
   logic signed [3:0] eta_1;
   logic signed [3:0] eta_2;
   logic signed [3:0] eta_3;
-  logic signed [3:0] eta_4;
+  logic              eta_negative_4;
+  logic              eta_single_4;
+  logic              eta_double_4;
+  logic              eta_quad_4;
+  logic [5:0]        round_select_4;
+
+  // The row offset reaches the finisher as its size, decoded into the
+  // multiples that form it, and the store's rounding shift as a one-hot
+  // select, both registered a stage ahead so that no decoder drives the
+  // wide selects of the store stage.
+  localparam int SHIFT_8  = 0;
+  localparam int SHIFT_9  = 1;
+  localparam int SHIFT_16 = 2;
+  localparam int SHIFT_17 = 3;
+  localparam int SHIFT_20 = 4;
+  localparam int SHIFT_30 = 5;
+  localparam logic [5:0] ROUND_16 = 6'd1 << SHIFT_16;
+
+  function automatic logic [5:0] round_select(input logic [4:0] destination);
+    case (destination)
+      STORE_GAIN:                   return 6'd1 << SHIFT_8;
+      STORE_LEVEL:                  return 6'd1 << SHIFT_9;
+      STORE_GX, STORE_GY:           return 6'd1 << SHIFT_17;
+      STORE_CX_LOG, STORE_CY_LOG:   return 6'd1 << SHIFT_20;
+      STORE_CX_STEP, STORE_CY_STEP: return 6'd1 << SHIFT_30;
+      default:                      return ROUND_16;
+    endcase
+  endfunction
+
+  logic [2:0] eta_size_3;
+
+  assign eta_size_3 = eta_3[3] ? 3'(-eta_3) : eta_3[2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -975,7 +1002,11 @@ module gss_fit_solver (
       eta_1       <= '0;
       eta_2       <= '0;
       eta_3       <= '0;
-      eta_4       <= '0;
+      eta_negative_4 <= 1'b0;
+      eta_single_4   <= 1'b0;
+      eta_double_4   <= 1'b0;
+      eta_quad_4     <= 1'b0;
+      round_select_4 <= ROUND_16;
     end else begin
       mac_a_q     <= raw_a;
       mac_b_q     <= raw_b;
@@ -1006,44 +1037,48 @@ module gss_fit_solver (
 
       store_4     <= store_3;
       index_4     <= index_3;
-      eta_4       <= eta_3;
+      eta_negative_4 <= eta_3[3];
+      eta_single_4   <= (eta_size_3 == 3'd1) || (eta_size_3 == 3'd3);
+      eta_double_4   <= (eta_size_3 == 3'd2) || (eta_size_3 == 3'd3);
+      eta_quad_4     <= (eta_size_3 == 3'd4);
+      round_select_4 <= round_select(store_3);
     end
   end
 
   // Rounded accumulator for the store in progress. Adding half an LSB and
   // shifting equals shifting and adding the first bit shifted out, which
   // needs a 48-bit incrementer only.
-  logic signed [66:0] acc_shifted;
+  logic signed [47:0] acc_shifted;
   logic               round_bit;
   logic signed [47:0] store_rounded;
 
+  logic signed [47:0] shifted_8;
+  logic signed [47:0] shifted_9;
+  logic signed [47:0] shifted_16;
+  logic signed [47:0] shifted_17;
+  logic signed [47:0] shifted_20;
+  logic signed [47:0] shifted_30;
+
+  assign shifted_8  = 48'(acc_q >>> 8);
+  assign shifted_9  = 48'(acc_q >>> 9);
+  assign shifted_16 = 48'(acc_q >>> 16);
+  assign shifted_17 = 48'(acc_q >>> 17);
+  assign shifted_20 = 48'(acc_q >>> 20);
+  assign shifted_30 = 48'(acc_q >>> 30);
+
   always_comb begin
-    case (store_4)
-      STORE_GAIN: begin
-        acc_shifted = acc_q >>> 8;
-        round_bit   = acc_q[7];
-      end
-      STORE_LEVEL: begin
-        acc_shifted = acc_q >>> 9;
-        round_bit   = acc_q[8];
-      end
-      STORE_GX, STORE_GY: begin
-        acc_shifted = acc_q >>> 17;
-        round_bit   = acc_q[16];
-      end
-      STORE_CX_LOG, STORE_CY_LOG: begin
-        acc_shifted = acc_q >>> 20;
-        round_bit   = acc_q[19];
-      end
-      STORE_CX_STEP, STORE_CY_STEP: begin
-        acc_shifted = acc_q >>> 30;
-        round_bit   = acc_q[29];
-      end
-      default: begin
-        acc_shifted = acc_q >>> 16;
-        round_bit   = acc_q[15];
-      end
-    endcase
+    acc_shifted = ({48{round_select_4[SHIFT_8]}} & shifted_8)
+                | ({48{round_select_4[SHIFT_9]}} & shifted_9)
+                | ({48{round_select_4[SHIFT_16]}} & shifted_16)
+                | ({48{round_select_4[SHIFT_17]}} & shifted_17)
+                | ({48{round_select_4[SHIFT_20]}} & shifted_20)
+                | ({48{round_select_4[SHIFT_30]}} & shifted_30);
+    round_bit   = (round_select_4[SHIFT_8] & acc_q[7])
+                | (round_select_4[SHIFT_9] & acc_q[8])
+                | (round_select_4[SHIFT_16] & acc_q[15])
+                | (round_select_4[SHIFT_17] & acc_q[16])
+                | (round_select_4[SHIFT_20] & acc_q[19])
+                | (round_select_4[SHIFT_30] & acc_q[29]);
   end
 
   assign store_rounded = 48'(acc_shifted) + 48'(round_bit);
@@ -1062,35 +1097,70 @@ module gss_fit_solver (
   logic signed [34:0] level_sum;
   logic signed [47:0] cy_high;
 
-  logic signed [47:0] finish_term;
+  // finishing stores as a one-hot select of the totals
+  localparam int FINISH_T0 = 0;
+  localparam int FINISH_T1 = 1;
+  localparam int FINISH_G0 = 2;
+  localparam int FINISH_G1 = 3;
+  localparam int FINISH_G2 = 4;
 
-  assign finish_term = round_16;
-
-  // finishing terms with the row offset, registered ahead of the totals
-  logic [4:0]         finish_store_q;
+  // Finishing terms with the row offset and its square, registered ahead
+  // of the totals. Every finishing store rounds by 16 bits, so the terms
+  // are formed from the accumulator directly, each as the sum of the
+  // multiples of the unrounded term and of its round bit. That is one
+  // carry-save addition where an incrementer and an adder would follow each
+  // other, and the totals need only one adder each.
+  logic [4:0]         finish_hot_q;
   logic signed [39:0] finish_plain_q;
   logic signed [41:0] finish_eta_term_q;
-  logic [2:0]         finish_size_q;
+  logic signed [43:0] finish_square_term_q;
   logic               finish_negative_q;
-  logic [2:0]         eta_size;
+  logic signed [43:0] finish_high;
+  logic               finish_round;
+  logic signed [41:0] eta_single_term;
+  logic signed [41:0] eta_double_term;
+  logic [2:0]         eta_round_term;
+  logic signed [43:0] square_single_term;
+  logic signed [43:0] square_eight_term;
+  logic [4:0]         square_round_term;
 
-  assign eta_size = eta_4[3] ? 3'(-eta_4) : eta_4[2:0];
+  assign finish_high  = acc_q[59:16];
+  assign finish_round = acc_q[15];
+
+  // size 1 to 4: one, two, two plus one or four times
+  assign eta_single_term = eta_single_4 ? 42'(finish_high) : 42'sd0;
+  assign eta_double_term = eta_double_4 ? 42'(finish_high <<< 1) : eta_quad_4 ? 42'(finish_high <<< 2) : 42'sd0;
+  assign eta_round_term  = {eta_quad_4 & finish_round, eta_double_4 & finish_round, eta_single_4 & finish_round};
+
+  // square 1, 4, 9 or 16: one, four, eight plus one or sixteen times
+  assign square_single_term = eta_single_4 ? finish_high : 44'sd0;
+  assign square_eight_term  = (eta_double_4 && !eta_single_4) ? (finish_high <<< 2)
+                            : (eta_single_4 && eta_double_4) ? (finish_high <<< 3)
+                            : eta_quad_4 ? (finish_high <<< 4)
+                            : 44'sd0;
+  assign square_round_term  = {eta_quad_4 & finish_round,
+                               eta_single_4 & eta_double_4 & finish_round,
+                               eta_double_4 & !eta_single_4 & finish_round,
+                               1'b0,
+                               eta_single_4 & finish_round};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finish_store_q       <= STORE_NONE;
+      finish_hot_q         <= '0;
       finish_negative_q    <= 1'b0;
       finish_plain_q       <= '0;
       finish_eta_term_q    <= '0;
-      finish_size_q        <= '0;
+      finish_square_term_q <= '0;
     end else begin
-      finish_store_q       <= (store_4 >= STORE_FINISH_T0) ? store_4 : STORE_NONE;
-      finish_negative_q    <= eta_4[3];
-      finish_plain_q       <= 40'(finish_term);
-      finish_eta_term_q    <= 42'(times_size(finish_term, eta_size));
-      finish_size_q        <= eta_size;
+      for (int k = 0; k < 5; k++)
+        finish_hot_q[k]    <= (store_4 == STORE_FINISH_T0 + 5'(k));
+      finish_negative_q    <= eta_negative_4;
+      finish_plain_q       <= acc_q[55:16] + 40'(finish_round);
+      finish_eta_term_q    <= eta_single_term + eta_double_term + 42'(eta_round_term);
+      finish_square_term_q <= square_single_term + square_eight_term + 44'(square_round_term);
     end
   end
+
   // A log pass stores the new centre, a Gauss-Newton step adds to it. The
   // centres clamp within a few thousand and the level within 2^21, so a
   // rounded value beyond 2^20 (2^33 for the level) decides the clamp by its
@@ -1099,13 +1169,15 @@ module gss_fit_solver (
   assign rounded_within_33 = (store_rounded[47:33] == '0) || (store_rounded[47:33] == '1);
   assign cx_next   = 22'(store_rounded) + ((store_4 == STORE_CX_STEP) ? 22'(cx_q) : 22'sd0);
   assign cy_next   = 22'(store_rounded) + ((store_4 == STORE_CY_STEP) ? 22'($signed({1'b0, cy_q})) : 22'sd0);
-  assign level_sum = 35'(alpha_q[0]) + 35'(store_rounded);
+  assign level_sum = 35'(alpha_q[0]) + 35'(round_select_4[SHIFT_8] ? shifted_8 : shifted_9)
+                   + 35'(round_select_4[SHIFT_8] ? acc_q[7] : acc_q[8]);
   assign cy_high   = 48'({rows_q - 3'd1, 8'd0});
 
   // builder: two column chains (even and odd x) and one row chain, which
   // gives the row factors F and then, run again, the row weights F2
   logic        building_q;
   logic [3:0]  build_step_q;
+  logic        factor_twice_q;
   logic [43:0] even_t_q;
   logic [43:0] odd_t_q;
   logic [43:0] even_d_q;
@@ -1119,12 +1191,18 @@ module gss_fit_solver (
   assign column_step = 44'(kx2_q) << 19;
   assign row_step    = 44'(ky2_q) << 17;
 
+  // The chains start from tx_q and ty_q, which hold their start values
+  // plus half an argument LSB, so every chain value carries its rounding
+  // and the argument is a plain shift. An argument beyond 21 bits gives
+  // the whole part 31, and any whole part from 17 up gives zero whatever
+  // the fraction, so only the whole part saturates and the table index
+  // comes straight from the chain's bits.
   function automatic logic [20:0] argument(input logic [43:0] value, input logic twice);
-    logic [43:0] rounded;
-    logic [44:0] scaled;
-    rounded = (value + 44'd32768) >> 16;
-    scaled  = twice ? {rounded, 1'b0} : {1'b0, rounded};
-    return (scaled > 45'd2097151) ? 21'd2097151 : scaled[20:0];
+    logic [28:0] scaled;
+    logic        saturated;
+    scaled    = twice ? {value[43:16], 1'b0} : {1'b0, value[43:16]};
+    saturated = (scaled[28:21] != '0);
+    return {saturated ? 5'd31 : scaled[20:16], scaled[15:0]};
   endfunction
 
   logic [20:0] even_argument;
@@ -1138,7 +1216,7 @@ module gss_fit_solver (
   assign level_argument  = 21'(ONE) - 21'(level_q[15:0]);
   assign even_argument   = building_q ? argument(even_t_q, 1'b0) : level_argument;
   assign odd_argument    = argument(odd_t_q, 1'b0);
-  assign factor_argument = argument(row_t_q, build_step_q > 4'd4);
+  assign factor_argument = argument(row_t_q, factor_twice_q);
 
   gss_fit_exp u_exp_even (
     .clk      (clk),
@@ -1242,7 +1320,19 @@ module gss_fit_solver (
   logic [30:0]        aligned;
   logic signed [31:0] alpha_next;
 
-  assign align_shift     = 8'(shift_b_q) - 8'(shift_a_q) - 8'sd12 + (log_pass_q ? 8'sd16 : 8'sd31 - 8'(exponent_q));
+  // The shift is formed every cycle from registers that hold still for
+  // the whole solve ahead of the alignment steps (the block shifts from step
+  // 4, the exponent from the pass before), so a registered copy is exact.
+  logic signed [7:0] align_shift_next;
+
+  assign align_shift_next = 8'(shift_b_q) - 8'(shift_a_q) - 8'sd12 + (log_pass_q ? 8'sd16 : 8'sd31 - 8'(exponent_q));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      align_shift <= '0;
+    else
+      align_shift <= align_shift_next;
+
   assign align_right     = 8'(-align_shift);
   assign align_quotient  = (align_index == 2'd1) ? quotient[1] : (align_index == 2'd2) ? quotient[2] : quotient[0];
   assign quotient_length = bit_length(48'(align_quotient));
@@ -1342,15 +1432,15 @@ module gss_fit_solver (
     gate_enable[GATE_PY]          = (store_4 == STORE_PY);
     gate_enable[GATE_TX]          = (store_4 == STORE_TX);
     gate_enable[GATE_TY]          = (store_4 == STORE_TY);
-    gate_enable[GATE_B0]          = clear_pass || (finish_store_q == STORE_FINISH_T0);
-    gate_enable[GATE_B1]          = clear_pass || (finish_store_q == STORE_FINISH_T1);
-    gate_enable[GATE_B2]          = clear_pass || (finish_store_q == STORE_FINISH_T0);
-    gate_enable[GATE_A00]         = clear_pass || (finish_store_q == STORE_FINISH_G0);
-    gate_enable[GATE_A01]         = clear_pass || (finish_store_q == STORE_FINISH_G1);
-    gate_enable[GATE_A11]         = clear_pass || (finish_store_q == STORE_FINISH_G2);
-    gate_enable[GATE_A02]         = clear_pass || (finish_store_q == STORE_FINISH_G0);
-    gate_enable[GATE_A12]         = clear_pass || (finish_store_q == STORE_FINISH_G1);
-    gate_enable[GATE_A22]         = clear_pass || (finish_store_q == STORE_FINISH_G0);
+    gate_enable[GATE_B0]          = clear_pass || finish_hot_q[FINISH_T0];
+    gate_enable[GATE_B1]          = clear_pass || finish_hot_q[FINISH_T1];
+    gate_enable[GATE_B2]          = clear_pass || finish_hot_q[FINISH_T0];
+    gate_enable[GATE_A00]         = clear_pass || finish_hot_q[FINISH_G0];
+    gate_enable[GATE_A01]         = clear_pass || finish_hot_q[FINISH_G1];
+    gate_enable[GATE_A11]         = clear_pass || finish_hot_q[FINISH_G2];
+    gate_enable[GATE_A02]         = clear_pass || finish_hot_q[FINISH_G0];
+    gate_enable[GATE_A12]         = clear_pass || finish_hot_q[FINISH_G1];
+    gate_enable[GATE_A22]         = clear_pass || finish_hot_q[FINISH_G0];
     for (int k = 0; k < 6; k++)
       gate_enable[GATE_COFACTOR + k] = (store_4 == STORE_COFACTOR) && (index_4 == 3'(k));
     for (int k = 0; k < 3; k++) begin
@@ -1390,23 +1480,23 @@ module gss_fit_solver (
   logic signed [47:0] square_sum;
 
   always_comb begin
-    case (finish_store_q)
-      STORE_FINISH_T0: plain_total = b0_q;
-      STORE_FINISH_T1: plain_total = b1_q;
-      STORE_FINISH_G0: plain_total = a00_q;
-      STORE_FINISH_G1: plain_total = a01_q;
-      default:         plain_total = a11_q;
-    endcase
-    case (finish_store_q)
-      STORE_FINISH_T0: offset_total = b2_q;
-      STORE_FINISH_G0: offset_total = a02_q;
-      default:         offset_total = a12_q;
-    endcase
+    plain_total  = ({48{finish_hot_q[FINISH_T0]}} & b0_q)
+                 | ({48{finish_hot_q[FINISH_T1]}} & b1_q)
+                 | ({48{finish_hot_q[FINISH_G0]}} & a00_q)
+                 | ({48{finish_hot_q[FINISH_G1]}} & a01_q)
+                 | ({48{finish_hot_q[FINISH_G2]}} & a11_q);
+    offset_total = ({48{finish_hot_q[FINISH_T0]}} & b2_q)
+                 | ({48{finish_hot_q[FINISH_G0]}} & a02_q)
+                 | ({48{finish_hot_q[FINISH_G1]}} & a12_q);
   end
 
-  assign plain_sum  = add_total(plain_total, 48'(finish_plain_q), 1'b0);
-  assign offset_sum = add_total(offset_total, 48'(finish_eta_term_q), finish_negative_q);
-  assign square_sum = add_total(a22_q, times_size(48'(finish_eta_term_q), finish_size_q), 1'b0);
+  // a negative offset subtracts its term, as the inverse plus a carry in
+  logic signed [47:0] offset_term;
+
+  assign offset_term = 48'(finish_eta_term_q) ^ {48{finish_negative_q}};
+  assign plain_sum   = plain_total + 48'(finish_plain_q);
+  assign offset_sum  = offset_total + offset_term + 48'(finish_negative_q);
+  assign square_sum = a22_q + 48'(finish_square_term_q);
 
   // pass totals, a cycle after the finishing products complete
   always_ff @(posedge gate_clk[GATE_B0] or negedge rst_n)
@@ -1570,7 +1660,7 @@ module gss_fit_solver (
   always_ff @(posedge gate_clk[GATE_LEVEL] or negedge rst_n)
     if (!rst_n)
       level_q <= '0;
-    else if (store_4 == STORE_GAIN)
+    else if (round_select_4[SHIFT_8])
       level_q <= level_sum[33:0];
     else if (!rounded_within_33)
       level_q <= store_rounded[47] ? 34'd0 : 34'(LEVEL_MAX);
@@ -1678,13 +1768,13 @@ module gss_fit_solver (
     if (!rst_n)
       tx_q <= '0;
     else
-      tx_q <= acc_q[43:0];
+      tx_q <= acc_q[43:0] + 44'd32768;
 
   always_ff @(posedge gate_clk[GATE_TY] or negedge rst_n)
     if (!rst_n)
       ty_q <= '0;
     else
-      ty_q <= acc_q[43:0];
+      ty_q <= acc_q[43:0] + 44'd32768;
 
   // flags and block shifts
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1738,6 +1828,7 @@ module gss_fit_solver (
     if (!rst_n) begin
       building_q   <= 1'b0;
       build_step_q <= '0;
+      factor_twice_q <= 1'b0;
       even_t_q     <= '0;
       odd_t_q      <= '0;
       even_d_q     <= '0;
@@ -1747,6 +1838,7 @@ module gss_fit_solver (
     end else if (start_builder) begin
       building_q   <= 1'b1;
       build_step_q <= '0;
+      factor_twice_q <= 1'b0;
       even_t_q     <= tx_q;
       odd_t_q      <= 44'(tx_q + px_q);
       even_d_q     <= 44'((px_q <<< 1) + 44'(44'(kx2_q) << 17));
@@ -1755,6 +1847,7 @@ module gss_fit_solver (
       row_d_q      <= 44'(py_q);
     end else begin
       build_step_q <= build_step_q + 1'b1;
+      factor_twice_q <= (4'(build_step_q + 1'b1) > 4'd4);
       even_t_q     <= even_t_q + even_d_q;
       odd_t_q      <= odd_t_q + odd_d_q;
       even_d_q     <= even_d_q + column_step;
