@@ -167,9 +167,7 @@ module gss_fit_solver (
   logic [6:0] step_q;
   logic       log_pass_q;
   logic [2:0] rows_q;
-  logic       one_row;
-
-  assign one_row = (rows_q == 3'd1);
+  logic       one_row;    // registered with the row count
   assign busy       = (program_q != PROGRAM_IDLE);
   assign setting_up = (program_q == PROGRAM_SETUP) && (step_q < 7'd4);
 
@@ -219,6 +217,7 @@ module gss_fit_solver (
   logic [2:0]         numerator_negative_q;
   logic signed [31:0] alpha_q [3];
   logic signed [33:0] level_q;
+  logic [16:0]        level_argument_q;
 
   // reference point of the pass
   logic signed [4:0]  centre_x_q;
@@ -881,6 +880,7 @@ module gss_fit_solver (
       step_q     <= '0;
       log_pass_q <= 1'b0;
       rows_q     <= '0;
+      one_row    <= 1'b0;
       select_a_q <= 48'd1;
       select_b_q <= 48'd1;
       group_a_q  <= '0;
@@ -899,8 +899,10 @@ module gss_fit_solver (
       clamp_a_q  <= source_clamped(control_next.source_a);
       align_now  <= control_next.align_now;
       align_index <= control_next.align_index;
-      if (start_event)
-        rows_q <= rows;
+      if (start_event) begin
+        rows_q  <= rows;
+        one_row <= (rows == 3'd1);
+      end
     end
   end
 
@@ -1094,7 +1096,11 @@ module gss_fit_solver (
   logic               rounded_within_33;
   logic signed [21:0] cx_next;
   logic signed [21:0] cy_next;
+  logic signed [34:0] gain_sum;
   logic signed [34:0] level_sum;
+  logic signed [35:0] level_excess;
+  logic signed [47:0] level_rounded;
+  logic [15:0]        level_negated;
   logic signed [47:0] cy_high;
 
   // finishing stores as a one-hot select of the totals
@@ -1166,16 +1172,34 @@ module gss_fit_solver (
   // rounded value beyond 2^20 (2^33 for the level) decides the clamp by its
   // sign alone, and the sums need 22 (35) bits.
   assign rounded_within_20 = (store_rounded[47:20] == '0) || (store_rounded[47:20] == '1);
-  assign rounded_within_33 = (store_rounded[47:33] == '0) || (store_rounded[47:33] == '1);
+  assign rounded_within_33 = (level_rounded[47:33] == '0) || (level_rounded[47:33] == '1);
   assign cx_next   = 22'(store_rounded) + ((store_4 == STORE_CX_STEP) ? 22'(cx_q) : 22'sd0);
   assign cy_next   = 22'(store_rounded) + ((store_4 == STORE_CY_STEP) ? 22'($signed({1'b0, cy_q})) : 22'sd0);
-  assign level_sum = 35'(alpha_q[0]) + 35'(round_select_4[SHIFT_8] ? shifted_8 : shifted_9)
-                   + 35'(round_select_4[SHIFT_8] ? acc_q[7] : acc_q[8]);
+  // The gain and level sums are both formed, each with its own shift and
+  // the round bit as a third operand, and the store selects between them.
+  assign gain_sum      = 35'(alpha_q[0]) + 35'(shifted_8) + 35'(acc_q[7]);
+  assign level_sum     = 35'(alpha_q[0]) + 35'(shifted_9) + 35'(acc_q[8]);
+
+  // The upper clamp is decided by the sign of a second sum with the bound
+  // taken off, formed beside the level sum rather than compared after it.
+  // It is read only when the rounded value lies within 2^33, where neither
+  // sum wraps.
+  assign level_excess  = 36'(alpha_q[0]) + 36'($signed(shifted_9[34:0])) + 36'(acc_q[8]) - 36'sd1572864;
+  assign level_rounded = shifted_9 + 48'(acc_q[8]);
+
+  // The amplitude's exponential takes one minus the level's fraction, and
+  // it is read only after a level store. That argument is registered at the
+  // level store from the low 16 bits of the level sum, negated as the
+  // inverses plus two less the round bit, so the exponential starts from a
+  // register and no negation follows the store.
+  assign level_negated = ~alpha_q[0][15:0] + ~shifted_9[15:0] + {14'd0, !acc_q[8], acc_q[8]};
   assign cy_high   = 48'({rows_q - 3'd1, 8'd0});
 
   // builder: two column chains (even and odd x) and one row chain, which
   // gives the row factors F and then, run again, the row weights F2
   logic        building_q;
+  // a copy of building_q that only selects the even argument
+  logic        even_chain_q;
   logic [3:0]  build_step_q;
   logic        factor_twice_q;
   logic [43:0] even_t_q;
@@ -1213,8 +1237,8 @@ module gss_fit_solver (
   logic [16:0] factor_value;
   logic [20:0] level_argument;
 
-  assign level_argument  = 21'(ONE) - 21'(level_q[15:0]);
-  assign even_argument   = building_q ? argument(even_t_q, 1'b0) : level_argument;
+  assign level_argument  = 21'(level_argument_q);
+  assign even_argument   = even_chain_q ? argument(even_t_q, 1'b0) : level_argument;
   assign odd_argument    = argument(odd_t_q, 1'b0);
   assign factor_argument = argument(row_t_q, factor_twice_q);
 
@@ -1399,7 +1423,8 @@ module gss_fit_solver (
   localparam int GATE_BUILDER    = 45;
   localparam int GATE_COLUMN     = 46;
   localparam int GATE_ROW_TABLE  = 47;
-  localparam int GATE_COUNT      = 48;
+  localparam int GATE_LEVEL_ARGUMENT = 48;
+  localparam int GATE_COUNT      = 49;
 
   logic [GATE_COUNT-1:0] gate_enable;
   logic [GATE_COUNT-1:0] gate_clk;
@@ -1451,6 +1476,7 @@ module gss_fit_solver (
     gate_enable[GATE_BUILDER]     = start_builder || building_q;
     gate_enable[GATE_COLUMN]      = write_2_q;
     gate_enable[GATE_ROW_TABLE]   = write_2_q && (write_step_2_q < 4'd10);
+    gate_enable[GATE_LEVEL_ARGUMENT] = round_select_4[SHIFT_9];
   end
 
   for (genvar gate = 0; gate < GATE_COUNT; gate++) begin : gen_gate
@@ -1661,15 +1687,28 @@ module gss_fit_solver (
     if (!rst_n)
       level_q <= '0;
     else if (round_select_4[SHIFT_8])
-      level_q <= level_sum[33:0];
+      level_q <= gain_sum[33:0];
     else if (!rounded_within_33)
-      level_q <= store_rounded[47] ? 34'd0 : 34'(LEVEL_MAX);
+      level_q <= level_rounded[47] ? 34'd0 : 34'(LEVEL_MAX);
     else if (level_sum < 0)
       level_q <= '0;
-    else if (level_sum > 35'sd1572863)
+    else if (!level_excess[35])
       level_q <= 34'(LEVEL_MAX);
     else
       level_q <= level_sum[33:0];
+
+  // ONE less the low 16 bits of level_q, as of the last level store
+  always_ff @(posedge gate_clk[GATE_LEVEL_ARGUMENT] or negedge rst_n)
+    if (!rst_n)
+      level_argument_q <= 17'(ONE);
+    else if (!rounded_within_33)
+      level_argument_q <= level_rounded[47] ? 17'(ONE) : 17'd1;
+    else if (level_sum < 0)
+      level_argument_q <= 17'(ONE);
+    else if (!level_excess[35])
+      level_argument_q <= 17'd1;
+    else
+      level_argument_q <= {level_negated == '0, level_negated};
 
   // products as they complete
   always_ff @(posedge gate_clk[GATE_DETERMINANT] or negedge rst_n)
@@ -1827,6 +1866,7 @@ module gss_fit_solver (
   always_ff @(posedge gate_clk[GATE_BUILDER] or negedge rst_n) begin
     if (!rst_n) begin
       building_q   <= 1'b0;
+      even_chain_q <= 1'b0;
       build_step_q <= '0;
       factor_twice_q <= 1'b0;
       even_t_q     <= '0;
@@ -1837,6 +1877,7 @@ module gss_fit_solver (
       row_d_q      <= '0;
     end else if (start_builder) begin
       building_q   <= 1'b1;
+      even_chain_q <= 1'b1;
       build_step_q <= '0;
       factor_twice_q <= 1'b0;
       even_t_q     <= tx_q;
@@ -1859,8 +1900,10 @@ module gss_fit_solver (
         row_t_q <= row_t_q + row_d_q;
         row_d_q <= row_d_q + row_step;
       end
-      if (build_step_q == 4'd12)
-        building_q <= 1'b0;
+      if (build_step_q == 4'd12) begin
+        building_q   <= 1'b0;
+        even_chain_q <= 1'b0;
+      end
     end
   end
 
