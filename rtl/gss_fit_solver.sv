@@ -1423,8 +1423,7 @@ module gss_fit_solver (
   localparam int GATE_BUILDER    = 45;
   localparam int GATE_COLUMN     = 46;
   localparam int GATE_ROW_TABLE  = 47;
-  localparam int GATE_LEVEL_ARGUMENT = 48;
-  localparam int GATE_COUNT      = 49;
+  localparam int GATE_COUNT      = 48;
 
   logic [GATE_COUNT-1:0] gate_enable;
   logic [GATE_COUNT-1:0] gate_clk;
@@ -1476,7 +1475,6 @@ module gss_fit_solver (
     gate_enable[GATE_BUILDER]     = start_builder || building_q;
     gate_enable[GATE_COLUMN]      = write_2_q;
     gate_enable[GATE_ROW_TABLE]   = write_2_q && (write_step_2_q < 4'd10);
-    gate_enable[GATE_LEVEL_ARGUMENT] = round_select_4[SHIFT_9];
   end
 
   for (genvar gate = 0; gate < GATE_COUNT; gate++) begin : gen_gate
@@ -1697,18 +1695,24 @@ module gss_fit_solver (
     else
       level_q <= level_sum[33:0];
 
-  // ONE less the low 16 bits of level_q, as of the last level store
-  always_ff @(posedge gate_clk[GATE_LEVEL_ARGUMENT] or negedge rst_n)
+  // ONE less the low 16 bits of level_q as of the last level store, which a
+  // gain store leaves. A level clamped to zero gives ONE, and one clamped to
+  // LEVEL_MAX, whose low bits are all ones, gives 1.
+  logic        level_to_zero;
+  logic        level_to_max;
+  logic [16:0] level_argument_next;
+
+  assign level_to_zero       = (!rounded_within_33 && level_rounded[47]) || (rounded_within_33 && level_sum[34]);
+  assign level_to_max        = (!rounded_within_33 && !level_rounded[47]) || (rounded_within_33 && !level_sum[34] && !level_excess[35]);
+  assign level_argument_next = ({17{level_to_zero}} & 17'(ONE))
+                             | ({17{level_to_max}} & 17'd1)
+                             | ({17{!level_to_zero && !level_to_max}} & {level_negated == '0, level_negated});
+
+  always_ff @(posedge gate_clk[GATE_LEVEL] or negedge rst_n)
     if (!rst_n)
       level_argument_q <= 17'(ONE);
-    else if (!rounded_within_33)
-      level_argument_q <= level_rounded[47] ? 17'(ONE) : 17'd1;
-    else if (level_sum < 0)
-      level_argument_q <= 17'(ONE);
-    else if (!level_excess[35])
-      level_argument_q <= 17'd1;
-    else
-      level_argument_q <= {level_negated == '0, level_negated};
+    else if (round_select_4[SHIFT_9])
+      level_argument_q <= level_argument_next;
 
   // products as they complete
   always_ff @(posedge gate_clk[GATE_DETERMINANT] or negedge rst_n)
