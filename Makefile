@@ -234,17 +234,26 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # the chip margin and may differ by 10 ps. The model writer's own tables
 # stand 8 ps above its flat timing at both sample loads around 20 fF on
 # scan_out[6] at the slow corner (run views-02), which no lookup removes.
+VIEW_CHECK_GRADE ?= 150
 VIEW_CHECK = python3 -B tests/own/check_views.py --netlist $(VIEWS)/icicle_gss.v \
 	--lef $(VIEWS)/icicle_gss.lef --def $(FLOW)/8_final.def --nominal-spef $(VIEW_NOMINAL_SPEF) \
 	$(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS)/icicle_gss_$(corner).spef \
 	  --cap-scale $(corner)=$(VIEW_CAP_SCALE_$(corner))) \
-	$(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEWS)/work/$(mode)_150_model.sdc) \
+	$(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEWS)/work/$(mode)_$(VIEW_CHECK_GRADE)_model.sdc) \
 	--optimistic-ps 5 --pessimistic-ps 10 --jobs $(THREADS)
 view_check_libs = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	--lib $(mode):$(corner)=$(VIEWS)/icicle_gss_$(mode)_$(corner).lib))
 
+# The models are written at the 150 MHz grade. The check runs again with the
+# 140 MHz grade's constraints, where the clocked arcs that it compares must
+# come out the same.
 check-views: views
 	$(VIEW_CHECK) $(view_check_libs) --work $(VIEWS)/check --report $(VIEWS)/check/report.txt
+	$(MAKE) VIEW_CHECK_GRADE=140 check-views-140
+
+.PHONY: check-views-140
+check-views-140: views $(VIEWS)/work/func_140_model.sdc $(VIEWS)/work/scan_shift_140_model.sdc
+	$(VIEW_CHECK) $(view_check_libs) --work $(VIEWS)/check_140 --report $(VIEWS)/check_140/report.txt
 
 # The check on three bad inputs, where it must fail each time: the slow func
 # model given as the fast one, a slow func model written from the unscaled
@@ -272,6 +281,7 @@ check-views-bad: views $(VIEW_BAD_UNSCALED)
 # Figures of the integration notes, from the views and the report of a whole
 # sign-off run of the same layout; RUN names that run in the tables
 SIGNOFF_REPORT ?= build/signoff/icicle_gss/report.json
+SIGNOFF_REPORT_150 ?= build/signoff/icicle_gss_150/report.json
 RUN ?=
 INTEGRATION_FIGURES = python3 -B doc/integration_figures.py --lef $(VIEWS)/icicle_gss.lef \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--lib $(mode):$(corner)=$(VIEWS)/icicle_gss_$(mode)_$(corner).lib)) \
@@ -279,7 +289,8 @@ INTEGRATION_FIGURES = python3 -B doc/integration_figures.py --lef $(VIEWS)/icicl
 
 .PHONY: integration-figures integration-figures-bad
 integration-figures: views
-	$(INTEGRATION_FIGURES) --report $(SIGNOFF_REPORT) --run "$(RUN)" --out doc/integration_figures.rst
+	$(INTEGRATION_FIGURES) --report "140 MHz grade=$(SIGNOFF_REPORT)" --report "150 MHz grade=$(SIGNOFF_REPORT_150)" \
+	  --run "$(RUN)" --out doc/integration_figures.rst
 
 # Once on a copy of the report without its IR drop figure: the generator
 # must stop on it

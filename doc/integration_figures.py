@@ -259,7 +259,9 @@ def main():
     parser.add_argument("--lib", action="append", default=[], help="MODE:CORNER=Liberty")
     parser.add_argument("--clock", action="append", default=[], help="CLOCK=PORT")
     parser.add_argument("--sdc", required=True, help="the views' stand-alone constraints of func")
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report", action="append", required=True, metavar="[GRADE=]REPORT",
+                        help="a sign-off report of the layout, once for each speed grade; the first gives the "
+                             "clock arrivals")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout that the views were built from")
     parser.add_argument("--run", default="")
     parser.add_argument("--out", required=True)
@@ -276,22 +278,27 @@ def main():
     if not clocks:
         fail("no --clock given")
 
-    try:
-        report = json.loads(read(args.report))
-    except ValueError as error:
-        fail(f"{args.report} is no JSON: {error}")
-    if report.get("verdict") != "PASS" or report.get("not_run"):
-        fail(f"{args.report} is not a whole sign-off run that passed: verdict {report.get('verdict')}, "
-             f"not run {report.get('not_run')}")
-    layout = report.get("inputs", {}).get(args.def_file)
-    if layout is None:
-        fail(f"{args.report} names no input {args.def_file}")
-    with open(args.def_file, "rb") as stream:
-        digest = hashlib.sha256()
-        for block in iter(lambda: stream.read(1 << 24), b""):
-            digest.update(block)
-    if digest.hexdigest() != layout:
-        fail(f"{args.report} was made on another layout than {args.def_file}")
+    reports = []
+    for value in args.report:
+        label, _, path = value.rpartition("=") if "=" in value else ("", "", value)
+        try:
+            report = json.loads(read(path))
+        except ValueError as error:
+            fail(f"{path} is no JSON: {error}")
+        if report.get("verdict") != "PASS" or report.get("not_run"):
+            fail(f"{path} is not a whole sign-off run that passed: verdict {report.get('verdict')}, "
+                 f"not run {report.get('not_run')}")
+        layout = report.get("inputs", {}).get(args.def_file)
+        if layout is None:
+            fail(f"{path} names no input {args.def_file}")
+        with open(args.def_file, "rb") as stream:
+            digest = hashlib.sha256()
+            for block in iter(lambda: stream.read(1 << 24), b""):
+                digest.update(block)
+        if digest.hexdigest() != layout:
+            fail(f"{path} was made on another layout than {args.def_file}")
+        reports.append((label, path, report))
+    _, report_path, report = reports[0]
 
     # Modes whose models agree share a row
     insertion = []
@@ -311,8 +318,8 @@ def main():
     for clock in clocks:
         row = [clock]
         for corner in CORNERS:
-            signoff_mean = figure(report, f"clock_arrival_{clock}_func_{corner_name(report, corner, args.report)}_ns",
-                                  args.report)
+            signoff_mean = figure(report, f"clock_arrival_{clock}_func_{corner_name(report, corner, report_path)}_ns",
+                                  report_path)
             row += [f"{views_means[clock][corner]:.3f} ns", f"{signoff_mean:.3f} ns"]
         arrivals.append(tuple(row))
 
@@ -325,7 +332,9 @@ def main():
                    ["Clock", "Port", "Models", "Slow corner", "Fast corner"], insertion)
     lines += table(f"Mean clock arrival at the registers, in the views' constraints and in sign-off run {run}",
                    ["Clock", "Views, slow", "Sign-off, slow", "Views, fast", "Sign-off, fast"], arrivals)
-    lines += table(f"Figures of sign-off run {run}", ["Figure", "Value"], signoff_rows(report, args.report))
+    for label, path, grade_report in reports:
+        title = f"Figures of sign-off run {run}" + (f", {label}" if label else "")
+        lines += table(title, ["Figure", "Value"], signoff_rows(grade_report, path))
     with open(args.out, "w") as output:
         output.write("\n".join(lines))
     print(f"integration_figures: {args.out} from run {run}")
