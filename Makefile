@@ -8,13 +8,13 @@ RTL := $(shell cat rtl/files.f)
 NETLIST := $(FLOW)/synth/icicle_gss.v
 CONSTRAINTS := constraints/func.sdc constraints/scan_shift.sdc
 
-# The frozen outline, sized at RTL freeze (commit 1ada040) from the
-# synthesized cells with their scan twins (1,348,517 um2) and the six SRAMs
-# (471,699 um2) at 54% utilization and 1.5 : 1: 397 rows of 3.78 um and
-# 4,690 sites of 0.48 um, a core of 2,251.20 x 1,500.66 um. Empty values size
-# it from synthesis again.
-CORE_ROWS ?= 397
-CORE_SITES ?= 4690
+# The frozen outline of revision B0, sized at its RTL freeze (commit 5653c4c,
+# run int-02) from the synthesized cells with their scan twins (1,367,963 um2)
+# and the six SRAMs (471,699 um2) at 54% utilization and 1.5 : 1: 399 rows of
+# 3.78 um and 4,714 sites of 0.48 um, a core of 2,262.72 x 1,508.22 um.
+# Empty values size it from synthesis again.
+CORE_ROWS ?= 399
+CORE_SITES ?= 4714
 
 export FLOW_DIR := $(FLOW)
 export FLOW_THREADS := $(THREADS)
