@@ -17,7 +17,7 @@ synthesized cells               77,126            77,327            77,078
 registers                       11,717            11,843            11,921
 cell area with scan twins       1,360,031 um2     1,369,054 um2     1,367,963 um2
 outline (rows x sites)          398 x 4,702       399 x 4,714       399 x 4,714
-die                             3,452,906 um2     3,470,314 um2     3,470,314 um2
+die                             3,452,906 um2     3,470,290 um2     3,470,290 um2
 setup WNS before repair         -0.614 ns         +0.160 ns         -0.479 ns
 setup WNS at global route       +0.048 ns         +0.265 ns         +0.245 ns
 hold WNS at global route, fast  +0.060 ns         +0.100 ns         +0.101 ns

@@ -117,7 +117,7 @@ Cell area with scan (um2)   1,360,031                1,361,936
 Cells at global route       95,715                   94,163
 Outline                     398 rows x 4,702 sites   399 rows x 4,714 sites
 Die (um)                    2,272.32 x 1,519.56      2,278.08 x 1,523.34
-Die area (um2)              3,452,906                3,470,314
+Die area (um2)              3,452,906                3,470,290
 ==========================  =======================  =======================
 
 The cut adds 55 registers and 1,905 um2 of cell area with scan. The derived

@@ -73,5 +73,5 @@ release-1.2,sign-off (release),0.146,0.000,0.050,0,0,1495790,"signoff run signof
 b0-base1,global route,-0.348,-8.329,0.100,0,,1501176,"revision A1's RTL folded into the sources (eddf045), 6.667 ns, no skew buffers, on release 1.1's outline (397 x 4,690); not kept, since the outline was not derived from this synthesis"
 b0-base3,global route,0.048,0.000,0.060,0,,1514765,"baseline of B0 at 9ddd99d: A1's RTL, 6.667 ns, no skew buffers, outline derived from this synthesis (398 x 4,702 sites, die 3,452,906 um2); before repair -0.614 ns (lane 0 base_1 from sweep_count_q); repair leaves base_1, value_t_3, s5_sum and finish_sum_q under its 0.2 ns margin"
 rebuild-1.2,sign-off,0.146,0.000,0.050,0,0,1495790,"release 1.2 from its commit 2d37af8 on a clean checkout with an empty HOME, each command of its make signoff run on its own: every check of A0 and A1 passes but the lock (the lock now holds A1's testbench) and A1's record (its rows were committed after the release commit); every own check passes (run record rebuild-1.2)"
-int-01,global route,0.265,0.000,0.100,0,,1516457,"fitter and stream cuts merged (4ffb068), solver as in release 1.1: 77,327 cells in synthesis, outline derived 399 x 4,714 sites (die 3,470,314 um2); before repair +0.160 ns; worst u_fitter.u_solver.level_q (39 stages, 5.32 ns); no skew buffers"
-int-02,global route,0.245,0.000,0.101,0,,1516349,"B0 RTL freeze (5653c4c): fitter, solver, merge and detector cuts merged; 77,078 cells in synthesis, outline derived 399 x 4,714 sites (die 3,470,314 um2); before repair -0.479 ns (evt_data port path); no skew buffers (run record int-02)"
+int-01,global route,0.265,0.000,0.100,0,,1516457,"fitter and stream cuts merged (4ffb068), solver as in release 1.1: 77,327 cells in synthesis, outline derived 399 x 4,714 sites (die 3,470,290 um2); before repair +0.160 ns; worst u_fitter.u_solver.level_q (39 stages, 5.32 ns); no skew buffers"
+int-02,global route,0.245,0.000,0.101,0,,1516349,"B0 RTL freeze (5653c4c): fitter, solver, merge and detector cuts merged; 77,078 cells in synthesis, outline derived 399 x 4,714 sites (die 3,470,290 um2); before repair -0.479 ns (evt_data port path); no skew buffers (run record int-02)"
