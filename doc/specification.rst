@@ -76,32 +76,33 @@ synthesis (run trial-fit-01 in the runs table, slow corner, three lanes) counted
 above 31,000 cells, so the rule gives two lanes, and the fitter's bound is
 1,500 / 2 = 750 cycles per clipped event.
 
-The table gives the cells by unit in the synthesis of the frozen RTL (commit
-1ada040, run solver-02), two lanes, with the area of each flip-flop's scan
-twin. Release 1.0 (commit cfe8ca1) is given beside it.
+The table gives the cells by unit in the synthesis of revision B0's frozen
+RTL (commit 5653c4c, run int-02), two lanes, with the area of each
+flip-flop's scan twin. Release 1.1's frozen RTL (commit 1ada040, run
+solver-02) is given beside it.
 
 =================  ======  ===========  ===========  ===========
 Unit               Cells   Area (um2)   Cells        Area (um2)
-                                        rel. 1.0     rel. 1.0
+                                        rel. 1.1     rel. 1.1
 =================  ======  ===========  ===========  ===========
-``u_merge0..3``    6,766   128,454      6,794        128,382
-``u_position``     292     16,351       289          16,331
-``u_regression``   5,418   79,275       5,407        79,084
-``u_detector``     4,402   80,891       4,617        82,102
-``u_linker``       9,615   210,490      9,589        210,772
-``u_reporter``     869     14,998       865          14,860
-``u_fitter``       43,986  720,760      53,698       811,314
-``u_event_out``    1,420   33,579       1,447        33,831
-``u_apb``          246     6,889        245          7,005
-``u_regs``         2,088   44,407       2,124        44,720
-other              1,397   12,421       1,363        11,757
-whole block        76,499  1,348,517    86,438       1,440,158
+``u_merge0..3``    7,010   133,837      6,766        128,454
+``u_position``     288     16,339       292          16,351
+``u_regression``   5,489   80,187       5,418        79,275
+``u_detector``     4,375   81,125       4,402        80,891
+``u_linker``       9,745   212,256      9,615        210,490
+``u_reporter``     869     15,027       869          14,998
+``u_fitter``       44,022  729,795      43,986       720,760
+``u_event_out``    1,420   33,597       1,420        33,579
+``u_apb``          243     6,864        246          6,889
+``u_regs``         2,085   44,300       2,088        44,407
+other              1,526   14,635       1,397        12,421
+whole block        77,078  1,367,963    76,499       1,348,517
 =================  ======  ===========  ===========  ===========
 
-The whole block has 76,499 standard cells and the six SRAMs. In the fitter
-the solver takes 27,954 cells (37,719 in release 1.0) and each lane about
-6,500. Small differences outside the fitter come from synthesis, which
-optimizes across the unit borders.
+The whole block has 77,078 standard cells and the six SRAMs. Release 1.0
+had 86,438 cells (1,440,158 um2), with a solver of 37,719 cells that
+release 1.1 brought down to 27,954. Small differences outside the changed
+units come from synthesis, which optimizes across the unit borders.
 
 The plan estimated 31,200 cells with about 4,700 flip-flops. The fitter's
 solver and lanes and the linker's two event queues account for most of the
@@ -114,22 +115,26 @@ every 504 cycles, so a slower fitter would drop rows although the bound is
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 1ada040. Its last changes make the fitter's
-solver smaller with the same schedule, cycle for cycle (run solver-02);
-later changes need a reason from a report, a review or a failing test.
-Release 1.0 was frozen at commit f9b3ae6.
+Revision B0's RTL is frozen at commit 5653c4c. Its changes from release
+1.1 take in revision A1's register fields and cut the long paths for the
+150 MHz grade without moving a cycle count (section "Speed grades"). The
+freeze needed the flow at 6.667 ns to reach global route at +0.2 ns or
+better without a deliberate clock offset, on the outline derived from the
+same synthesis, with a die of at most 3,609,300 um2. Run int-02 reached
++0.245 ns. Later changes need a reason from a report, a review or a failing
+test. Release 1.1 was frozen at commit 1ada040 and release 1.0 at f9b3ae6.
 
-The outline is sized from that RTL's synthesis: standard cells with their
-scan twins (1,348,517 um2) and the six SRAMs (471,699 um2) fill 54% of a core
-that is 1.5 times as wide as high. That gives 397 rows of 3.78 um and 4,690
-sites of 0.48 um:
+The outline is sized from the frozen RTL's synthesis: standard cells with
+their scan twins (1,367,963 um2) and the six SRAMs (471,699 um2) fill 54% of
+a core that is 1.5 times as wide as high. That gives 399 rows of 3.78 um and
+4,714 sites of 0.48 um:
 
-=========  ===========================  ===============  ================
-Outline    Size (um)                    Area (um2)       Release 1.0
-=========  ===========================  ===============  ================
-core       2,251.20 x 1,500.66          3,378,286        3,550,520
-die        2,266.56 x 1,515.78          3,435,606        3,609,277
-=========  ===========================  ===============  ================
+=========  ===========================  ===============  ================  ================
+Outline    Size (um)                    Area (um2)       Release 1.1       Release 1.0
+=========  ===========================  ===============  ================  ================
+core       2,262.72 x 1,508.22          3,412,680        3,378,286         3,550,520
+die        2,278.08 x 1,523.34          3,470,290        3,435,606         3,609,277
+=========  ===========================  ===============  ================  ================
 
 The die adds a ring of 7.56 um above and below the core and 7.68 um on either
 side. The floorplan script takes the rows and sites from the Makefile
@@ -1176,3 +1181,32 @@ and default to 6.667 ns, which synthesis, the flow and the views at 150 MHz
 use. The 140 MHz sign-off sets it to 7.142 ns. The port budgets (2.9 ns in,
 3.6 ns out, 9 ns on the APB) stay in ns at both grades, and so do the APB and
 scan shift clocks at 20 ns.
+
+Without the skew buffers that release 1.1 put ahead of the lanes' first
+sample registers, revision A1's RTL reached global route at 6.667 ns with
++0.048 ns after repair and -0.614 ns before it (run b0-base3). B0 cuts the
+long paths in the RTL and keeps every cycle count:
+
+* The fitter keeps ``sweep_count_q`` and beside it a one-hot register of the
+  lanes' sample step (``sample_select_q``), loaded under the same conditions
+  with the step of the counter's next value, so each lane selects its sample
+  from a flop. The row term is registered once (``row_term_q``) and added in
+  the lanes' second stage, and the best sample is found by comparing the
+  candidates side by side.
+* The lanes register the whole addend of their third stage, so the rounded
+  value is one three-operand sum (``value_3``), and the parts of x and xi
+  that do not depend on the row's angle are formed ahead of it.
+* The solver forms its finishing terms from the accumulator as carry-save
+  sums, with the square term in a register of its own, decodes its store
+  rounding, alignment shift and step a cycle ahead into one-hot registers,
+  forms the gain and level sums side by side, and holds the level's
+  exponential argument from the level store on (``level_argument_q``).
+* Each merge pipeline takes the selected offset into ``s4_offset`` at the
+  end of stage 3, read from the banks as they will stand a cycle later in
+  case a boundary refills the sample's own bank.
+* The detector forms bits 7:0 of its window and threshold compares a cycle
+  ahead (``d1_low_newer``, ``d1_low_above``) and searches the free rows in
+  groups of 16.
+
+The run records rtl-fitter-01, rtl-solver-01, rtl-stream-01 and int-02 give
+the paths before and after. Run int-02 reached global route at +0.245 ns.
