@@ -25,9 +25,12 @@ stage_report 8_eco_${mode}_before
 
 # Repair cells need room: the fill cells go, and come back once it is done
 remove_fillers
-# Sign-off's timing of the routed block read 0.06 ns worse in setup than
-# this stage's (run route-03), so the repair aims 0.1 ns beyond it.
-repair_on_extracted_wires $rules 0.1 0.05
+# Sign-off's timing, with its slow corner's maximum RC, read up to 0.22 ns
+# worse in setup than this stage's nominal extraction at 6.667 ns, where
+# single-drive gates in the solver's multiplier selects drive long wires
+# (run int02-150; 0.06 ns at 7.142 ns in run route-03). The repair therefore
+# aims 0.3 ns beyond it.
+repair_on_extracted_wires $rules 0.3 0.05
 
 # The rounds route nets again, and an antenna ratio that the router takes
 # as just within the kit's limit can read just above it in sign-off (run
