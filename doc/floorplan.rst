@@ -7,10 +7,11 @@ edge. Samples enter on the west edge and merged intensities leave on the east
 edge, so the merge data cross the block once, west to east. The window macros
 stand near the east edge in facing pairs, and the fitter sits in the bands
 between them, where every ``A_DOUT`` pin faces its capture register. The
-figures below are those of the synthesis of the frozen RTL (commit 1ada040,
-run solver-02) and of the layout of run route-09, and the outline is frozen
-with them. Release 1.0 had a core of 407 rows by 4,808 sites and a die of
-3,609,277 um2. Figures from earlier runs name their run.
+figures below are those of revision B0: the synthesis of its frozen RTL
+(commit 5653c4c, run int-02), with which the outline is frozen, and its
+layout. Release 1.1 had a core of 397 rows by 4,690 sites (3,435,606 um2 of
+die) and release 1.0 one of 407 rows by 4,808 sites (3,609,277 um2).
+Figures from earlier runs name their run.
 
 Outline
 -------
@@ -18,48 +19,48 @@ Outline
 The core holds the standard cells, with every flop counted as its scan twin,
 and the macros at 54% utilization, and it is 1.5 times as wide as it is high.
 At RTL freeze the floorplan script computed this from the netlist of the
-frozen RTL (76,499 cells), and the result is frozen in the Makefile:
+frozen RTL (77,078 cells), and the result is frozen in the Makefile:
 
 ====================================  ==================================
 Figure                                Value
 ====================================  ==================================
-cell area with scan flops             1,348,517 um2
+cell area with scan flops             1,367,963 um2
 macro area (4 x 256x64, 2 x 256x32)   471,699 um2
-core area at 54%                      3,370,770 um2
-core height, rounded up to rows       397 rows of 3.78 um = 1500.66 um
-core width, 1.5 x height              4690 sites of 0.48 um = 2251.20 um
-die                                   2266.56 x 1515.78 um = 3,435,606 um2
+core area at 54%                      3,406,781 um2
+core height, rounded up to rows       399 rows of 3.78 um = 1508.22 um
+core width, 1.5 x height              4714 sites of 0.48 um = 2262.72 um
+die                                   2278.08 x 1523.34 um = 3,470,290 um2
 utilization as built                  53.9%
 ====================================  ==================================
 
 The die adds 7.56 um north and south and 7.68 um west and east, two rows and
 sixteen sites. The script takes the frozen rows and sites from ``CORE_ROWS``
-and ``CORE_SITES`` (397 and 4690); with both empty it sizes the core from the
-synthesis again.
+and ``CORE_SITES`` (399 and 4714); with both empty it sizes the core from the
+synthesis again. The die lies 139,010 um2 under the limits' 3,609,300 um2.
 
 Cell area by unit, with scan flops:
 
 ================  ========  ============
 Unit              Cells     Area (um2)
 ================  ========  ============
-u_merge0..3       6,766     128,454
-u_position        292       16,351
-u_regression      5,418     79,275
-u_detector        4,402     80,891
-u_linker          9,615     210,490
-u_reporter        869       14,998
-u_fitter          43,986    720,760
-u_event_out       1,420     33,579
-u_apb, u_regs     2,334     51,296
-other             1,397     12,421
+u_merge0..3       7,010     133,837
+u_position        288       16,339
+u_regression      5,489     80,187
+u_detector        4,375     81,125
+u_linker          9,745     212,256
+u_reporter        869       15,027
+u_fitter          44,022    729,795
+u_event_out       1,420     33,597
+u_apb, u_regs     2,328     51,164
+other             1,526     14,635
 ================  ========  ============
 
 Bands
 -----
 
 The merge band is sized from the area of the merge pipelines and the position
-pipeline (144,805 um2) at a density of 0.55 over the full core width. That
-gives 31 rows, below the least of 40 rows (151.20 um) that the script allows
+pipeline (150,176 um2) at a density of 0.55 over the full core width. That
+gives 32 rows, below the least of 40 rows (151.20 um) that the script allows
 so that each of the band's five lanes keeps eight rows.
 
 The window column takes what remains above the merge band, less six rows of
@@ -69,12 +70,12 @@ channel, through which the wires from band B turn round the west end of
 
 .. code-block:: text
 
-   (397 - 40 - 6 - 4 x 32) / 2 = 111.5, rounded down to 111 rows = 419.58 um
+   (399 - 40 - 6 - 4 x 32) / 2 = 112.5, rounded down to 112 rows = 423.36 um
 
 The row that is left over lies between the channel and ``u_window3``,
-under the macro's keep-out. Each fitter band is then 784.48 x 419.58 um
-(329,152 um2). Both bands together hold 658,304 um2 against the fitter's
-720,760 um2 of cells, so even at full density the fitter spills west of the
+under the macro's keep-out. Each fitter band is then 784.48 x 423.36 um
+(332,118 um2). Both bands together hold 664,237 um2 against the fitter's
+729,795 um2 of cells, so even at full density the fitter spills west of the
 window column, into the space between the columns. The linker band between
 the descriptor macros is made the same height as fitter band A, so both
 pairs share their rows.
@@ -89,12 +90,12 @@ the bottom edge, so R0 faces them south and MX north.
 ================  ===========  ==================  ===============================
 Macro             Orientation  Origin (um)         Faces
 ================  ===========  ==================  ===============================
-u_window0         R0           1344.00 1387.26     fitter band A, from above
-u_window1         MX           1344.00 846.72      fitter band A, from below
-u_window2         R0           1344.00 725.76      fitter band B, from above
-u_window3         MX           1344.00 185.22      fitter band B, from below
-u_descriptor0     R0           727.20 1387.26      linker band, from above
-u_descriptor1     MX           727.20 846.72       linker band, from below
+u_window0         R0           1355.52 1394.82     fitter band A, from above
+u_window1         MX           1355.52 850.50      fitter band A, from below
+u_window2         R0           1355.52 729.54      fitter band B, from above
+u_window3         MX           1355.52 185.22      fitter band B, from below
+u_descriptor0     R0           738.72 1394.82      linker band, from above
+u_descriptor1     MX           738.72 850.50       linker band, from below
 ================  ===========  ==================  ===============================
 
 The window pair ``u_window1`` and ``u_window2`` stands back to back, a wall
@@ -170,11 +171,11 @@ trials are in the run record route-08.
 
 The script centres a VDD strap 40 um east of the column's west end and
 repeats it every 80 um, with each VSS strap 8 um east of its VDD strap. On
-this outline that puts the VDD straps at x = 24 um and every 80 um up to
-24 + 27 x 80 = 2,184 um, 28 of each within the core's east edge at
-2,258.88 um. The column's west end (1,344.00 um) lies 30 um east of the VSS
-strap at 1,310 to 1,314 um and 38 um west of the VDD strap at 1,382 to
-1,386 um.
+this outline that puts the VDD straps at x = 35.52 um and every 80 um up to
+35.52 + 27 x 80 = 2,195.52 um, 28 of each within the core's east edge at
+2,270.40 um. The column's west end (1,355.52 um) lies 30 um east of the VSS
+strap at 1,321.52 to 1,325.52 um and 38 um west of the VDD strap at
+1,393.52 to 1,397.52 um.
 
 Each SRAM has its own grid of Metal5 straps, 2.0 um wide at a 12 um pitch,
 connected down to its Metal4 supply pins and up to the TopMetal1 straps. The
@@ -201,7 +202,7 @@ registers) uses the middle six rows of its lane and is centred at (k - 1)/6 of
 the core width, so stage 1 sits at the west edge, stage 7 at the east edge,
 and the logic of each stage falls between two slices. For example, stage 3 of
 collector 0 (54 flops) takes nine flops a row over six rows, 172.8 um wide,
-and on this outline runs from x = 674.88 to 847.68 um.
+and on this outline runs from x = 678.72 to 851.52 um.
 
 The accumulators of fitter lane i (``u_fitter/gen_lane[i].u_lane/acc_q``)
 are placed in the middle rows of the fitter bands. Band B holds two lanes and
@@ -217,8 +218,8 @@ one let about 150 lane cells into the slice rows in a trial.
 With two lanes, each takes half of band B (784.48 / 2 = 392.24 um). Less
 10 um of margin that holds (392.24 - 10) / 19.2 = 19.9, so the slice is sized
 for 19 flops a row (364.80 um) and 200 / 19 = 10.5, so 11 rows. On this
-outline the slices run from y = 495.18 to 536.76 um, from x = 1,357.44 um for
-lane 0 and 1,749.60 um for lane 1. The 200 accumulator flops of a lane
+outline the slices run from y = 495.18 to 536.76 um, from x = 1,368.96 um for
+lane 0 and 1,761.12 um for lane 1. The 200 accumulator flops of a lane
 (``sg13g2_sdfrbpq_1``, 16.8 um) abut 21 to a row, so they fill nine rows and
 half the tenth, and the keep-out covers the rest.
 
@@ -248,17 +249,17 @@ well as its second stage. The chains replace the tie that the RTL puts on
 =====  ==========  ===============
 Chain  Clock       Flops
 =====  ==========  ===============
-0..6   core_clk    1,661 or 1,662
+0..6   core_clk    1,690 or 1,691
 7      apb_clk     88
 =====  ==========  ===============
 
-The block holds 11,717 flops, 11,629 of them on core_clk and 88 on apb_clk.
-Seven core chains of 11,629 / 7 = 1,661.3 flops give five of 1,661 and two of
-1,662 (chains 3 and 6). The plan's 660 a chain assumed about 4,700 flops, and
-these lengths are now the plan. In ``scan_shift`` both clocks run at 50 MHz
-(20 ns), so loading or unloading a pattern takes 1,662 shift cycles, 33.24 us,
-and one pattern with its capture cycle 1,663 cycles, 33.26 us, since the next
-load overlaps the last unload.
+The block holds 11,921 flops, 11,833 of them on core_clk and 88 on apb_clk.
+Seven core chains of 11,833 / 7 = 1,690.4 flops give four of 1,690 and three
+of 1,691 (chains 2, 4 and 6). The plan's 660 a chain assumed about 4,700
+flops, and these lengths are now the plan. In ``scan_shift`` both clocks run
+at 50 MHz (20 ns), so loading or unloading a pattern takes 1,691 shift
+cycles, 33.82 us, and one pattern with its capture cycle 1,692 cycles,
+33.84 us, since the next load overlaps the last unload.
 
 Repair buffers ``scan_en`` before detailed placement, and the clock-tree stage
 builds its tree anew (see below).
@@ -270,8 +271,8 @@ Clusters of spare gates wait for metal-only ECOs in the fitter, linker and
 merge logic. They are made right after global placement, when the units have
 their places. The core is cut into tiles of about 200 x 200 um: its width and
 height are each divided by 200 um and rounded. On this outline that gives
-2,251.20 / 200 = 11.26 and 1,500.66 / 200 = 7.50, so 11 x 8 tiles of
-204.65 x 187.58 um. Each placed cell counts in the tile that holds its
+2,262.72 / 200 = 11.31 and 1,508.22 / 200 = 7.54, so 11 x 8 tiles of
+205.70 x 188.53 um. Each placed cell counts in the tile that holds its
 centre. A tile gets a cluster when
 
 * the cells of ``u_fitter``, ``u_linker``, ``u_merge0`` to ``u_merge3`` and
@@ -288,11 +289,12 @@ band had 13% of their area open. With clusters there, the global route ended
 one track over at the west end of ``u_window3``, where the corridor under the
 column is already full (run spares-01).
 
-On the placement of run route-09 the rule picked 70 of the 88 tiles (700
-cells). Three tiles of the merge band lie wholly under the window column.
-Two of them get no cluster, with 8% (x8_y0) and 19% (x9_y0) of their area
-open, but x7_y0, which holds most of the stage 5 slices, has 22% open and gets
-``spare_x7_y0``. The global route of route-09 still ended with no crowded
+On the placement of run int-02, revision B0's, the rule picked 69 of the 88
+tiles (690 cells; 70 on release 1.1's placement of run route-09). Three
+tiles of the merge band lie wholly under the window column. Two of them get
+no cluster, with 8% (x8_y0) and 18% (x9_y0) of their area open, but x7_y0,
+which holds most of the stage 5 slices, has 22% open and gets
+``spare_x7_y0``. The global route of int-02 still ended with no crowded
 gcell edge. Everything is found by query, so the grid and the clusters
 follow the outline when the core shrinks.
 
