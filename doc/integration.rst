@@ -1,19 +1,19 @@
 Icicle-GSS integration notes
 ============================
 
-Icicle-GSS is a hard block of 2,266.56 x 1,515.78 um on IHP SG13G2. It uses
+Icicle-GSS is a hard block of 2,278.08 x 1,523.34 um on IHP SG13G2. It uses
 Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The chip places it
 with its samples arriving on the west edge, its merged intensities and
 event records leaving on the east edge, and the APB and scan pins on the
 north edge. These notes give what the chip must bring and what it may
-assume. The layout is that of run route-09. Its measured figures stand in
-the tables of section "Figures" at the end, which name the sign-off run
-they come from.
+assume. The layout is revision B0's, one layout with two speed grades:
+the mission's 140 MHz and the 150 MHz grade at which it is built. Its
+measured figures at both grades stand in the tables of section "Figures" at
+the end, which name the sign-off run they come from.
 
-These notes and the committed views are still those of revision A0
-(release 1.1, whose metal-only revision A1 is release 1.2). Revision B0
-keeps the pins' edges, order and pitch, and its figures replace these once
-its layout is built.
+B0 keeps the pins' edges, order and pitch of revisions A0 and A1 (releases
+1.1 and 1.2). Its outline is 11.52 um wider and 7.56 um taller than theirs,
+and its register map is revision A1's.
 
 Views
 -----
@@ -35,12 +35,16 @@ File                                  Contents
 ``icicle_gss_sim.v``                  netlist without fill cells and antenna diodes
 ``icicle_gss_slow.spef``,             extracted wires at each corner, the nominal
 ``icicle_gss_fast.spef``              capacitance times 1.12 (slow) or 0.88 (fast)
-``icicle_gss_func.sdc``,              the block's constraints per mode, standing
-``icicle_gss_scan_shift.sdc``         alone (no other file is sourced)
+``icicle_gss_func_140.sdc``,          the block's constraints of each mode at each
+``icicle_gss_func_150.sdc``,          speed grade, standing alone (no other file is
+``icicle_gss_scan_shift_140.sdc``,    sourced); they differ in the core period and
+``icicle_gss_scan_shift_150.sdc``     the bounds of one core period
 ====================================  ============================================
 
 The fast models use the SRAMs' -55 C views, since the kit has no -40 C view
-of them.
+of them. The models are written with the 150 MHz grade's constraints. Their
+clocked arcs do not depend on the period, and the view check compares them
+with the layout under the constraints of both grades.
 
 Sign-off times the slow corner with maximum RC and the fast corner with
 minimum RC. It extracts the routed layout once, at nominal, and its corners
@@ -74,7 +78,7 @@ and on the unscaled SPEF given as the slow one.
 Outline and pins
 ----------------
 
-The die is 2,266.56 x 1,515.78 um (3,435,606 um2). Every signal pin is a
+The die is 2,278.08 x 1,523.34 um (3,470,290 um2). Every signal pin is a
 0.30 x 0.80 um rectangle on the die edge, its centre on a routing track.
 
 ======  ======  =======  ============================  ==============================================
@@ -107,7 +111,7 @@ Supplies
 
 VDD and VSS are TopMetal1 straps running north to south over the full
 height, 4.0 um wide, in VDD and VSS pairs 4 um apart every 80 um, 28 straps
-of each (VDD centred at x = 24 + 80 k um, VSS 8 um east of it). The SRAMs' array
+of each (VDD centred at x = 35.52 + 80 k um, VSS 8 um east of it). The SRAMs' array
 supply ``VDDARRAY!`` is joined to VDD inside the block. The chip brings its
 TopMetal2 grid across the block and drops vias onto these straps, where it
 crosses them.
@@ -130,7 +134,8 @@ Clocks
 ==========  ===========  ==================================  ===============================
 Clock       Port         Period                              Domain
 ==========  ===========  ==================================  ===============================
-core_clk    ``clk``      7.142 ns (140 MHz), 20 ns in shift  samples, merge, fitter, events
+core_clk    ``clk``      7.142 ns (140 MHz) or 6.667 ns      samples, merge, fitter, events
+                         (150 MHz), 20 ns in shift
 apb_clk     ``apb_clk``  20 ns (50 MHz)                      APB bridge and registers
 ==========  ===========  ==================================  ===============================
 
@@ -187,21 +192,22 @@ APB inputs                              apb_clk    9.0 / 0.0
 ``scan_in``, ``scan_out`` (scan_shift)  own clock  8.0 / 0.0     8.0 / 0.0
 ======================================  =========  ============  ============
 
-In ``func`` the scan pins are bounded like asynchronous pins (7.142 ns from
-``scan_in`` and to ``scan_out``), and ``scan_en`` and ``scan_mode`` must be
-held at 0.
+In ``func`` the scan pins are bounded like asynchronous pins (one core
+period, 7.142 or 6.667 ns, from ``scan_in`` and to ``scan_out``), and
+``scan_en`` and ``scan_mode`` must be held at 0. The budgets are the same in
+ns at both speed grades.
 
 Scan
 ----
 
-Every flop is a scan flop (11,717 in all) on eight chains. Chains 0 to 6
-hold 1,661 or 1,662 flops each on ``core_clk``, and chain 7 holds 88 on
+Every flop is a scan flop (11,921 in all) on eight chains. Chains 0 to 6
+hold 1,690 or 1,691 flops each on ``core_clk``, and chain 7 holds 88 on
 ``apb_clk``.
 ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it. ``scan_en`` = 1
 shifts. ``scan_mode`` = 1 during test hands the resets to the ports. In
-shift both clocks run at 50 MHz (20 ns), so loading a pattern takes 1,662
-cycles, 33.24 us. The chip times shift with the ``scan_shift`` models, or
-with ``icicle_gss_scan_shift.sdc`` on the netlist and SPEF. The chains were
+shift both clocks run at 50 MHz (20 ns), so loading a pattern takes 1,691
+cycles, 33.82 us. The chip times shift with the ``scan_shift`` models, or
+with the ``scan_shift`` constraints of its grade on the netlist and SPEF. The chains were
 shifted through in simulation on the routed netlist, but no test patterns
 were generated.
 
@@ -216,8 +222,8 @@ tied to 1, as the datasheet asks.
 Spare cells
 -----------
 
-The block holds 70 clusters of spare gates for metal-only ECOs, one in each
-tile of about 205 x 188 um where the fitter, linker and merge logic holds
+The block holds 69 clusters of spare gates for metal-only ECOs, one in each
+tile of about 206 x 189 um where the fitter, linker and merge logic holds
 most of the cell area (Icicle-GSS floorplan, section "Spare cells"). A
 cluster is one row of fixed cells, from west to east:
 
@@ -258,7 +264,7 @@ open). A tie net that loses every load is removed and its tie cell's output
 is left open, and the check then requires every pin that the net tied in the
 base layout to be a listed pin.
 
-The clusters of run route-09, with the share of each tile's cell area that
+The clusters of run int-02, with the share of each tile's cell area that
 the fitter, linker and merge units held at global placement:
 
 .. include:: spare_cells.rst
