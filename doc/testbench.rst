@@ -15,7 +15,9 @@ file. It was written from the interface document and the specification.
 How the bench works
 -------------------
 
-``clk`` runs with the period given by ``+period_ns`` (7.142 ns) and
+``clk`` runs with the period given by ``+period_ns`` (7.142 ns at the
+mission's grade, 6.666 ns in the 150 MHz grade's description, whose clock
+is 6.667 ns; at the bench's 1 ps resolution 6.667 would apply 6.668 ns) and
 ``apb_clk`` with 20 ns. The APB clock starts 3.3 ns after time zero, so the
 two clocks drift past each other during a run.
 

@@ -289,6 +289,12 @@ Target                  Designs                                Testbench
 ``own-bad``             one faulty netlist for each check      all three
 ======================  =====================================  ===============================
 
+``xreset`` and ``netlist-latency`` run each design at the core periods of
+both speed grades, 7.142 ns and 6.666 ns (``OWN_GRADES``, passed as
+``+period_ns``; 6.666 ns because the simulators' 1 ps grid would apply
+6.668 ns for 6.667), and each run prints the period that it applied. The
+scan shift runs at the 20 ns shift clock, which both grades share.
+
 The designs are set with the lists ``OWN_XRESET_DESIGNS`` and
 ``OWN_LATENCY_DESIGNS`` and with ``OWN_SCAN_DESIGN``, whose words are
 ``rtl``, ``synth``, ``placed`` or the path of a netlist. A netlist is copied to ``build/own/`` and simulated there, because the
@@ -525,8 +531,14 @@ The check's summary therefore prints the ``fit_worst`` figure against
 Fitter schedule against the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A change to the fitter for area must leave its schedule exactly as in
-release 1.0 (commit cfe8ca1), at every lane count. The testbench cannot show
+A change to the fitter must leave its schedule exactly as in release 1.1
+(commit 8ddd2c3), at every lane count; release 1.1 had release 1.0's
+schedule, cycle for cycle (run schedule-01). The working testbench checks
+the register map of revision A1, which release 1.1's RTL fails before any
+fitter output is compared, so the reference takes release 1.2's
+register-file patch (``eco/a1/rtl.patch`` of commit 2d37af8, read from git
+and applied with ``patch --forward``, which refuses a patch that is already
+in), which changes ``gss_regs.sv`` alone. The testbench cannot show
 that on its own. Its schedule window in ``fit_worst`` allows 12 cycles for
 row writes, so a solver that is up to six steps late a solve still passes.
 ``make schedule`` therefore compares the fitter's outputs cycle by cycle
