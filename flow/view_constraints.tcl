@@ -66,14 +66,13 @@ foreach line [lrange $lines 1 end] {
         continue
     }
     if {[regexp {^set \w+ \[at_mean_arrival \w+\]$} $line]} continue
-    if {[regexp {^set core_period .*CORE_PERIOD_NS} $line]} {
-        set line "set core_period $period"
-    }
+    if {[regexp {^set core_period .*CORE_PERIOD_NS} $line]} continue
+    set line [string map [list {$core_period} $period] $line]
     dict for {name budget} $budgets {
         set words "-clock [dict get $budget clock] -reference_pin \[get_pins {[dict get $budget pin]}\]"
         set line [string map [list "{*}\$$name" $words] $line]
     }
-    if {[regexp {\{\*\}\$|at_mean_arrival|^source |::env} $line]} {
+    if {[regexp {\{\*\}\$|\$core_period|at_mean_arrival|^source |::env} $line]} {
         error "view_constraints: line left unresolved: $line"
     }
     puts $integrator $line
