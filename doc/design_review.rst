@@ -318,7 +318,9 @@ assertion that covers the finding.
      - The RTL freezes only when the flow at 6.667 ns, on the outline
        derived from that synthesis, reaches global route at +0.2 ns or
        better without deliberate clock offsets.
-     - open: the RTL freeze run of B0
+     - Run int-02: global route at 6.667 ns with +0.245 ns, no deliberate
+       clock offset; sign-off of both grades on one layout (run clean-06):
+       SETUP150 at 150 MHz and SETUP140 at 140 MHz, DIFF ns apart
    * - C2
      - medium
      - Release 1.1's clock offsets are two skew buffers ahead of every
@@ -332,7 +334,11 @@ assertion that covers the finding.
        ``sweep_count_q``, and the signals that the locked assertions bind to
        keep their names and cycle behaviour. The skew-buffer step leaves the
        flow.
-     - open: the clock tree log and the RTL freeze run of B0
+     - The clock tree stage has no skew-buffer step and its log names no
+       such buffer (run int-02); both lanes' ``base_1`` groups at +0.28 ns
+       before repair and above +0.5 ns after it at global route (int-02);
+       the locked testbench with its internal assertions passes at 7.142
+       and 6.666 ns (``make bench``, ``make bench-150``)
    * - C3
      - medium
      - After the fold, applying ``eco/a1/*.patch`` with ``patch --batch``
@@ -344,7 +350,12 @@ assertion that covers the finding.
        ``make signoff`` and ``signoff/icicle_gss_a1.toml`` out of main, and
        release 1.2's commit keeps them. The README gives the commands that
        run an old release's checks past its failing lock.
-     - CI on the fold commits; ``signoff lock`` passes on main
+     - CI on the fold commit 055534c ran no A1 step but failed ``lanes``
+       and ``fitter_schedule`` (the cases' new CAPABILITY word, and release
+       1.1's RTL under the new testbench), mended in c4b24c5 and 6f885a1;
+       CI on the release commit passes with no A1 step (run ci-1.3);
+       ``signoff lock`` passes on main; release 1.2's checks run from its
+       own commit past the lock (run rebuild-1.2)
    * - C4
      - medium
      - The lock was to take A1's testbench before it had run at 6.667 ns.
@@ -367,4 +378,7 @@ assertion that covers the finding.
        a die over the limit, and neither may move.
      - The outline is derived from every synthesis tried for the freeze,
        and the RTL freezes only where that die is at most 3,609,300 um2.
-     - open: the floorplan report of the freeze synthesis
+     - The outline derived from each synthesis tried: 398 x 4,702 sites
+       (b0-base3), 399 x 4,714 (int-01, int-02), all under the limit; the
+       freeze's die of 3,470,290 um2 in ``die_area_um2`` of both grades'
+       sign-off (run clean-06)

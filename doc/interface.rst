@@ -12,7 +12,8 @@ Ports
 =================  =====  ======  ========  =============================================
 Port               Dir    Width   Clock     Meaning
 =================  =====  ======  ========  =============================================
-``clk``            in     1       --        core clock, 140 MHz (the converter sample clock)
+``clk``            in     1       --        core clock, 140 MHz (the converter sample clock); the
+                                            block also meets a 150 MHz speed grade
 ``rst_n``          in     1       async     core reset, active low
 ``smp_valid``      in     1       clk       a sample of all four collectors is present
 ``smp_data``       in     112     clk       collector c: high gain ``[28c+13:28c]``, low gain ``[28c+27:28c+14]``

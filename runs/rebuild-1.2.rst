@@ -1,5 +1,5 @@
 rebuild-1.2: release 1.2 from its own commit, past its failing lock
-===================================================================
+=====================================================================
 
 Main's testbench lock now holds revision A1's testbench, so the lock check
 of releases 1.0 to 1.2, whose checkouts carry release 1.0's testbench, fails,
@@ -8,20 +8,20 @@ release 1.2 (commit 2d37af8) on a clean checkout with an empty HOME and ran
 each command of its ``make signoff`` on its own, as the README gives them,
 so that every check ran.
 
-==============================================================  ======  ===========================
-Command                                                         Result  Time
-==============================================================  ======  ===========================
-``make build/flow/8_final.gds views``                           pass    160 s
-``signoff run signoff/icicle_gss.toml`` (A0)                    FAIL    679 s; lock fails, 30 pass
-``make checks``                                                 pass    2 s
-``make xreset netlist-latency scan-shift own-final``            pass    57 s
-``make layout-figures``                                         pass    129 s
-``make check-views``                                            pass    175 s
-``make a1-design a1-synth a1-check-logic a1-layout a1-views``  pass    120 s
-``signoff run signoff/icicle_gss_a1.toml`` (A1)                 FAIL    965 s; lock and record
-                                                                        fail, 30 pass
-``make a1-check-plan a1-masks a1-own a1-check-views``           pass    495 s
-==============================================================  ======  ===========================
+================================================================  ======  ===========================
+Command                                                           Result  Time
+================================================================  ======  ===========================
+``make build/flow/8_final.gds views``                             pass    160 s
+``signoff run signoff/icicle_gss.toml`` (A0)                      FAIL    679 s; lock fails, 30 pass
+``make checks``                                                   pass    2 s
+``make xreset netlist-latency scan-shift own-final``              pass    57 s
+``make layout-figures``                                           pass    129 s
+``make check-views``                                              pass    175 s
+``make a1-design a1-synth a1-check-logic a1-layout a1-views``     pass    120 s
+``signoff run signoff/icicle_gss_a1.toml`` (A1)                   FAIL    965 s; lock and record
+                                                                          fail, 30 pass
+``make a1-check-plan a1-masks a1-own a1-check-views``             pass    495 s
+================================================================  ======  ===========================
 
 A0's sign-off passed every check but the lock, whose report reads::
 

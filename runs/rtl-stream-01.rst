@@ -59,35 +59,35 @@ at global route, before and after repair, against b0-base3. A dash means
 that the group was not within 0.5 ns of failing, so its slack is better than
 +0.5.
 
-==========================  ========  ========  =========  =========  ===============
-Group                       base      base      stream-03  stream-03  stages, Q to D
-                            before    after     before     after      (stream-03 after)
-==========================  ========  ========  =========  =========  ===============
-u_merge0.s5_sum             --        +0.226    +0.354     -0.212     29, 5.827
-u_merge1.s5_sum             -0.181    +0.226    --         +0.225     28, 5.408
-u_merge2.s5_sum             -0.530    +0.172    +0.336     -0.289     31, 5.923
-u_merge3.s5_sum             +0.228    +0.233    --         +0.128     25, 5.430
-u_merge0.s3_partial_low     --        +0.239    +0.472     +0.323     29, 5.252
-u_merge0.s3_partial_high    --        --        +0.247     +0.175     30, 5.453
-u_merge1.s3_partial_low     --        --        +0.311     +0.242     29, 5.393
-u_merge1.s3_partial_high    +0.223    +0.235    +0.346     +0.264     26, 5.190
-u_merge2.s3_partial_low     --        +0.208    +0.403     +0.376     26, 5.112
-u_merge2.s3_partial_high    --        --        +0.296     +0.300     28, 5.265
-u_merge3.s3_partial_low     --        +0.216    --         +0.334     27, 5.210
-u_merge3.s3_partial_high    --        --        +0.287     +0.285     26, 5.227
-u_detector.window_left      --        +0.239    --         +0.121     19, 5.435
-u_detector.window_right     --        +0.257    --         --
-u_detector.free_lowest      +0.093    +0.277    --         --
-u_detector.d1_low_newer     (new)     (new)     --         +0.254     25, 5.261
-u_detector.d1_low_above     (new)     (new)     --         +0.257     19, 5.142
-evt_data                    -0.116    +0.218    +0.361     +0.147     10, 2.171
-u_linker.push_held          --        +0.212    +0.293     +0.259     30, 5.265
-u_linker.desc_wdata         --        +0.371    +0.455     +0.216     26, 5.379
-u_regression.product_xy     +0.186    +0.260    +0.192     +0.204     27, 5.317
-u_regression.product_xx     --        --        +0.165     +0.341     28, 5.251
-u_regression.solver_product --        +0.310    +0.232     +0.238     28, 5.364
-u_regression.u_divider...   --        +0.307    +0.416     +0.433     37, 5.162
-==========================  ========  ========  =========  =========  ===============
+============================  ========  ========  =========  =========  ===============
+Group                         base      base      stream-03  stream-03  stages, Q to D
+                              before    after     before     after      (stream-03 after)
+============================  ========  ========  =========  =========  ===============
+u_merge0.s5_sum               --        +0.226    +0.354     -0.212     29, 5.827
+u_merge1.s5_sum               -0.181    +0.226    --         +0.225     28, 5.408
+u_merge2.s5_sum               -0.530    +0.172    +0.336     -0.289     31, 5.923
+u_merge3.s5_sum               +0.228    +0.233    --         +0.128     25, 5.430
+u_merge0.s3_partial_low       --        +0.239    +0.472     +0.323     29, 5.252
+u_merge0.s3_partial_high      --        --        +0.247     +0.175     30, 5.453
+u_merge1.s3_partial_low       --        --        +0.311     +0.242     29, 5.393
+u_merge1.s3_partial_high      +0.223    +0.235    +0.346     +0.264     26, 5.190
+u_merge2.s3_partial_low       --        +0.208    +0.403     +0.376     26, 5.112
+u_merge2.s3_partial_high      --        --        +0.296     +0.300     28, 5.265
+u_merge3.s3_partial_low       --        +0.216    --         +0.334     27, 5.210
+u_merge3.s3_partial_high      --        --        +0.287     +0.285     26, 5.227
+u_detector.window_left        --        +0.239    --         +0.121     19, 5.435
+u_detector.window_right       --        +0.257    --         --
+u_detector.free_lowest        +0.093    +0.277    --         --
+u_detector.d1_low_newer       (new)     (new)     --         +0.254     25, 5.261
+u_detector.d1_low_above       (new)     (new)     --         +0.257     19, 5.142
+evt_data                      -0.116    +0.218    +0.361     +0.147     10, 2.171
+u_linker.push_held            --        +0.212    +0.293     +0.259     30, 5.265
+u_linker.desc_wdata           --        +0.371    +0.455     +0.216     26, 5.379
+u_regression.product_xy       +0.186    +0.260    +0.192     +0.204     27, 5.317
+u_regression.product_xx       --        --        +0.165     +0.341     28, 5.251
+u_regression.solver_product   --        +0.310    +0.232     +0.238     28, 5.364
+u_regression.u_divider...     --        +0.307    +0.416     +0.433     37, 5.162
+============================  ========  ========  =========  =========  ===============
 
 Before repair, every group of these units stands at +0.165 ns or better in
 stream-03, against -0.530 ns at worst in b0-base3. After repair the block
