@@ -320,7 +320,7 @@ assertion that covers the finding.
        better without deliberate clock offsets.
      - Run int-02: global route at 6.667 ns with +0.245 ns, no deliberate
        clock offset; sign-off of both grades on one layout (run clean-06):
-       SETUP150 at 150 MHz and SETUP140 at 140 MHz, DIFF ns apart
+       +0.177 ns at 150 MHz and +0.652 ns at 140 MHz, 0.475 ns apart
    * - C2
      - medium
      - Release 1.1's clock offsets are two skew buffers ahead of every
