@@ -351,8 +351,9 @@ assertion that covers the finding.
        release 1.2's commit keeps them. The README gives the commands that
        run an old release's checks past its failing lock.
      - CI on the fold commit 055534c ran no A1 step but failed ``lanes``
-       and ``fitter_schedule`` (the cases' new CAPABILITY word, and release
-       1.1's RTL under the new testbench), mended in c4b24c5 and 6f885a1;
+       and both ``fitter_schedule`` steps (the cases' new CAPABILITY word,
+       and release 1.1's RTL under the new testbench), mended in c4b24c5
+       and 6f885a1 (run ci-fold);
        CI on the release commit passes with no A1 step (run ci-1.3);
        ``signoff lock`` passes on main; release 1.2's checks run from its
        own commit past the lock (run rebuild-1.2)

@@ -75,3 +75,5 @@ b0-base3,global route,0.048,0.000,0.060,0,,1514765,"baseline of B0 at 9ddd99d: A
 rebuild-1.2,sign-off,0.146,0.000,0.050,0,0,1495790,"release 1.2 from its commit 2d37af8 on a clean checkout with an empty HOME, each command of its make signoff run on its own: every check of A0 and A1 passes but the lock (the lock now holds A1's testbench) and A1's record (its rows were committed after the release commit); every own check passes (run record rebuild-1.2)"
 int-01,global route,0.265,0.000,0.100,0,,1516457,"fitter and stream cuts merged (4ffb068), solver as in release 1.1: 77,327 cells in synthesis, outline derived 399 x 4,714 sites (die 3,470,290 um2); before repair +0.160 ns; worst u_fitter.u_solver.level_q (39 stages, 5.32 ns); no skew buffers"
 int-02,global route,0.245,0.000,0.101,0,,1516349,"B0 RTL freeze (5653c4c): fitter, solver, merge and detector cuts merged; 77,078 cells in synthesis, outline derived 399 x 4,714 sites (die 3,470,290 um2); before repair -0.479 ns (evt_data port path); no skew buffers (run record int-02)"
+ci-1.3,continuous integration,,,,,,,".ci/run on a clean checkout of commit e85432f (release 1.3) with an empty HOME: 20 of 20 steps pass in 1,552 s (26 minutes), no A1 step; the view check runs at both grades (492 s), its bad inputs moved to make signoff"
+ci-fold,continuous integration,,,,,,,".ci/run on a clean checkout of the fold commit 055534c with an empty HOME: no A1 step; 16 of 19 steps pass; lanes, fitter_schedule and fitter_schedule_bad_input fail (the cases carry the expected CAPABILITY, and the schedule reference, release 1.1's RTL, fails the new testbench); mended in c4b24c5 and 6f885a1"
