@@ -538,7 +538,8 @@ the register map of revision A1, which release 1.1's RTL fails before any
 fitter output is compared, so the reference takes release 1.2's
 register-file patch (``eco/a1/rtl.patch`` of commit 2d37af8, read from git
 and applied with ``patch --forward``, which refuses a patch that is already
-in), which changes ``gss_regs.sv`` alone. The testbench cannot show
+in), which changes ``gss_regs.sv`` alone. Given the patch twice, the check
+stops with "does not apply to the release" before any simulation. The testbench cannot show
 that on its own. Its schedule window in ``fit_worst`` allows 12 cycles for
 row writes, so a solver that is up to six steps late a solve still passes.
 ``make schedule`` therefore compares the fitter's outputs cycle by cycle
