@@ -38,6 +38,7 @@ icicle_gss_150,fit_cycles_at_3_lanes,300
 icicle_gss_150,hold_slack_ns,0.061262
 icicle_gss_150,max_delays_ns,26.667
 icicle_gss_150,period_ns,6.667
+icicle_gss_150,power_mw,80.0961
 icicle_gss_150,setup_slack_ns,0.176978
 icicle_gss_150,synth_cells,77072
 icicle_gss_150,timed_endpoints,60849
