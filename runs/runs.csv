@@ -77,3 +77,5 @@ int-01,global route,0.265,0.000,0.100,0,,1516457,"fitter and stream cuts merged 
 int-02,global route,0.245,0.000,0.101,0,,1516349,"B0 RTL freeze (5653c4c): fitter, solver, merge and detector cuts merged; 77,078 cells in synthesis, outline derived 399 x 4,714 sites (die 3,470,290 um2); before repair -0.479 ns (evt_data port path); no skew buffers (run record int-02)"
 ci-1.3,continuous integration,,,,,,,".ci/run on a clean checkout of commit e85432f (release 1.3) with an empty HOME: 20 of 20 steps pass in 1,552 s (26 minutes), no A1 step; the view check runs at both grades (492 s), its bad inputs moved to make signoff"
 ci-fold,continuous integration,,,,,,,".ci/run on a clean checkout of the fold commit 055534c with an empty HOME: no A1 step; 16 of 19 steps pass; lanes, fitter_schedule and fitter_schedule_bad_input fail (the cases carry the expected CAPABILITY, and the schedule reference, release 1.1's RTL, fails the new testbench); mended in c4b24c5 and 6f885a1"
+clean-06,sign-off,0.177,0.000,0.061,0,0,1516911,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of e85432f (release 1.3) with an empty HOME: 140 MHz SIGNOFF PASS (setup +0.652 ns, 74.79 mW), 150 MHz SIGNOFF PASS (setup +0.177 ns, 80.10 mW), 30 checks each, every own check passing; 50 minutes; WNS column is the 150 MHz grade's"
+release-1.3,sign-off (release),0.177,0.000,0.061,0,0,1516911,"signoff run --release of both configurations on the checkout of clean-06: SIGNOFF PASS with 31 checks each, record 24 of 24, nothing open (run record release-1.3)"
