@@ -357,24 +357,23 @@ corner, 0.303 ns of skew between registers that a path joins, at most
 0.092 ns between a port register and the mean, and a clock-pin slew of
 66.5 ps at the typical corner.
 
-On the routed layout of route-09, the layout of release 1.1, the same
-figures read as follows (run clean-04):
+On the routed layout of revision B0 (run clean-06) the same figures read as
+follows:
 
 =========  ======  ======================  =============  ======================
 Clock      Sinks   Insertion, slow         Spread, slow   Insertion, fast
 =========  ======  ======================  =============  ======================
-core_clk   11,635  1.78 to 2.49 ns         0.71 ns        0.80 to 1.18 ns
-apb_clk    88      0.66 to 0.76 ns         0.10 ns        0.29 to 0.34 ns
+core_clk   11,845  1.70 to 2.28 ns         0.58 ns        0.77 to 1.05 ns
+apb_clk    88      0.50 to 0.58 ns         0.08 ns        0.22 to 0.27 ns
 =========  ======  ======================  =============  ======================
 
-The core_clk sinks are 11,629 registers and the six SRAMs. The latest are
-the lanes' ``base_1`` registers, whose clock the tree stage delays on
-purpose by two buffers on each of their 15 leaf nets, about 0.3 ns, because
-the fitter's sweep counter that feeds them sits on the free tree and the
-lanes behind the fitter's clock gate (run record route-09). Sign-off of
-clean-04 gave a mean core_clk arrival of 2.136 ns at the slow corner, 0.49
-ns of skew between registers that a path joins, with the delayed ``base_1``
-clocks in it, and at most 0.130 ns between a port register and the mean.
+The core_clk sinks are 11,839 registers and the six SRAMs. The earliest is
+``u_descriptor1``'s clock pin and the latest a solver register. No clock
+is delayed on purpose: release 1.1 put two buffers ahead of the lanes'
+``base_1`` clock pins (run record route-09), and B0 cuts that path in the
+RTL instead (specification, section "Speed grades"). Sign-off of clean-06
+gave a mean core_clk arrival of 2.027 ns at the slow corner and 0.29 ns of
+skew between registers that a path joins (0.49 ns in release 1.1).
 
 Once the trees stand, the stage sets ``clock_tree_built`` and reads the
 functional constraints again, so the port budgets count from the mean clock
