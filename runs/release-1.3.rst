@@ -74,5 +74,9 @@ kit's extra rules and density were not run, IR drop has ideal supplies,
 power leaves out glitches, and three mutants of each draw were set aside by
 rule (idle RAM pins, unused reads, scan mode) and redrawn.
 
+The LEF's 461 pins have the same edges, layers, order, pitch and first pin
+centres as release 1.2's LEF. That was a one-off comparison of the two
+files, run once and not kept as a check.
+
 CI (``.ci/run``) on a clean checkout of e85432f with an empty HOME passed 20
 of 20 steps in 26 minutes (run ci-1.3).
