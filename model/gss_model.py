@@ -13,6 +13,7 @@ COUNTER_MAX = 0xFFFF
 WINDOW_ROWS = 256
 DESCRIPTORS = 256
 EVENT_QUEUE_DEPTH = 8
+LINKER_QUEUE_DEPTH = 4
 COLLECTORS = 4
 
 # metal revision of the layout, read in CAPABILITY[11:8]
@@ -118,6 +119,19 @@ def unpack_data(word):
         lo = (word >> (28 * c + 14)) & 0x3FFF
         codes.append((hi, lo))
     return codes
+
+
+def boundary_cycles(stimulus):
+    """Cycles of the valid samples that begin a track."""
+    cycles = set()
+    last_track = None
+    for cycle, (valid, pos, _) in enumerate(stimulus):
+        if valid:
+            track = pos >> 16
+            if last_track is None or track != last_track:
+                cycles.add(cycle)
+            last_track = track
+    return cycles
 
 
 def pack_data(codes):
@@ -326,8 +340,11 @@ class Linker:
 
 
 class Model:
-    def __init__(self, fit_lanes=3):
+    def __init__(self, fit_lanes=3, turn_delay=0):
         self.fit_lanes = fit_lanes
+        # Edges after a solve lands before a boundary may begin the next turn:
+        # 0 is the model's chosen rule, 1 the specification's edge k+129
+        self.turn_delay = turn_delay
 
         # registers
         self.control = 0
@@ -351,6 +368,7 @@ class Model:
         self.solve_result = None
         self.solve_collector = None
         self.turn_due = False
+        self.turn_from = 0
         self.updates = []
 
         # detector
@@ -365,6 +383,7 @@ class Model:
         self.closed = []
         self.records = []
         self.boundaries = []
+        self.refills = []
         self.markers = []
         self.marker_tracks = []
 
@@ -470,7 +489,7 @@ class Model:
         if self.solve_done is not None:
             return
         if self.turn_collector is None:
-            if self.turn_due:
+            if self.turn_due and cycle >= self.turn_from:
                 self.turn_due = False
                 self.start_turn(self.next_collector)
             return
@@ -516,6 +535,7 @@ class Model:
         self.solve_result = None
         # the next turn waits for a boundary captured at this edge or later
         self.turn_due = bool(self.control & 1)
+        self.turn_from = cycle + self.turn_delay
 
     # detector
 
@@ -574,6 +594,19 @@ class Model:
         self.records.append(record)
         self.count("event_count")
 
+    def offset_ahead(self, collector, cycle, writes):
+        """The collector's pending offset as a boundary two cycles later copies it."""
+        offset = self.pending[collector].offset
+        address = REG_COLLECTOR_BASE + 16 * collector + 8
+        for ahead in (1, 2):
+            for when, written, data in writes:
+                if when == cycle + ahead - 1 and written & 0xFFC == address:
+                    offset = signed(data, 16)
+            if (self.solve_done == cycle + ahead and self.solve_result is not None
+                    and self.solve_collector == collector):
+                offset = self.solve_result[1]
+        return offset
+
     # whole run
 
     def run(self, stimulus, writes):
@@ -584,6 +617,16 @@ class Model:
         while position < len(writes) and writes[position][0] == 0:
             self.apb_write(writes[position][1], writes[position][2])
             position += 1
+
+        # Boundaries on two consecutive cycles break the interface's rule of
+        # four valid samples apart. A sample takes its offset from its bank as
+        # the bank stands when the sample enters stage 4, and the second of
+        # those boundaries refills the bank of the sample captured just before
+        # the first, which therefore takes the offset that the second loads.
+        # That offset is looked ahead for here and compared with what the
+        # second boundary copies.
+        starts = boundary_cycles(stimulus)
+        refill_offsets = {}
 
         merged = []
         last_track = None
@@ -598,18 +641,33 @@ class Model:
                     self.boundaries.append(cycle)
                     for c in range(4):
                         self.banks[c] = self.pending[c].copy()
+                    for c, offset in refill_offsets.pop(cycle, ()):
+                        if self.banks[c].offset != offset:
+                            raise ModelError("the offset of collector %d changed under the sample refilled at %d"
+                                             % (c, cycle - 2))
                     self.regression_boundary(cycle)
                     self.detector_boundary(track, cycle)
+                refilled = cycle + 1 in starts and cycle + 2 in starts
+                changed = []
                 intensities = []
                 clipped = []
                 use_high = []
                 for c in range(4):
                     bank = self.banks[c]
+                    offset = bank.offset
+                    if refilled:
+                        offset = self.offset_ahead(c, cycle, writes[position:])
+                        refill_offsets.setdefault(cycle + 2, []).append((c, offset))
                     value, flag, high = merge_sample(codes[c][0], codes[c][1],
-                                                     bank.threshold, bank.gain, bank.offset)
+                                                     bank.threshold, bank.gain, offset)
+                    if refilled and value != merge_sample(codes[c][0], codes[c][1], bank.threshold,
+                                                          bank.gain, bank.offset)[0]:
+                        changed.append(c)
                     intensities.append(value)
                     clipped.append(flag)
                     use_high.append(high)
+                if refilled:
+                    self.refills.append((cycle, changed))
                 self.regression_sample(cycle, codes, use_high)
                 self.detector_sample(pos & MASK16, intensities, clipped, cycle)
                 word = 0
@@ -647,6 +705,7 @@ class Schedule:
                 sweep_closes[origin[1]] += 1
         self.sweeps = []
         self.sweep_overruns = []
+        self.max_markers_waiting = 0
         free = 0
         for index, boundary in enumerate(model.markers):
             arrival = boundary + 6
@@ -656,6 +715,9 @@ class Schedule:
             self.sweeps.append((start, length))
             if index + 1 < len(model.markers) and free > model.markers[index + 1] + 6:
                 self.sweep_overruns.append(boundary)
+            # markers not yet swept when this one arrives, the running sweep's included
+            waiting = sum(1 for begin, span in self.sweeps[:-1] if begin + span > arrival)
+            self.max_markers_waiting = max(self.max_markers_waiting, waiting)
 
         # event queues, fitter and reporter
         def close_cycle(origin):
@@ -711,12 +773,16 @@ class Schedule:
         self.drain = max(self.finish - model.end_cycle, 0)
 
 
-def check_case(model, writes, fit_cycles, window_limit=200):
-    """Raises ModelError where a case would depend on timing that the contract leaves free."""
+def check_case(model, writes, fit_cycles, window_limit=200, close_boundaries=False):
+    """Raises ModelError where a case would depend on timing that the contract leaves free.
+
+    close_boundaries lets boundaries lie closer than the interface's four
+    samples and next to a solve landing, for a case without rows whose
+    markers cannot fill the linker's input queue."""
     problems = []
     boundaries = model.boundaries
     for index in range(1, len(boundaries)):
-        if boundaries[index] - boundaries[index - 1] < 4:
+        if boundaries[index] - boundaries[index - 1] < 4 and not close_boundaries:
             problems.append("boundaries at %d and %d are too close" % (boundaries[index - 1], boundaries[index]))
 
     tracks = model.marker_tracks
@@ -759,7 +825,7 @@ def check_case(model, writes, fit_cycles, window_limit=200):
 
     for sample, done, collector, result in model.updates:
         for b in boundaries:
-            if done - 8 <= b <= done + 8:
+            if done - 8 <= b <= done + 8 and not close_boundaries:
                 problems.append("boundary at %d is next to the solve landing at %d" % (b, done))
     if model.solve_done is not None:
         problems.append("a solve is still pending at the end of the stimulus")
@@ -768,7 +834,14 @@ def check_case(model, writes, fit_cycles, window_limit=200):
         problems.append("%d events still open at the end" % len(model.linker.open_events()))
 
     schedule = Schedule(model, fit_cycles)
-    if schedule.sweep_overruns:
+    if close_boundaries:
+        # sweeps may overrun when no row waits behind them
+        if model.rows:
+            problems.append("%d rows in a case with close boundaries" % len(model.rows))
+        if schedule.max_markers_waiting >= LINKER_QUEUE_DEPTH:
+            problems.append("markers may fill the linker's input queue (%d waiting)"
+                            % schedule.max_markers_waiting)
+    elif schedule.sweep_overruns:
         problems.append("sweep may run past the boundary at %d" % schedule.sweep_overruns[0])
     if schedule.max_clipped_queue >= EVENT_QUEUE_DEPTH:
         problems.append("clipped queue may fill (%d)" % schedule.max_clipped_queue)

@@ -348,6 +348,34 @@ def test_bank_copy_at_boundary():
     assert merged[0] >> 80 == 0x01000000
 
 
+def test_refill_at_consecutive_boundaries():
+    codes = [(0x3FFF, 1000)] * 4
+    low = gm.pack_data(codes)
+    writes = [(0, 0x108, 0), (5, 0x108, 4 * 100)]
+
+    # one-sample track 0x0101 at cycle 10: the sample at cycle 9 takes the new
+    # offset of collector 0 that the boundary at cycle 11 loads
+    stimulus = [(1, 0x0100 << 16 | i, low) for i in range(10)] + [(1, 0x0101 << 16 | 10, low)]
+    stimulus += [(1, 0x0102 << 16 | i, low) for i in range(11, 20)]
+    model = gm.Model()
+    values = [word & 0xFFFFF for word in model.run(stimulus, writes)]
+    assert values == [16000] * 9 + [16100] * 11
+    assert model.refills == [(9, [0])]
+
+    # boundaries two cycles apart leave it with its own bank
+    spaced = stimulus[:11] + [(0, 0, 0)] + stimulus[11:]
+    model = gm.Model()
+    values = [word & 0xFFFFF for word in model.run(spaced, writes)]
+    assert values == [16000] * 10 + [16100] * 10
+    assert model.refills == []
+    try:
+        gm.check_case(model, writes, lambda event: 500)
+    except gm.ModelError:
+        pass
+    else:
+        raise AssertionError("case rules accepted boundaries two cycles apart")
+
+
 def test_regression_turns():
     # collector 0 follows hi = 16 lo + 10 with lo alternating, collector 1 is dark
     stimulus = []
