@@ -41,6 +41,8 @@ class Builder:
         self.writes = []
         self.starts = []
         self.junk = Lcg(seed ^ 0x5A5A5A5A)
+        # boundaries closer than the interface's rule, see check_case
+        self.close_boundaries = False
 
     def idle(self, count):
         for _ in range(count):
@@ -56,6 +58,14 @@ class Builder:
                 self.idle(1 + self.junk.below(3))
             pos = (track & 0xFFFF) << 16 | (angle(i) & 0xFFFF)
             self.stimulus.append((1, pos, word(i)))
+
+    def cut(self, length):
+        """Drops every cycle from length on; no write may lie there."""
+        if any(cycle >= length for cycle, _, _ in self.writes):
+            raise gm.ModelError("a write lies beyond the cut at %d" % length)
+        if length <= self.starts[-1]:
+            raise gm.ModelError("the cut at %d leaves the last track empty" % length)
+        del self.stimulus[length:]
 
     def write(self, cycle, address, data):
         self.writes.append((cycle, address, data & 0xFFFFFFFF))
@@ -121,6 +131,96 @@ def case_merge(lanes):
     builder.write_in_track(8, 20, collector_register(1, "gain"), 0x10080)
     builder.write_in_track(8, 90, collector_register(1, "offset"), -3)
     builder.write_in_track(9, 30, collector_register(2, "threshold"), 0x3700)
+    builder.idle(10)
+    return builder
+
+
+def case_refill(lanes):
+    """Track boundaries on consecutive cycles, with sets loaded by APB and by calibration."""
+    builder = Builder(901)
+    builder.close_boundaries = True
+    rng = Lcg(902)
+    converters = [Converter(66355, 12 * 256), Converter(64922, -7 * 256),
+                  Converter(65741, 3 * 256), Converter(64307, -15 * 256)]
+    served = [0]
+
+    def word(i):
+        codes = []
+        for c in range(4):
+            if rng.below(100) < (80 if c == served[0] else 30):
+                intensity = triangle(i + 37 * c, 300, 4200, 13500) * 256
+            else:
+                intensity = rng.below(1 << 20) << 8 >> rng.below(6)
+            codes.append(converters[c].codes(intensity, rng))
+        return gm.pack_data(codes)
+
+    # Samples next to the close boundaries take the low-gain path on every
+    # collector, so that each shows its offset
+    def edge_word():
+        return gm.pack_data([(gm.CODE_MAX, 1000 + rng.below(12000)) for _ in range(4)])
+
+    def with_edges(length):
+        return lambda i: edge_word() if i in (0, length - 1) else word(i)
+
+    def angle(i):
+        return 0x0800 + 3 * i
+
+    def write_sets(index, collectors):
+        offset = 20
+        for c in collectors:
+            threshold = 0x3700 + rng.below(0x900)
+            gain = 0x0F000 + rng.below(0x2000)
+            bank_offset = rng.spread(30000) & 0xFFFF
+            for field, value in (("threshold", threshold), ("gain", gain), ("offset", bank_offset)):
+                builder.write_in_track(index, offset, collector_register(c, field), value)
+                offset += gm.APB_SPACING
+
+    def single(track):
+        builder.track(track, 1, lambda i: edge_word(), angle)
+
+    builder.write(0, gm.REG_CAL_FLOOR, 0x80)
+    builder.write(0, gm.REG_CAL_TURN_TRACKS, 64)
+    builder.set_coefficients(0, 0, 0x3800, 0x10000, 0)
+    builder.set_coefficients(0, 1, 0x3A00, 0x10400, -4000)
+    builder.set_coefficients(0, 2, 0x3FFF, 0x0F800, 6000)
+    builder.set_coefficients(0, 3, 0x3900, 0x10C00, 0x0123)
+    builder.write(0, gm.REG_CONTROL, CONTROL_CAL)
+
+    track = 0x0A00
+    for turn in range(4):
+        served[0] = turn
+
+        # new sets on every collector, loaded by boundaries on two consecutive cycles
+        builder.track(track, 1000, with_edges(1000), angle, gap_rate=40)
+        write_sets(len(builder.starts) - 1, range(4))
+        single(track + 1)
+
+        # new sets again, loaded by boundaries two cycles apart, which the
+        # pipeline takes without a refill
+        builder.track(track + 2, 1000, with_edges(1000), angle, gap_rate=40)
+        write_sets(len(builder.starts) - 1, range(4))
+        single(track + 3)
+        builder.idle(1)
+
+        # The served collector's solve lands at edge k+128. Boundaries at
+        # k+127, k+128 and k+129 load the old set, the solved one and the
+        # solved one again, so the sample at k+126 and the one at k+127 are
+        # refilled. The sample at k+128 does not qualify, which keeps the
+        # chosen start of the next turn from deciding a result.
+        builder.track(track + 4, 8000, with_edges(8000), angle, gap_rate=40)
+        write_sets(len(builder.starts) - 1, [c for c in range(4) if c != turn])
+        probe = gm.Model(fit_lanes=lanes)
+        probe.run(builder.stimulus, sorted(builder.writes, key=lambda write: write[0]))
+        if len(probe.updates) != turn + 1 or probe.updates[turn][2] != turn or probe.updates[turn][3] is None:
+            raise gm.ModelError("turn %d gave no update of collector %d" % (turn, turn))
+        last = probe.updates[turn][0] + gm.SOLVE_LATENCY - 2
+        builder.cut(last + 1)
+        builder.stimulus[last] = (1, (track + 4) << 16 | angle(last - builder.starts[-1]), edge_word())
+        single(track + 5)
+        single(track + 6)
+        track += 7
+
+    builder.track(track, 600, with_edges(600), angle, gap_rate=40)
     builder.idle(10)
     return builder
 
@@ -461,6 +561,7 @@ CASES = [
     ("config", case_config),
     ("fit_worst", case_fit_worst),
     ("fit_wide", case_fit_wide),
+    ("refill", case_refill),
 ]
 
 
@@ -482,7 +583,19 @@ def run_case(name, make, lanes):
     builder.writes.sort(key=lambda write: write[0])
     model = gm.Model(fit_lanes=lanes)
     merged = model.run(builder.stimulus, builder.writes)
-    schedule = gm.check_case(model, builder.writes, fit_cycles_for(lanes))
+    schedule = gm.check_case(model, builder.writes, fit_cycles_for(lanes),
+                             close_boundaries=builder.close_boundaries)
+    if builder.close_boundaries:
+        # A boundary may lie at the landing edge k+128, where the model's
+        # chosen turn start and the specification's k+129 differ. The case
+        # must give the same results with either.
+        other = gm.Model(fit_lanes=lanes, turn_delay=1)
+        if (other.run(builder.stimulus, builder.writes) != merged or other.counters != model.counters
+                or other.updates != model.updates):
+            raise gm.ModelError("the results depend on the edge at which the next turn begins")
+        for c in range(4):
+            if not any(c in changed for _, changed in model.refills):
+                raise gm.ModelError("no refilled sample of collector %d shows its new offset" % c)
     return builder, model, merged, schedule
 
 
@@ -518,6 +631,9 @@ def summary(name, model, schedule, meta):
                schedule.max_unclipped_queue, meta[10]))
     if clipped:
         line += "  clipped interval %d" % (meta[0] // clipped)
+    if model.refills:
+        shown = [sum(1 for _, changed in model.refills if c in changed) for c in range(4)]
+        line += "  refilled %d, new offset shown %s" % (len(model.refills), "/".join(map(str, shown)))
     return line
 
 
