@@ -37,6 +37,12 @@ FAULTS = {
         "for (int lane = 0; lane < 2; lane++) begin\n      for (int slot = 0; slot < 5; slot++)",
         "the row sums add lanes 0 and 1 only",
     ),
+    "offset-from-current-banks": (
+        "rtl/gss_merge.sv",
+        "assign s3_offset = bank_offset_next[s3_bank];",
+        "assign s3_offset = bank_offset[s3_bank];",
+        "the stage-4 offset is read from the banks' current state, not their next state",
+    ),
 }
 
 

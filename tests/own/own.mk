@@ -176,4 +176,45 @@ schedule-bad:
 	$(SCHEDULE_CHECK) --fault solve-slip-1 --expect-difference --out $(SCHEDULE)/bad \
 	  > $(SCHEDULE)/bad/report.txt 2>&1; status=$$?; cat $(SCHEDULE)/bad/report.txt; exit $$status
 
+# The package's lane count, which the bad copies keep
+OWN_FIT_LANES = $(shell sed -n 's/.*FIT_LANES *= *\([0-9][0-9]*\).*/\1/p' rtl/gss_pkg.sv)
+
+# Track boundaries on consecutive cycles: the refill case on the RTL at the
+# periods of both grades, and once on a copy whose stage-4 offset is read
+# from the banks' current state, where every collector must show it
+REFILL := $(OWN)/refill
+REFILL_CASE := tests/cases/refill
+REFILL_TB := $(OWN_APB) tests/own/gss_refill_tb.sv
+REFILL_SECONDS ?= 60
+
+.PHONY: boundary-refill boundary-refill-bad
+
+# $(call refill_run,LIST,LOG,GRADE)
+define refill_run
+	$(OWN_SIM) --seconds $(REFILL_SECONDS) $(2) gss_refill_tb $(1) +period_ns=$(OWN_PERIOD_$(3)) +case=$(REFILL_CASE)
+endef
+
+# $(call refill_grade,GRADE)
+define refill_grade
+	$(call refill_run,$(REFILL)/rtl.f,$(REFILL)/rtl-$(1).log,$(1))
+	$(OWN_VERDICT) $(REFILL)/rtl-$(1).log REFILL
+
+endef
+
+boundary-refill:
+	tests/own/sources.sh $(REFILL)/rtl.f rtl $(REFILL_TB)
+	$(foreach grade,$(OWN_GRADES),$(call refill_grade,$(grade)))
+
+boundary-refill-bad:
+	mkdir -p $(REFILL)
+	$(OWN_PYTHON) tests/own/lane_copy.py --lanes $(OWN_FIT_LANES) --fault offset-from-current-banks \
+	  --out $(REFILL)/bad > $(REFILL)/bad.txt || (cat $(REFILL)/bad.txt; false)
+	tests/own/sources.sh $(REFILL)/bad/sim.f $(REFILL)/bad/design.f $(REFILL_TB)
+	$(call refill_run,$(REFILL)/bad/sim.f,$(REFILL)/bad/refill.log,140) 2> $(REFILL)/bad/refill.err || true
+	$(OWN_VERDICT) --expect-fail $(REFILL)/bad/refill.log REFILL
+	for collector in 0 1 2 3; do \
+	  grep -q "^REFILL collector $$collector: [0-9]* words compared, [1-9][0-9]* wrong" $(REFILL)/bad/refill.log \
+	    || { echo "boundary-refill-bad: collector $$collector shows no wrong word"; exit 1; }; \
+	done
+
 .DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)
