@@ -50,6 +50,8 @@ step fitter_schedule make schedule
 step fitter_schedule_bad_input make schedule-bad
 step boundary_refill make boundary-refill
 step boundary_refill_bad_input make boundary-refill-bad
+step register_copies make register-copies
+step register_copies_bad_input make register-copies-bad
 step flow_to_gds make gds
 step own_routed make own-final
 step layout_figures make layout-figures

@@ -37,6 +37,18 @@ FAULTS = {
         "for (int lane = 0; lane < 2; lane++) begin\n      for (int slot = 0; slot < 5; slot++)",
         "the row sums add lanes 0 and 1 only",
     ),
+    "select-held-at-row-end": (
+        "rtl/gss_fitter.sv",
+        "    else if (sweeping)\n      sample_select_q <=",
+        "    else if (sweeping && !sweep_last)\n      sample_select_q <=",
+        "the sample select keeps its last step when a row's sweep ends",
+    ),
+    "level-argument-at-gain-store": (
+        "rtl/gss_fit_solver.sv",
+        "    else if (round_select_4[SHIFT_9])\n      level_argument_q <=",
+        "    else if (round_select_4[SHIFT_8])\n      level_argument_q <=",
+        "the level argument is copied at the gain store instead of the level store",
+    ),
     "offset-from-current-banks": (
         "rtl/gss_merge.sv",
         "assign s3_offset = bank_offset_next[s3_bank];",

@@ -217,4 +217,63 @@ boundary-refill-bad:
 	    || { echo "boundary-refill-bad: collector $$collector shows no wrong word"; exit 1; }; \
 	done
 
+# The design's extra files, bench files, top, time unit and runs, as the
+# sign-off reads them from design.json
+own_design = $(shell $(OWN_PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+  print(" ".join({"extra": [f for f in design["files"] if not f.startswith("rtl/")], \
+  "bench": design["bench"]["files"], "top": [design["bench"]["top"]], "unit": [design["bench"]["timescale"]], \
+  "runs": [w[6:] for e in design["bench"]["plusargs"] for w in e.split() if w.startswith("+test=")]}[sys.argv[1]]))' $(1))
+
+# each read once, where first used
+OWN_DESIGN_EXTRA = $(eval OWN_DESIGN_EXTRA := $(call own_design,extra))$(OWN_DESIGN_EXTRA)
+OWN_BENCH_FILES = $(eval OWN_BENCH_FILES := $(call own_design,bench))$(OWN_BENCH_FILES)
+OWN_BENCH_TOP = $(eval OWN_BENCH_TOP := $(call own_design,top))$(OWN_BENCH_TOP)
+OWN_BENCH_UNIT = $(eval OWN_BENCH_UNIT := $(call own_design,unit))$(OWN_BENCH_UNIT)
+OWN_BENCH_RUNS = $(eval OWN_BENCH_RUNS := $(call own_design,runs))$(OWN_BENCH_RUNS)
+
+# Register copies: assertions bound to the fitter and the solver in every
+# bench run at the periods of both grades, and each once on a copy where the
+# copy goes wrong
+COPIES := $(OWN)/copies
+COPIES_CHECKS := tests/own/gss_copy_checks.sv
+COPIES_SECONDS ?= 60
+COPIES_BAD_RUN := fit_worst
+
+.PHONY: register-copies register-copies-bad
+
+# $(call copies_run,LIST,LOG,RUN,GRADE)
+define copies_run
+	$(OWN_SIM) --time-unit $(OWN_BENCH_UNIT) --seconds $(COPIES_SECONDS) $(2) $(OWN_BENCH_TOP) $(1) \
+	  +test=$(3) +period_ns=$(OWN_PERIOD_$(4))
+endef
+
+# $(call copies_grade,GRADE,RUN)
+define copies_grade
+	$(call copies_run,$(COPIES)/rtl.f,$(COPIES)/$(2)-$(1).log,$(2),$(1))
+
+endef
+
+COPIES_LOGS = $(foreach grade,$(OWN_GRADES),$(foreach run,$(OWN_BENCH_RUNS),$(COPIES)/$(run)-$(grade).log))
+
+register-copies:
+	tests/own/sources.sh $(COPIES)/rtl.f rtl $(OWN_DESIGN_EXTRA) $(OWN_BENCH_FILES) $(COPIES_CHECKS)
+	$(foreach grade,$(OWN_GRADES),$(foreach run,$(OWN_BENCH_RUNS),$(call copies_grade,$(grade),$(run))))
+	$(OWN_PYTHON) tests/own/copies.py $(COPIES_LOGS)
+
+# $(call copies_bad,FAULT,ASSERTION)
+define copies_bad
+	$(OWN_PYTHON) tests/own/lane_copy.py --lanes $(OWN_FIT_LANES) --fault $(1) \
+	  --out $(COPIES)/bad/$(1) > $(COPIES)/bad/$(1).txt || (cat $(COPIES)/bad/$(1).txt; false)
+	tests/own/sources.sh $(COPIES)/bad/$(1)/sim.f $(COPIES)/bad/$(1)/design.f $(OWN_BENCH_FILES) $(COPIES_CHECKS)
+	$(call copies_run,$(COPIES)/bad/$(1)/sim.f,$(COPIES)/bad/$(1)/$(COPIES_BAD_RUN).log,$(COPIES_BAD_RUN),140) \
+	  > /dev/null 2> $(COPIES)/bad/$(1)/$(COPIES_BAD_RUN).err || true
+	$(OWN_PYTHON) tests/own/copies.py --expect-fail $(2) $(COPIES)/bad/$(1)/$(COPIES_BAD_RUN).log
+
+endef
+
+register-copies-bad:
+	mkdir -p $(COPIES)/bad
+	$(call copies_bad,select-held-at-row-end,sample_select_is_count_step)
+	$(call copies_bad,level-argument-at-gain-store,level_argument_is_level)
+
 .DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)
