@@ -324,6 +324,12 @@ check's runs use a flat copy of the design in the same way, so the checks
 are not part of its verdicts. ``head_written`` holds for all six
 queues, the event output queue among them.
 
+Two more assertions, on the fitter's ``sample_select_q`` and the solver's
+``level_argument_q``, are bound to the RTL from
+``tests/own/gss_copy_checks.sv``. That file is not a bench file and no
+sign-off list names it. An own check compiles it with this bench and runs
+all twelve runs (Icicle-GSS verification, section "Register copies").
+
 Workload figures
 ----------------
 
@@ -548,6 +554,10 @@ What the bench does not cover
 * The checks inside the RTL run only in RTL runs. Netlist runs and the
   mutant check's runs have no instance to bind them to, so they are not part
   of those verdicts.
+* Track boundaries on consecutive cycles, which the interface's rule of four
+  samples excludes, are not exercised. An own check streams the ``refill``
+  case for them (Icicle-GSS verification, section "Track boundaries on
+  consecutive cycles"). The bench never reads that case.
 * Scan shift is not exercised. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_mode`` is
   1 only at the end of ``apb_core_reset``.
 

@@ -41,6 +41,18 @@ that its track boundary copied, regression results land in the pending set
 exactly 128 cycles after the 4,096th qualified sample, and an APB write to a
 pending register takes effect at the next track boundary.
 
+Boundaries on two consecutive cycles break the interface's rule of four
+valid samples, and there the model follows the merge pipeline of the
+specification (section "Coefficients"). A sample takes its offset from its
+bank as the bank stands when the sample enters stage 4. The second of two
+such boundaries refills the bank of the sample captured just before the
+first, so that sample keeps its own threshold and gain but takes the offset
+that the second boundary loads. With three boundaries in a row the first
+boundary sample is refilled the same way by the third. The model looks that
+offset ahead, from the writes and the solve landing of the next two cycles,
+and stops with an error when the boundary copies another. Only the
+``refill`` case has such boundaries.
+
 Events are modelled as a set. The detector finds peaks track by track and
 hands rows and markers to the linker in stream order, and the linker applies
 each rule of the specification in one serial order, with the sweep of a
@@ -73,8 +85,12 @@ decides a result.
 
 * (chosen) After a solve whose 4,096th sample was captured at edge k, the
   next turn begins at the first boundary captured at edge k+128 or later, the
-  same edge from which a boundary takes the new set. Every case keeps its
-  boundaries at least 8 cycles away from edge k+128.
+  same edge from which a boundary takes the new set. Note that the
+  specification (section "Regression engine") puts that start at edge k+129
+  or later. Every case but ``refill`` keeps its boundaries at least 8 cycles
+  away from edge k+128. ``refill`` has a boundary at k+128, and the generator
+  runs it with both starts (``turn_delay`` 0 and 1 in the model) and refuses
+  it unless the merged words, counters and updates are the same.
 * (chosen) A fall of ``cal_enable`` while a solve is pending is not modelled.
   The model stops with an error, so no case contains one.
 * (chosen) The detector's active collector, threshold, bin shift and tolerance
@@ -87,9 +103,9 @@ decides a result.
 What a case relies on
 ~~~~~~~~~~~~~~~~~~~~~
 
-* Consecutive track boundaries are at least 4 valid samples apart, and each
-  track number is one more than the last (modulo 2^16). The linker takes any
-  other step as a ``gap``, which the model leaves out.
+* Consecutive track boundaries are at least 4 valid samples apart, except in
+  ``refill``, and each track number is one more than the last (modulo 2^16).
+  The linker takes any other step as a ``gap``, which the model leaves out.
 * A write with cycle N > 0 is at least 400 cycles before the next boundary
   and at least 8 cycles after the previous one, so it lands inside one track
   at stage 1 and at stage 5 alike.
@@ -97,7 +113,11 @@ What a case relies on
   the coefficient registers. A coefficient write of collector c never has a
   regression result for c landing within 400 cycles after it, and a CONTROL
   write never meets a solve.
-* No boundary lies within 8 cycles of a regression result landing.
+* No boundary lies within 8 cycles of a regression result landing, except
+  in ``refill``.
+* ``refill`` has no rows, so its sweeps may run past the next boundary. The
+  generator refuses it if more than three markers could wait for the linker
+  at once.
 * Every event has closed by the end of the stimulus, so the expected records
   are complete.
 * The testbench holds ``evt_ready`` at 1 in the workload. In the other cases the
@@ -223,6 +243,20 @@ Case            Contents
                 takes as kx = ky = 64. With every sample weighted almost
                 alike, the Gauss-Newton passes scale their matrix by block
                 shifts of 3 and 6, where the other cases leave them at 0.
+``refill``      Track boundaries on consecutive cycles on every collector,
+                with detection off. Four calibration turns, one for each
+                collector (CAL_TURN_TRACKS = 64, CAL_FLOOR = 0x80). In each
+                turn, new sets for all four collectors are written over APB
+                and loaded by boundaries on two consecutive cycles (a track of
+                one sample), then written again and loaded by boundaries two
+                cycles apart, which the pipeline takes without a refill. The
+                served collector's solve then lands at edge k+128 between
+                boundaries at k+127 and k+128, and a third boundary follows at
+                k+129, so the set changes between two consecutive samples. The
+                samples next to these boundaries take the low-gain path on
+                every collector. Twelve samples are refilled, and on each
+                collector nine of them take a newer offset that changes their
+                intensity, which the generator requires.
 ==============  ==============================================================
 
 A clipped event holds at least one clipped sample, so 59 usable samples is
@@ -249,6 +283,7 @@ Case            Cycles  Records  Clipped  Drops  Updates  Errors  Timeouts  Drai
 ``config``      8,650   13       1        0      0        0       0         2,000
 ``fit_worst``   9,130   6        6        0      0        0       0         2,000
 ``fit_wide``    9,130   6        6        0      0        0       0         2,000
+``refill``      22,509  0        0        0      4        0       0         2,000
 ==============  ======  =======  =======  =====  =======  ======  ========  =====
 
 The cases are generated for FIT_LANES = 2, the value of the RTL, and the
@@ -269,8 +304,9 @@ hand from the two documents: merge rounding and saturation, a regression
 solve (y = 16x + 10 gives gain 65,536 and offset 40), the limits of the
 solve, the peak rule, the row window, each linker rule (open, join, nearest
 and tie, drop, two events in one bin, angle wrap, five rows, stale close,
-flush), record packing, bank copies at boundaries, and the turns, time-outs,
-errors and enable of the regression engine.
+flush), record packing, bank copies at boundaries, the refill at boundaries on
+consecutive cycles, and the turns, time-outs, errors and enable of the
+regression engine.
 
 Own checks
 ----------
@@ -598,3 +634,119 @@ record differs. In schedule-01 every bench run passed and 25 of the 34
 records differed, all of the runs that fit an event. In ``fit_worst`` at
 2 lanes, for example, the first difference is the solver's ``busy`` flag,
 which falls at cycle 3,055 in the release and at 3,056 with the fault.
+
+Track boundaries on consecutive cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each merge pipeline takes a sample's offset into ``s4_offset`` at the end of
+stage 3, from the offset banks' next state (``bank_offset_next``). When a
+boundary in that cycle refills the sample's own bank, the sample gets the
+new offset, as it did when the offset was read at stage 4. That happens only
+with boundaries on two consecutive cycles, which the locked testbench never
+makes. ``make boundary-refill`` therefore streams the ``refill`` case into
+the RTL with ``tests/own/gss_refill_tb.sv``, at 7.142 ns and 6.666 ns.
+
+The testbench keeps the conventions of `Case files`_. Writes of cycle 0 go
+out after reset and STATUS.descriptors_ready, and later writes start when
+their stimulus cycle is presented. At every falling edge it compares
+``mrg_valid``, ``mrg_pos`` and each collector's intensity with the line of
+``merged.hex`` for the sample taken seven rising edges earlier. At the end it
+compares DROP_COUNT, CAL_UPDATES, CAL_ERRORS, CAL_TIMEOUTS, EVENT_COUNT and
+STATUS with ``meta.hex``. It finds the samples captured just before two
+boundaries on consecutive cycles in the stimulus itself and counts them
+apart. A run passes when nothing differs, every merged word has arrived and
+at least one such sample was compared.
+
+Note that the case breaks the interface's rule of four valid samples between
+boundaries (Icicle-GSS interface, section "Coefficient banks"). What it
+holds the RTL to is the pipeline's own behaviour there, which the
+specification describes: the sample just before a one-sample track keeps
+its own threshold and gain and takes the newer offset. A copy that read the
+banks' current state would give that sample its own offset, which is what
+the interface's rule would otherwise promise. The check fails such a copy,
+so it keeps revision B0's function rather than the interface.
+
+``make boundary-refill-bad`` reads the offset from the banks' current state
+in a copy of the RTL (fault ``offset-from-current-banks`` of
+``tests/own/lane_copy.py``) and passes only when the testbench fails with
+wrong words on every collector. In run c0-checks-01 (commit 6e5ba4d):
+
+========================  ======  ================================================  ======
+Run                       Result  Figures                                           Time
+========================  ======  ================================================  ======
+RTL, 7.142 ns             pass    20,915 words on each collector, 12 refilled       1.8 s
+                                  samples among them, no mismatch                   (both)
+RTL, 6.666 ns             pass    the same
+copy, current banks       FAIL    9 wrong words on each collector, 36 in all, and   1.1 s
+                                  all 12 refilled samples wrong, nothing else
+========================  ======  ================================================  ======
+
+Register copies
+~~~~~~~~~~~~~~~
+
+Two registers of revision B0 stand for a value that the logic formed
+directly before the cuts for 150 MHz (specification, section "Speed
+grades"). ``make register-copies`` binds an assertion to each from
+``tests/own/gss_copy_checks.sv`` and runs the twelve bench runs at 7.142 ns
+and 6.666 ns. The file is compiled after the RTL, the checks inside the RTL
+and the bench files, as ``design.json`` lists them. Only this
+target compiles the file. It is read under ``ifndef SYNTHESIS`` and no
+sign-off or synthesis file list names it.
+
+=================================  ===============  ===========================================
+Assertion                          Bound to         Rule, out of reset
+=================================  ===============  ===========================================
+``sample_select_is_count_step``    gss_fitter       at every ``clk`` edge, ``sample_select_q``
+                                                    equals 1 shifted left by
+                                                    ``sweep_count_q[3:1]``, in 12 / FIT_LANES
+                                                    bits
+``level_argument_is_level``        gss_fit_solver   at every ``take_exp``, two edges earlier
+                                                    ``even_chain_q`` was 0 and
+                                                    ``level_argument_q`` equaled 65,536 minus
+                                                    ``level_q[15:0]``
+=================================  ===============  ===========================================
+
+The sample select is reset, cleared by an accept and stepped in every sweep
+cycle exactly as the counter is, with the step of the counter's next value,
+so the relation holds in every cycle. The level argument is loaded at level
+stores only and keeps its value through a gain store, which leaves a gain in
+``level_q``. Its relation is therefore stated at the reads. The amplitude
+takes the even exponential's value at ``take_exp``, and the exponential
+registers its argument twice, so the argument is read two edges before. That
+is where the solver took 65,536 minus ``level_q[15:0]`` directly before the
+copy was registered.
+
+Each bound module counts the cycles and reads that it checked and prints
+them at the end of the run. ``tests/own/copies.py`` reads every log and fails
+on a failed assertion, a bench verdict other than BENCH PASS, a log without
+both count lines, or a set of runs in which no row was swept or no level
+argument read. In run c0-checks-01 all 24 runs passed, with 41,805 sweep
+cycles and 306 level reads checked, in 20.6 s.
+
+``make register-copies-bad`` runs ``fit_worst`` at 7.142 ns on two copies of
+the RTL, each with one fault of ``tests/own/lane_copy.py``, and passes only
+when the named assertion fails and the other does not.
+
+================================  ===========================================  ===================================
+Fault                             Change                                       Result (run c0-checks-01)
+================================  ===========================================  ===================================
+``select-held-at-row-end``        the select is not stepped in the last        ``sample_select_is_count_step``
+                                  cycle of a row's sweep                       failed at 8,644 edges
+``level-argument-at-gain-store``  the argument is copied at the gain store     ``level_argument_is_level`` failed
+                                  instead of the level store                   at 5 of 6 reads
+================================  ===========================================  ===================================
+
+The target took 2.0 s. Both faults also change records, so ``fit_worst``
+fails ``event.set`` as well. They show that each assertion fires, not that
+it finds what the ports cannot.
+
+Known weaknesses of these two checks:
+
+* The assertions hold only on the bench runs and at the package's lane
+  count (two lanes). ``make lanes`` does not compile them, and no formal
+  proof was run.
+* The level relation is checked at reads only. A copy that is wrong
+  between a level store and a read that never comes is not seen.
+* ``refill`` covers consecutive boundaries with detection off and no rows.
+  Such boundaries with events open, or with the linker's input queue near
+  full, are not exercised.
