@@ -9,6 +9,7 @@ module gss_detector
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             s5_valid,
   input  logic [31:0]      s5_pos,
   input  logic             s5_boundary,
@@ -273,17 +274,36 @@ module gss_detector
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_map <= '1;
-    end else begin
-      for (int r = 0; r < 256; r++) begin
-        if ((release_linker_valid && release_linker_ptr == 8'(r)) ||
-            (release_reporter_valid && release_reporter_ptr == 8'(r)) ||
-            (release_fitter_valid && release_fitter_ptr == 8'(r)))
-          free_map[r] <= 1'b1;
-        else if (win_we && win_waddr == 8'(r))
-          free_map[r] <= 1'b0;
+  // Each group of 16 rows has a gate, opened by any release or write into
+  // the group, and every row keeps its own set and clear in front of it.
+  for (genvar g = 0; g < 16; g++) begin : gen_free_group
+    logic group_touched;
+    logic group_clk;
+
+    assign group_touched = (release_linker_valid && release_linker_ptr[7:4] == 4'(g)) ||
+                           (release_reporter_valid && release_reporter_ptr[7:4] == 4'(g)) ||
+                           (release_fitter_valid && release_fitter_ptr[7:4] == 4'(g)) ||
+                           (win_we && win_waddr[7:4] == 4'(g));
+
+    gss_clock_gate u_free_gate (
+      .clk       (clk),
+      .enable    (group_touched || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        free_map[16*g +: 16] <= '1;
+      end else begin
+        for (int r = 16 * g; r < 16 * g + 16; r++) begin
+          if ((release_linker_valid && release_linker_ptr == 8'(r)) ||
+              (release_reporter_valid && release_reporter_ptr == 8'(r)) ||
+              (release_fitter_valid && release_fitter_ptr == 8'(r)))
+            free_map[r] <= 1'b1;
+          else if (win_we && win_waddr == 8'(r))
+            free_map[r] <= 1'b0;
+        end
       end
     end
   end

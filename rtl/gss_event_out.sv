@@ -2,6 +2,7 @@
 module gss_event_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fit_valid,
   output logic        fit_ready,
   input  logic [95:0] fit_data,
@@ -30,10 +31,12 @@ module gss_event_out (
 
   gss_fifo #(
     .WIDTH (96),
-    .DEPTH (4)
+    .DEPTH (4),
+    .GATED (1'b1)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (event_sent),
     .push_data (push_data),
     .pop       (evt_ready),

@@ -1,11 +1,17 @@
 // Flip-flop FIFO. A push while full is taken only when a pop frees the slot in
 // the same cycle, and a pop while empty is ignored, so neither can corrupt it.
+// With GATED set, every entry has its own clock gate, opened by a push into it.
+// Like every bank gate, it is also open while the reset is low: a reset that
+// is low from the start has no edge, and the bank would then only take its
+// reset value from a clock edge in simulation.
 module gss_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit GATED = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
@@ -37,11 +43,31 @@ module gss_fifo #(
     return pointer + 1'b1;
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entries <= '0;
-    end else if (do_push) begin
-      entries[write_pointer] <= push_data;
+  if (GATED) begin : gen_gated
+    for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+      logic entry_clk;
+
+      gss_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    ((do_push && (write_pointer == POINTER_WIDTH'(i))) || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n)
+          entries[i] <= '0;
+        else
+          entries[i] <= push_data;
+      end
+    end
+  end else begin : gen_plain
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entries <= '0;
+      end else if (do_push) begin
+        entries[write_pointer] <= push_data;
+      end
     end
   end
 

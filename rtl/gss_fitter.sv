@@ -379,22 +379,72 @@ module gss_fitter
   assign release_valid = releasing_q;
   assign release_ptr   = row_pointer(release_pointers_q, release_row_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic release_clk;
+
+  gss_clock_gate u_release_gate (
+    .clk       (clk),
+    .enable    ((result_valid && result_ready) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rst_n) begin
     if (!rst_n) begin
-      releasing_q        <= 1'b0;
-      release_row_q      <= '0;
       release_count_q    <= '0;
       release_pointers_q <= '0;
-    end else if (result_valid && result_ready) begin
-      releasing_q        <= 1'b1;
-      release_row_q      <= '0;
+    end else begin
       release_count_q    <= event_q.rows;
       release_pointers_q <= event_q.pointers;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      releasing_q   <= 1'b0;
+      release_row_q <= '0;
+    end else if (result_valid && result_ready) begin
+      releasing_q   <= 1'b1;
+      release_row_q <= '0;
     end else if (releasing_q) begin
       release_row_q <= release_row_q + 1'b1;
       if (release_row_q + 1'b1 == release_count_q)
         releasing_q <= 1'b0;
     end
+  end
+
+  // event and result records, each on its own gate
+  logic event_clk;
+  logic result_load;
+  logic result_clk;
+
+  assign result_load = (state_q == STATE_SOLVE) && !solver_busy && (pass_q == 2'd2);
+
+  gss_clock_gate u_event_gate (
+    .clk       (clk),
+    .enable    (accept || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (event_clk)
+  );
+
+  gss_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (result_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n)
+      event_q <= '0;
+    else
+      event_q <= event_in;
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n)
+      result_q <= '0;
+    else
+      result_q <= {event_q.track, event_q.angle, amplitude, scan, track, event_q.rows, event_q.clipped, !failed, 7'd0};
   end
 
   // control
@@ -404,7 +454,6 @@ module gss_fitter
     if (!rst_n) begin
       state_q          <= STATE_IDLE;
       pass_q           <= '0;
-      event_q          <= '0;
       read_row_q       <= '0;
       arriving_row_1_q <= '0;
       arriving_row_2_q <= '0;
@@ -416,7 +465,6 @@ module gss_fitter
       sweep_count_q    <= '0;
       rows_swept_q     <= '0;
       rows_finished_q  <= '0;
-      result_q         <= '0;
     end else begin
       reads_early_q    <= (state_q == STATE_SOLVE) && (reads_early_q || (solver_building && (pass_q != 2'd2)));
       pending_1_q      <= read_taken;
@@ -444,7 +492,6 @@ module gss_fitter
       case (state_q)
         STATE_IDLE: begin
           if (accept) begin
-            event_q         <= event_in;
             pass_q          <= '0;
             read_row_q      <= '0;
             rows_swept_q    <= '0;
@@ -466,7 +513,6 @@ module gss_fitter
         STATE_SOLVE: begin
           if (!solver_busy) begin
             if (pass_q == 2'd2) begin
-              result_q <= {event_q.track, event_q.angle, amplitude, scan, track, event_q.rows, event_q.clipped, !failed, 7'd0};
               state_q  <= STATE_OFFER;
             end else begin
               pass_q  <= pass_q + 1'b1;

@@ -62,10 +62,12 @@ module gss_linker
 
   gss_fifo #(
     .WIDTH (ENTRY_WIDTH),
-    .DEPTH (4)
+    .DEPTH (4),
+    .GATED (1'b1)
   ) u_input_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (link_push),
     .push_data (link_entry),
     .pop       (input_pop),
@@ -160,6 +162,7 @@ module gss_linker
   ) u_close_buffer (
     .clk       (sweep_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (close_push),
     .push_data (close_entry),
     .pop       (close_pop),
@@ -476,13 +479,27 @@ module gss_linker
     if (!rst_n) begin
       push_valid      <= 1'b0;
       push_to_clipped <= 1'b0;
-      push_held       <= '0;
     end else begin
       push_valid      <= push_clipped || push_unclipped;
       push_to_clipped <= push_clipped;
-      if (push_clipped || push_unclipped)
-        push_held <= push_event;
     end
+  end
+
+  // held push on its own gate
+  logic push_clk;
+
+  gss_clock_gate u_push_gate (
+    .clk       (clk),
+    .enable    (push_clipped || push_unclipped || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (push_clk)
+  );
+
+  always_ff @(posedge push_clk or negedge rst_n) begin
+    if (!rst_n)
+      push_held <= '0;
+    else
+      push_held <= push_event;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -672,11 +689,23 @@ module gss_linker
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      slot_entry <= '0;
-    else if (u_row)
-      slot_entry[u_slot] <= captured;
+  // slot entries, one gate each
+  for (genvar slot = 0; slot < 3; slot++) begin : gen_slot
+    logic slot_clk;
+
+    gss_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    ((u_row && (u_slot == 2'(slot))) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n)
+        slot_entry[slot] <= '0;
+      else
+        slot_entry[slot] <= captured;
+    end
   end
 
   // dropped rows
@@ -695,10 +724,12 @@ module gss_linker
 
   gss_fifo #(
     .WIDTH (EVENT_WIDTH),
-    .DEPTH (8)
+    .DEPTH (8),
+    .GATED (1'b1)
   ) u_clipped_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (push_valid && push_to_clipped),
     .push_data (push_held),
     .pop       (clipped_ready),
@@ -710,10 +741,12 @@ module gss_linker
 
   gss_fifo #(
     .WIDTH (EVENT_WIDTH),
-    .DEPTH (8)
+    .DEPTH (8),
+    .GATED (1'b1)
   ) u_unclipped_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (push_valid && !push_to_clipped),
     .push_data (push_held),
     .pop       (unclipped_ready),

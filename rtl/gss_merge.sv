@@ -7,6 +7,7 @@
 module gss_merge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [13:0] smp_hi,
   input  logic [13:0] smp_lo,
   input  logic        s1_valid,
@@ -84,17 +85,27 @@ module gss_merge (
       bank_offset_next[!active_bank] = offset_written;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The coefficients only load at a boundary, so they sit behind a gate.
+  logic coefficient_clk;
+
+  gss_clock_gate u_coefficient_gate (
+    .clk       (clk),
+    .enable    (s1_switch || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_threshold <= THRESHOLD_RESET;
       active_gain      <= GAIN_RESET;
       active_bank      <= 1'b0;
       bank_offset      <= {OFFSET_RESET, OFFSET_RESET};
-    end else if (s1_switch) begin
-      active_threshold          <= pend_threshold;
-      active_gain               <= pend_gain;
-      active_bank               <= !active_bank;
-      bank_offset               <= bank_offset_next;
+    end else begin
+      active_threshold <= pend_threshold;
+      active_gain      <= pend_gain;
+      active_bank      <= !active_bank;
+      bank_offset      <= bank_offset_next;
     end
   end
 

@@ -8,6 +8,7 @@ module gss_regs
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             req,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0]      hold_addr,
@@ -135,8 +136,28 @@ module gss_regs
       && (collector_index == collector) && (collector_field == field);
   endfunction
 
+  // Written values sit behind a gate that only a write opens, and the
+  // coefficients behind one that a regression update opens as well. Each
+  // register keeps its own address decode in front of it.
+  logic write_clk;
+  logic coefficient_clk;
+
+  gss_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_strobe || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  gss_clock_gate u_coefficient_gate (
+    .clk       (clk),
+    .enable    (write_strobe || upd_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (coefficient_clk)
+  );
+
   // control and configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       cal_enable      <= 1'b0;
       detect_enable   <= 1'b0;
@@ -190,14 +211,10 @@ module gss_regs
   // pending coefficient sets
   logic [3:0][17:0] staged_gain;
 
-  // An OFFSET_c commit takes the collector's pending set over a regression
-  // result in the same cycle, so the result is dropped.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < COLLECTORS; c++) begin
         pend_threshold[c] <= THRESHOLD_RESET;
-        pend_gain[c]      <= GAIN_RESET;
-        pend_offset[c]    <= OFFSET_RESET;
         staged_gain[c]    <= GAIN_RESET;
       end
     end else begin
@@ -207,7 +224,20 @@ module gss_regs
 
         if (collector_write(2'(c), 2'd1))
           staged_gain[c] <= hold_wdata[17:0];
+      end
+    end
+  end
 
+  // An OFFSET_c commit takes the collector's pending set over a regression
+  // result in the same cycle, so the result is dropped.
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < COLLECTORS; c++) begin
+        pend_gain[c]   <= GAIN_RESET;
+        pend_offset[c] <= OFFSET_RESET;
+      end
+    end else begin
+      for (int c = 0; c < COLLECTORS; c++) begin
         if (collector_write(2'(c), 2'd2)) begin
           pend_gain[c]   <= staged_gain[c];
           pend_offset[c] <= hold_wdata[15:0];

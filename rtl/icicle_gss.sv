@@ -86,6 +86,7 @@ module icicle_gss
   gss_merge u_merge0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .smp_hi         (smp_data[13:0]),
     .smp_lo         (smp_data[27:14]),
     .s1_valid       (s1_valid),
@@ -104,6 +105,7 @@ module icicle_gss
   gss_merge u_merge1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .smp_hi         (smp_data[41:28]),
     .smp_lo         (smp_data[55:42]),
     .s1_valid       (s1_valid),
@@ -122,6 +124,7 @@ module icicle_gss
   gss_merge u_merge2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .smp_hi         (smp_data[69:56]),
     .smp_lo         (smp_data[83:70]),
     .s1_valid       (s1_valid),
@@ -140,6 +143,7 @@ module icicle_gss
   gss_merge u_merge3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .smp_hi         (smp_data[97:84]),
     .smp_lo         (smp_data[111:98]),
     .s1_valid       (s1_valid),
@@ -217,6 +221,7 @@ module icicle_gss
   gss_detector u_detector (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
     .s5_valid               (s5_valid),
     .s5_pos                 (s5_pos),
     .s5_boundary            (s5_boundary),
@@ -360,6 +365,7 @@ module icicle_gss
   gss_event_out u_event_out (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .fit_valid  (fit_result_valid),
     .fit_ready  (fit_result_ready),
     .fit_data   (fit_result_data),
@@ -407,6 +413,7 @@ module icicle_gss
   gss_regs u_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .req               (req),
     .hold_addr         (hold_addr),
     .hold_wdata        (hold_wdata),
