@@ -277,3 +277,16 @@ register-copies-bad:
 	$(call copies_bad,level-argument-at-gain-store,level_argument_is_level)
 
 .DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)
+
+# Share of cycles that each clock gate is open in the workload run. The
+# power analysis reads it beside sign-off's power of each instance.
+GATE_DUTY := $(OWN)/gate_duty
+GATE_DUTY_GRADE ?= 140
+
+.PHONY: gate-duty
+gate-duty:
+	tests/own/sources.sh $(GATE_DUTY)/rtl.f rtl $(OWN_DESIGN_EXTRA) $(OWN_BENCH_FILES) tests/own/gss_gate_duty.sv
+	$(OWN_SIM) --time-unit $(OWN_BENCH_UNIT) --seconds 300 $(GATE_DUTY)/workload.log $(OWN_BENCH_TOP) \
+	  $(GATE_DUTY)/rtl.f +test=workload +period_ns=$(OWN_PERIOD_$(GATE_DUTY_GRADE))
+	grep '^GATE ' $(GATE_DUTY)/workload.log > $(GATE_DUTY)/duty.txt
+	test $$(wc -l < $(GATE_DUTY)/duty.txt) -gt 0
