@@ -304,6 +304,84 @@ integration-figures-bad: views
 	else grep "has no figure ir_drop_pct" build/own/bad/integration_figures.log \
 	  && echo "integration-figures-bad: the generator stopped, as it must"; fi
 
+# Power of a layout from the clock tree on, at the workload and the typical
+# corner. The router writes the netlist and the wires that the global-route
+# stage estimates, the simulator runs the testbench's workload on that
+# netlist and counts each net's toggles from the release of reset, and
+# OpenSTA takes them as pin activities. The router's own power report counts
+# half the internal energy of an input pin that sign-off counts (Tools,
+# section "Power estimate"), so the power is computed in OpenSTA. The
+# 150 MHz grade's workload runs at 6.666 ns (POWER_PERIOD=6.666), as sign-off
+# runs it, and the constraints then take the same period.
+POWER_DB ?= $(FLOW)/6_global_route.odb
+POWER_PERIOD ?= 7.142
+POWER_OUT ?= build/power/$(basename $(notdir $(POWER_DB)))_$(POWER_PERIOD)
+POWER_REFERENCE ?=
+POWER_BENCH := tb/gss_tb_pkg.sv tb/gss_tb_event_port.sv tb/icicle_gss_tb.sv tests/own/gss_reset_time.sv
+
+# Every pin on a net gets the net's activity, so only pins on no net stay
+# without one: the unloaded outputs of the spare cells, 552 of 330,445 pins
+# (0.17%) on release 1.3's layout. Activity from a netlist whose names differ
+# leaves nearly all pins bare (0.28% annotated from the RTL's activity), and
+# losing the names of a unit the size of the reporter (1.1% of the pins)
+# already fails.
+POWER_MIN_ANNOTATED := 99
+
+# $(call power_netlist,OUT): the netlist and the wires of POWER_DB
+power_netlist = mkdir -p $(1) && POWER_DB=$(POWER_DB) POWER_OUT=$(1) POWER_PERIOD=$(POWER_PERIOD) \
+	$(call layout,flow/power_parasitics.tcl,$(1)/parasitics.log)
+
+# $(call power_simulate,OUT,DESIGN): the workload on DESIGN (a netlist or rtl)
+# with the testbench, then its verdict
+power_simulate = tests/own/sources.sh $(1)/sim/reset.f rtl $(POWER_BENCH) \
+	&& tests/own/sources.sh $(1)/sim/design.f $(2) $(POWER_BENCH) \
+	&& $(call power_activity,$(1)/sim,icicle_gss_tb,gss_reset_time,icicle_gss_tb.dut,$(1)/sim/reset.f,$(1)/sim/design.f,\
+	  +test=workload +period_ns=$(POWER_PERIOD)) \
+	&& $(OWN_VERDICT) $(1)/sim/workload.log BENCH
+
+# $(call power_compute,OUT,ACTIVITY)
+power_compute = POWER_OUT=$(1) POWER_PERIOD=$(POWER_PERIOD) POWER_SAIF=$(2) \
+	sta -no_splash -exit -threads $(THREADS) flow/power.tcl > $(1)/power.log 2>&1 || (tail -20 $(1)/power.log; false)
+
+# $(call power_report,OUT[,MORE OPTIONS])
+power_report = python3 -B flow/power_report.py --dir $(1) --database $(POWER_DB) --period-ns $(POWER_PERIOD) \
+	--min-annotated $(POWER_MIN_ANNOTATED) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) $(2)
+
+.PHONY: power-estimate power-estimate-bad
+power-estimate:
+	rm -f $(POWER_OUT)/report.txt $(POWER_OUT)/figures.txt $(POWER_OUT)/instances.tsv $(POWER_OUT)/icicle_gss.v
+	$(call power_netlist,$(POWER_OUT))
+	$(call power_simulate,$(POWER_OUT),$(POWER_OUT)/icicle_gss.v)
+	$(call power_compute,$(POWER_OUT),$(POWER_OUT)/sim/activity.saif)
+	$(call power_report,$(POWER_OUT))
+
+# The estimate on three bad inputs, where it must stop each time: a netlist
+# whose merge stage 7 takes one bit from stage 6, so that the workload fails,
+# the activity of the RTL given to the netlist, and a timer report without
+# its clock group
+POWER_BAD := build/own/bad/power
+POWER_BAD_FAULT := u_merge2.s7_intensity[3]\$$_DFF_PP0_/D=@u_merge2.s6_intensity[3]\$$_DFF_PP0_/D
+
+power-estimate-bad:
+	rm -rf $(POWER_BAD)
+	$(call power_netlist,$(POWER_BAD))
+	python3 -B tests/own/bad_netlist.py $(POWER_BAD)/icicle_gss.v $(POWER_BAD)/faulty.v "$(POWER_BAD_FAULT)"
+	if ($(call power_simulate,$(POWER_BAD)/faulty,$(POWER_BAD)/faulty.v)) > $(POWER_BAD)/faulty.log 2>&1; then \
+	  echo "power-estimate-bad: the estimate passed a netlist that fails the workload"; false; \
+	else grep "BENCH FAIL" $(POWER_BAD)/faulty.log \
+	  && echo "power-estimate-bad: the estimate stopped on the failing workload, as it must"; fi
+	$(call power_simulate,$(POWER_BAD)/rtl,rtl)
+	$(call power_compute,$(POWER_BAD),$(POWER_BAD)/rtl/sim/activity.saif)
+	if $(call power_report,$(POWER_BAD)) > $(POWER_BAD)/rtl.log 2>&1; then \
+	  echo "power-estimate-bad: the estimate passed the RTL's activity"; false; \
+	else grep "^Annotated pins\|FAIL" $(POWER_BAD)/rtl.log && grep -q "have an activity of their own" $(POWER_BAD)/rtl.log \
+	  && echo "power-estimate-bad: the estimate stopped on the RTL's activity, as it must"; fi
+	grep -v "^Clock " $(POWER_BAD)/groups.txt > $(POWER_BAD)/groups_without_clock.txt
+	if $(call power_report,$(POWER_BAD),--groups $(POWER_BAD)/groups_without_clock.txt) > $(POWER_BAD)/groups.log 2>&1; then \
+	  echo "power-estimate-bad: the estimate passed a report without its clock group"; false; \
+	else grep "no group Clock" $(POWER_BAD)/groups.log \
+	  && echo "power-estimate-bad: the estimate stopped on the missing clock group, as it must"; fi
+
 # Placed timing at the slow corner
 $(FLOW)/reports/timing.rpt: $(FLOW)/4_detail_place.odb $(STAMPS)/timing.sha
 	$(call layout,flow/timing.tcl,$(LOGS)/5_timing.log)
