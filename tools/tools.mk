@@ -17,7 +17,3 @@ picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1)
 # The checker refuses inputs through a link or in its own folder, so it runs
 # in the real build folder with its inputs one level down.
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(THREADS)
-
-# Workload activity of a netlist for the power estimate:
-# $(call power_activity,OUT_DIR,TOP,PROBE,SCOPE,RESET_FILES.f,NETLIST_FILES.f,PLUSARGS)
-power_activity = tools/power_activity.sh --threads $(THREADS) $(1) $(2) $(3) $(4) $(5) $(6) $(7)
