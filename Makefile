@@ -335,8 +335,8 @@ power_netlist = mkdir -p $(1) && POWER_DB=$(POWER_DB) POWER_OUT=$(1) POWER_PERIO
 # with the testbench, then its verdict
 power_simulate = tests/own/sources.sh $(1)/sim/reset.f rtl $(POWER_BENCH) \
 	&& tests/own/sources.sh $(1)/sim/design.f $(2) $(POWER_BENCH) \
-	&& $(call power_activity,$(1)/sim,icicle_gss_tb,gss_reset_time,icicle_gss_tb.dut,$(1)/sim/reset.f,$(1)/sim/design.f,\
-	  +test=workload +period_ns=$(POWER_PERIOD)) \
+	&& tools/power_activity.sh --threads $(THREADS) $(1)/sim icicle_gss_tb gss_reset_time icicle_gss_tb.dut \
+	  $(1)/sim/reset.f $(1)/sim/design.f +test=workload +period_ns=$(POWER_PERIOD) \
 	&& $(OWN_VERDICT) $(1)/sim/workload.log BENCH
 
 # $(call power_compute,OUT,ACTIVITY)
