@@ -480,6 +480,29 @@ and passes only when the script stops on it; on route-07 it stopped with
 "1 of 11791 registers have no clock". On the placed DEF, which has no wires,
 it stopped with "98023 of 98023 nets have no wires".
 
+Power estimate
+~~~~~~~~~~~~~~
+
+``make power-estimate`` gives the power of a layout at the workload before it
+is routed, so that an RTL change can be judged against a power goal without a
+whole sign-off run. It takes a database after the clock tree or global
+routing (``POWER_DB``, ``build/flow/6_global_route.odb`` by default), has the
+router write its netlist and the global-route stage's wire estimate, runs the
+``workload`` test on that netlist at ``POWER_PERIOD`` (7.142 ns, or 6.666 ns
+for the 150 MHz grade) and counts each net's toggles from the release of the
+core reset. OpenSTA then gives every pin its net's activity and reports the
+power at the typical corner (1.20 V, 25 C) in total, by class (flip-flops,
+clock tree with clock gates, SRAMs, other logic) and by unit, with a table of
+every instance, under ``POWER_OUT``. It fails when the workload fails, when
+fewer than 99% of the pins get an activity, or when a part of the report is
+missing, and ``make power-estimate-bad`` shows each. On release 1.3's layout
+(run power-01) the global-route database gave 75.93 mW at 140 MHz and
+81.32 mW at 150 MHz, 1.5% above sign-off's 74.79 mW and 80.10 mW, and the
+final database gave the same within 0.01 mW. Flip-flops and SRAMs agree
+within 0.3%, while the clock tree reads 5.3% and the other logic 4.3% high,
+so an estimate below a goal leaves about 1.5% of margin at sign-off. A run
+takes about two minutes on 4 threads.
+
 Other lane counts
 ~~~~~~~~~~~~~~~~~
 

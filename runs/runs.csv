@@ -79,3 +79,4 @@ ci-1.3,continuous integration,,,,,,,".ci/run on a clean checkout of commit e8543
 ci-fold,continuous integration,,,,,,,".ci/run on a clean checkout of the fold commit 055534c with an empty HOME: no A1 step; 16 of 19 steps pass; lanes, fitter_schedule and fitter_schedule_bad_input fail (the cases carry the expected CAPABILITY, and the schedule reference, release 1.1's RTL, fails the new testbench); mended in c4b24c5 and 6f885a1"
 clean-06,sign-off,0.177,0.000,0.061,0,0,1516911,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of e85432f (release 1.3) with an empty HOME: 140 MHz SIGNOFF PASS (setup +0.652 ns, 74.79 mW), 150 MHz SIGNOFF PASS (setup +0.177 ns, 80.10 mW), 30 checks each, every own check passing; 50 minutes; WNS column is the 150 MHz grade's"
 release-1.3,sign-off (release),0.177,0.000,0.061,0,0,1516911,"signoff run --release of both configurations on the checkout of clean-06: SIGNOFF PASS with 31 checks each, record 24 of 24, nothing open (run record release-1.3)"
+power-01,power estimate,,,,,,,"make power-estimate on clean-06's databases (release 1.3, not rebuilt), typical corner, workload from reset release: 75.93 mW at 7.142 ns and 81.32 mW at 6.666 ns from 6_global_route.odb, 75.94 and 81.33 mW from 8_final.odb, 1.5% above sign-off (74.79, 80.10 mW); 5_cts.odb 76.58 mW (+2.4%); 99.83% of pins annotated; 100 s on 4 threads (run record power-01)"
