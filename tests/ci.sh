@@ -49,6 +49,8 @@ step lanes_bad_input make lanes-bad
 step fitter_schedule make schedule
 step fitter_schedule_bad_input make schedule-bad
 step flow_to_gds make gds
+step power_estimate make power-estimate
+step power_estimate_bad_input make power-estimate-bad
 step own_routed make own-final
 step layout_figures make layout-figures
 step layout_figures_bad_input make layout-figures-bad
