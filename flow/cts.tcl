@@ -146,6 +146,24 @@ rebuild_tree $scan_enable scan_enable
 global_connect
 detailed_placement
 
+# Clock gates at their sinks
+# Placement leaves a gate between its enable logic and its registers, up to
+# 200 um from them. Each gate goes to the centre of its registers, so that
+# its tree is short, and the enable path takes the distance instead.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set sinks [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        center [$iterm getInst]
+    }]
+    if {![llength $sinks]} continue
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $sinks { lindex $point 0 }]] / double([llength $sinks]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $sinks { lindex $point 1 }]] / double([llength $sinks]))}]
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+detailed_placement
+
 # Clock trees
 # Leaf clusters of at most eight sinks keep the kit's fanout limit, and a
 # bound on skew keeps the builder from spending skew on data paths, which
@@ -153,6 +171,68 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -max_skew 0.25 -apply_ndr root_only
+
+# Trees behind the clock gates
+# The builder can leave a gate's clock net without a buffer when the gate
+# has few sinks, and sign-off wants a built tree behind every gate. Such a
+# net gets one buffer at the centre of its sinks, and the stage stops if a
+# gate still drives a sink directly.
+proc gate_sinks {net} {
+    set direct {}
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+            incr buffers
+            set output [expr {$kind eq "buf" ? "X" : "Y"}]
+            lassign [gate_sinks [[$inst findITerm $output] getNet]] inner_direct inner_buffers inner_sinks
+            incr buffers $inner_buffers
+            lappend sinks {*}$inner_sinks
+        } else {
+            lappend direct $iterm
+            lappend sinks $iterm
+        }
+    }
+    list $direct $buffers $sinks
+}
+
+set gates [lsort [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    $inst getName
+}]]
+set gate_report [open $flow_dir/reports/5_cts_gates.txt w]
+puts $gate_report "gate\tsinks\tbuffers\tdistance_um\tadded"
+set unbuffered {}
+foreach name $gates {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm GCLK] getNet]
+    lassign [gate_sinks $net] direct buffers sinks
+    set added 0
+    if {[llength $direct]} {
+        set xs [lmap iterm $direct { lindex [center [$iterm getInst]] 0 }]
+        set ys [lmap iterm $direct { lindex [center [$iterm getInst]] 1 }]
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [list $x $y] \
+            -buffer_name gate_tree -net_name gate_tree
+        set added 1
+        lassign [gate_sinks $net] direct buffers sinks
+        if {[llength $direct]} { lappend unbuffered $name }
+    }
+    set xs [lmap iterm $sinks { lindex [center [$iterm getInst]] 0 }]
+    set ys [lmap iterm $sinks { lindex [center [$iterm getInst]] 1 }]
+    lassign [center $inst] gate_x gate_y
+    set distance [expr {[llength $sinks] ? hypot([tcl::mathop::+ {*}$xs] / double([llength $xs]) - $gate_x,
+                                                 [tcl::mathop::+ {*}$ys] / double([llength $ys]) - $gate_y) / $dbu : 0.0}]
+    puts $gate_report [join [list $name [llength $sinks] $buffers [format %.1f $distance] $added] \t]
+}
+close $gate_report
+puts "cts: [llength $gates] clock gates, [llength $unbuffered] without a tree"
+if {[llength $unbuffered]} {
+    error "cts: clock gates that drive sinks directly: [join $unbuffered {, }]"
+}
 
 # Port budgets count from the mean arrival once the tree stands
 set ::clock_tree_built 1
