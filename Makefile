@@ -8,13 +8,13 @@ RTL := $(shell cat rtl/files.f)
 NETLIST := $(FLOW)/synth/icicle_gss.v
 CONSTRAINTS := constraints/func.sdc constraints/scan_shift.sdc
 
-# The frozen outline of revision B0, sized at its RTL freeze (commit 5653c4c,
-# run int-02) from the synthesized cells with their scan twins (1,367,963 um2)
-# and the six SRAMs (471,699 um2) at 54% utilization and 1.5 : 1: 399 rows of
-# 3.78 um and 4,714 sites of 0.48 um, a core of 2,262.72 x 1,508.22 um.
+# The frozen outline of revision C0, sized at its RTL freeze (commit e767d69,
+# run c0-freeze) from the synthesized cells with their scan twins (1,327,235
+# um2) and the six SRAMs (471,699 um2) at 54% utilization and 1.5 : 1: 395
+# rows of 3.78 um and 4,666 sites of 0.48 um, a core of 2,239.68 x 1,493.10 um.
 # Empty values size it from synthesis again.
-CORE_ROWS ?= 399
-CORE_SITES ?= 4714
+CORE_ROWS ?= 395
+CORE_SITES ?= 4666
 
 export FLOW_DIR := $(FLOW)
 export FLOW_THREADS := $(THREADS)
