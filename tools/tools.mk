@@ -17,3 +17,7 @@ picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1)
 # The checker refuses inputs through a link or in its own folder, so it runs
 # in the real build folder with its inputs one level down.
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(THREADS)
+
+# Equivalence of a tree's synthesized RTL with a release's RTL:
+# $(call equivalence_release,WORK_DIR,TREE,RELEASE_TREE)
+equivalence_release = tools/equivalence_release.sh $(1) $(2) $(3) $(THREADS)
