@@ -176,4 +176,34 @@ schedule-bad:
 	$(SCHEDULE_CHECK) --fault solve-slip-1 --expect-difference --out $(SCHEDULE)/bad \
 	  > $(SCHEDULE)/bad/report.txt 2>&1; status=$$?; cat $(SCHEDULE)/bad/report.txt; exit $$status
 
+# Every output port of the working RTL against release 1.3, at each falling
+# edge of clk and apb_clk in every bench run, at the core periods of both
+# grades. Two runs go at a time on two simulator threads each.
+LOCKSTEP := build/lockstep
+LOCKSTEP_RELEASE := e85432f
+LOCKSTEP_PERIODS ?= $(OWN_PERIOD_140) $(OWN_PERIOD_150)
+LOCKSTEP_CHECK := $(OWN_PYTHON) tests/own/lockstep.py --release $(LOCKSTEP_RELEASE) --periods $(LOCKSTEP_PERIODS) \
+  --seconds $(LANES_SECONDS) --jobs 2 --threads 2
+
+.PHONY: lockstep lockstep-bad lockstep-gated
+
+lockstep:
+	mkdir -p $(LOCKSTEP)
+	$(LOCKSTEP_CHECK) --out $(LOCKSTEP) > $(LOCKSTEP)/report.txt 2>&1; status=$$?; cat $(LOCKSTEP)/report.txt; exit $$status
+
+# DROP_COUNT cleared one cycle late, which the clearing sweep of the
+# registers run shows. A write one cycle late to any configuration register,
+# and a late clear of the other counters, show at no port in any run, so
+# they cannot serve here.
+lockstep-bad:
+	mkdir -p $(LOCKSTEP)/bad
+	$(LOCKSTEP_CHECK) --edit drop-clear-late --expect-difference --out $(LOCKSTEP)/bad \
+	  > $(LOCKSTEP)/bad/report.txt 2>&1; status=$$?; cat $(LOCKSTEP)/bad/report.txt; exit $$status
+
+# CAL_FLOOR behind a clock gate of its own, which must change nothing
+lockstep-gated:
+	mkdir -p $(LOCKSTEP)/gated
+	$(LOCKSTEP_CHECK) --edit floor-gated --out $(LOCKSTEP)/gated \
+	  > $(LOCKSTEP)/gated/report.txt 2>&1; status=$$?; cat $(LOCKSTEP)/gated/report.txt; exit $$status
+
 .DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)
