@@ -334,6 +334,40 @@ check-plan-bad: $(FLOW)/4_detail_place.odb
 equiv: $(FLOW)/4_detail_place.odb
 	$(call equivalence,$(FLOW)/equiv,$(FLOW)/4_detail_place.v,$(FLOW)/synth/stages) > $(LOGS)/equiv.log 2>&1 || (tail -30 $(LOGS)/equiv.log; false)
 
+# The working RTL, synthesized, against release 1.3's RTL at the ports.
+# Only exit 0 passes. The release's RTL is taken from git.
+EQUIV_RELEASE := build/equiv-release
+EQUIV_RELEASE_COMMIT := e85432f
+EQUIV_RELEASE_TREE := $(EQUIV_RELEASE)/release
+
+.PHONY: equiv-release-tree equiv-release equiv-release-bad equiv-release-gated
+equiv-release-tree:
+	rm -rf $(EQUIV_RELEASE_TREE)
+	mkdir -p $(EQUIV_RELEASE_TREE)
+	git archive $(EQUIV_RELEASE_COMMIT) rtl | tar -x -C $(EQUIV_RELEASE_TREE)
+
+equiv-release: equiv-release-tree
+	$(call equivalence_release,$(EQUIV_RELEASE)/work,.,$(EQUIV_RELEASE_TREE)) > $(EQUIV_RELEASE)/work.log 2>&1; \
+	  status=$$?; cat $(EQUIV_RELEASE)/work.log; exit $$status
+
+# $(call equiv_release_copy,EDIT,EXPECTED EXIT): the check on a copy of the
+# RTL with an edit of tests/own/rtl_edits.py
+define equiv_release_copy
+	python3 -B tests/own/rtl_edits.py --edit $(1) --out $(EQUIV_RELEASE)/$(1)/tree
+	$(call equivalence_release,$(EQUIV_RELEASE)/$(1)/work,$(EQUIV_RELEASE)/$(1)/tree,$(EQUIV_RELEASE_TREE)) \
+	  > $(EQUIV_RELEASE)/$(1)/work.log 2>&1; status=$$?; cat $(EQUIV_RELEASE)/$(1)/work.log; \
+	  if [ $$status -eq $(2) ]; then echo "$@: exit $$status on $(1), as it must"; \
+	  else echo "$@: exit $$status on $(1), where $(2) was expected"; false; fi
+endef
+
+# CAL_FLOOR written one cycle late, which no bench run shows at the ports
+equiv-release-bad: equiv-release-tree
+	$(call equiv_release_copy,floor-late,1)
+
+# CAL_FLOOR behind a clock gate of its own, which must be proven
+equiv-release-gated: equiv-release-tree
+	$(call equiv_release_copy,floor-gated,0)
+
 early: $(FLOW)/4_detail_place.odb
 	signoff run signoff/icicle_gss.toml --early $(FLOW)/4_detail_place.def
 
@@ -392,7 +426,8 @@ bench-150: build/design_150.json
 # design is signed off when both runs give SIGNOFF PASS and every own check
 # passes. SIGNOFF_FLAGS passes --record or --release to the sign-off runs.
 # The views are built first, since sign-off holds the committed ones to them.
-# The view check's bad inputs run here rather than in CI, for their time.
+# The view check's bad inputs, and the comparisons with release 1.3 and
+# their bad inputs, run here rather than in CI, for their time.
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW)/8_final.gds views build/design_150.json
 	signoff run signoff/icicle_gss.toml $(SIGNOFF_FLAGS)
@@ -401,6 +436,7 @@ signoff: $(FLOW)/8_final.gds views build/design_150.json
 	$(MAKE) xreset netlist-latency scan-shift own-final
 	$(MAKE) layout-figures
 	$(MAKE) check-views check-views-bad
+	$(MAKE) lockstep lockstep-bad equiv-release equiv-release-bad
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:
