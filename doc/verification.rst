@@ -598,3 +598,177 @@ record differs. In schedule-01 every bench run passed and 25 of the 34
 records differed, all of the runs that fit an event. In ``fit_worst`` at
 2 lanes, for example, the first difference is the solver's ``busy`` flag,
 which falls at cycle 3,055 in the release and at 3,056 with the fault.
+
+Comparison with release 1.3
+---------------------------
+
+Revision C0 takes the RTL of release 1.3 (commit e85432f, revision B0) and
+puts some register banks behind instanced clock gates (``gss_clock_gate``,
+test enable on ``scan_en``). It must not change the function: every output
+port must equal B0's on every cycle. Two checks compare the working RTL with
+release 1.3's RTL, which they take out of git with ``git archive``. The
+lockstep check simulates both side by side in every bench run, and the
+equivalence check proves the synthesized working RTL equal to the release's
+RTL for every input sequence. Neither is part of CI. ``make signoff`` runs
+both, with their bad inputs.
+
+========================  ===================================================  ===========
+Target                    What it does                                         Time
+========================  ===================================================  ===========
+``lockstep``              working RTL against the release, all twelve runs at  36 s
+                          7.142 ns and at 6.666 ns, every port at every cycle
+``lockstep-bad``          the same with DROP_COUNT cleared one cycle late,     41 s
+                          must differ
+``lockstep-gated``        the same with CAL_FLOOR behind a clock gate of its   35 s
+                          own, must pass
+``equiv-release``         synthesized working RTL proven equal to the          64 s
+                          release's RTL
+``equiv-release-bad``     the same with CAL_FLOOR written one cycle late,      166 s
+                          must end with a difference (exit 1)
+``equiv-release-gated``   the same with CAL_FLOOR behind a clock gate of its   235 s
+                          own, must be proven (exit 0)
+========================  ===================================================  ===========
+
+The times are those of runs lockstep-01 and equiv-release-01 below.
+
+Lockstep
+~~~~~~~~
+
+``tests/own/lockstep.py`` copies two RTL trees to ``build/lockstep/``: the
+reference, which is ``rtl/`` and ``design.json`` of e85432f, and the
+candidate, which is the working ``rtl/``. Both copies are compiled with the
+working testbench, the committed cases and ``tests/own/gss_port_monitor.sv``,
+which binds a monitor to ``icicle_gss``. That file is read under ``ifndef
+SYNTHESIS`` and is named in no sign-off file list. Every bench run is made on
+both copies at both core periods, two runs at a time on two simulator
+threads each.
+
+The monitor samples every output port of ``icicle_gss`` at each falling edge
+of ``clk`` and of ``apb_clk``, from the first falling edge of each clock with
+its reset low. At every sample it writes a line when any port differs from
+its previous sample on that clock. A line holds the clock, its cycle number,
+the time, both reset inputs and every output. A fully known value is
+written in hex and any other in binary, so x and z are compared bit for bit.
+An x or z on one side against 0 or 1 on the other is a difference, and so is
+an x against a z. No output of release 1.3 was unknown at any sample of any
+run in lockstep-01, so any unknown output of the working RTL fails the
+check.
+
+The record begins with the list of ports that it holds and ends with the
+cycle counts of both clocks and the number of lines. The check fails when a
+record is missing, unreadable or cut short, when it lacks an output port
+that ``rtl/icicle_gss.sv`` of either copy declares, when the two copies
+declare different outputs, and when a bench run does not end in BENCH PASS
+on both copies. A simulation may take 60 s at most. Two records of a run must
+be equal line by line. For the first line that differs, the check prints the
+period, the run, the clock and cycle, the time, and each port that differs
+at that sample with both values, for example:
+
+.. code-block:: text
+
+   difference: period 7.142 ns, run registers, core cycle 58881 at 420535.244 ns
+     reference bench PASS, candidate bench FAIL
+     apb_prdata: reference h1, candidate h0
+
+Note that the stimulus reacts to the outputs (APB answers, ``evt_ready`` in
+the backpressure run), so after a first difference the two runs may part
+completely. Only the first difference is reported.
+
+In run lockstep-01 (``make lockstep``, ``lockstep-bad`` and
+``lockstep-gated`` at commit a1ecd82, whose RTL equals e85432f) all 24 runs gave equal records and passed their bench on both
+copies. At 7.142 ns the records run from 11,700 core cycles in ``config``
+to 533,215 in ``registers``, and the longest record holds 243,163 lines.
+
+``make lockstep-bad`` clears DROP_COUNT one core cycle after the write
+strobe. It passes only when every run ends on both copies and at least one
+record differs. In lockstep-01 the ``registers`` run differed at both
+periods, in the sweep of the clearing write against a drop (core cycle
+58,881 at 7.142 ns, where ``apb_prdata`` is 1 in the release and 0 in the
+copy). The bench failed that run as well, on ``drops_seen.read_at_serve``.
+
+``make lockstep-gated`` moves CAL_FLOOR into an ``always_ff`` on a gated
+clock whose enable is its write strobe, with the test enable on ``scan_en``.
+That is the kind of change C0 makes. All 24 records were equal in
+lockstep-01.
+
+A check on the bench's own stimulus sees only what the bench drives to the
+ports. We delayed nine write enables of the register file by one core
+cycle, one at a time, with the late strobe of ``tests/own/rtl_edits.py``
+(run lockstep-probe-01 on the RTL of commit 0bd6e07, not a make target). Only DROP_COUNT's clear
+showed at a port. A late write of CONTROL, DETECT_CONFIG, PEAK_THRESHOLD,
+FIT_SHAPE, CAL_FLOOR or CAL_TURN_TRACKS, and a late clear of CAL_UPDATES or
+EVENT_COUNT, left every record equal in all 12 runs at 7.142 ns, and
+CAL_FLOOR also at 6.666 ns. So did a CAL_FLOOR clock gate enabled one cycle
+late, at both periods. The late clears of CAL_ERRORS, CAL_TIMEOUTS and
+FIT_CYCLES_MAX and late coefficient writes were not tried. The cases and
+scenes keep their writes away from track boundaries and regression results
+(see `What a case relies on`_), and an APB read comes many cycles after the
+write, which is why such a delay does not reach the ports. The lockstep check therefore cannot show a gate enable that is one
+cycle late on a configuration register. The equivalence check finds the
+late write without a gate, but not with one (see the next section).
+
+Equivalence with the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-release`` synthesizes the working RTL with the project's
+synthesis script, as ``make synth`` does, into ``build/equiv-release/work``,
+writes release 1.3's RTL as the reference with the instanced gating cells
+and the macros kept as cells, and proves the two equal at every output port
+on both clocks. The command lines are in ``tools/equivalence_release.sh``.
+Only exit 0 counts as proven. A difference ends with exit 1, no answer with
+2 and a refused input or a tool that could not run with 3 to 5, and every
+one of them fails the target.
+
+The claim is that of ``make equiv``: ``scan_en`` is held at 0, the
+registers are compared by behaviour rather than one to one, the release may
+power up in whatever state serves, an unknown value of the release's RTL may
+take any value, and glitches on clocks and resets and the clock-domain
+crossings are not checked. The reference has four unknown values, where a
+read can pass the end of an array (the reporter, the exponent table and the
+solver). The scan path is not compared, because ``scan_en`` is held. The
+macros are compared at their pins.
+
+The kit's gating cell is read as what it is, a latch on the enable and the
+test enable and an AND with the clock, on both sides. Release 1.3's
+netlist already holds 57 of them. We tried the check on copies of the RTL
+made by ``tests/own/rtl_edits.py`` from the RTL of commit 0bd6e07 (run
+gate-trial-01).
+
+=================================  ===============================  ================================
+Copy                               Equivalence                      Lockstep
+=================================  ===============================  ================================
+working RTL (equal to e85432f)     proven, 17 s                     24 of 24 equal
+CAL_FLOOR behind its own clock     proven, 129 s                    24 of 24 equal
+gate, enabled by its write strobe
+the same with the gate allowed to  proven, 135 s                    not run
+stand for an enable
+CAL_FLOOR written one cycle late   difference at ``apb_prdata[7]``  24 of 24 equal
+(no gate)                          in 268 steps, 95 s
+CAL_FLOOR behind a clock gate      no answer (exit 2), 725 s        24 of 24 equal
+enabled one cycle late
+the same with the resets named     no answer (exit 2) at the        not run
+                                   budget, 21 minutes
+the same with the gate allowed to  no answer (exit 2), 11 minutes   not run
+stand for an enable
+DROP_COUNT cleared one cycle late  no answer (exit 2), 674 s        differs in ``registers``
+=================================  ===============================  ================================
+
+So the check decides a correctly gated bank against the release's enable
+multiplexer, without any assumption about the gate. It does not decide a
+gated bank whose enable is wrong: it finds no partner for the gating cell's
+latch and ends without an answer, because the release has no register that
+behaves like the late copy. It also left the late DROP_COUNT clear
+undecided, which the lockstep check finds. A revision with a gate enabled
+one cycle late on a configuration register therefore fails ``make
+equiv-release`` with exit 2 and passes the lockstep check, so neither gives
+a trace to start from. Finding the cause then means reviewing the gated
+banks, or running the check on copies with one gate at a time. The trial
+times were measured with other jobs on the machine and vary by about a
+factor of two.
+
+In run equiv-release-01 (commit a1ecd82) ``make equiv-release`` proved the
+working RTL, synthesized to 77,078 cells with 11,921 registers, equal to
+release 1.3 in 64 s (synthesis 41 s, the proof 23 s). ``make
+equiv-release-bad`` ended with exit 1 in 166 s, with a difference at
+``apb_prdata[11]`` in 121 steps. ``make equiv-release-gated`` was
+proven in 235 s.
