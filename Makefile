@@ -499,6 +499,13 @@ build/design_150.json: design.json flow/grade_design.py
 bench-150: build/design_150.json
 	signoff run signoff/icicle_gss_150.toml --only lock,design,bench --out build/signoff/bench-150
 
+# Clock arrival at each SRAM and at the capture registers that its read
+# data reach, on the routed layout at both corners
+.PHONY: sram-clocks
+sram-clocks: $(FLOW)/8_final.odb
+	$(call backend_layout,flow/clock_report.tcl,$(LOGS)/sram_clocks.log)
+	cat $(FLOW)/reports/sram_clocks.txt
+
 # The whole sign-off from the sources: the flow to GDS, the sign-off runs of
 # both speed grades on the same files and the project's own checks. The
 # design is signed off when both runs give SIGNOFF PASS and every own check
@@ -515,6 +522,7 @@ signoff: $(FLOW)/8_final.gds views build/design_150.json
 	$(MAKE) layout-figures
 	$(MAKE) check-views check-views-bad
 	$(MAKE) lockstep lockstep-bad equiv-release equiv-release-bad
+	$(MAKE) sram-clocks boundary-refill register-copies
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:
