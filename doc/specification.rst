@@ -76,27 +76,29 @@ synthesis (run trial-fit-01 in the runs table, slow corner, three lanes) counted
 above 31,000 cells, so the rule gives two lanes, and the fitter's bound is
 1,500 / 2 = 750 cycles per clipped event.
 
-The table gives the cells by unit in the synthesis of revision B0's frozen
-RTL (commit 5653c4c, run int-02), two lanes, with the area of each
-flip-flop's scan twin. Release 1.1's frozen RTL (commit 1ada040, run
-solver-02) is given beside it.
+The table gives the cells by unit in the synthesis of revision C0's frozen
+RTL (commit e767d69, run c0-freeze), two lanes, with the area of each
+flip-flop's scan twin. Revision B0's frozen RTL (commit 5653c4c, run int-02)
+is given beside it. The clock gates of C0 take the place of hold
+multiplexers, so the linker and the event queue shrink, while the detector's
+free map keeps its multiplexers behind its gates and grows by the gates.
 
 =================  ======  ===========  ===========  ===========
 Unit               Cells   Area (um2)   Cells        Area (um2)
-                                        rel. 1.1     rel. 1.1
+                                        B0           B0
 =================  ======  ===========  ===========  ===========
-``u_merge0..3``    7,010   133,837      6,766        128,454
-``u_position``     288     16,339       292          16,351
-``u_regression``   5,489   80,187       5,418        79,275
-``u_detector``     4,375   81,125       4,402        80,891
-``u_linker``       9,745   212,256      9,615        210,490
-``u_reporter``     869     15,027       869          14,998
-``u_fitter``       44,022  729,795      43,986       720,760
-``u_event_out``    1,420   33,597       1,420        33,579
-``u_apb``          243     6,864        246          6,889
-``u_regs``         2,085   44,300       2,088        44,407
-other              1,526   14,635       1,397        12,421
-whole block        77,078  1,367,963    76,499       1,348,517
+``u_merge0..3``    6,833   132,544      7,010        133,837
+``u_position``     290     16,402       288          16,339
+``u_regression``   5,436   79,768       5,489        80,187
+``u_detector``     4,375   82,445       4,375        81,125
+``u_linker``       6,078   181,367      9,745        212,256
+``u_reporter``     864     14,976       869          15,027
+``u_fitter``       43,614  726,798      44,022       729,795
+``u_event_out``    596     26,777       1,420        33,597
+``u_apb``          246     6,938        243          6,864
+``u_regs``         2,104   44,525       2,085        44,300
+other              1,481   14,695       1,526        14,635
+whole block        72,158  1,327,235    77,078       1,367,963
 =================  ======  ===========  ===========  ===========
 
 The whole block has 77,078 standard cells and the six SRAMs. Release 1.0
@@ -115,30 +117,110 @@ every 504 cycles, so a slower fitter would drop rows although the bound is
 RTL freeze and outline
 ----------------------
 
-Revision B0's RTL is frozen at commit 5653c4c. Its changes from release
-1.1 take in revision A1's register fields and cut the long paths for the
-150 MHz grade without moving a cycle count (section "Speed grades"). The
-freeze needed the flow at 6.667 ns to reach global route at +0.2 ns or
-better without a deliberate clock offset, on the outline derived from the
-same synthesis, with a die of at most 3,609,300 um2. Run int-02 reached
-+0.245 ns. Later changes need a reason from a report, a review or a failing
-test. Release 1.1 was frozen at commit 1ada040 and release 1.0 at f9b3ae6.
+Revision C0's RTL is frozen at commit e767d69. It is revision B0's RTL with
+53 clock gates on register banks that load in fewer than 2% of cycles
+(section "Clock gating"), and no other change, so every port shows B0's
+values in the same cycles. The freeze needed the placed layout's power at the
+workload, estimated with the workload's activity, to meet both power goals
+with some margin, and the flow at 6.667 ns to reach global route at +0.2 ns
+or better without a deliberate clock offset. The estimate gave 54.01 mW at
+140 MHz and 57.83 mW at 150 MHz against 60.0 and 64.0 mW, and global route
+reached +0.355 ns on B0's outline. On the outline derived from C0's own
+synthesis it read +0.050 ns (run c0-freeze), with one path group of the
+solver below +0.2 ns, and the routed repair then closed it (section "Speed
+grades"). Revision B0 was frozen at commit 5653c4c, release 1.1 at 1ada040
+and release 1.0 at f9b3ae6. Later changes need a reason from a report, a
+review or a failing test.
 
 The outline is sized from the frozen RTL's synthesis: standard cells with
-their scan twins (1,367,963 um2) and the six SRAMs (471,699 um2) fill 54% of
-a core that is 1.5 times as wide as high. That gives 399 rows of 3.78 um and
-4,714 sites of 0.48 um:
+their scan twins (1,327,235 um2) and the six SRAMs (471,699 um2) fill 54% of
+a core that is 1.5 times as wide as high. That gives 395 rows of 3.78 um and
+4,666 sites of 0.48 um:
 
 =========  ===========================  ===============  ================  ================
-Outline    Size (um)                    Area (um2)       Release 1.1       Release 1.0
+Outline    Size (um)                    Area (um2)       Revision B0       Release 1.1
 =========  ===========================  ===============  ================  ================
-core       2,262.72 x 1,508.22          3,412,680        3,378,286         3,550,520
-die        2,278.08 x 1,523.34          3,470,290        3,435,606         3,609,277
+core       2,239.68 x 1,493.10          3,344,066        3,412,680         3,378,286
+die        2,255.04 x 1,508.22          3,401,096        3,470,290         3,435,606
 =========  ===========================  ===============  ================  ================
 
 The die adds a ring of 7.56 um above and below the core and 7.68 um on either
 side. The floorplan script takes the rows and sites from the Makefile
 (``CORE_ROWS``, ``CORE_SITES``) instead of sizing the core from synthesis.
+The pins keep their edges, their order and their pitch, and move with the
+smaller edges.
+
+Clock gating
+------------
+
+Most of the block's power follows the clock. In revision B0 the flip-flops
+took 47.1 mW and the clock tree 18.3 mW of 74.79 mW at 140 MHz, and 3,088
+flip-flops in a few register banks took a clock edge in every cycle while
+they load in fewer than 2% of them (run record power-01). Revision C0 puts
+each such bank behind a clock gate.
+
+Every gate is an instance of ``gss_clock_gate``, the wrapper of the kit's
+latch-based gating cell, with ``scan_en`` on its test enable, so scan shift
+and capture clock every flip-flop as before. Synthesis infers no gates and
+keeps its register policy. A gated bank has at least 12 bits and loads under
+one enable. Where bits of a group load under enables of their own (the free
+map, the register file), the gate opens on any of them and each bit keeps
+its own multiplexer behind the gate. Every new gate is also open while the
+core reset is low. The flip-flops are held by their asynchronous reset then
+anyway, and a simulation whose reset is low from the start, with no edge,
+only resets a register at a clock edge.
+
+==============================  ====  =====  ========================================  =======  =================
+Bank                            Bits  Gates  Enable                                    Loads    Saving (mW),
+                                                                                                140 / 150 MHz
+==============================  ====  =====  ========================================  =======  =================
+Linker clipped queue            608   8      push into the entry                       0.10%    3.99 / 4.27
+Linker unclipped queue          600   8      push into the entry                       0.11%    3.97 / 4.25
+Linker input queue              140   4      push into the entry                       0.49%    0.91 / 0.97
+Event output queue              384   4      push into the entry                       0.18%    2.57 / 2.75
+Linker slot entries             192   3      descriptor read into the slot             1.67%    1.34 / 1.44
+Linker held push                76    1      closed event pushed to a queue            0.46%    0.49 / 0.53
+Register file written values    213   1      synchronized register write               0.12%    1.60 / 1.72
+Register file coefficients      136   1      register write or regression update      0.14%    0.94 / 1.00
+Detector free map               256   16     release or row write in the group of 16   0.28%    1.76 / 1.88
+Fitter event                    76    1      event accepted                            0.25%    0.49 / 0.53
+Fitter result                   96    1      last pass solved                          0.25%    0.64 / 0.69
+Fitter release                  43    1      result taken                              0.25%    0.27 / 0.29
+Merge coefficients              268   4      track boundary (one gate a collector)     0.13%    1.88 / 2.01
+all                             3088  53                                                        20.9 / 22.3
+==============================  ====  =====  ========================================  =======  =================
+
+*Loads* is the share of cycles the bank loads in the workload run, read from
+the gates' enables (``make gate-duty``). The expected saving is the bank's
+flip-flop power and its share of the tree's power in B0, times the share of
+cycles in which the gate stays closed, less 2 uW a gate. The written values
+are CONTROL, DETECT_CONFIG, PEAK_THRESHOLD, FIT_SHAPE, CAL_FLOOR,
+CAL_TURN_TRACKS, the pending thresholds and the staged gains. The
+coefficients are the pending gains and offsets.
+
+These registers stay on the free clock:
+
+* Registers that load on every valid sample, where the value rarely moves
+  but a gate would change a port: the position pipeline takes ``smp_pos``
+  on every cycle and shows 0 at ``mrg_pos`` seven cycles after an idle
+  input, and the merge stages and the detector's window do the same with the
+  samples.
+* The SRAM capture registers ``u_fitter.capture_q`` and ``u_linker.captured``,
+  which ``A_DOUT`` drives directly. On a gated branch their clock would come
+  earlier against the macros' free clock, and the read path is where the
+  150 MHz margin lies.
+* The lane and solver registers of the fitter, which already sit behind the
+  fitter's datapath gate (open in 72% of cycles) or the solver's own gates.
+* Smaller banks outside the plan's table (the reporter's record, the
+  linker's descriptor write data, the regression sums, the register file's
+  counters and held read data). They are left as they are in B0.
+
+The clock tree stage moves each gate to the centre of its registers before
+the tree is built, so that the gated branch is short and the enable path
+takes the distance. A gate that the tree builder leaves driving registers
+directly gets a buffer, and the stage stops if one still does. The stage
+writes each gate's sinks, buffers and distance to its sinks
+(``5_cts_gates.txt``).
 
 Unit interfaces
 ---------------
@@ -1156,12 +1238,14 @@ added CAPABILITY[11:8] and STATUS[4] on the metal and via layers alone, with
 A0's spare cells, and kept its RTL change as a patch. Revision B0 is the next
 all-layer revision. Its sources hold A1's function, so its register map is
 A1's exactly, and it is laid out and closed at a faster speed grade (section
-"Speed grades").
+"Speed grades"). Revision C0 (release 1.4) is B0 with clock gates on its
+rarely loaded register banks (section "Clock gating"), on an outline derived
+again from its synthesis, with B0's function at every port.
 
 Speed grades
 ------------
 
-Revision B0 has one layout and two speed grades. The mission runs the core
+Revisions B0 and C0 have one layout and two speed grades each. The mission runs the core
 clock at 140 MHz (7.142 ns), and the layout is closed at 150 MHz (6.667 ns),
 so that the mission's grade keeps about 0.47 ns of setup margin more than the
 faster one. The grade is chosen at test and no register tells the two apart.
