@@ -6,8 +6,9 @@ and nothing else, by working concrete cases through it. Only faults that a
 failing case could show were kept. A second reading of the plan and the
 requirements added cases S1 to S6. The area rework of the fitter's solver
 for release 1.1 was reviewed the same way and added cases A1 to A3, and the
-metal-only revision A1 of release 1.2 added cases B1 to B5, and revision B0
-at the 150 MHz speed grade added cases C1 to C5. Every
+metal-only revision A1 of release 1.2 added cases B1 to B5, revision B0
+at the 150 MHz speed grade added cases C1 to C5, and the clock gating of
+revision C0 added cases P1 to P5. Every
 finding was checked against the plan, and the plan, now the specification,
 was changed as the fix column says. The last column names the run or
 assertion that covers the finding.
@@ -383,3 +384,66 @@ assertion that covers the finding.
        (b0-base3), 399 x 4,714 (int-01, int-02), all under the limit; the
        freeze's die of 3,470,290 um2 in ``die_area_um2`` of both grades'
        sign-off (run clean-06)
+   * - P1
+     - high
+     - The plan let synthesis infer the gates. The synthesis script bars both
+       gating cells and keeps every register with its enable, so no gate
+       would be inferred, and lifting either would break the register pairing
+       that sign-off's rtl check and the equivalence proof rest on, and would
+       move the outline.
+     - Every new gate is a ``gss_clock_gate`` instance in the RTL at a named
+       bank, with ``scan_en`` on its test enable. The synthesis settings stay.
+     - The frozen synthesis holds 110 gating cells, B0's 57 and the 53 of the
+       specification's bank table (run c0-freeze); sign-off's equiv and rtl
+       checks at both grades (run clean-07); ``make equiv`` on the placed
+       netlist in CI
+   * - P2
+     - high
+     - The plan counted 8 mW in registers that hold through their own
+       feedback. ``u_position.s1_pos`` to ``s7_pos`` and ``u_fitter.capture_q``
+       load on every cycle, and the testbench drives the sample inputs to 0
+       when idle, so ``mrg_pos`` reads 0 seven cycles later. A gate on valid
+       would hold the last position and change the port.
+     - Registers that load on every cycle stay on the free clock. C0's ports
+       are compared with B0's on every cycle of every testbench run, and an
+       equivalence proof against B0 stands beside it where the tool decides
+       it.
+     - ``make lockstep``: 24 of 24 runs equal at every port (twelve runs at
+       7.142 and 6.666 ns), and ``make lockstep-bad`` differs (run
+       c0-freeze); ``make equiv-release`` (see the verification document for
+       what it decides)
+   * - P3
+     - medium
+     - Banks of 8 to 10 bits would bring gates with 8 or fewer sinks. The
+       clock tree stage clusters at 8 sinks and has no step for a gate's
+       output net, and the tree builder may leave a clock of ten registers or
+       fewer without a tree, which sign-off fails.
+     - A bank has at least 12 bits, words that share an enable are joined,
+       and the clock tree stage buffers any gate left without a tree and
+       fails if one remains.
+     - The clock tree stage's gate report (110 gates, none without a tree,
+       run c0-freeze); sign-off's clocks check at both grades (run clean-07)
+   * - P4
+     - medium
+     - Gating the SRAM capture registers would put them on gated branches
+       while the macros' clocks are free. ``u_linker.captured`` from
+       ``u_descriptor0`` had about +0.33 ns at 6.667 ns, and skew was already
+       0.293 ns against the stage's 0.25 ns bound, so an early capture edge
+       would take the 150 MHz margin.
+     - The SRAM capture registers stay on free branches.
+     - ``make sram-clocks``: the clock difference between each SRAM and its
+       capture registers at both corners (run record c0-freeze)
+   * - P5
+     - medium
+     - The plan's pool was thinner than it said. The free map is 256 one-bit
+       registers, which a floor of eight bits would leave ungated, the merge
+       coefficient banks were left out, and the quoted logic power left out
+       2.75 mW of data buffers. Goals of 58.0 and 62.0 mW needed some 84% of
+       what the plan's rules allowed, and 150 MHz binds.
+     - The free map is gated in groups of 16 rows ahead of the bits' own
+       multiplexers, the merge coefficient banks are added, and the goals are
+       60.0 mW at 140 MHz and 64.0 mW at 150 MHz, 20% below B0, judged first
+       at placement.
+     - Each bank's power before and after (run records power-01 and
+       c0-freeze); the ``power_mw`` goals of both sign-off configurations
+       (run clean-07)

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Power of a routed layout by unit, by class and by register bank.
 
-Reads sign-off's power of each instance and activity of each pin from one of
-its run folders, and the share of cycles each clock gate is open from
+Reads a table of the power of each instance (sign-off's, from one of its run
+folders, or the flow's estimate), the activity of each pin where sign-off
+gives it, and the share of cycles each clock gate is open from
 `make gate-duty`. Prints reStructuredText tables for the power analysis.
 """
 import argparse
@@ -106,16 +107,21 @@ def read_duty(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--run", required=True, help="sign-off run folder")
+    parser.add_argument("--run", help="sign-off run folder")
+    parser.add_argument("--instances", help="power of each instance, in place of the run's")
+    parser.add_argument("--activity", help="activity of each pin, in place of the run's")
     parser.add_argument("--duty", required=True, help="gate duty from make gate-duty")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--gate-mw", type=float, default=0.002, help="own power of one gate")
     parser.add_argument("--ungated", type=int, default=15, help="ungated register groups to list")
     args = parser.parse_args()
 
-    instances = read_instances(f"{args.run}/power/instances.tsv")
+    if not args.run and not args.instances:
+        fail("give --run or --instances")
+    instances = read_instances(args.instances or f"{args.run}/power/instances.tsv")
     clock_rate = 1e9 / args.period_ns
-    change = read_activity(f"{args.run}/activity/activity.tcl", clock_rate)
+    activity = args.activity or (f"{args.run}/activity/activity.tcl" if args.run else None)
+    change = read_activity(activity, clock_rate) if activity else {}
     duty = read_duty(args.duty)
 
     # by unit and class
