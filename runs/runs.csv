@@ -82,3 +82,4 @@ release-1.3,sign-off (release),0.177,0.000,0.061,0,0,1516911,"signoff run --rele
 c0-checks-01,simulation (own checks on the release RTL),,,,,,,"make boundary-refill, boundary-refill-bad, register-copies and register-copies-bad at 6e5ba4d: the refill case passes at 7.142 and 6.666 ns (20,915 words a collector, 12 refilled samples) and fails on a copy reading the banks' current state (9 wrong words a collector); both register-copy assertions hold in 24 bench runs and each fails on its bad copy (run record c0-checks-01)"
 power-estimate-01,power estimate,,,,,,,"make power-estimate on clean-06's databases (release 1.3, not rebuilt), typical corner, workload from reset release: 75.93 mW at 7.142 ns and 81.32 mW at 6.666 ns from 6_global_route.odb, 75.94 and 81.33 mW from 8_final.odb, 1.5% above sign-off (74.79, 80.10 mW); 5_cts.odb 76.58 mW (+2.4%); 99.83% of pins annotated; 100 s on 4 threads (run record power-estimate-01)"
 power-01,power analysis,,,,,,,"flow/power_banks.py on clean-06's sign-off power and activity (release 1.3) with the gate shares of make gate-duty: flip-flops 47.1 mW and clock tree 18.3 mW of 74.79 mW at 140 MHz; 13 register banks of 3,088 bits load in 0.1% to 1.7% of cycles; estimated saving 20.9 mW at 140 MHz and 22.3 mW at 150 MHz (run record power-01)"
+c0-freeze,global route,0.050,0.000,0.100,0,,1470254,"revision C0 RTL e767d69 on the derived outline 395 x 4,666 (die 3,401,096 um2) at 6.667 ns: setup -0.299 ns before repair, +0.050 ns at global route (one solver group), hold +0.100 ns fast, no overflow; power estimate 55.25 mW at 140 MHz and 59.16 mW at 150 MHz; on B0's outline +0.355 ns (c0-gr2); routed +0.308 ns (run record c0-freeze)"
