@@ -28,11 +28,9 @@ module gss_event_out (
   assign event_sent = (fit_valid || rep_valid) && !full;
   assign push_data  = fit_valid ? fit_data : rep_data;
 
-  // The head register keeps the read select off the output port
   gss_fifo #(
-    .WIDTH         (96),
-    .DEPTH         (4),
-    .HEAD_REGISTER (1'b1)
+    .WIDTH (96),
+    .DEPTH (4)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -1,11 +1,8 @@
 // Flip-flop FIFO. A push while full is taken only when a pop frees the slot in
 // the same cycle, and a pop while empty is ignored, so neither can corrupt it.
-// With HEAD_REGISTER set, the head comes from a register of its own that
-// shows the same entry in the same cycle.
 module gss_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4,
-  parameter bit HEAD_REGISTER = 1'b0
+  parameter int DEPTH = 4
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -29,6 +26,7 @@ module gss_fifo #(
 
   assign empty = (level == '0);
   assign full  = (level == LEVEL_WIDTH'(DEPTH));
+  assign head  = entries[read_pointer];
 
   assign do_pop  = pop && !empty;
   assign do_push = push && (!full || do_pop);
@@ -63,40 +61,6 @@ module gss_fifo #(
         level <= level - 1'b1;
     end
   end
-
-  // head
-  // The register loads the entry that the pointers select in the next cycle.
-  // Both candidates are formed from registers and the push, and the pop
-  // input alone picks one, which keeps it short.
-  generate
-    if (HEAD_REGISTER) begin : gen_head_register
-      logic [WIDTH-1:0] head_stay;
-      logic [WIDTH-1:0] head_advance;
-      logic [WIDTH-1:0] head_popped;
-      logic [WIDTH-1:0] head_q;
-      logic [POINTER_WIDTH-1:0] following_pointer;
-
-      // Keep the function call out of the select index. Verilator 5.046 with
-      // --coverage-line selects an entry wider than 64 bits with the index
-      // of the previous evaluation when the index is a function call.
-      assign following_pointer = next_pointer(read_pointer);
-
-      assign head_stay    = (push && empty) ? push_data : entries[read_pointer];
-      assign head_advance = (push && level == LEVEL_WIDTH'(1)) ? push_data : entries[following_pointer];
-      assign head_popped  = empty ? head_stay : head_advance;
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-          head_q <= '0;
-        else
-          head_q <= pop ? head_popped : head_stay;
-      end
-
-      assign head = head_q;
-    end else begin : gen_head_select
-      assign head = entries[read_pointer];
-    end
-  endgenerate
 
   // protection checks
   // verilator lint_off SYNCASYNCNET
