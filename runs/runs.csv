@@ -79,3 +79,5 @@ ci-1.3,continuous integration,,,,,,,".ci/run on a clean checkout of commit e8543
 ci-fold,continuous integration,,,,,,,".ci/run on a clean checkout of the fold commit 055534c with an empty HOME: no A1 step; 16 of 19 steps pass; lanes, fitter_schedule and fitter_schedule_bad_input fail (the cases carry the expected CAPABILITY, and the schedule reference, release 1.1's RTL, fails the new testbench); mended in c4b24c5 and 6f885a1"
 clean-06,sign-off,0.177,0.000,0.061,0,0,1516911,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of e85432f (release 1.3) with an empty HOME: 140 MHz SIGNOFF PASS (setup +0.652 ns, 74.79 mW), 150 MHz SIGNOFF PASS (setup +0.177 ns, 80.10 mW), 30 checks each, every own check passing; 50 minutes; WNS column is the 150 MHz grade's"
 release-1.3,sign-off (release),0.177,0.000,0.061,0,0,1516911,"signoff run --release of both configurations on the checkout of clean-06: SIGNOFF PASS with 31 checks each, record 24 of 24, nothing open (run record release-1.3)"
+stream-04,simulation (bench and coverage builds),,,,,,,"signoff run --only lock,design,bench,coverage on release 1.3's RTL with the head register of 09f079d: bench 12 of 12 pass, the coverage build fails backpressure on gap.event_set (28 of 29 records); the plain build passes in stream-05 (run record rtl-stream-02)"
+stream-06,simulation (bench and coverage builds),,,,,,,"the same with the next read pointer in a signal of its own (ad990e6): bench and coverage pass, lines 99.154 %, branches 98.293 %; the RTL of 973d96d, equal to main, gives 99.151 % and 98.276 % in stream-07 (run record rtl-stream-02)"
