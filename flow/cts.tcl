@@ -167,10 +167,13 @@ detailed_placement
 # Clock trees
 # Leaf clusters of at most eight sinks keep the kit's fanout limit, and a
 # bound on skew keeps the builder from spending skew on data paths, which
-# the port budgets and the window macros' hold would pay for.
+# the port budgets and the window macros' hold would pay for. Without a
+# bound on the slew at the registers, the builder drove a few far sinks
+# behind gates from the weakest inverter, at 519 ps where sign-off allows
+# 150 ps at the typical corner. The bound is at the slow corner.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -max_skew 0.25 -apply_ndr root_only
+    -max_skew 0.25 -max_sink_slew 0.2 -apply_ndr root_only
 
 # Trees behind the clock gates
 # The builder can leave a gate's clock net without a buffer when the gate
