@@ -60,7 +60,8 @@ bound was left at 0.25 ns. The group at the bottom moves from run to run, as
 the placement noise of 0.3 to 0.7 ns before repair did for B0. The repair on
 the routed and extracted layout, with its 0.3 ns margin, took the frozen
 layout to +0.308 ns at the slow corner and +0.054 ns of hold at the fast one
-(flow's extraction, ``8_final``). The freeze criterion of +0.2 ns at global
+(flow's extraction, ``8_final``; +0.260 ns and +0.060 ns after the slew
+bound below). The freeze criterion of +0.2 ns at global
 route is met on B0's outline and missed by 0.15 ns on the derived one; the
 RTL was frozen on the power estimate and the routed result, and sign-off
 judges both grades (run clean-07).
@@ -68,12 +69,23 @@ judges both grades (run clean-07).
 Clock gates and tree
 --------------------
 
+A first sign-off run of the 150 MHz grade on this layout (run pre150, not
+recorded) failed its clock check on slew alone: 519 ps at the typical corner
+where 150 ps is allowed, on 23 of 11,921 clock pins. Each was a register up
+to 210 um from its leaf driver, and behind the solver's gates that driver was
+the weakest inverter. The tree builder had no bound on the slew at the
+registers. With ``-max_sink_slew 0.2`` (ns, at the slow corner) it drives
+those sinks from strong buffers, and the next run of the clock, slack and
+electrical checks passed (pre150b): slew 128.6 ps, setup +0.154 ns, hold
++0.058 ns at the fast corner. The figures below are of that layout.
+
 The tree stage's gate report has 110 gates, none without a tree and none
-that needed the added buffer. The 53 new gates drive 3,440 registers through
-1,418 tree cells, with each gate on average 19 um from the centre of its
-registers. The tree of ``core_clk`` has a latency of 2.11 to 2.30 ns and a
-skew of 191 ps by the builder's count. The datapath gate of the fitter
-(2,039 registers) stays 279 um from their centre after legalization.
+that needed the added buffer. The 53 new gates drive their 3,088 registers
+through 1,358 tree cells, with each gate on average 35 um from the centre of
+its registers. The builder gives ``core_clk`` a latency of 2.06 to 2.37 ns
+and a skew of 304 ps by its own count. The datapath gate of the fitter
+(2,039 registers) stays 281 um from their centre after legalization.
+Sign-off's skew figure at 150 MHz reads 0.42 ns, against 0.29 ns in B0.
 
 Clock arrival at each SRAM and at its capture registers (``make
 sram-clocks``, the worst read path of each macro, routed layout, extracted
@@ -83,18 +95,19 @@ wires, derates included):
 SRAM               Setup,      Hold,       Setup,      Hold,
                    slow (ns)   slow (ns)   fast (ns)   fast (ns)
 =================  ==========  ==========  ==========  ==========
-u_descriptor0      -0.150      +0.340      -0.090      +0.160
-u_descriptor1      -0.180      +0.400      -0.090      +0.150
-u_window0          -0.180      +0.370      -0.070      +0.180
-u_window1          -0.150      +0.410      -0.080      +0.170
-u_window2          -0.120      +0.390      -0.060      +0.190
-u_window3          -0.140      +0.440      -0.060      +0.220
+u_descriptor0      -0.100      +0.410      -0.060      +0.190
+u_descriptor1      -0.070      +0.470      -0.030      +0.190
+u_window0          -0.090      +0.420      -0.050      +0.190
+u_window1          -0.140      +0.420      -0.080      +0.180
+u_window2           0.000      +0.530       0.000      +0.250
+u_window3          -0.180      +0.470      -0.090      +0.230
 =================  ==========  ==========  ==========  ==========
 
 Each figure is the capture register's clock arrival less the macro's, on the
 path that the check takes, so the setup figures carry the early derate on the
 capture side and the hold figures the late one. The capture registers stay on
-free branches of the tree.
+free branches of the tree, and none is clocked more than 0.18 ns before its
+macro.
 
 Power of each bank
 ------------------

@@ -85,3 +85,5 @@ power-01,power analysis,,,,,,,"flow/power_banks.py on clean-06's sign-off power 
 c0-freeze,global route,0.050,0.000,0.100,0,,1470254,"revision C0 RTL e767d69 on the derived outline 395 x 4,666 (die 3,401,096 um2) at 6.667 ns: setup -0.299 ns before repair, +0.050 ns at global route (one solver group), hold +0.100 ns fast, no overflow; power estimate 55.25 mW at 140 MHz and 59.16 mW at 150 MHz; on B0's outline +0.355 ns (c0-gr2); routed +0.308 ns (run record c0-freeze)"
 stream-04,simulation (bench and coverage builds),,,,,,,"signoff run --only lock,design,bench,coverage on release 1.3's RTL with the head register of 09f079d: bench 12 of 12 pass, the coverage build fails backpressure on gap.event_set (28 of 29 records); the plain build passes in stream-05 (run record rtl-stream-02)"
 stream-06,simulation (bench and coverage builds),,,,,,,"the same with the next read pointer in a signal of its own (ad990e6): bench and coverage pass, lines 99.154 %, branches 98.293 %; the RTL of 973d96d, equal to main, gives 99.151 % and 98.276 % in stream-07 (run record rtl-stream-02)"
+pre150,sign-off (150 MHz grade),0.106,0.000,0.071,0,0,1472424,"whole sign-off of the 150 MHz grade on the frozen layout before the clock slew bound (commit 107fd05 build): every check passed but clocks (519 ps slew at 23 of 11,921 clock pins, limit 150 ps) and record (new design); power 58.14 mW, IR 0.24%, skew 0.85 ns (run record c0-freeze)"
+pre150b,sign-off (clocks slack electrical),0.154,0.000,0.058,0,,,"signoff run --only clocks,slack,electrical of the 150 MHz grade on the layout with the clock slew bound (commit 1caac6e): clocks pass (slew 128.6 ps, skew 0.42 ns), setup +0.154 ns, hold +0.058 ns (run record c0-freeze)"
