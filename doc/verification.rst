@@ -785,7 +785,9 @@ release 1.3's RTL, which they take out of git with ``git archive``. The
 lockstep check simulates both side by side in every bench run, and the
 equivalence check proves the synthesized working RTL equal to the release's
 RTL for every input sequence. Neither is part of CI. ``make signoff`` runs
-both, with their bad inputs.
+the lockstep check and both bad inputs. The whole proof gives no answer on
+revision C0 (section `Results on revision C0`_), so it runs apart from
+``make signoff``.
 
 ========================  ===================================================  ===========
 Target                    What it does                                         Time
@@ -947,3 +949,35 @@ release 1.3 in 64 s (synthesis 41 s, the proof 23 s). ``make
 equiv-release-bad`` ended with exit 1 in 166 s, with a difference at
 ``apb_prdata[11]`` in 121 steps. ``make equiv-release-gated`` was
 proven in 235 s.
+
+Results on revision C0
+~~~~~~~~~~~~~~~~~~~~~~
+
+On C0's frozen RTL (commit e767d69, 53 new gates) the lockstep check found
+every port equal to release 1.3's on every cycle, 24 of 24 runs in 38 s, and
+``make lockstep-bad`` differed in the ``registers`` run at both periods (run
+c0-freeze). The whole proof gave no answer in three forms of the job, each
+at its budget of 1,500 s on four threads (run c0-equiv-01):
+
+=====================================  ==========================================
+Job                                    Result
+=====================================  ==========================================
+as ``make equiv-release`` (gates read  no answer (exit 2) after 1,392 s: no
+as cells)                              relation between the registers was found;
+                                       53 gating cells and 2,347 points without
+                                       a partner, and the tool asked for the
+                                       reset to be named
+the same with ``rst_n`` and            no answer (exit 2), budget used up at
+``apb_rst_n`` named as resets          1,392 s
+(two cycles)
+the same with the gates allowed to     no answer (exit 2), budget used up at
+stand for enables                      1,385 s
+=====================================  ==========================================
+
+``make equiv-release-bad`` still ends with a difference (exit 1) on C0, as it
+must. So the equivalence check does not decide C0 against release 1.3 as a
+whole. It leaves undecided whether any of the 53 gates loads its bank in a
+cycle other than the one in which B0's multiplexer did. The lockstep check
+and the locked testbench stand for it at the ports, with the limit of the
+lockstep check given above: a gate enable one cycle late on a configuration
+register would not show.

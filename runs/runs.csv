@@ -87,3 +87,4 @@ stream-04,simulation (bench and coverage builds),,,,,,,"signoff run --only lock,
 stream-06,simulation (bench and coverage builds),,,,,,,"the same with the next read pointer in a signal of its own (ad990e6): bench and coverage pass, lines 99.154 %, branches 98.293 %; the RTL of 973d96d, equal to main, gives 99.151 % and 98.276 % in stream-07 (run record rtl-stream-02)"
 pre150,sign-off (150 MHz grade),0.106,0.000,0.071,0,0,1472424,"whole sign-off of the 150 MHz grade on the frozen layout before the clock slew bound (commit 107fd05 build): every check passed but clocks (519 ps slew at 23 of 11,921 clock pins, limit 150 ps) and record (new design); power 58.14 mW, IR 0.24%, skew 0.85 ns (run record c0-freeze)"
 pre150b,sign-off (clocks slack electrical),0.154,0.000,0.058,0,,,"signoff run --only clocks,slack,electrical of the 150 MHz grade on the layout with the clock slew bound (commit 1caac6e): clocks pass (slew 128.6 ps, skew 0.42 ns), setup +0.154 ns, hold +0.058 ns (run record c0-freeze)"
+c0-equiv-01,equivalence (whole RTL against release 1.3),,,,,,,"make equiv-release on C0 RTL e767d69: no answer (exit 2) after 1,392 s, gates read as cells; the same with rst_n and apb_rst_n named: no answer at the budget (1,392 s); with the gates as enables and the resets named: no answer at the budget (1,385 s); equiv-release-bad: exit 1 as it must (Icicle-GSS verification, section Results on revision C0)"
