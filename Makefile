@@ -524,7 +524,7 @@ signoff: $(FLOW)/8_final.gds views build/design_150.json
 	$(MAKE) xreset netlist-latency scan-shift own-final
 	$(MAKE) layout-figures
 	$(MAKE) check-views check-views-bad
-	$(MAKE) lockstep lockstep-bad sram-clocks boundary-refill register-copies
+	$(MAKE) lockstep lockstep-bad sram-clocks boundary-refill register-copies free-map-rows
 	$(MAKE) equiv-release-bad
 
 # Continuous integration: every step runs, and the summary line counts them

@@ -47,6 +47,8 @@ function_steps() {
   step boundary_refill_bad_input make boundary-refill-bad
   step register_copies make register-copies
   step register_copies_bad_input make register-copies-bad
+  step free_map_rows make free-map-rows
+  step free_map_rows_bad_input make free-map-rows-bad
 }
 
 routed_figures() {
@@ -74,7 +76,7 @@ wait
 
 passed=$(cat build/ci/*.result | grep -c '^PASS')
 failed=$(cat build/ci/*.result | grep -c '^FAIL')
-expected=24
+expected=26
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "ci: $((passed + failed)) step results, $expected expected"
   failed=$((failed + 1))

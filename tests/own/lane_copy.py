@@ -49,6 +49,12 @@ FAULTS = {
         "    else if (round_select_4[SHIFT_8])\n      level_argument_q <=",
         "the level argument is copied at the gain store instead of the level store",
     ),
+    "free-release-ungated": (
+        "rtl/gss_detector.sv",
+        "    assign group_touched = (release_linker_valid && release_linker_ptr[7:4] == 4'(g)) ||",
+        "    assign group_touched = !(release_linker_valid && release_linker_ptr[7:4] == 4'(g)) ||",
+        "a linker release into a group of the free map no longer opens the group's gate",
+    ),
     "offset-from-current-banks": (
         "rtl/gss_merge.sv",
         "assign s3_offset = bank_offset_next[s3_bank];",

@@ -320,3 +320,47 @@ gate-duty:
 	  $(GATE_DUTY)/rtl.f +test=workload +period_ns=$(OWN_PERIOD_$(GATE_DUTY_GRADE))
 	grep '^GATE ' $(GATE_DUTY)/workload.log > $(GATE_DUTY)/duty.txt
 	test $$(wc -l < $(GATE_DUTY)/duty.txt) -gt 0
+
+# Free map: assertions bound to the detector in every bench run at the
+# periods of both grades, that each release frees its row and each row write
+# takes it behind the group gates, and once on a copy in which a linker
+# release no longer opens its group's gate
+FREE_MAP := $(OWN)/free_map
+FREE_MAP_CHECKS := tests/own/gss_free_map_checks.sv
+FREE_MAP_BAD_RUN := link
+
+.PHONY: free-map-rows free-map-rows-bad
+
+# $(call free_map_verdict,LOG): one count line, no assertion failure, BENCH PASS
+define free_map_verdict
+	test "$$(grep -c '^FREEMAP .* checked [0-9]* releases' $(1))" -eq 1 || { echo "$(1): no count line"; exit 1; }
+	! grep -q 'FREEMAP ERROR' $(1) || { grep -m3 'FREEMAP ERROR' $(1); exit 1; }
+	grep -qx 'BENCH PASS' $(1) || { echo "$(1): no BENCH PASS"; exit 1; }
+	grep -h '^FREEMAP .* checked' $(1)
+
+endef
+
+# $(call free_map_run,GRADE,RUN)
+define free_map_run
+	$(call copies_run,$(FREE_MAP)/rtl.f,$(FREE_MAP)/$(2)-$(1).log,$(2),$(1))
+
+endef
+
+free-map-rows:
+	tests/own/sources.sh $(FREE_MAP)/rtl.f rtl $(OWN_DESIGN_EXTRA) $(OWN_BENCH_FILES) $(FREE_MAP_CHECKS)
+	$(foreach grade,$(OWN_GRADES),$(foreach run,$(OWN_BENCH_RUNS),$(call free_map_run,$(grade),$(run))))
+	$(foreach grade,$(OWN_GRADES),$(foreach run,$(OWN_BENCH_RUNS),$(call free_map_verdict,$(FREE_MAP)/$(run)-$(grade).log)))
+
+free-map-rows-bad:
+	mkdir -p $(FREE_MAP)/bad
+	$(OWN_PYTHON) tests/own/lane_copy.py --lanes $(OWN_FIT_LANES) --fault free-release-ungated \
+	  --out $(FREE_MAP)/bad/copy > $(FREE_MAP)/bad/copy.txt || (cat $(FREE_MAP)/bad/copy.txt; false)
+	tests/own/sources.sh $(FREE_MAP)/bad/sim.f $(FREE_MAP)/bad/copy/design.f $(OWN_BENCH_FILES) $(FREE_MAP_CHECKS)
+	$(call copies_run,$(FREE_MAP)/bad/sim.f,$(FREE_MAP)/bad/$(FREE_MAP_BAD_RUN).log,$(FREE_MAP_BAD_RUN),140) \
+	  > /dev/null 2> $(FREE_MAP)/bad/$(FREE_MAP_BAD_RUN).err || true
+	grep -m3 'FREEMAP ERROR linker_release_frees' $(FREE_MAP)/bad/$(FREE_MAP_BAD_RUN).log \
+	  || { echo "free-map-rows-bad: the linker release assertion did not fire on the bad copy"; exit 1; }
+	grep -q '^FREEMAP .* checked' $(FREE_MAP)/bad/$(FREE_MAP_BAD_RUN).log \
+	  || { echo "free-map-rows-bad: the bad copy's run did not reach its end"; exit 1; }
+	! grep 'FREEMAP ERROR' $(FREE_MAP)/bad/$(FREE_MAP_BAD_RUN).log | grep -v linker_release_frees | grep -q . \
+	  || { echo "free-map-rows-bad: another assertion fired"; exit 1; }
