@@ -100,6 +100,27 @@ EDITS = {
         "CAL_FLOOR behind its own clock gate, enabled by its write strobe one core cycle late",
         gated_floor(FLOOR_WRITE_LATE),
     ),
+    "merge-gate-late": (
+        "fault",
+        "the coefficient gate of gss_merge opens one core cycle after the boundary sample",
+        [
+            ("rtl/gss_merge.sv", "  logic coefficient_clk;\n",
+             "  logic coefficient_clk;\n  logic switch_late;\n\n"
+             "  always_ff @(posedge clk or negedge rst_n) begin\n"
+             "    if (!rst_n)\n      switch_late <= 1'b0;\n    else\n      switch_late <= s1_switch;\n"
+             "  end\n"),
+            ("rtl/gss_merge.sv", "    .enable    (s1_switch || !rst_n),\n",
+             "    .enable    (switch_late || !rst_n),\n"),
+        ],
+    ),
+    "free-gate-inverted": (
+        "fault",
+        "the free map's group gates of gss_detector open when their group is not touched",
+        [
+            ("rtl/gss_detector.sv", "      .enable    (group_touched || !rst_n),\n",
+             "      .enable    (!group_touched || !rst_n),\n"),
+        ],
+    ),
     "floor-gated": (
         "gate",
         "CAL_FLOOR behind its own clock gate, enabled by its write strobe, test enable on scan_en",
