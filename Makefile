@@ -446,6 +446,31 @@ equiv-release-bad: equiv-release-tree
 equiv-release-gated: equiv-release-tree
 	$(call equiv_release_copy,floor-gated,0)
 
+# Each unit that revision C0 changed, against the same unit of release 1.3,
+# one proof each and two at a time. Only exit 0 passes.
+EQUIV_UNITS := build/equiv-units
+
+.PHONY: equiv-units equiv-units-bad
+equiv-units: equiv-release-tree
+	mkdir -p $(EQUIV_UNITS)
+	tools/equivalence_units.sh $(EQUIV_UNITS)/work . $(EQUIV_RELEASE_TREE) $(THREADS) > $(EQUIV_UNITS)/work.log 2>&1; \
+	  status=$$?; cat $(EQUIV_UNITS)/work.log; exit $$status
+
+# $(call equiv_units_copy,EDIT,UNIT): one unit of a copy of the RTL with an
+# edit of tests/own/rtl_edits.py, which must differ (exit 1)
+define equiv_units_copy
+	python3 -B tests/own/rtl_edits.py --edit $(1) --out $(EQUIV_UNITS)/$(1)/tree
+	tools/equivalence_units.sh $(EQUIV_UNITS)/$(1)/work $(EQUIV_UNITS)/$(1)/tree $(EQUIV_RELEASE_TREE) $(THREADS) $(2) \
+	  > $(EQUIV_UNITS)/$(1)/work.log 2>&1; status=$$?; cat $(EQUIV_UNITS)/$(1)/work.log; \
+	  if [ $$status -eq 1 ]; then echo "$@: exit 1 on $(1), as it must"; \
+	  else echo "$@: exit $$status on $(1), where 1 was expected"; false; fi
+endef
+
+# a gate enabled one cycle late, and a group gate enabled inverted
+equiv-units-bad: equiv-release-tree
+	$(call equiv_units_copy,merge-gate-late,merge)
+	$(call equiv_units_copy,free-gate-inverted,detector)
+
 early: $(FLOW)/4_detail_place.odb
 	signoff run signoff/icicle_gss.toml --early $(FLOW)/4_detail_place.def
 
