@@ -947,3 +947,89 @@ release 1.3 in 64 s (synthesis 41 s, the proof 23 s). ``make
 equiv-release-bad`` ended with exit 1 in 166 s, with a difference at
 ``apb_prdata[11]`` in 121 steps. ``make equiv-release-gated`` was
 proven in 235 s.
+
+Equivalence unit by unit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A proof of the whole of revision C0 against release 1.3 is large, so ``make
+equiv-units`` proves each module that C0 changed against the same module of
+release 1.3, one proof per module and two at a time on four threads each.
+Each side is wrapped in a top with C0's ports, so the release's module gets
+``scan_en`` as an unused input, and ``scan_en`` is held at 0. C0's module is
+synthesized on its own with the rules of the project's synthesis, and the
+release's module is taken as written. ``gss_fifo`` is proven with GATED set
+at the size of each gated instance, which the script reads from the
+elaboration of ``gss_linker`` and ``gss_event_out``. The clipped and the
+unclipped queue have one size, so one proof covers both. The submodules that
+C0 did not change (``gss_sync`` in the register file, the two lanes and the
+solver in the fitter) are black boxes on both sides and are compared at
+their pins. The FIFOs inside the linker and the event output are part of
+those proofs. The command lines are in ``tools/equivalence_units.sh``, and
+only exit 0 counts as proven.
+
+Every proof reads the gating cell as a cell, a latch and an AND gate, with
+no assumption that it stands for an enable. An unknown value of the
+release's RTL must be matched exactly, where ``make equiv-release`` lets it
+take any value. The claim is otherwise that of ``make equiv-release``, with
+two further keys that every unit needs:
+
+* the run starts with ``rst_n`` low for two clock ticks,
+* an edge of ``clk`` does not count at the moment ``rst_n`` rises
+  (``race: hold``).
+
+The reset is needed because a gating latch may power up open and load a
+FIFO entry on the first edge, which release 1.3's hold multiplexer does not
+do. The race rule is needed because every bank gate is open while ``rst_n``
+is low, so an edge at the moment of release would load every entry at once.
+Outside test mode, ``core_rst_n`` leaves the reset synchronizer after an
+edge of ``clk``, and its removal time at the registers is a timing check, not a
+check of this proof.
+
+In run equiv-units-01 (commit 38728b9, RTL of e767d69) every unit was
+proven. The times are those of the proofs alone, after up to 2 s of
+synthesis and reference, and the whole target took 43 s.
+
+==================  =============================================  ========  ======  ==================================
+Unit                What was compared                              Result    Time    Keys that let something off
+==================  =============================================  ========  ======  ==================================
+``gss_fifo``        GATED set against the release's FIFO, 35 x 4   proven    2 s     the common keys
+                    (input queue), 147 registers
+``gss_fifo``        the same, 76 x 8 (clipped and unclipped        proven    2 s     the common keys
+                    queues), 618 registers
+``gss_fifo``        the same, 96 x 4 (event queue), 391 registers  proven    1 s     the common keys
+``gss_event_out``   whole module with its queue, 391 registers     proven    2 s     the common keys
+``gss_merge``       whole module, 312 registers                    proven    0 s     the common keys
+``gss_detector``    whole module, 766 registers, 16 group gates    proven    2 s     the common keys
+``gss_regs``        module with ``u_request_sync`` as a box, 465   proven    2 s     the common keys, one box
+                    registers
+``gss_linker``      whole module with its four FIFOs, 2,307        proven    35 s    the common keys
+                    registers, 25 gates
+``gss_fitter``      module with both lanes and the solver as       proven    3 s     the common keys, three boxes
+                    boxes, 616 registers
+==================  =============================================  ========  ======  ==================================
+
+The common keys are registers compared by behaviour rather than one to one
+(``mode: replace``), ``scan_en`` held at 0, the reset of two ticks, the race
+rule above, the release's controls read without a check of their form
+(``coarse_cells``), and the control rule as a best-effort guard. No unit
+needed ``clock_gates: as_enables``.
+
+``make equiv-units-bad`` runs one unit of two faulty copies made by
+``tests/own/rtl_edits.py``, and passes only when both end with a difference
+(exit 1). In equiv-units-01 the merge unit with its coefficient gate opened
+one core cycle after the boundary sample differed at ``s1_use_high`` in
+frame 6, and the detector with its group gates opened only when the group is
+not touched differed at ``link_entry[10]`` in frame 36. Each run leaves the
+checker's trace in ``trace.vcd`` of its unit. Unlike the whole-design proof,
+the unit proof gives an answer on a late gate enable. A proof whose budget
+(600 s) runs out ends with exit 2 and is reported as undecided, as a trial
+of the linker with a budget of 5 s showed.
+
+What the unit proofs leave open:
+
+* The top ``icicle_gss`` is not proven. C0 changes it only by wiring
+  ``scan_en`` to the changed units, which these proofs hold at 0.
+* The candidate is C0's synthesized unit, so the proofs rest on the
+  synthesis of each unit as well as on its RTL.
+* The scan path, the insides of the boxed submodules and the removal timing
+  of ``core_rst_n`` are not checked.

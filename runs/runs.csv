@@ -85,3 +85,4 @@ power-01,power analysis,,,,,,,"flow/power_banks.py on clean-06's sign-off power 
 c0-freeze,global route,0.050,0.000,0.100,0,,1470254,"revision C0 RTL e767d69 on the derived outline 395 x 4,666 (die 3,401,096 um2) at 6.667 ns: setup -0.299 ns before repair, +0.050 ns at global route (one solver group), hold +0.100 ns fast, no overflow; power estimate 55.25 mW at 140 MHz and 59.16 mW at 150 MHz; on B0's outline +0.355 ns (c0-gr2); routed +0.308 ns (run record c0-freeze)"
 stream-04,simulation (bench and coverage builds),,,,,,,"signoff run --only lock,design,bench,coverage on release 1.3's RTL with the head register of 09f079d: bench 12 of 12 pass, the coverage build fails backpressure on gap.event_set (28 of 29 records); the plain build passes in stream-05 (run record rtl-stream-02)"
 stream-06,simulation (bench and coverage builds),,,,,,,"the same with the next read pointer in a signal of its own (ad990e6): bench and coverage pass, lines 99.154 %, branches 98.293 %; the RTL of 973d96d, equal to main, gives 99.151 % and 98.276 % in stream-07 (run record rtl-stream-02)"
+equiv-units-01,equivalence,,,,,,,"make equiv-units on revision C0 (RTL e767d69) against release 1.3 unit by unit, gating cells read as cells, reset named with race: hold: gss_fifo at 35x4, 76x8 and 96x4, gss_event_out, gss_merge, gss_detector, gss_regs, gss_linker and gss_fitter all proven (0 to 35 s each, 43 s in all, two at a time on 4 threads); make equiv-units-bad: late merge gate and inverted detector group gates both differ (exit 1)"
