@@ -88,3 +88,4 @@ stream-06,simulation (bench and coverage builds),,,,,,,"the same with the next r
 pre150,sign-off (150 MHz grade),0.106,0.000,0.071,0,0,1472424,"whole sign-off of the 150 MHz grade on the frozen layout before the clock slew bound (commit 107fd05 build): every check passed but clocks (519 ps slew at 23 of 11,921 clock pins, limit 150 ps) and record (new design); power 58.14 mW, IR 0.24%, skew 0.85 ns (run record c0-freeze)"
 pre150b,sign-off (clocks slack electrical),0.154,0.000,0.058,0,,,"signoff run --only clocks,slack,electrical of the 150 MHz grade on the layout with the clock slew bound (commit 1caac6e): clocks pass (slew 128.6 ps, skew 0.42 ns), setup +0.154 ns, hold +0.058 ns (run record c0-freeze)"
 c0-equiv-01,equivalence (whole RTL against release 1.3),,,,,,,"make equiv-release on C0 RTL e767d69: no answer (exit 2) after 1,392 s, gates read as cells; the same with rst_n and apb_rst_n named: no answer at the budget (1,392 s); with the gates as enables and the resets named: no answer at the budget (1,385 s); equiv-release-bad: exit 1 as it must (Icicle-GSS verification, section Results on revision C0)"
+equiv-units-01,equivalence,,,,,,,"make equiv-units on revision C0 (RTL e767d69) against release 1.3 unit by unit, gating cells read as cells, reset named with race: hold: gss_fifo at 35x4, 76x8 and 96x4, gss_event_out, gss_merge, gss_detector, gss_regs, gss_linker and gss_fitter all proven (0 to 35 s each, 43 s in all, two at a time on 4 threads); make equiv-units-bad: late merge gate and inverted detector group gates both differ (exit 1)"
