@@ -980,8 +980,10 @@ whole. It leaves undecided whether any of the 53 gates loads its bank in a
 cycle other than the one in which B0's multiplexer did. The lockstep check
 and the locked testbench stand for it at the ports, with the limit of the
 lockstep check given above: a gate enable one cycle late on a configuration
-register would not show.
-=======
+register would not show. The proofs of each changed module (next section)
+close that gap module by module, and leave the top's ``scan_en`` wiring to
+the lockstep check, sign-off's rtl check and the scan shift simulation.
+
 Equivalence unit by unit
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
