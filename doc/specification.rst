@@ -181,7 +181,7 @@ Event output queue              384   4      push into the entry                
 Linker slot entries             192   3      descriptor read into the slot             1.67%    1.34 / 1.44
 Linker held push                76    1      closed event pushed to a queue            0.46%    0.49 / 0.53
 Register file written values    213   1      synchronized register write               0.12%    1.60 / 1.72
-Register file coefficients      136   1      register write or regression update      0.14%    0.94 / 1.00
+Register file coefficients      136   1      register write or regression update       0.14%    0.94 / 1.00
 Detector free map               256   16     release or row write in the group of 16   0.28%    1.76 / 1.88
 Fitter event                    76    1      event accepted                            0.25%    0.49 / 0.53
 Fitter result                   96    1      last pass solved                          0.25%    0.64 / 0.69

@@ -716,7 +716,7 @@ and the bench files, as ``design.json`` lists them. Only this
 target compiles the file. It is read under ``ifndef SYNTHESIS`` and no
 sign-off or synthesis file list names it.
 
-=================================  ===============  ====================================
+=================================  ===============  ===========================================
 Assertion                          Bound to         Rule, out of reset
 =================================  ===============  ===========================================
 ``sample_select_is_count_step``    gss_fitter       at every ``clk`` edge, ``sample_select_q``
@@ -773,7 +773,7 @@ Known weaknesses of these two checks:
 * ``refill`` covers consecutive boundaries with detection off and no rows.
   Such boundaries with events open, or with the linker's input queue near
   full, are not exercised.
-=======
+
 Comparison with release 1.3
 ---------------------------
 
@@ -959,7 +959,7 @@ every port equal to release 1.3's on every cycle, 24 of 24 runs in 38 s, and
 c0-freeze). The whole proof gave no answer in three forms of the job, each
 at its budget of 1,500 s on four threads (run c0-equiv-01):
 
-=====================================  ===================================
+=====================================  ==========================================
 Job                                    Result
 =====================================  ==========================================
 as ``make equiv-release`` (gates read  no answer (exit 2) after 1,392 s: no

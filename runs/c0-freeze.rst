@@ -1,5 +1,5 @@
 c0-freeze: revision C0's RTL with its clock gates, to global route and the power estimate
-========================================================================================
+=========================================================================================
 
 Revision C0 puts the thirteen register banks of run record power-01 behind
 53 instances of ``gss_clock_gate`` (commit e767d69) and changes nothing else.
