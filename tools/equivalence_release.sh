@@ -49,6 +49,9 @@ echo "reference: $(($(date +%s) - start)) s"
 
 # Both clocks are compared. control_rule is off because the two clock
 # domains meet through synchronizers, so glitches and crossings go unchecked.
+# Both runs start from the resets, because a gating latch may power up open,
+# and an edge at the moment a reset rises does not count (race: hold),
+# because every bank gate of revision C0 is open while its reset is low.
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -61,6 +64,9 @@ golden_x: dont_care
 coarse_cells: true
 clock: ['clk', 'apb_clk']
 control_rule: off
+reset: {rst_n: 0, apb_rst_n: 0}
+reset_cycles: 2
+race: hold
 constants: {scan_en: 0}
 clock_gates: $clock_gates
 hints: ['in/stages']
