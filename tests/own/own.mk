@@ -219,17 +219,17 @@ boundary-refill-bad:
 
 # The design's extra files, bench files, top, time unit and runs, as the
 # sign-off reads them from design.json
-own_design = $(shell $(OWN_PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+own_bench_design = $(shell $(OWN_PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
   print(" ".join({"extra": [f for f in design["files"] if not f.startswith("rtl/")], \
   "bench": design["bench"]["files"], "top": [design["bench"]["top"]], "unit": [design["bench"]["timescale"]], \
   "runs": [w[6:] for e in design["bench"]["plusargs"] for w in e.split() if w.startswith("+test=")]}[sys.argv[1]]))' $(1))
 
 # each read once, where first used
-OWN_DESIGN_EXTRA = $(eval OWN_DESIGN_EXTRA := $(call own_design,extra))$(OWN_DESIGN_EXTRA)
-OWN_BENCH_FILES = $(eval OWN_BENCH_FILES := $(call own_design,bench))$(OWN_BENCH_FILES)
-OWN_BENCH_TOP = $(eval OWN_BENCH_TOP := $(call own_design,top))$(OWN_BENCH_TOP)
-OWN_BENCH_UNIT = $(eval OWN_BENCH_UNIT := $(call own_design,unit))$(OWN_BENCH_UNIT)
-OWN_BENCH_RUNS = $(eval OWN_BENCH_RUNS := $(call own_design,runs))$(OWN_BENCH_RUNS)
+OWN_DESIGN_EXTRA = $(eval OWN_DESIGN_EXTRA := $(call own_bench_design,extra))$(OWN_DESIGN_EXTRA)
+OWN_BENCH_FILES = $(eval OWN_BENCH_FILES := $(call own_bench_design,bench))$(OWN_BENCH_FILES)
+OWN_BENCH_TOP = $(eval OWN_BENCH_TOP := $(call own_bench_design,top))$(OWN_BENCH_TOP)
+OWN_BENCH_UNIT = $(eval OWN_BENCH_UNIT := $(call own_bench_design,unit))$(OWN_BENCH_UNIT)
+OWN_BENCH_RUNS = $(eval OWN_BENCH_RUNS := $(call own_bench_design,runs))$(OWN_BENCH_RUNS)
 
 # Register copies: assertions bound to the fitter and the solver in every
 # bench run at the periods of both grades, and each once on a copy where the
