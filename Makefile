@@ -438,9 +438,10 @@ define equiv_release_copy
 	  else echo "$@: exit $$status on $(1), where $(2) was expected"; false; fi
 endef
 
-# CAL_FLOOR written one cycle late, which no bench run shows at the ports
+# The merge pipelines' coefficient gate opened one cycle late, which the
+# proof must find
 equiv-release-bad: equiv-release-tree
-	$(call equiv_release_copy,floor-late,1)
+	$(call equiv_release_copy,merge-gate-late,1)
 
 # CAL_FLOOR behind a clock gate of its own, which must be proven
 equiv-release-gated: equiv-release-tree
@@ -537,10 +538,7 @@ sram-clocks: $(FLOW)/8_final.odb
 # passes. SIGNOFF_FLAGS passes --record or --release to the sign-off runs.
 # The views are built first, since sign-off holds the committed ones to them.
 # The view check's bad inputs, and the comparisons with release 1.3 and
-# their bad inputs, run here rather than in CI, for their time. The whole
-# proof against release 1.3 (make equiv-release) ends with no answer on
-# revision C0 and is run apart from this target; its bad input, which the
-# proof must find, runs here.
+# their bad inputs, run here rather than in CI, for their time.
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW)/8_final.gds views build/design_150.json
 	signoff run signoff/icicle_gss.toml $(SIGNOFF_FLAGS)
@@ -550,7 +548,7 @@ signoff: $(FLOW)/8_final.gds views build/design_150.json
 	$(MAKE) layout-figures
 	$(MAKE) check-views check-views-bad
 	$(MAKE) lockstep lockstep-bad sram-clocks boundary-refill register-copies free-map-rows
-	$(MAKE) equiv-release-bad
+	$(MAKE) equiv-release equiv-release-bad
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:
