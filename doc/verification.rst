@@ -974,15 +974,29 @@ the same with the gates allowed to     no answer (exit 2), budget used up at
 stand for enables                      1,385 s
 =====================================  ==========================================
 
-``make equiv-release-bad`` still ends with a difference (exit 1) on C0, as it
-must. So the equivalence check does not decide C0 against release 1.3 as a
-whole. It leaves undecided whether any of the 53 gates loads its bank in a
-cycle other than the one in which B0's multiplexer did. The lockstep check
-and the locked testbench stand for it at the ports, with the limit of the
-lockstep check given above: a gate enable one cycle late on a configuration
-register would not show. The proofs of each changed module (next section)
-close that gap module by module, and leave the top's ``scan_en`` wiring to
-the lockstep check, sign-off's rtl check and the scan shift simulation.
+The unit proofs (next section) needed the resets named and an edge at the
+moment a reset rises taken as settled (``race: hold``), because every bank
+gate of C0 is open while its reset is low and a gating latch may power up
+open. With those two keys the whole proof decided C0 as well: proven (exit
+0) in 80 s on four threads (run c0-equiv-02), with the gates read as cells.
+``tools/equivalence_release.sh`` now carries both keys, and ``make signoff``
+runs the proof.
+
+With them, the bad input of CAL_FLOOR written one cycle late ran past
+20 minutes without an answer, so ``make equiv-release-bad`` now opens the
+merge pipelines' coefficient gate one cycle after the boundary sample
+(``merge-gate-late`` of ``tests/own/rtl_edits.py``), which the proof finds
+as a difference (exit 1) in about five minutes (run c0-equiv-02). A write
+of a configuration register one cycle late is therefore a fault that no
+target of the project is seen to find: the lockstep check passes it, and the
+whole proof with the resets gave no answer on it within 20 minutes.
+
+The claim of the proof now also rests on the resets: both runs start with
+``rst_n`` and ``apb_rst_n`` low for two ticks, and what a register's clear
+does at the edge on which it ends is taken as settled. Outside test mode the
+reset synchronizers release ``core_rst_n`` after an edge of ``clk``, and the
+removal time at the registers is a timing check of sign-off, not of the
+proof.
 
 Equivalence unit by unit
 ~~~~~~~~~~~~~~~~~~~~~~~~

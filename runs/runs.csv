@@ -89,3 +89,5 @@ pre150,sign-off (150 MHz grade),0.106,0.000,0.071,0,0,1472424,"whole sign-off of
 pre150b,sign-off (clocks slack electrical),0.154,0.000,0.058,0,,,"signoff run --only clocks,slack,electrical of the 150 MHz grade on the layout with the clock slew bound (commit 1caac6e): clocks pass (slew 128.6 ps, skew 0.42 ns), setup +0.154 ns, hold +0.058 ns (run record c0-freeze)"
 c0-equiv-01,equivalence (whole RTL against release 1.3),,,,,,,"make equiv-release on C0 RTL e767d69: no answer (exit 2) after 1,392 s, gates read as cells; the same with rst_n and apb_rst_n named: no answer at the budget (1,392 s); with the gates as enables and the resets named: no answer at the budget (1,385 s); equiv-release-bad: exit 1 as it must (Icicle-GSS verification, section Results on revision C0)"
 equiv-units-01,equivalence,,,,,,,"make equiv-units on revision C0 (RTL e767d69) against release 1.3 unit by unit, gating cells read as cells, reset named with race: hold: gss_fifo at 35x4, 76x8 and 96x4, gss_event_out, gss_merge, gss_detector, gss_regs, gss_linker and gss_fitter all proven (0 to 35 s each, 43 s in all, two at a time on 4 threads); make equiv-units-bad: late merge gate and inverted detector group gates both differ (exit 1)"
+c0-equiv-02,equivalence (whole RTL against release 1.3),,,,,,,"make equiv-release on C0 RTL with the resets named and race: hold (tools commit ffb28ed): proven (exit 0) in 80 s on 4 threads, gates read as cells; the floor-late bad input ran past 20 minutes without an answer and was stopped; the merge-gate-late bad input ends with a difference (exit 1) in about 5 minutes (Icicle-GSS verification, section Results on revision C0)"
+clean-07,sign-off,0.154,0.000,0.058,0,0,1494665,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of d6b2e89 with an empty HOME: 140 MHz SIGNOFF PASS (setup +0.629 ns, 54.89 mW), 150 MHz SIGNOFF PASS (setup +0.154 ns, 58.78 mW), 30 checks each; then the own checks stopped at the first (xreset: the bench file lists' helper had replaced the netlist helper in tests/own/own.mk), mended in 505d540; not a release run"
