@@ -7,10 +7,15 @@ edge. Samples enter on the west edge and merged intensities leave on the east
 edge, so the merge data cross the block once, west to east. The window macros
 stand near the east edge in facing pairs, and the fitter sits in the bands
 between them, where every ``A_DOUT`` pin faces its capture register. The
-figures below are those of revision B0: the synthesis of its frozen RTL
-(commit 5653c4c, run int-02), with which the outline is frozen, and its
-layout. Release 1.1 had a core of 397 rows by 4,690 sites (3,435,606 um2 of
-die) and release 1.0 one of 407 rows by 4,808 sites (3,609,277 um2).
+figures below are those of revision C0: the synthesis of its frozen RTL
+(commit e767d69, run c0-freeze), with which the outline is frozen, and its
+layout, where the text says so. The scripts find every place by query, so
+C0's smaller outline moved the macros, bands and straps by the rules below.
+Where a figure further down is not restated for C0, it is revision B0's
+(run int-02 and clean-06), whose core was 399 rows by 4,714 sites
+(3,470,290 um2 of die). Release 1.1 had a core of 397 rows by 4,690 sites
+(3,435,606 um2) and release 1.0 one of 407 rows by 4,808 sites
+(3,609,277 um2).
 Figures from earlier runs name their run.
 
 Outline
@@ -19,40 +24,49 @@ Outline
 The core holds the standard cells, with every flop counted as its scan twin,
 and the macros at 54% utilization, and it is 1.5 times as wide as it is high.
 At RTL freeze the floorplan script computed this from the netlist of the
-frozen RTL (77,078 cells), and the result is frozen in the Makefile:
+frozen RTL (72,158 cells), and the result is frozen in the Makefile:
 
 ====================================  ==================================
 Figure                                Value
 ====================================  ==================================
-cell area with scan flops             1,367,963 um2
+cell area with scan flops             1,327,235 um2
 macro area (4 x 256x64, 2 x 256x32)   471,699 um2
-core area at 54%                      3,406,781 um2
-core height, rounded up to rows       399 rows of 3.78 um = 1508.22 um
-core width, 1.5 x height              4714 sites of 0.48 um = 2262.72 um
-die                                   2278.08 x 1523.34 um = 3,470,290 um2
-utilization as built                  53.9%
+core area at 54%                      3,331,359 um2
+core height, rounded up to rows       395 rows of 3.78 um = 1493.10 um
+core width, 1.5 x height              4666 sites of 0.48 um = 2239.68 um
+die                                   2255.04 x 1508.22 um = 3,401,096 um2
+utilization as built                  53.8%
 ====================================  ==================================
 
 The die adds 7.56 um north and south and 7.68 um west and east, two rows and
 sixteen sites. The script takes the frozen rows and sites from ``CORE_ROWS``
-and ``CORE_SITES`` (399 and 4714); with both empty it sizes the core from the
-synthesis again. The die lies 139,010 um2 under the limits' 3,609,300 um2.
+and ``CORE_SITES`` (395 and 4666); with both empty it sizes the core from the
+synthesis again. The die lies 208,204 um2 under the limits' 3,609,300 um2.
+
+On C0's outline the rules below give fitter bands of 110 rows (415.80 um)
+in place of B0's 112, the window column at x = 1332.48 um and the
+descriptor column at x = 715.68 um (B0: 1355.52 and 738.72 um), with the
+window macros at y = 1379.70, 842.94, 721.98 and 185.22 um and the
+descriptors at 1379.70 and 842.94 um. The VDD straps are centred at
+x = 12.48 + 80 k um, 28 of each rail. The plan check of C0's placement
+read a utilization of 56.4%, scan chains of 1,690 and 1,691 flops on
+``core_clk`` and 88 on ``apb_clk``, and 69 spare clusters of 690 cells.
 
 Cell area by unit, with scan flops:
 
 ================  ========  ============
 Unit              Cells     Area (um2)
 ================  ========  ============
-u_merge0..3       7,010     133,837
-u_position        288       16,339
-u_regression      5,489     80,187
-u_detector        4,375     81,125
-u_linker          9,745     212,256
-u_reporter        869       15,027
-u_fitter          44,022    729,795
-u_event_out       1,420     33,597
-u_apb, u_regs     2,328     51,164
-other             1,526     14,635
+u_merge0..3       6,833     132,544
+u_position        290       16,402
+u_regression      5,436     79,768
+u_detector        4,375     82,445
+u_linker          6,078     181,367
+u_reporter        864       14,976
+u_fitter          43,614    726,798
+u_event_out       596       26,777
+u_apb, u_regs     2,350     51,463
+other             1,481     14,695
 ================  ========  ============
 
 Bands

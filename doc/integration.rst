@@ -1,19 +1,26 @@
 Icicle-GSS integration notes
 ============================
 
-Icicle-GSS is a hard block of 2,278.08 x 1,523.34 um on IHP SG13G2. It uses
+Icicle-GSS is a hard block of 2,255.04 x 1,508.22 um on IHP SG13G2. It uses
 Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The chip places it
 with its samples arriving on the west edge, its merged intensities and
 event records leaving on the east edge, and the APB and scan pins on the
 north edge. These notes give what the chip must bring and what it may
-assume. The layout is revision B0's, one layout with two speed grades:
+assume. The layout is revision C0's, one layout with two speed grades:
 the mission's 140 MHz and the 150 MHz grade at which it is built. Its
 measured figures at both grades stand in the tables of section "Figures" at
 the end, which name the sign-off run they come from.
 
-B0 keeps the pins' edges, order and pitch of revisions A0 and A1 (releases
-1.1 and 1.2). Its outline is 11.52 um wider and 7.56 um taller than theirs,
-and its register map is revision A1's.
+C0 is revision B0 with clock gates on its rarely loaded register banks, so
+its ports, register map and cycle counts are B0's, and its power at the
+workload is about 20 mW lower. What the chip sees change from B0 (release
+1.3) is the outline and the pins' places. The die is 23.04 um narrower and
+15.12 um lower. Every signal pin keeps its edge, layer, order and pitch, and
+its distance from the die's south-west corner, so the east pins keep their
+heights and the north pins their x positions. The supply straps keep their
+80 um pitch on a new phase, and the supply pins in the middle of the east
+edge move down with it. The timing models are C0's, and the clock skew
+inside the block is larger (0.42 ns against 0.29 ns).
 
 Views
 -----
@@ -78,7 +85,7 @@ and on the unscaled SPEF given as the slow one.
 Outline and pins
 ----------------
 
-The die is 2,278.08 x 1,523.34 um (3,470,290 um2). Every signal pin is a
+The die is 2,255.04 x 1,508.22 um (3,401,096 um2). Every signal pin is a
 0.30 x 0.80 um rectangle on the die edge, its centre on a routing track.
 
 ======  ======  =======  ============================  ==============================================
@@ -111,7 +118,7 @@ Supplies
 
 VDD and VSS are TopMetal1 straps running north to south over the full
 height, 4.0 um wide, in VDD and VSS pairs 4 um apart every 80 um, 28 straps
-of each (VDD centred at x = 35.52 + 80 k um, VSS 8 um east of it). The SRAMs' array
+of each (VDD centred at x = 12.48 + 80 k um, VSS 8 um east of it). The SRAMs' array
 supply ``VDDARRAY!`` is joined to VDD inside the block. The chip brings its
 TopMetal2 grid across the block and drops vias onto these straps, where it
 crosses them.
