@@ -35,10 +35,12 @@ STAMP_scan := flow/kit.tcl flow/scan_stitch.tcl
 STAMP_detail_place := flow/kit.tcl flow/detail_place.tcl
 STAMP_timing := flow/kit.tcl flow/timing.tcl $(CONSTRAINTS)
 
+# Each make process writes its own scratch file, because CI runs several
+# at once on one build folder and they would otherwise take each other's.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(STAMP_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@scratch=$@.$$$$; sha256sum $(STAMP_$*) > $$scratch && \
+	  if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
 
 FORCE:
 
