@@ -91,3 +91,6 @@ c0-equiv-01,equivalence (whole RTL against release 1.3),,,,,,,"make equiv-releas
 equiv-units-01,equivalence,,,,,,,"make equiv-units on revision C0 (RTL e767d69) against release 1.3 unit by unit, gating cells read as cells, reset named with race: hold: gss_fifo at 35x4, 76x8 and 96x4, gss_event_out, gss_merge, gss_detector, gss_regs, gss_linker and gss_fitter all proven (0 to 35 s each, 43 s in all, two at a time on 4 threads); make equiv-units-bad: late merge gate and inverted detector group gates both differ (exit 1)"
 c0-equiv-02,equivalence (whole RTL against release 1.3),,,,,,,"make equiv-release on C0 RTL with the resets named and race: hold (tools commit ffb28ed): proven (exit 0) in 80 s on 4 threads, gates read as cells; the floor-late bad input ran past 20 minutes without an answer and was stopped; the merge-gate-late bad input ends with a difference (exit 1) in about 5 minutes (Icicle-GSS verification, section Results on revision C0)"
 clean-07,sign-off,0.154,0.000,0.058,0,0,1494665,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of d6b2e89 with an empty HOME: 140 MHz SIGNOFF PASS (setup +0.629 ns, 54.89 mW), 150 MHz SIGNOFF PASS (setup +0.154 ns, 58.78 mW), 30 checks each; then the own checks stopped at the first (xreset: the bench file lists' helper had replaced the netlist helper in tests/own/own.mk), mended in 505d540; not a release run"
+ci-14,continuous integration,,,,,,,".ci/run on a clean checkout of a04a57c with an empty HOME, beside run clean-08: 25 of 26 steps pass in 1,592 s; layout_figures failed when two make processes took each other's stamp scratch file (mended in 4d6afd3)"
+ci-15,continuous integration,,,,,,,".ci/run on a clean checkout of 4d6afd3: 19 of 26 steps pass in 574 s; the disk filled (flow_to_gds could not write its database), not a result of the project"
+clean-08,sign-off,0.154,0.000,0.058,0,0,1494665,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of a04a57c (release 1.4) with an empty HOME: 140 MHz SIGNOFF PASS (setup +0.629 ns, hold +0.058 ns, 54.89 mW, goal 60.0), 150 MHz SIGNOFF PASS (setup +0.154 ns, 58.78 mW, goal 64.0), 30 checks each; own checks passing up to check-views-bad, where the disk filled; the rest ran as separate make commands in the same checkout (run record release-1.4); WNS column is the 150 MHz grade's"
