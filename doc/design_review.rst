@@ -395,7 +395,7 @@ assertion that covers the finding.
        bank, with ``scan_en`` on its test enable. The synthesis settings stay.
      - The frozen synthesis holds 110 gating cells, B0's 57 and the 53 of the
        specification's bank table (run c0-freeze); sign-off's equiv and rtl
-       checks at both grades (run clean-07); ``make equiv`` on the placed
+       checks at both grades (runs clean-07 and clean-10); ``make equiv`` on the placed
        netlist in CI
    * - P2
      - high
@@ -422,7 +422,7 @@ assertion that covers the finding.
        and the clock tree stage buffers any gate left without a tree and
        fails if one remains.
      - The clock tree stage's gate report (110 gates, none without a tree,
-       run c0-freeze); sign-off's clocks check at both grades (run clean-07)
+       run c0-freeze); sign-off's clocks check at both grades (runs clean-07 and clean-10)
    * - P4
      - medium
      - Gating the SRAM capture registers would put them on gated branches
@@ -432,7 +432,8 @@ assertion that covers the finding.
        would take the 150 MHz margin.
      - The SRAM capture registers stay on free branches.
      - ``make sram-clocks``: the clock difference between each SRAM and its
-       capture registers at both corners (run record c0-freeze)
+       capture registers at both corners (run record c0-freeze, run
+       record release-1.4 for run clean-10)
    * - P5
      - medium
      - The plan's pool was thinner than it said. The free map is 256 one-bit
@@ -446,4 +447,4 @@ assertion that covers the finding.
        at placement.
      - Each bank's power before and after (run records power-01 and
        c0-freeze); the ``power_mw`` goals of both sign-off configurations
-       (run clean-07)
+       (runs clean-07 and clean-10)

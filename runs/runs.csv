@@ -93,4 +93,8 @@ c0-equiv-02,equivalence (whole RTL against release 1.3),,,,,,,"make equiv-releas
 clean-07,sign-off,0.154,0.000,0.058,0,0,1494665,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of d6b2e89 with an empty HOME: 140 MHz SIGNOFF PASS (setup +0.629 ns, 54.89 mW), 150 MHz SIGNOFF PASS (setup +0.154 ns, 58.78 mW), 30 checks each; then the own checks stopped at the first (xreset: the bench file lists' helper had replaced the netlist helper in tests/own/own.mk), mended in 505d540; not a release run"
 ci-14,continuous integration,,,,,,,".ci/run on a clean checkout of a04a57c with an empty HOME, beside run clean-08: 25 of 26 steps pass in 1,592 s; layout_figures failed when two make processes took each other's stamp scratch file (mended in 4d6afd3)"
 ci-15,continuous integration,,,,,,,".ci/run on a clean checkout of 4d6afd3: 19 of 26 steps pass in 574 s; the disk filled (flow_to_gds could not write its database), not a result of the project"
-clean-08,sign-off,0.154,0.000,0.058,0,0,1494665,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of a04a57c (release 1.4) with an empty HOME: 140 MHz SIGNOFF PASS (setup +0.629 ns, hold +0.058 ns, 54.89 mW, goal 60.0), 150 MHz SIGNOFF PASS (setup +0.154 ns, 58.78 mW, goal 64.0), 30 checks each; own checks passing up to check-views-bad, where the disk filled; the rest ran as separate make commands in the same checkout (run record release-1.4); WNS column is the 150 MHz grade's"
+clean-08,sign-off,0.154,0.000,0.058,0,0,1494665,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of a04a57c with an empty HOME: 140 MHz SIGNOFF PASS (setup +0.629 ns, hold +0.058 ns, 54.89 mW, goal 60.0), 150 MHz SIGNOFF PASS (setup +0.154 ns, 58.78 mW, goal 64.0), 30 checks each; own checks passing up to check-views-bad, where the disk filled; the remaining own checks and the release runs were lost when the machine was replaced; not a release run; WNS column is the 150 MHz grade's"
+clean-09,sign-off,0.154,0.000,0.058,0,0,1494665,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 86b115b with an empty HOME, in a run folder without the lock files beside the checkout: both grades SIGNOFF PASS with 29 checks and the lock check not applicable (nothing compared), figures equal to clean-08's; every own check passed; not a release run"
+ci-16,continuous integration,,,,,,,".ci/run on a clean checkout of 86b115b with an empty HOME, beside runs clean-09 (own checks) and clean-10: 26 of 26 steps pass in 1,123 s; the layout lane sets the time (flow 489 s, view check 558 s)"
+clean-10,sign-off,0.154,0.000,0.058,0,0,1494665,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 86b115b (release 1.4) with an empty HOME: 140 MHz SIGNOFF PASS (setup +0.629 ns, hold +0.058 ns, 54.89 mW, goal 60.0), 150 MHz SIGNOFF PASS (setup +0.154 ns, 58.78 mW, goal 64.0), 30 checks each with the lock compared; every own check passed; exit 0 in 3,882 s; runs/signoff.csv unchanged from clean-08; WNS column is the 150 MHz grade's"
+release-1.4,sign-off (release),0.154,0.000,0.058,0,0,1494665,"signoff run CONFIG --release of both configurations on the clean-10 checkout of 86b115b: SIGNOFF PASS with 31 checks each, nothing open (955 s and 972 s)"
