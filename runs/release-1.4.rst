@@ -142,4 +142,6 @@ beside the locked testbench (README, section "What is closed and what is
 open").
 
 CI (``.ci/run``) on a clean checkout of 86b115b with an empty HOME passed
-26 of 26 steps in 1,123 s (run ci-16), beside clean-10's ``make signoff``.
+26 of 26 steps in 1,123 s (run ci-16), beside clean-10's ``make signoff``,
+and on b94dd11, whose changes after 86b115b are records and documents, in
+906 s with nothing else running (run ci-17).
