@@ -99,3 +99,4 @@ ci-16,continuous integration,,,,,,,".ci/run on a clean checkout of 86b115b with 
 clean-10,sign-off,0.154,0.000,0.058,0,0,1494665,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 86b115b (release 1.4) with an empty HOME: 140 MHz SIGNOFF PASS (setup +0.629 ns, hold +0.058 ns, 54.89 mW, goal 60.0), 150 MHz SIGNOFF PASS (setup +0.154 ns, 58.78 mW, goal 64.0), 30 checks each with the lock compared; every own check passed; exit 0 in 3,882 s; runs/signoff.csv unchanged from clean-08; WNS column is the 150 MHz grade's"
 release-1.4,sign-off (release),0.154,0.000,0.058,0,0,1494665,"signoff run CONFIG --release of both configurations on the clean-10 checkout of 86b115b: SIGNOFF PASS with 31 checks each, nothing open (955 s and 972 s)"
 ci-17,continuous integration,,,,,,,".ci/run on a clean checkout of b94dd11 with an empty HOME, nothing else running: 26 of 26 steps pass in 906 s (15.1 minutes); flow to placement 177 s, to GDS 172 s, view check 489 s, sign-off function steps 238 s"
+rebuild-1.3,sign-off,0.177,0.000,0.061,0,0,1516911,"make signoff on a clean checkout of e85432f (release 1.3) with an empty HOME, then the rest of its recipe as separate commands: both grades pass every check but the record (the commit's runs/signoff.csv holds release 1.2's figures; 1.3's row for the 150 MHz grade came later), the lock compared and passing; setup +0.652 and +0.177 ns, hold +0.061 ns, 74.79 and 80.10 mW, 77,072 cells, as release 1.3; every own check passed"
