@@ -2,24 +2,76 @@
 
 include tools/tools.mk
 
-FLOW := build/flow
+# Layouts
+# Revision C0 is laid out twice from one synthesis: the 1.5 : 1 layout of
+# the requirements (wide) and a square derivative (square). They differ only
+# in the settings below and what those derive, and each layout's results,
+# own checks and bad inputs lie under folders of its own.
+LAYOUT ?= wide
+LAYOUTS := wide square
+
+# The 1.5 : 1 outline of revision C0, sized at its RTL freeze (commit
+# e767d69, run c0-freeze) from the synthesized cells with their scan twins
+# (1,327,235 um2) and the six SRAMs (471,699 um2) at 54% utilization: 395
+# rows of 3.78 um and 4,666 sites of 0.48 um, a core of 2,239.68 x 1,493.10
+# um. Empty rows and sites size it from synthesis again.
+wide_SUFFIX :=
+wide_CORE_ROWS := 395
+wide_CORE_SITES := 4666
+wide_UTILIZATION := 0.54
+wide_ASPECT := 1.5
+wide_ASPECT_TOLERANCE := 0.01
+wide_PLAN_UTILIZATION := 52 60
+wide_PLACE_DENSITY := 0.62
+wide_PLACE_PADDING := 1
+wide_DESCRIPTOR_PAIR := upper
+
+# The square outline from the same synthesis at 60% utilization: 459 rows
+# and 3,615 sites, a core of 1,735.20 x 1,735.02 um (59.75% built). The
+# floorplan document derives the placement density and the descriptor pair's
+# rows from the capacity of each band and region.
+square_SUFFIX := _square
+square_CORE_ROWS := 459
+square_CORE_SITES := 3615
+square_UTILIZATION := 0.60
+square_ASPECT := 1.0
+square_ASPECT_TOLERANCE := 0.002
+square_PLAN_UTILIZATION := 58 66
+square_PLACE_DENSITY := 0.72
+square_PLACE_PADDING := 1
+square_DESCRIPTOR_PAIR := lower
+
+ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
+$(error LAYOUT is $(LAYOUT), not one of $(LAYOUTS))
+endif
+SUFFIX := $($(LAYOUT)_SUFFIX)
+FLOW := build/flow$(SUFFIX)
+OWN_BUILD := build/own$(SUFFIX)
 LOGS := $(FLOW)/logs
 RTL := $(shell cat rtl/files.f)
 NETLIST := $(FLOW)/synth/icicle_gss.v
 CONSTRAINTS := constraints/func.sdc constraints/scan_shift.sdc
 
-# The frozen outline of revision C0, sized at its RTL freeze (commit e767d69,
-# run c0-freeze) from the synthesized cells with their scan twins (1,327,235
-# um2) and the six SRAMs (471,699 um2) at 54% utilization and 1.5 : 1: 395
-# rows of 3.78 um and 4,666 sites of 0.48 um, a core of 2,239.68 x 1,493.10 um.
-# Empty values size it from synthesis again.
-CORE_ROWS ?= 395
-CORE_SITES ?= 4666
+CORE_ROWS ?= $($(LAYOUT)_CORE_ROWS)
+CORE_SITES ?= $($(LAYOUT)_CORE_SITES)
+LAYOUT_SETTINGS := CORE_ROWS CORE_SITES LAYOUT_UTILIZATION LAYOUT_ASPECT LAYOUT_ASPECT_TOLERANCE \
+	PLAN_UTILIZATION PLACE_DENSITY PLACE_PADDING DESCRIPTOR_PAIR
+LAYOUT_UTILIZATION := $($(LAYOUT)_UTILIZATION)
+LAYOUT_ASPECT := $($(LAYOUT)_ASPECT)
+LAYOUT_ASPECT_TOLERANCE := $($(LAYOUT)_ASPECT_TOLERANCE)
+PLAN_UTILIZATION := $($(LAYOUT)_PLAN_UTILIZATION)
+PLACE_DENSITY := $($(LAYOUT)_PLACE_DENSITY)
+PLACE_PADDING := $($(LAYOUT)_PLACE_PADDING)
+DESCRIPTOR_PAIR := $($(LAYOUT)_DESCRIPTOR_PAIR)
 
 export FLOW_DIR := $(FLOW)
 export FLOW_THREADS := $(THREADS)
 export SYNTH_NETLIST := $(NETLIST)
-export CORE_ROWS CORE_SITES
+export LAYOUT $(LAYOUT_SETTINGS)
+
+# Sign-off configurations of the layout at 140 and 150 MHz
+SIGNOFF_140 := signoff/icicle_gss$(SUFFIX).toml
+SIGNOFF_150 := signoff/icicle_gss$(SUFFIX)_150.toml
 
 .PHONY: synth floorplan place timing checks equiv early picture ci-flow clean-flow FORCE
 
@@ -28,8 +80,9 @@ export CORE_ROWS CORE_SITES
 # depends on a stamp holding its inputs' checksums, rewritten only on change.
 STAMPS := $(FLOW)/stamps
 STAMP_synth := $(RTL) rtl/files.f constraints/func.sdc tools/synth.tcl tools/tools.mk
-STAMP_floorplan := flow/kit.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl flow/slices.tcl $(CONSTRAINTS)
-STAMP_global_place := flow/kit.tcl flow/global_place.tcl
+STAMP_floorplan := flow/kit.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl flow/slices.tcl \
+	$(CONSTRAINTS) $(FLOW)/settings.txt
+STAMP_global_place := flow/kit.tcl flow/global_place.tcl $(FLOW)/settings.txt
 STAMP_spares := flow/kit.tcl flow/spares.tcl
 STAMP_scan := flow/kit.tcl flow/scan_stitch.tcl
 STAMP_detail_place := flow/kit.tcl flow/detail_place.tcl
@@ -37,12 +90,18 @@ STAMP_timing := flow/kit.tcl flow/timing.tcl $(CONSTRAINTS)
 
 # Each make process writes its own scratch file, because CI runs several
 # at once on one build folder and they would otherwise take each other's.
-$(STAMPS)/%.sha: FORCE
+$(STAMPS)/%.sha: FORCE $(FLOW)/settings.txt
 	@mkdir -p $(STAMPS)
 	@scratch=$@.$$$$; sha256sum $(STAMP_$*) > $$scratch && \
 	  if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
 
 FORCE:
+
+# The layout's settings, rewritten only on change, for the stamps
+$(FLOW)/settings.txt: FORCE
+	@mkdir -p $(FLOW)
+	@scratch=$@.$$$$; printf '%s\n' $(foreach name,LAYOUT $(LAYOUT_SETTINGS),"$(name)=$($(name))") > $$scratch && \
+	  if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/1_floorplan.odb
@@ -142,19 +201,19 @@ layout-figures: $(LAYOUT_FIGURES_DEF)
 # Once on a layout where one flop's clock pin is cut off its clock net:
 # the script must stop on the unclocked register
 layout-figures-bad: $(LAYOUT_FIGURES_DEF)
-	mkdir -p build/own/bad
-	python3 -B tests/own/bad_def.py $(LAYOUT_FIGURES_DEF) build/own/bad/unclocked.def \
+	mkdir -p $(OWN_BUILD)/bad
+	python3 -B tests/own/bad_def.py $(LAYOUT_FIGURES_DEF) $(OWN_BUILD)/bad/unclocked.def \
 	  'u_position.s7_valid$$_DFF_PP0_' CLK
-	if $(call layout_figures,build/own/bad/unclocked.def,slow,build/own/bad/layout_figures.txt); then \
+	if $(call layout_figures,$(OWN_BUILD)/bad/unclocked.def,slow,$(OWN_BUILD)/bad/layout_figures.txt); then \
 	  echo "layout-figures-bad: the check passed a layout with an unclocked flop"; false; \
-	else grep -q "registers have no clock" build/own/bad/layout_figures.log \
+	else grep -q "registers have no clock" $(OWN_BUILD)/bad/layout_figures.log \
 	  && echo "layout-figures-bad: the check failed, as it must"; fi
 
 # Hand-off views from the routed database, under build/views: the GDS, the
 # LEF abstract, Liberty models of both modes at both corners, the netlists,
 # SPEF and stand-alone constraints. Each model is written in a session of its
 # own with one corner loaded, from that corner's SPEF.
-VIEWS := build/views
+VIEWS := build/views$(SUFFIX)
 VIEW_MODES := func scan_shift
 VIEW_CORNERS := slow fast
 VIEW_CONDITION_slow := 1.08 V, 125 C
@@ -260,7 +319,7 @@ check-views-140: views $(VIEWS)/work/func_140_model.sdc $(VIEWS)/work/scan_shift
 # The check on three bad inputs, where it must fail each time: the slow func
 # model given as the fast one, a slow func model written from the unscaled
 # nominal SPEF, and the nominal SPEF given as the slow corner's
-VIEW_BAD := build/own/bad/views
+VIEW_BAD := $(OWN_BUILD)/bad/views
 VIEW_BAD_UNSCALED := $(VIEW_BAD)/icicle_gss_func_slow_unscaled.lib
 $(eval $(call view_model,func,slow,$(VIEW_NOMINAL_SPEF),1,$(VIEW_BAD_UNSCALED)))
 
@@ -282,8 +341,8 @@ check-views-bad: views $(VIEW_BAD_UNSCALED)
 
 # Figures of the integration notes, from the views and the report of a whole
 # sign-off run of the same layout; RUN names that run in the tables
-SIGNOFF_REPORT ?= build/signoff/icicle_gss/report.json
-SIGNOFF_REPORT_150 ?= build/signoff/icicle_gss_150/report.json
+SIGNOFF_REPORT ?= build/signoff/icicle_gss$(SUFFIX)/report.json
+SIGNOFF_REPORT_150 ?= build/signoff/icicle_gss$(SUFFIX)_150/report.json
 RUN ?=
 INTEGRATION_FIGURES = python3 -B doc/integration_figures.py --lef $(VIEWS)/icicle_gss.lef \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--lib $(mode):$(corner)=$(VIEWS)/icicle_gss_$(mode)_$(corner).lib)) \
@@ -292,18 +351,18 @@ INTEGRATION_FIGURES = python3 -B doc/integration_figures.py --lef $(VIEWS)/icicl
 .PHONY: integration-figures integration-figures-bad
 integration-figures: views
 	$(INTEGRATION_FIGURES) --report "140 MHz grade=$(SIGNOFF_REPORT)" --report "150 MHz grade=$(SIGNOFF_REPORT_150)" \
-	  --run "$(RUN)" --out doc/integration_figures.rst
+	  --run "$(RUN)" --out doc/integration_figures$(SUFFIX).rst
 
 # Once on a copy of the report without its IR drop figure: the generator
 # must stop on it
 integration-figures-bad: views
-	mkdir -p build/own/bad
+	mkdir -p $(OWN_BUILD)/bad
 	python3 -B -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["ir_drop_pct"]; \
-	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_REPORT) build/own/bad/report_without_ir.json
-	if $(INTEGRATION_FIGURES) --report build/own/bad/report_without_ir.json --run bad-input \
-	  --out build/own/bad/integration_figures.rst > build/own/bad/integration_figures.log 2>&1; then \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_REPORT) $(OWN_BUILD)/bad/report_without_ir.json
+	if $(INTEGRATION_FIGURES) --report $(OWN_BUILD)/bad/report_without_ir.json --run bad-input \
+	  --out $(OWN_BUILD)/bad/integration_figures.rst > $(OWN_BUILD)/bad/integration_figures.log 2>&1; then \
 	  echo "integration-figures-bad: the generator passed a report without ir_drop_pct"; false; \
-	else grep "has no figure ir_drop_pct" build/own/bad/integration_figures.log \
+	else grep "has no figure ir_drop_pct" $(OWN_BUILD)/bad/integration_figures.log \
 	  && echo "integration-figures-bad: the generator stopped, as it must"; fi
 
 # Power of a layout from the clock tree on, at the workload and the typical
@@ -317,7 +376,7 @@ integration-figures-bad: views
 # runs it, and the constraints then take the same period.
 POWER_DB ?= $(FLOW)/6_global_route.odb
 POWER_PERIOD ?= 7.142
-POWER_OUT ?= build/power/$(basename $(notdir $(POWER_DB)))_$(POWER_PERIOD)
+POWER_OUT ?= build/power$(SUFFIX)/$(basename $(notdir $(POWER_DB)))_$(POWER_PERIOD)
 POWER_REFERENCE ?=
 POWER_BENCH := tb/gss_tb_pkg.sv tb/gss_tb_event_port.sv tb/icicle_gss_tb.sv tests/own/gss_reset_time.sv
 
@@ -361,7 +420,7 @@ power-estimate:
 # whose merge stage 7 takes one bit from stage 6, so that the workload fails,
 # the activity of the RTL given to the netlist, and a timer report without
 # its clock group
-POWER_BAD := build/own/bad/power
+POWER_BAD := $(OWN_BUILD)/bad/power
 POWER_BAD_FAULT := u_merge2.s7_intensity[3]\$$_DFF_PP0_/D=@u_merge2.s6_intensity[3]\$$_DFF_PP0_/D
 
 power-estimate-bad:
@@ -402,14 +461,39 @@ BAD_SPARE_FAULTS := "is missing" "is floating" "drives bad_spare_output" "is a s
 
 .PHONY: check-plan-bad
 check-plan-bad: $(FLOW)/4_detail_place.odb
-	mkdir -p build/own/bad
-	BAD_DB=build/own/bad/spares.odb $(call layout,tests/own/bad_spares.tcl,build/own/bad/bad_spares.log)
-	if CHECK_DB=build/own/bad/spares.odb CHECK_REPORT=build/own/bad/check_plan.rpt \
-	  $(call layout,flow/check_plan.tcl,build/own/bad/check_plan.log); then \
+	mkdir -p $(OWN_BUILD)/bad
+	BAD_DB=$(OWN_BUILD)/bad/spares.odb $(call layout,tests/own/bad_spares.tcl,$(OWN_BUILD)/bad/bad_spares.log)
+	if CHECK_DB=$(OWN_BUILD)/bad/spares.odb CHECK_REPORT=$(OWN_BUILD)/bad/check_plan.rpt \
+	  $(call layout,flow/check_plan.tcl,$(OWN_BUILD)/bad/check_plan.log); then \
 	  echo "check-plan-bad: the check passed a design with faulty spares"; false; \
 	else for fault in $(BAD_SPARE_FAULTS); do \
-	    grep "spares: .*$$fault" build/own/bad/check_plan.rpt || { echo "check-plan-bad: no failure '$$fault'"; exit 1; }; \
+	    grep "spares: .*$$fault" $(OWN_BUILD)/bad/check_plan.rpt || { echo "check-plan-bad: no failure '$$fault'"; exit 1; }; \
 	  done; echo "check-plan-bad: the check failed on each fault, as it must"; fi
+
+# Once on the placed design checked against the other layout's outline
+# settings, where the outline and utilization must fail, and once on a copy
+# with a descriptor macro moved under the north edge's APB pins
+PLAN_OTHER := $(firstword $(filter-out $(LAYOUT),$(LAYOUTS)))
+
+.PHONY: check-plan-bad-outline check-plan-bad-pin
+check-plan-bad-outline: $(FLOW)/4_detail_place.odb
+	mkdir -p $(OWN_BUILD)/bad
+	if CHECK_REPORT=$(OWN_BUILD)/bad/check_plan_outline.rpt LAYOUT_ASPECT=$($(PLAN_OTHER)_ASPECT) \
+	  LAYOUT_ASPECT_TOLERANCE=$($(PLAN_OTHER)_ASPECT_TOLERANCE) PLAN_UTILIZATION="$($(PLAN_OTHER)_PLAN_UTILIZATION)" \
+	  $(call layout,flow/check_plan.tcl,$(OWN_BUILD)/bad/check_plan_outline.log); then \
+	  echo "check-plan-bad-outline: the check passed the $(LAYOUT) layout against the $(PLAN_OTHER) settings"; false; \
+	else grep "^outline: " $(OWN_BUILD)/bad/check_plan_outline.rpt && grep "^utilization: .*outside" $(OWN_BUILD)/bad/check_plan_outline.rpt \
+	  && echo "check-plan-bad-outline: the check failed on the outline and utilization, as it must"; fi
+
+check-plan-bad-pin: $(FLOW)/4_detail_place.odb
+	mkdir -p $(OWN_BUILD)/bad
+	BAD_DB=$(OWN_BUILD)/bad/pin.odb $(call layout,tests/own/bad_pin.tcl,$(OWN_BUILD)/bad/bad_pin.log)
+	if CHECK_DB=$(OWN_BUILD)/bad/pin.odb CHECK_REPORT=$(OWN_BUILD)/bad/check_plan_pin.rpt \
+	  $(call layout,flow/check_plan.tcl,$(OWN_BUILD)/bad/check_plan_pin.log); then \
+	  echo "check-plan-bad-pin: the check passed a macro under the north pins"; false; \
+	else grep -m 3 "^pins: apb_.* lies over u_descriptor0.u_macro" $(OWN_BUILD)/bad/check_plan_pin.rpt \
+	  && grep "^pins: u_descriptor0.u_macro .* north edge's west 310 um" $(OWN_BUILD)/bad/check_plan_pin.rpt \
+	  && echo "check-plan-bad-pin: the check failed on the pins over the macro, as it must"; fi
 
 equiv: $(FLOW)/4_detail_place.odb
 	$(call equivalence,$(FLOW)/equiv,$(FLOW)/4_detail_place.v,$(FLOW)/synth/stages) > $(LOGS)/equiv.log 2>&1 || (tail -30 $(LOGS)/equiv.log; false)
@@ -469,13 +553,15 @@ define equiv_units_copy
 	  else echo "$@: exit $$status on $(1), where 1 was expected"; false; fi
 endef
 
-# a gate enabled one cycle late, and a group gate enabled inverted
+# a gate enabled one cycle late, a group gate enabled inverted, and
+# PEAK_THRESHOLD written one cycle late
 equiv-units-bad: equiv-release-tree
 	$(call equiv_units_copy,merge-gate-late,merge)
 	$(call equiv_units_copy,free-gate-inverted,detector)
+	$(call equiv_units_copy,threshold-late,regs)
 
 early: $(FLOW)/4_detail_place.odb
-	signoff run signoff/icicle_gss.toml --early $(FLOW)/4_detail_place.def
+	signoff run $(SIGNOFF_140) --early $(FLOW)/4_detail_place.def --out build/signoff/early$(SUFFIX)
 
 # The integration notes' table of spare clusters, from the spares stage's
 # reports
@@ -483,7 +569,7 @@ SPARE_RUN ?= route-09
 .PHONY: spare-table
 spare-table: $(FLOW)/2_spares.odb flow/spare_table.py
 	python3 -B flow/spare_table.py --clusters $(FLOW)/reports/spares.tsv --tiles $(FLOW)/reports/spare_tiles.tsv \
-	  --run $(SPARE_RUN) --out doc/spare_cells.rst
+	  --run $(SPARE_RUN) --out doc/spare_cells$(SUFFIX).rst
 
 # A small picture of the routed layout with the units shaded, kept with the runs
 picture: $(FLOW)/8_final.def flow/unit_boxes.tcl flow/unit_picture.py
@@ -491,7 +577,7 @@ picture: $(FLOW)/8_final.def flow/unit_boxes.tcl flow/unit_picture.py
 		openroad -no_splash -exit flow/unit_boxes.tcl > $(LOGS)/picture.log 2>&1
 	klayout -zz -r flow/unit_picture.py -rd boxes=$(FLOW)/reports/unit_boxes.tsv \
 		-rd out=$(FLOW)/units.png >> $(LOGS)/picture.log 2>&1
-	convert $(FLOW)/units.png -resize 1000x -colors 64 -strip runs/layout.png
+	convert $(FLOW)/units.png -resize 1000x -colors 64 -strip runs/layout$(SUFFIX).png
 
 ci-flow: checks equiv early
 
@@ -534,23 +620,41 @@ sram-clocks: $(FLOW)/8_final.odb
 	$(call backend_layout,flow/clock_report.tcl,$(LOGS)/sram_clocks.log)
 	cat $(FLOW)/reports/sram_clocks.txt
 
-# The whole sign-off from the sources: the flow to GDS, the sign-off runs of
-# both speed grades on the same files and the project's own checks. The
-# design is signed off when both runs give SIGNOFF PASS and every own check
-# passes. SIGNOFF_FLAGS passes --record or --release to the sign-off runs.
-# The views are built first, since sign-off holds the committed ones to them.
-# The view check's bad inputs, and the comparisons with release 1.3 and
-# their bad inputs, run here rather than in CI, for their time.
+# The whole sign-off from the sources: both layouts to GDS and views side
+# by side, the four sign-off runs of both layouts at both speed grades one at
+# a time, each layout's own checks, and then the checks of the RTL. The
+# design is signed off when all four runs give SIGNOFF PASS and every own
+# check passes. SIGNOFF_FLAGS passes --record or --release to the sign-off
+# runs. The views are built first, since sign-off holds the committed ones
+# to them. The view check's bad inputs, and the comparisons with release 1.3
+# and their bad inputs, run here rather than in CI, for their time.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW)/8_final.gds views build/design_150.json
-	signoff run signoff/icicle_gss.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/icicle_gss_150.toml $(SIGNOFF_FLAGS)
-	$(MAKE) checks
+SIGNOFF_CONFIGS := $(foreach layout,$(LAYOUTS),$(foreach grade,140 150,\
+	signoff/icicle_gss$($(layout)_SUFFIX)$(if $(filter 150,$(grade)),_150).toml))
+
+.PHONY: signoff layout-views layout-checks $(LAYOUTS:%=layout-views-%) $(LAYOUTS:%=layout-checks-%)
+signoff: build/design_150.json
+	$(MAKE) -j2 $(LAYOUTS:%=layout-views-%)
+	$(foreach config,$(SIGNOFF_CONFIGS),signoff run $(config) $(SIGNOFF_FLAGS) &&) true
+	$(MAKE) -j2 $(LAYOUTS:%=layout-checks-%)
+	$(MAKE) lockstep lockstep-bad boundary-refill register-copies free-map-rows
+	$(MAKE) equiv-release equiv-release-bad equiv-units equiv-units-bad
+
+$(LAYOUTS:%=layout-views-%): layout-views-%:
+	$(MAKE) LAYOUT=$* layout-views
+
+$(LAYOUTS:%=layout-checks-%): layout-checks-%:
+	$(MAKE) LAYOUT=$* layout-checks
+
+layout-views: $(FLOW)/8_final.gds views
+
+# Every own check of one layout on its own files
+layout-checks:
+	$(MAKE) checks check-plan-bad-outline check-plan-bad-pin
 	$(MAKE) xreset netlist-latency scan-shift own-final
 	$(MAKE) layout-figures
 	$(MAKE) check-views check-views-bad
-	$(MAKE) lockstep lockstep-bad sram-clocks boundary-refill register-copies free-map-rows
-	$(MAKE) equiv-release equiv-release-bad
+	$(MAKE) sram-clocks
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:

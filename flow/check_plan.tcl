@@ -22,11 +22,11 @@ proc um {value} { expr {$value / double($::dbu)} }
 proc fail {text} { lappend ::failures $text }
 proc unchecked {text} { lappend ::unchecked $text }
 
-# Outline and utilization
+# Outline and utilization, against the layout's own settings
 set core [$block getCoreArea]
 set aspect [expr {[$core dx] / double([$core dy])}]
-if {abs($aspect - 1.5) > 0.01} {
-    fail "outline: core is [format %.3f $aspect] times as wide as high, not 1.5"
+if {abs($aspect - $::env(LAYOUT_ASPECT)) > $::env(LAYOUT_ASPECT_TOLERANCE)} {
+    fail "outline: core is [format %.4f $aspect] times as wide as high, not $::env(LAYOUT_ASPECT) within $::env(LAYOUT_ASPECT_TOLERANCE)"
 }
 # Filler cells of a routed layout are left out
 set area 0.0
@@ -36,8 +36,9 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-if {$utilization < 52.0 || $utilization > 60.0} {
-    fail "utilization: [format %.1f $utilization]% of the core, outside 52 to 60%"
+lassign $::env(PLAN_UTILIZATION) utilization_min utilization_max
+if {$utilization < $utilization_min || $utilization > $utilization_max} {
+    fail "utilization: [format %.1f $utilization]% of the core, outside $utilization_min to $utilization_max%"
 }
 
 # Macros: one window column in facing pairs, the descriptor pair beside it
@@ -136,6 +137,45 @@ check_edge west Metal3 [concat [bus smp_data 112] [bus smp_pos 32] smp_valid rst
 check_edge east Metal3 [concat [bus mrg_data 80] [bus mrg_pos 32] mrg_valid [bus evt_data 96] evt_valid evt_ready] 1.68
 check_edge north Metal2 [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
     [bus apb_prdata 32] apb_pready apb_pslverr scan_en scan_mode [bus scan_in 8] [bus scan_out 8]]
+
+# Pins over macros
+# A signal pin's wire can't escape over an SRAM, and its port buffer needs
+# rows beside it, so no macro or macro keep-out may lie within 40 um of the
+# edge in front of a signal pin. The north edge's west 310 um, where the
+# APB and scan pins sit, stays clear of them as well.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo_box [list [expr {[$box xMin] - round(3.78 * $dbu)}] [expr {[$box yMin] - round(3.78 * $dbu)}] \
+        [expr {[$box xMax] + round(3.78 * $dbu)}] [expr {[$box yMax] + round(3.78 * $dbu)}]]
+    lappend macro_boxes [list [$inst getName] $halo_box]
+}
+set reach [expr {round(40.0 * $dbu)}]
+proc over_macro {x0 y0 x1 y1} {
+    foreach macro $::macro_boxes {
+        lassign $macro name box
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} { return $name }
+    }
+    return ""
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+            if {$y1 == [$die yMax]} { set y0 [expr {$y1 - $reach}] }
+            if {$y0 == [$die yMin]} { set y1 [expr {$y0 + $reach}] }
+            if {$x0 == [$die xMin]} { set x1 [expr {$x0 + $reach}] }
+            if {$x1 == [$die xMax]} { set x0 [expr {$x1 - $reach}] }
+            set macro [over_macro $x0 $y0 $x1 $y1]
+            if {$macro ne ""} { fail "pins: [$bterm getName] lies over $macro or its keep-out" }
+        }
+    }
+}
+set macro [over_macro [$die xMin] [expr {[$die yMax] - $reach}] [expr {[$die xMin] + round(310.0 * $dbu)}] [$die yMax]]
+if {$macro ne ""} { fail "pins: $macro or its keep-out stands in the north edge's west 310 um" }
 
 # Layers: signals up to Metal5, the grid on Metal1 to TopMetal1, nothing on TopMetal2
 # A DEF has no routing layer setting, so there the signal wires themselves

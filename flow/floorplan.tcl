@@ -48,18 +48,19 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Cells with scan flops plus macros fill 54% of the core, which is 1.5 times
-# as wide as high. A frozen outline gives its rows and sites instead.
-set utilization 0.54
+# Cells with scan flops plus macros fill the layout's utilization of a core
+# of the layout's aspect. A frozen outline gives its rows and sites instead.
+set utilization $::env(LAYOUT_UTILIZATION)
+set aspect $::env(LAYOUT_ASPECT)
 set row_height 3.78
 set site_width 0.48
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+if {$::env(CORE_ROWS) ne ""} {
     set rows $::env(CORE_ROWS)
     set sites $::env(CORE_SITES)
 } else {
-    set rows [expr {int(ceil(sqrt($core_area / 1.5) / $row_height))}]
-    set sites [expr {int(ceil(1.5 * $rows * $row_height / $site_width))}]
+    set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
+    set sites [expr {int(ceil($aspect * $rows * $row_height / $site_width))}]
 }
 initialize_floorplan -site CoreSite -rows $rows -sites $sites -core_space {7.56 7.56 7.68 7.68}
 
@@ -87,7 +88,9 @@ set merge_top [expr {$core_y0 + $merge_rows * $row_height}]
 # Macros
 # Window macros stand in one column near the east edge in facing pairs, so
 # each fitter band has A_DOUT pins above and below it. The descriptor pair
-# faces the linker band west of them. Bottoms sit on row edges.
+# faces the linker band west of them, on the rows of the upper or the lower
+# window pair. In the square the upper rows would put it under the north
+# pins. Bottoms sit on row edges.
 # The back-to-back pair u_window1 and u_window2 lets no vertical wire pass,
 # so the fitter's wires between the bands take the channels on either side.
 # The east one is 130 um wide and holds no cells beside the pair.
@@ -124,7 +127,8 @@ set window_orients {R0 MX R0 MX}
 foreach name $windows row $window_rows orient $window_orients {
     place_macro -macro_name $name -location [list $window_x [expr {$core_y0 + $row * $row_height}]] -orientation $orient -exact
 }
-foreach name $descriptors row [lrange $window_rows 0 1] orient {R0 MX} {
+set descriptor_rows [dict get {upper {0 1} lower {2 3}} $::env(DESCRIPTOR_PAIR)]
+foreach name $descriptors row [lmap index $descriptor_rows { lindex $window_rows $index }] orient {R0 MX} {
     place_macro -macro_name $name -location [list $descriptor_x [expr {$core_y0 + $row * $row_height}]] -orientation $orient -exact
 }
 foreach inst $macros {
@@ -148,17 +152,18 @@ foreach inst $macros {
 # North-south wires between the fitter bands pass the back-to-back window
 # pair in the channels beside it. Cells in the west one are kept thin, and
 # the east one beside the pair holds none.
-set descriptor_low [[dict get $macro_by_name [lindex $descriptors 1]] getBBox]
+set descriptor_box [[dict get $macro_by_name [lindex $descriptors 1]] getBBox]
+set window_high [[dict get $macro_by_name [lindex $windows 1]] getBBox]
 set window_low [[dict get $macro_by_name [lindex $windows 2]] getBBox]
 create_blockage -max_density 40 -region [list \
-    [expr {[$descriptor_low xMax] / double($dbu) + $halo}] [expr {[$window_low yMin] / double($dbu)}] \
-    [expr {$window_x - $halo}] [expr {[$descriptor_low yMax] / double($dbu)}]]
+    [expr {[$descriptor_box xMax] / double($dbu) + $halo}] [expr {[$window_low yMin] / double($dbu)}] \
+    [expr {$window_x - $halo}] [expr {[$window_high yMax] / double($dbu)}]]
 # Wires round the west ends of the window macros turn next to the column,
-# so cells in a 40 um strip along its west edge, merge band included, are
-# kept thin too.
-create_blockage -max_density 40 -region [list \
-    [expr {$window_x - 40.0}] $core_y0 [expr {$window_x - $halo}] $core_y1]
-set window_high [[dict get $macro_by_name [lindex $windows 1]] getBBox]
+# so cells in a 40 um strip along its west edge are kept thin too. The
+# strip's part in the merge band is left to the slices, since it may cross
+# one of them.
+set strip_x0 [expr {$window_x - 40.0}]
+create_blockage -max_density 40 -region [list $strip_x0 $merge_top [expr {$window_x - $halo}] $core_y1]
 create_blockage -region [list \
     [expr {[$window_high xMax] / double($dbu)}] [expr {[$window_low yMin] / double($dbu) - $halo}] \
     $core_x1 [expr {[$window_high yMax] / double($dbu) + $halo}]]
@@ -186,6 +191,8 @@ puts $report [format "utilization                %10.1f %%" [expr {100.0 * ($cel
 puts $report [format "merge band                 %8.2f um (%d rows)" [expr {$merge_rows * $row_height}] $merge_rows]
 puts $report [format "fitter bands               %8.2f um each (%d rows)" [expr {$band_rows * $row_height}] $band_rows]
 puts $report [format "window column x            %8.2f um, descriptor column x %.2f um" $window_x $descriptor_x]
+puts $report [format "macro rows                 windows %s, descriptors %s" [join $window_rows ", "] \
+    [join [lmap index $descriptor_rows { lindex $window_rows $index }] ", "]]
 puts $report "unit            cells       area um2"
 foreach unit [concat $units other] {
     puts $report [format "%-12s %8d %14.0f" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit]]

@@ -14,6 +14,6 @@ remove_buffers
 
 # The scan data pins are still open here, so placement is driven by the
 # functional nets alone and timing waits for the stitched chains.
-global_placement -density 0.62 -pad_left 1 -pad_right 1
+global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)
 
 write_db $flow_dir/2_global_place.odb

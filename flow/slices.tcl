@@ -111,15 +111,23 @@ set channel_top [expr {[$window_bottom yMin] / double($dbu) - $halo}]
 set column_density [expr {round($merge_density * 100)}]
 create_blockage -max_density $column_density -region [list $column_x0 $merge_top $core_x1 $channel_top]
 set slice_spans [lsort -real -index 0 [lmap box $merge_boxes { list [lindex $box 0] [lindex $box 2] }]]
-set gap_x0 $column_x0
-foreach span $slice_spans {
-    lassign $span span_x0 span_x1
-    if {$span_x1 <= $gap_x0} continue
-    if {$span_x0 > $gap_x0 + 1.0} {
-        create_blockage -max_density $column_density -region [list $gap_x0 $core_y0 $span_x0 $merge_top]
+proc merge_band_gaps {x0 x1 density {spans ""}} {
+    global slice_spans core_y0 merge_top
+    if {$spans eq ""} { set spans $slice_spans }
+    set gap_x0 $x0
+    foreach span $spans {
+        lassign $span span_x0 span_x1
+        if {$span_x1 <= $gap_x0} continue
+        set span_x0 [expr {min($span_x0, $x1)}]
+        if {$span_x0 > $gap_x0 + 1.0} {
+            create_blockage -max_density $density -region [list $gap_x0 $core_y0 $span_x0 $merge_top]
+        }
+        set gap_x0 [expr {max($gap_x0, $span_x1)}]
+        if {$gap_x0 >= $x1} break
     }
-    set gap_x0 [expr {max($gap_x0, $span_x1)}]
 }
+merge_band_gaps $strip_x0 $column_x0 40 [concat $slice_spans [list [list $column_x0 $column_x0]]]
+merge_band_gaps $column_x0 $core_x1 $column_density
 
 # Fitter accumulators
 # The lanes share the two fitter bands, and each slice sits mid-band. Its

@@ -31,7 +31,7 @@ set spare_units {u_fitter u_linker u_merge u_position}
 set tiles {}
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
-        dict set tiles "$column $row" [dict create cells 0.0 units {} spot "" spot_distance 0.0]
+        dict set tiles "$column $row" [dict create cells 0.0 units {} spot "" spot_distance 0.0 other_spot "" other_distance 0.0]
     }
 }
 set used {}
@@ -63,8 +63,22 @@ foreach inst [$block getInsts] {
                 set spot_distance $distance
                 set spot [list [$box xMin] [$box yMin]]
             }
+        } elseif {![$inst isFixed]} {
+            # Where the units' cells in a tile are all fixed slice flops,
+            # as under the square's window column, the movable cell of any
+            # unit nearest the centre serves instead
+            set centre_x [expr {[$core xMin] + ($column + 0.5) * $tile_width}]
+            set centre_y [expr {[$core yMin] + ($row + 0.5) * $tile_height}]
+            set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+            if {$other_spot eq "" || $distance < $other_distance} {
+                set other_distance $distance
+                set other_spot [list [$box xMin] [$box yMin]]
+            }
         }
     }
+}
+dict for {tile figures} $tiles {
+    if {[dict get $figures spot] eq ""} { dict set tiles $tile spot [dict get $figures other_spot] }
 }
 
 # Open rows

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Steps of continuous integration. Every step runs; the last line counts them.
-# The function steps and the layout steps run side by side, and the three
-# checks of the routed layout run side by side once it stands.
+# The function steps and the lanes of both layouts run side by side, and
+# the three checks of the routed 1.5 : 1 layout run side by side once it
+# stands.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -70,13 +71,22 @@ layout_steps() {
   wait
 }
 
+# The square layout's own lane, through placement and the plan check, with
+# the plan check's bad inputs for the outline and the north pins
+square_steps() {
+  step square_flow_to_placement make LAYOUT=square checks
+  step square_plan_check_bad_outline make LAYOUT=square check-plan-bad-outline
+  step square_plan_check_bad_pin make LAYOUT=square check-plan-bad-pin
+}
+
 function_steps &
 layout_steps &
+square_steps &
 wait
 
 passed=$(cat build/ci/*.result | grep -c '^PASS')
 failed=$(cat build/ci/*.result | grep -c '^FAIL')
-expected=26
+expected=29
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "ci: $((passed + failed)) step results, $expected expected"
   failed=$((failed + 1))

@@ -4,17 +4,17 @@
 # The including Makefile keeps its default goal
 OWN_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-OWN := build/own
+OWN := $(OWN_BUILD)
 OWN_SIM := tools/own_sim.sh
 OWN_SIM_SECONDS ?= 300
 OWN_PYTHON := python3 -B
 OWN_VERDICT := $(OWN_PYTHON) tests/own/verdict.py
 
 # Designs by name. Any other name is taken as the path of a netlist.
-OWN_NETLIST_synth ?= build/flow/synth/icicle_gss.v
-OWN_NETLIST_placed ?= build/flow/4_detail_place.v
-OWN_NETLIST_final ?= build/flow/8_final.v
-OWN_CHAIN_TABLE ?= build/flow/reports/chains.tsv
+OWN_NETLIST_synth ?= $(FLOW)/synth/icicle_gss.v
+OWN_NETLIST_placed ?= $(FLOW)/4_detail_place.v
+OWN_NETLIST_final ?= $(FLOW)/8_final.v
+OWN_CHAIN_TABLE ?= $(FLOW)/reports/chains.tsv
 own_design = $(if $(filter rtl,$(1)),rtl,$(or $(OWN_NETLIST_$(1)),$(1)))
 
 OWN_XRESET_DESIGNS ?= rtl synth placed

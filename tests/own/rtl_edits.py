@@ -10,7 +10,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 # A flop that carries a write strobe one core cycle late
-LATE_STROBE = """  logic {name};
+LATE_FLOP = """  logic {name};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -19,8 +19,21 @@ LATE_STROBE = """  logic {name};
       {name} <= write_to({offset});
   end
 
-  // control and configuration
 """
+LATE_STROBE = LATE_FLOP + "  // control and configuration\n"
+
+
+def gated_late(name, offset, write):
+    """A register behind C0's write gate that takes its write one core cycle
+    late. The late strobe also opens the gate, or the write would be lost."""
+    return [
+        ("rtl/gss_regs.sv", "  // Written values sit behind",
+         LATE_FLOP.format(name=name, offset=offset) + "  // Written values sit behind"),
+        ("rtl/gss_regs.sv", "    .enable    (write_strobe || !rst_n),\n",
+         f"    .enable    (write_strobe || {name} || !rst_n),\n"),
+        ("rtl/gss_regs.sv", f"      if (write_to({offset}))\n        {write}",
+         f"      if ({name})\n        {write}"),
+    ]
 
 
 def floor_gate(enable):
@@ -120,6 +133,11 @@ EDITS = {
             ("rtl/gss_detector.sv", "      .enable    (group_touched || !rst_n),\n",
              "      .enable    (!group_touched || !rst_n),\n"),
         ],
+    ),
+    "threshold-late": (
+        "fault",
+        "PEAK_THRESHOLD takes a write one core cycle after its write strobe, on C0's write gate",
+        gated_late("threshold_write_late", "REG_PEAK_THRESHOLD", "cfg_threshold <="),
     ),
     "floor-gated": (
         "gate",
