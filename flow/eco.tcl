@@ -18,19 +18,48 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 source $::env(LAYOUT_HOOKS)
 source flow/route_layers.tcl
-set rules $platform/IHP_rcx_patterns.rules
 
-extract_for_timing $rules
+# Corner parasitics
+# Sign-off extracts nominal wires and times the slow corner on 1.12 times
+# their capacitance and the fast corner on 0.88 times, with the resistance
+# as extracted and 20 ohms in each cut of Via1 to Via4. The extractor gives
+# both corners one set of wires, so each corner gets its own copy of the
+# rules, with the coupling and fringe capacitance scaled: setup is repaired
+# on the slow corner's wires and hold on the fast corner's.
+proc corner_rules {factor} {
+    global platform flow_dir
+    set nominal [open $platform/IHP_rcx_patterns.rules]
+    set path $flow_dir/IHP_rcx_patterns_x$factor.rules
+    set scaled [open $path w]
+    set resistance_table 0
+    while {[gets $nominal line] >= 0} {
+        if {[regexp {^Metal \d+ } $line]} { set resistance_table [string match *RESOVER* $line] }
+        set fields [regexp -all -inline {\S+} $line]
+        if {!$resistance_table && [llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+            lassign $fields distance coupling fringe resistance
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance]
+        }
+        puts $scaled $line
+    }
+    close $nominal
+    close $scaled
+    return $path
+}
+set slow_rules [corner_rules 1.12]
+set fast_rules [corner_rules 0.88]
+
+extract_for_timing $slow_rules with_vias
 stage_report 8_eco_${mode}_before
 
 # Repair cells need room: the fill cells go, and come back once it is done
 remove_fillers
-# Sign-off's timing, with its slow corner's maximum RC, read up to 0.22 ns
-# worse in setup than this stage's nominal extraction at 6.667 ns, where
-# single-drive gates in the solver's multiplier selects drive long wires
-# (run int02-150; 0.06 ns at 7.142 ns in run route-03). The repair therefore
-# aims 0.3 ns beyond it.
-repair_on_extracted_wires $rules 0.3 0.05
+# On these wires and cell views the stage reads setup at most 0.011 ns
+# better than sign-off, and 0.054 ns worse on average, over the 232 ends
+# within 0.5 ns at 6.667 ns. Hold on the fast corner's wires reads at most
+# 0.056 ns better, at an SRAM data input (run corr-01). Setup therefore aims
+# 0.05 ns beyond zero and hold 0.07 ns.
+repair_on_extracted_wires $slow_rules 0.05 0.07 setup_only
+repair_on_extracted_wires $fast_rules 0.05 0.07
 
 # The rounds route nets again, and an antenna ratio that the router takes
 # as just within the kit's limit can read just above it in sign-off (run
@@ -42,7 +71,10 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-extract_for_timing $rules
+# Setup at the slow corner, then hold at the fast one, each on its own wires
+extract_for_timing $fast_rules with_vias
+stage_report 8_eco_${mode}_fast_wires
+extract_for_timing $slow_rules with_vias
 stage_report 8_eco_$mode
 
 write_db $::env(ECO_TO)

@@ -20,3 +20,10 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 source $::env(LAYOUT_HOOKS)
 extract_for_timing $platform/IHP_rcx_patterns.rules
 stage_report 8_final
+
+# The same on the corner wires of the repair stage, as sign-off times them:
+# setup at the slow corner, hold at the fast one
+extract_for_timing $flow_dir/IHP_rcx_patterns_x1.12.rules with_vias
+stage_report 8_final_slow_wires
+extract_for_timing $flow_dir/IHP_rcx_patterns_x0.88.rules with_vias
+stage_report 8_final_fast_wires

@@ -15,7 +15,10 @@ read_lef $kit/sg13g2_sram/lef/$window_macro.lef
 read_lef $kit/sg13g2_sram/lef/$descriptor_macro.lef
 
 # slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The standard cells' timing comes from the flow platform's copy of their
+# Liberty (revision 0.1.3), which sign-off reads. The kit's own revision
+# 0.1.4 reads up to 0.21 ns slower on a path at 6.667 ns (run corr-01).
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${window_macro}_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${descriptor_macro}_slow_1p08V_125C.lib
 

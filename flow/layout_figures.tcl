@@ -24,7 +24,7 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$window_macro.lef
 read_lef $kit/sg13g2_sram/lef/$descriptor_macro.lef
-read_liberty $kit/sg13g2_stdcell/lib/$cell_view.lib
+read_liberty $platform/lib/$cell_view.lib
 read_liberty $kit/sg13g2_sram/lib/${window_macro}_$macro_view.lib
 read_liberty $kit/sg13g2_sram/lib/${descriptor_macro}_$macro_view.lib
 read_def $::env(LAYOUT_DEF)

@@ -2,6 +2,7 @@
 # Every line of VIEW_ARCS names an arc; the path report of each goes to
 # VIEW_PATHS as one JSON list, with null where there is no path.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set window_macro RM_IHPSG13_1P_256x64_c2_bm_bist
 set descriptor_macro RM_IHPSG13_1P_256x32_c2_bm_bist
 set corner $::env(VIEW_CORNER)
@@ -12,7 +13,7 @@ if {![dict exists $views $corner]} { error "view_sta: no corner $corner" }
 lassign [dict get $views $corner] cell_view macro_view
 
 define_corners $corner
-read_liberty $kit/sg13g2_stdcell/lib/$cell_view.lib
+read_liberty $platform/lib/$cell_view.lib
 read_liberty $kit/sg13g2_sram/lib/${window_macro}_$macro_view.lib
 read_liberty $kit/sg13g2_sram/lib/${descriptor_macro}_$macro_view.lib
 read_verilog $::env(VIEW_NETLIST)
