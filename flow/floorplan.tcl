@@ -159,11 +159,19 @@ create_blockage -max_density 40 -region [list \
     [expr {[$descriptor_box xMax] / double($dbu) + $halo}] [expr {[$window_low yMin] / double($dbu)}] \
     [expr {$window_x - $halo}] [expr {[$window_high yMax] / double($dbu)}]]
 # Wires round the west ends of the window macros turn next to the column,
-# so cells in a 40 um strip along its west edge are kept thin too. The
-# strip's part in the merge band is left to the slices, since it may cross
-# one of them.
+# so cells in a 40 um strip along its west edge are kept thin too, and
+# thinner still beside u_window3 and 40 um above it, where band B's wires
+# turn down into the merge band. With the strip at 40% the global route
+# ended one Metal4 track over beside the north-west corner of u_window3,
+# and with 25% along the column once more after another placement (run
+# gc-01). The strip's part in the merge band is left to the slices, since
+# it may cross one of them.
 set strip_x0 [expr {$window_x - 40.0}]
-create_blockage -max_density 40 -region [list $strip_x0 $merge_top [expr {$window_x - $halo}] $core_y1]
+set strip_density 25
+set window_last [[dict get $macro_by_name [lindex $windows 3]] getBBox]
+set strip_turn [expr {[$window_last yMax] / double($dbu) + 40.0}]
+create_blockage -max_density 10 -region [list $strip_x0 $merge_top [expr {$window_x - $halo}] $strip_turn]
+create_blockage -max_density $strip_density -region [list $strip_x0 $strip_turn [expr {$window_x - $halo}] $core_y1]
 create_blockage -region [list \
     [expr {[$window_high xMax] / double($dbu)}] [expr {[$window_low yMin] / double($dbu) - $halo}] \
     $core_x1 [expr {[$window_high yMax] / double($dbu) + $halo}]]

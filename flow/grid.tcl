@@ -18,13 +18,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the horizontal routing capacity dips under every strap. The straps
 # therefore come in VDD and VSS pairs 80 um apart, phased so that the west
 # end of the window column, where the wires of the fitter bands and the
-# merge band turn, lies in the gap between two pairs. The stacks are two
+# merge band turn, and the thinned strip beside it lie in the gap between
+# two pairs. One pair stands over the column's west end, where no rail is,
+# and the one before it just west of the strip. A pair in the strip took
+# three of the 24 Metal4 tracks of a gcell there, beside u_window3 (run
+# gc-01). The stacks are two
 # cuts wide, because the full 4 um of the strap took a fifth of the
 # vertical tracks on Metal2 and Metal4.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 set strap_pitch 80.0
-set strap_offset [expr {fmod($window_x + 40.0 - $core_x0, $strap_pitch)}]
+set strap_offset [expr {fmod($window_x + 26.0 - $core_x0, $strap_pitch)}]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 

@@ -126,7 +126,7 @@ proc merge_band_gaps {x0 x1 density {spans ""}} {
         if {$gap_x0 >= $x1} break
     }
 }
-merge_band_gaps $strip_x0 $column_x0 40 [concat $slice_spans [list [list $column_x0 $column_x0]]]
+merge_band_gaps $strip_x0 $column_x0 $strip_density [concat $slice_spans [list [list $column_x0 $column_x0]]]
 merge_band_gaps $column_x0 $core_x1 $column_density
 
 # Fitter accumulators
@@ -218,6 +218,21 @@ foreach name $windows {
         [expr {[$box xMax] / double($dbu)}] [expr {$core_y0 + ($row_low + 2) * $row_height}]] { format %.2f $value }]
     foreach flop $captured {
         puts $slice_file "capture_$name\t$capture_box\t[$flop getName]"
+    }
+
+    # The captured bits of the back-to-back pair turn round its west end
+    # to the other band, so the eight rows beyond their capture rows are
+    # kept thin for 60 um from the macro's west end. Without that the
+    # square's global route ended with a crowded Metal3 edge over those rows
+    # beside u_window1 (run gc-01).
+    if {$name in [lrange $windows 1 2]} {
+        if {[$inst getOrient] eq "R0"} {
+            set relief_rows [list [expr {$macro_row - 11}] [expr {$macro_row - 3}]]
+        } else {
+            set relief_rows [list [expr {$macro_row + $macro_rows + 3}] [expr {$macro_row + $macro_rows + 11}]]
+        }
+        create_blockage -max_density 40 -region [list $macro_x [expr {$core_y0 + [lindex $relief_rows 0] * $row_height}] \
+            [expr {$macro_x + 60.0}] [expr {$core_y0 + [lindex $relief_rows 1] * $row_height}]]
     }
 }
 
