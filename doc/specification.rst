@@ -217,10 +217,15 @@ These registers stay on the free clock:
 
 The clock tree stage moves each gate to the centre of its registers before
 the tree is built, so that the gated branch is short and the enable path
-takes the distance. A gate that the tree builder leaves driving registers
-directly gets a buffer, and the stage stops if one still does. The stage
-writes each gate's sinks, buffers and distance to its sinks
-(``5_cts_gates.txt``).
+takes the distance. A gate whose registers lie more than 600 um apart is
+copied: its registers are cut in two at the widest gap across the longer
+side of their box, leaving at least 128 on each side, until each group
+spans 600 um or less, and each group gets a copy of the gate on the same
+clock, enable and ``scan_en``, at its centre (``<gate>_copy<n>``). The
+gates are held in place while the tree is built. Registers that the tree
+builder leaves on a gate directly get a buffer, and the stage stops if a
+gate still drives one. The stage writes each gate's sinks, buffers,
+distance to its sinks and, for a copy, its original (``5_cts_gates.txt``).
 
 Unit interfaces
 ---------------
