@@ -52,8 +52,11 @@ RTL := $(shell cat rtl/files.f)
 NETLIST := $(FLOW)/synth/icicle_gss.v
 CONSTRAINTS := constraints/func.sdc constraints/scan_shift.sdc
 
-CORE_ROWS ?= $($(LAYOUT)_CORE_ROWS)
-CORE_SITES ?= $($(LAYOUT)_CORE_SITES)
+# Plain assignments, so that a make of one layout started by a make of the
+# other (make signoff, CI) takes its own rows and sites and not the exported
+# ones. Empty values on the command line still size the core again.
+CORE_ROWS := $($(LAYOUT)_CORE_ROWS)
+CORE_SITES := $($(LAYOUT)_CORE_SITES)
 LAYOUT_SETTINGS := CORE_ROWS CORE_SITES LAYOUT_UTILIZATION LAYOUT_ASPECT LAYOUT_ASPECT_TOLERANCE \
 	PLAN_UTILIZATION PLACE_DENSITY PLACE_PADDING DESCRIPTOR_PAIR
 LAYOUT_UTILIZATION := $($(LAYOUT)_UTILIZATION)
