@@ -582,6 +582,12 @@ picture: $(FLOW)/8_final.def flow/unit_boxes.tcl flow/unit_picture.py
 		-rd out=$(FLOW)/units.png >> $(LOGS)/picture.log 2>&1
 	convert $(FLOW)/units.png -resize 1000x -colors 64 -strip runs/layout$(SUFFIX).png
 
+# The project's estimate of the global route's congestion, from its guides
+.PHONY: congestion-map
+congestion-map: $(FLOW)/6_global_route.odb flow/congestion_map.py
+	python3 -B flow/congestion_map.py --guide $(FLOW)/6_global_route.guide \
+	  --out $(FLOW)/congestion.png --report $(FLOW)/reports/congestion_map.txt
+
 ci-flow: checks equiv early
 
 clean-flow:
