@@ -8,7 +8,8 @@ requirements added cases S1 to S6. The area rework of the fitter's solver
 for release 1.1 was reviewed the same way and added cases A1 to A3, and the
 metal-only revision A1 of release 1.2 added cases B1 to B5, revision B0
 at the 150 MHz speed grade added cases C1 to C5, and the clock gating of
-revision C0 added cases P1 to P5. Every
+revision C0 added cases P1 to P5, and its square layout of release 1.5
+cases SQ1 to SQ5. Every
 finding was checked against the plan, and the plan, now the specification,
 was changed as the fix column says. The last column names the run or
 assertion that covers the finding.
@@ -448,3 +449,71 @@ assertion that covers the finding.
      - Each bank's power before and after (run records power-01 and
        c0-freeze); the ``power_mw`` goals of both sign-off configurations
        (runs clean-07 and clean-10)
+   * - SQ1
+     - high
+     - The plan check held the aspect to 1.5 within 0.01 and the placed
+       utilization to 52 to 60%. The square's aspect is 1.000 and it reads
+       about 62.4% placed, so its own plan check would fail, and a square
+       read against requirement 4 would look like a relaxed target.
+     - Requirement 4 stays the 1.5 : 1 layout's. The square outline is the
+       derivative's own requirement, and the plan check takes the aspect and
+       utilization bounds from each layout's settings in the Makefile.
+     - The plan check on both layouts (run clean-11; CI's steps
+       ``flow_to_placement`` and ``square_flow_to_placement``), and ``make
+       check-plan-bad-outline``, the square checked against the 1.5 : 1
+       settings (CI's step ``square_plan_check_bad_outline``, run ci-18)
+   * - SQ2
+     - high
+     - The own checks' netlists and chain table were fixed to the 1.5 : 1
+       flow folder, so a square run of the scan shift, latency and reset
+       checks would simulate the other layout's netlist and pass. Own-check
+       outputs, bad inputs, the power estimate, the early run and the
+       generated tables and picture were single paths, so two layouts
+       checked side by side would overwrite each other's files.
+     - Every output of a layout lies under folders of its own, derived from
+       its flow folder (``build/flow_square``, ``build/own_square``,
+       ``build/views_square``, ``build/power_square``,
+       ``build/signoff/early_square``), and generated tables and pictures
+       have one file per layout.
+     - The square's scan shift, latency and reset logs under
+       ``build/own_square`` naming ``build/flow_square``'s netlists, and
+       ``make signoff`` building and checking both layouts side by side
+       (run clean-11)
+   * - SQ3
+     - medium
+     - In the square the descriptor column would stand at about x = 211 um
+       in the top rows, and the 101 north pins at 2.88 um reach 308 um from
+       the core's west end, so ``apb_prdata[31:14]``, the APB responses and
+       the scan pins would lie over ``u_descriptor0``, where their Metal2
+       wires cannot escape and their port buffers cannot sit beside them.
+     - The north edge's west 310 um stays free of macros and their
+       keep-outs (the square's descriptor pair stands on the lower window
+       pair's rows), and the plan check fails on a signal pin over a macro
+       or keep-out.
+     - The plan check on both layouts (run clean-11), and ``make
+       check-plan-bad-pin``, ``u_descriptor0`` moved under the APB pins
+       (CI's step ``square_plan_check_bad_pin``, run ci-18)
+   * - SQ4
+     - medium
+     - The plan's band capacity was raw area. At the flow's placement
+       density of 0.62 with one site of padding each side, the square's
+       free rows hold 1,258,756 um2 of cells against 1,327,235 um2 of
+       demand, and its fitter bands about 426,000 um2 of the fitter's
+       727,000 um2.
+     - Placement density and padding are settings of each layout (0.72 and
+       one site for the square). The floorplan document gives each band's
+       and region's capacity at those settings, and the window arrangement
+       was chosen on them before the first run and confirmed at placement
+       and global route.
+     - The capacity table (Icicle-GSS floorplan, section "The square
+       layout"); the square's run record square-01 with its placement
+       picture, congestion map and worst paths
+   * - SQ5
+     - medium
+     - CI's 1.5 : 1 lane took 906 s alone (run ci-17). The square's flow in
+       the same lane would have made about 1,255 s, over the 20-minute aim,
+       before any square check.
+     - The square gets a lane of its own in CI, through placement and the
+       plan check with its two bad inputs, and the total is measured on a
+       clean checkout.
+     - CI run ci-18 on a clean checkout, with its time in the run table

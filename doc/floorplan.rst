@@ -183,13 +183,17 @@ of those tracks. Static IR drop rose from 0.03% to 0.24% with the sparser
 straps (run route-08), far inside the 3% limit. The derivation and the
 trials are in the run record route-08.
 
-The script centres a VDD strap 40 um east of the column's west end and
-repeats it every 80 um, with each VSS strap 8 um east of its VDD strap. On
-this outline that puts the VDD straps at x = 35.52 um and every 80 um up to
-35.52 + 27 x 80 = 2,195.52 um, 28 of each within the core's east edge at
-2,270.40 um. The column's west end (1,355.52 um) lies 30 um east of the VSS
-strap at 1,321.52 to 1,325.52 um and 38 um west of the VDD strap at
-1,393.52 to 1,397.52 um.
+The script puts a VDD strap 26 um east of the column's west end and
+repeats it every 80 um, with each VSS strap 8 um east of its VDD strap, so
+that one pair stands over the west end of the SRAMs, where no rail and so no
+via stack is, and the pair before it just west of the thinned strip beside
+the column (see Routing). A pair inside the strip took three of the 24
+Metal4 tracks of a gcell beside ``u_window3`` (run gc-01). On C0's outline
+the VDD straps stand at x = 78.48 um and every 80 um, 28 of each, and the
+column's west end (1,332.48 um) lies between the pair at 1,276.48 to
+1,288.48 um and the one at 1,356.48 to 1,368.48 um. Until run gc-01 the
+straps stood 40 um east of the column's west end, with the pair before it
+in the strip.
 
 Each SRAM has its own grid of Metal5 straps, 2.0 um wide at a 12 um pitch,
 connected down to its Metal4 supply pins and up to the TopMetal1 straps. The
@@ -389,6 +393,20 @@ RTL instead (specification, section "Speed grades"). Sign-off of clean-06
 gave a mean core_clk arrival of 2.027 ns at the slow corner and 0.29 ns of
 skew between registers that a path joins (0.49 ns in release 1.1).
 
+Each clock gate goes to the centre of its registers before the tree is
+built, and is held there while the builder runs, which otherwise moved 105
+of 117 gates, some by 270 um (run cts-01). A gate whose registers lie more
+than 600 um apart is copied, one copy on the same clock, enable and
+``scan_en`` at each group of registers: the registers are cut in two at the
+widest gap across the longer side of their box, with at least 128 on each
+side, until each group spans 600 um or less. In C0 the fitter's datapath
+gate drove 2,039 registers from 281 um off their centre, three buffer
+levels deeper than the solver gates' trees, which cost the worst path
+0.34 ns at C0's freeze. It now gets seven to nine copies in the 1.5 : 1
+layout and six or seven in the square, and a solver gate whose 442
+registers spread over 600 um gets one. The gate report lists every copy
+with its original.
+
 Once the trees stand, the stage sets ``clock_tree_built`` and reads the
 functional constraints again, so the port budgets count from the mean clock
 arrival at the registers, as sign-off counts them.
@@ -427,9 +445,15 @@ the channels beside it. Most of these wires have their pins in the east half
 of the bands, so they take the east channel, about 360 of them at the middle
 of the pair in run route-01. That channel is 130 um wide and holds
 no cells beside the pair, which gives it about 420 tracks on Metal2 and Metal4
-together. Cells in a 40 um strip along the column's west edge are kept to 40%
-density, and six rows separate the merge band from ``u_window3``, so that
-wires can turn round the west ends of the macros. The two fitter lanes stand
+together. Cells in a 40 um strip along the column's west edge are kept to 25%
+density, and to 10% beside ``u_window3`` and 40 um above it, where band B's
+wires turn down into the merge band, and six rows separate the merge band
+from ``u_window3``, so that wires can turn round the west ends of the
+macros. Eight rows beyond the capture rows of ``u_window1`` and
+``u_window2`` are kept to 40% for 60 um from the macros' west end, where
+their captured bits turn west round the pair. The strip stood at 40% until
+run gc-01, where the new gate copies and cell views left the global route
+one track over beside ``u_window3``. The two fitter lanes stand
 side by side in band B, so that their sums meet without crossing the pair, and
 only the capture registers of ``u_window0`` and ``u_window1`` send data across
 it.
@@ -444,11 +468,11 @@ worse than global routes (run route-03), and hold on the routes, puts antenna
 diodes on the nets that need them with a margin of 30% on the ratio, and
 routes once more in full.
 
-Detailed routing starts from a global route with at most 40 crowded gcell
-edges, none over its adjusted capacity by more than three tracks: the capacity
-held back for pin access leaves free tracks on each such edge. The global
-route of route-07 ended 2 tracks over on 2 edges by the west end of
-``u_window3``, and that of route-09 with no crowded edge. Detailed routing
+Detailed routing starts only from a global route without a crowded gcell
+edge; the global-route stage writes the count that its final route left,
+and the detailed-route stage stops on any. The global route of route-07
+ended 2 tracks over on 2 edges by the west end of ``u_window3``, and that
+of route-09 with no crowded edge. Detailed routing
 ended with no violation in both. Fill cells (``sg13g2_fill_1`` to ``_8``) go
 in before detailed routing. Decap cells are left out, because they break the
 kit's rule M1.b.
@@ -457,9 +481,14 @@ A last stage repairs timing on extracted wires (``flow/eco.tcl``), once under
 the functional constraints and once under ``scan_shift``, whose shift paths
 the functional constraints hold still: each round repairs, routes the changed
 nets again in detail and extracts again, and a round that makes timing worse
-is undone. It aims 0.1 ns past the setup target, since sign-off read setup
-0.06 ns worse than this stage (run route-03), and 0.05 ns past the hold
-target. It then keeps antenna ratios 10% under the limits and routes the nets
+is undone. Each corner is timed on its own wires, as sign-off times it:
+the stage writes a copy of the extraction rules with the capacitance times
+1.12 for the slow corner and 0.88 for the fast one, extracts with the vias'
+resistance, repairs setup on the slow corner's wires 0.05 ns past the
+target and hold on the fast corner's wires 0.07 ns past it. On release
+1.4's layout this reading lay at most 0.011 ns above sign-off's at any end
+(run corr-01). Every timing stage reads the standard cells' Liberty that
+sign-off reads, the flow platform's copy. It then keeps antenna ratios 10% under the limits and routes the nets
 that this changes. The final stage writes the database, DEF and netlist that
 sign-off reads.
 
@@ -475,6 +504,97 @@ has no view. The platform's layer map
 writes pin shapes on the drawing datatype as well as the pin datatype, and
 the script copies the block's port shapes there again so that the decks see
 their metal.
+
+The square layout
+-----------------
+
+The derivative's slot is square, so revision C0 is laid out a second time
+in a square outline at 60% utilization. One flow builds both layouts; they
+differ only in the settings below, held in the Makefile, and in what the
+scripts derive from them. ``make LAYOUT=square`` builds the square into
+``build/flow_square``, with its own checks under ``build/own_square``.
+
+=============================  =====================  =====================
+Setting                        1.5 : 1 layout         Square layout
+=============================  =====================  =====================
+Utilization built              54%                    60%
+Core aspect                    1.5 : 1, within 0.01   1 : 1, within one row
+Rows x sites                   395 x 4,666            459 x 3,615
+Core                           2,239.68 x 1,493.10    1,735.20 x 1,735.02
+                               um                     um
+Die                            2,255.04 x 1,508.22    1,750.56 x 1,750.14
+                               um (3,401,096 um2)     um (3,063,725 um2)
+Plan check utilization         52 to 60%              58 to 66%
+Placement density, padding     0.62, one site         0.72, one site
+Descriptor pair                rows of the upper      rows of the lower
+                               window pair            window pair
+Merge band, fitter bands       40 rows, 110 rows      42 rows, 141 rows
+Window column, west end        x = 1,332.48 um        x = 828.00 um
+Descriptor column, west end    x = 715.68 um          x = 211.20 um
+Straps of each rail            28                     22
+=============================  =====================  =====================
+
+The square's core holds the cells with their scan twins and the six SRAMs at
+59.75%; 60% would need 2,998,223 um2, which rounds up to 459 rows of 3.78 um
+and 3,615 sites of 0.48 um. Requirement 4 stays the 1.5 : 1 layout's: the
+square is the derivative's own requirement, so the plan check takes the
+aspect and utilization bounds from the layout's settings, and ``make
+check-plan-bad-outline`` shows it failing on a layout checked against the
+other's settings.
+
+The descriptor pair cannot stand on the upper rows in the square. There,
+200 um west of the column as in C0, it would begin at x = 211 um, under the
+north edge's pins, which reach 308 um from the core's west end, and Metal2
+pin wires cannot escape over an SRAM. On the lower window pair's rows the
+north edge's west 310 um stays free of macros, the APB bridge and register
+file sit in the north-west corner under their pins, and the 200 um channel
+beside the back-to-back pair stays open. The plan check fails on a macro or
+keep-out within 40 um of a signal pin's edge in front of it, and on one in
+the north edge's west 310 um (``make check-plan-bad-pin`` moves
+``u_descriptor0`` there to show it).
+
+Capacity of each band and region, in um2 of cells without their padding
+that the placer's target density lets in, from the floorplans' free rows
+(``1_floorplan.def``, macros and hard keep-outs taken out, density-limited
+channels at their limits) and the padding's share of the average cell
+(0.96 um on 4.87 um, 19.7%):
+
+======================  ===========  ==========  ===========  ==========  ==========
+Region                  1.5 : 1,     1.5 : 1,    Square,      Square,     Square,
+                        raw area     0.62        raw area     0.62        0.72
+======================  ===========  ==========  ===========  ==========  ==========
+Merge band              338,640      169,313     275,480      139,158     156,920
+Fitter band A           327,897      166,763     419,822      214,496     249,093
+Fitter band B           327,897      164,177     419,822      211,708     245,855
+East channel            174,984      73,052      205,544      88,841      102,953
+West of the column      1,777,749    848,815     1,293,038    595,751     686,752
+Core                    3,344,066    1,431,060   3,010,607    1,258,756   1,450,486
+======================  ===========  ==========  ===========  ==========  ==========
+
+The cells need 1,327,235 um2. At the 1.5 : 1 layout's density of 0.62 the
+square would hold 105% of its capacity, so its density is 0.72, where it
+holds 91.5%, close to the 92.7% of the 1.5 : 1 layout at 0.62. The fitter
+(726,798 um2) then has 495,000 um2 in its bands against 331,000 um2 in the
+1.5 : 1 layout, and the region west of the column holds the linker,
+detector, regression engine, reporter, event output, APB and register file
+(451,000 um2 together) with the fitter's spill. The window arrangement of
+C0 was kept on these figures. Two facing pairs side by side would need
+1,569 um of the 1,735 um core width and leave no room west of them for the
+linker beside its descriptors. The first placement confirmed the column
+(run square-01): the solver fills band A and the north-west region, the
+lanes band B, and the global route of the first floorplan read +0.365 ns
+with three edges one track over at the west end of ``u_window1``, which
+the relief rows beyond its capture rows (see Routing) then cleared.
+
+The merge slices keep their rule, each stage at (k - 1)/6 of the core
+width, so in the square they stand 286 um apart in place of 370 um, and
+the accumulator slices share band B's width as before. The spare tiles
+follow the core: 9 x 9 tiles of 192.80 x 192.78 um. A tile of the merge
+band under the square's window column held only fixed slice flops of the
+spare units, so the spares stage found no spot for the cluster that the
+rule asks; such a tile now takes its spot at the nearest other cell. The
+straps keep their phase to the column, so the square has 22 pairs from
+x = 54 um.
 
 Checks
 ------

@@ -1,15 +1,18 @@
 Icicle-GSS integration notes
 ============================
 
-Icicle-GSS is a hard block of 2,255.04 x 1,508.22 um on IHP SG13G2. It uses
-Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The chip places it
-with its samples arriving on the west edge, its merged intensities and
-event records leaving on the east edge, and the APB and scan pins on the
-north edge. These notes give what the chip must bring and what it may
-assume. The layout is revision C0's, one layout with two speed grades:
-the mission's 140 MHz and the 150 MHz grade at which it is built. Its
-measured figures at both grades stand in the tables of section "Figures" at
-the end, which name the sign-off run they come from.
+Icicle-GSS is a hard block on IHP SG13G2, in two layouts of the same
+revision C0: a 1.5 : 1 layout of 2,255.04 x 1,508.22 um and a square one of
+1,750.56 x 1,750.14 um for chips with a square slot. Both use Metal1 to
+TopMetal1 and leave TopMetal2 to the chip. The chip places the block with
+its samples arriving on the west edge, its merged intensities and event
+records leaving on the east edge, and the APB and scan pins on the north
+edge. These notes give what the chip must bring and what it may assume.
+Each layout is signed off at two speed grades, the mission's 140 MHz and
+the 150 MHz grade at which it is built. The measured figures of each
+layout at both grades stand in the tables of section "Figures" at the end,
+which name the sign-off run they come from. Section "A chip that takes the
+square layout" lists what differs between the two.
 
 C0 is revision B0 with clock gates on its rarely loaded register banks, so
 its ports, register map and cycle counts are B0's, and its power at the
@@ -20,14 +23,20 @@ its distance from the die's south-west corner, so the east pins keep their
 heights and the north pins their x positions. The supply straps keep their
 80 um pitch on a new phase, and the supply pins in the middle of the east
 edge move down with it. The timing models are C0's, and the clock skew
-inside the block is larger (0.42 ns against 0.29 ns).
+inside the block was larger (0.42 ns against 0.29 ns). Release 1.5 builds
+the same revision again with copies of the fitter's large clock gate at its
+register clusters and repair aimed at sign-off's timing, so its figures
+differ from release 1.4's.
 
 Views
 -----
 
-``make views`` builds every view from the routed database into
-``build/views/``. The LEF and the Liberty models are also committed under
-``views/``, and sign-off checks that they equal the ones just built.
+``make views`` builds every view of the 1.5 : 1 layout from its routed
+database into ``build/views/``, and ``make LAYOUT=square views`` those of
+the square into ``build/views_square/``. The LEF and the Liberty models
+are also committed under ``views/`` and ``views/square/``, and sign-off
+checks that they equal the ones just built. The files have the same names
+in both, and the block and its LEF macro are ``icicle_gss`` in both.
 
 ====================================  ============================================
 File                                  Contents
@@ -57,8 +66,11 @@ Sign-off times the slow corner with maximum RC and the fast corner with
 minimum RC. It extracts the routed layout once, at nominal, and its corners
 take that extraction's capacitance times 1.12 (slow) and 0.88 (fast) with
 the resistance unchanged, and with the kit's via resistance from the
-technology LEF. ``make views`` builds its parasitics the same way. The
-router extracts the layout once, and each corner's SPEF is that file with
+technology LEF. ``make views`` builds its parasitics in the same way,
+with the vias' resistance from the technology LEF as well, but with the
+wires' resistance also from the LEF, 11 to 23% above the extraction
+rules' (run corr-01), so the views read a little slower. The router
+extracts the layout once, and each corner's SPEF is that file with
 its ``C_UNIT`` scaled, so both files hold the same nets. Each Liberty model
 is then written in a session of its own, with one corner loaded and that
 corner's SPEF read. With both corners in one session the fast model would
@@ -85,8 +97,12 @@ and on the unscaled SPEF given as the slow one.
 Outline and pins
 ----------------
 
-The die is 2,255.04 x 1,508.22 um (3,401,096 um2). Every signal pin is a
+The 1.5 : 1 die is 2,255.04 x 1,508.22 um (3,401,096 um2) and the square
+die 1,750.56 x 1,750.14 um (3,063,725 um2). Every signal pin is a
 0.30 x 0.80 um rectangle on the die edge, its centre on a routing track.
+The pins stand at the same distances from the die's south-west corner in
+both layouts, so only the x of the east edge and the y of the north edge
+differ.
 
 ======  ======  =======  ============================  ==============================================
 Edge    Layer   Pitch    First pin centre              Pins, in order
@@ -117,8 +133,11 @@ Supplies
 --------
 
 VDD and VSS are TopMetal1 straps running north to south over the full
-height, 4.0 um wide, in VDD and VSS pairs 4 um apart every 80 um, 28 straps
-of each (VDD centred at x = 12.48 + 80 k um, VSS 8 um east of it). The SRAMs' array
+height, 4.0 um wide, in VDD and VSS pairs 4 um apart every 80 um, with VSS
+8 um east of VDD: 28 straps of each in the 1.5 : 1 layout (VDD at
+x = 78.48 + 80 k um) and 22 of each in the square (VDD at x = 54 + 80 k um).
+The pairs are phased from the SRAM column, so they stand elsewhere than in
+release 1.4 (x = 12.48 + 80 k um). The SRAMs' array
 supply ``VDDARRAY!`` is joined to VDD inside the block. The chip brings its
 TopMetal2 grid across the block and drops vias onto these straps, where it
 crosses them.
@@ -159,8 +178,8 @@ clock-to-output arcs carry no derate, and the chip's own ``set_timing_derate
 them. Their setup and hold arcs already hold the block's derates. Note that
 the router's extraction, from which the views are written, is not
 sign-off's. With the same corner factors it still puts the mean arrival of
-each clock at the registers some tens of picoseconds before sign-off's at
-both corners (table "Mean clock arrival"), so the models can be that much
+each clock at the registers 6 to 22 ps before sign-off's at both corners in
+run clean-11 (tables "Mean clock arrival"), so the models can be that much
 early on the clock path against sign-off. The view check compares the models
 with the router's extraction only. Sign-off's skew between registers that a
 path joins is in the table of sign-off figures.
@@ -229,9 +248,11 @@ tied to 1, as the datasheet asks.
 Spare cells
 -----------
 
-The block holds 69 clusters of spare gates for metal-only ECOs, one in each
-tile of about 206 x 189 um where the fitter, linker and merge logic holds
-most of the cell area (Icicle-GSS floorplan, section "Spare cells"). A
+The block holds clusters of spare gates for metal-only ECOs, one in each
+tile where the fitter, linker and merge logic holds most of the cell area
+(Icicle-GSS floorplan, section "Spare cells"): 63 clusters in tiles of
+about 206 x 189 um in the 1.5 : 1 layout and 65 in tiles of 192.80 x
+192.78 um in the square. A
 cluster is one row of fixed cells, from west to east:
 
 ================  =====  ==========================================================
@@ -271,10 +292,15 @@ open). A tie net that loses every load is removed and its tie cell's output
 is left open, and the check then requires every pin that the net tied in the
 base layout to be a listed pin.
 
-The clusters of run int-02, with the share of each tile's cell area that
-the fitter, linker and merge units held at global placement:
+The clusters of the 1.5 : 1 layout of run clean-11, with the share of each
+tile's cell area that the fitter, linker and merge units held at global
+placement:
 
 .. include:: spare_cells.rst
+
+The clusters of the square layout of the same run:
+
+.. include:: spare_cells_square.rst
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -286,12 +312,41 @@ Figures
 -------
 
 The tables below are generated by ``make integration-figures RUN=NAME
-SIGNOFF_REPORT=PATH`` from the built views and the report of a whole
-sign-off run. The generator stops if a figure is missing or the report is of
-another layout than the views, so it is run again, and these notes with it,
-whenever the layout changes.
+SIGNOFF_REPORT=PATH`` (and ``make LAYOUT=square integration-figures``)
+from the built views and the report of a whole sign-off run. The generator
+stops if a figure is missing or the report is of another layout than the
+views, so it is run again, and these notes with it, whenever the layout
+changes.
+
+The 1.5 : 1 layout:
 
 .. include:: integration_figures.rst
+
+The square layout:
+
+.. include:: integration_figures_square.rst
+
+A chip that takes the square layout
+-----------------------------------
+
+The square layout is the same revision C0, with the same ports, register
+map, cycle counts, modes, clocks, budgets and scan chains. A chip that
+takes it instead of the 1.5 : 1 layout sees these differences:
+
+* The die is 1,750.56 x 1,750.14 um, 504.48 um narrower and 241.92 um
+  higher, 337,371 um2 smaller.
+* Measured from the die's south-west corner, the west pins keep their
+  places, the east pins their heights and the north pins their x
+  positions, with the same order, layers and pitch. The east edge lies
+  504.48 um further west and the north edge 241.92 um further north.
+* There are 22 supply straps of each rail in place of 28, at
+  x = 54 + 80 k um.
+* The LEF, Liberty models, netlists and SPEF are the square's own, from
+  ``views/square`` and ``build/views_square``; the models' insertion delays
+  and arcs, the power, the IR drop and the clock skew are those of the
+  square's table above.
+* The spare clusters stand in other places (65 in 9 x 9 tiles), so an ECO
+  of one layout does not carry over to the other.
 
 What sign-off did not check
 ---------------------------
@@ -300,7 +355,8 @@ What sign-off did not check
   10,000 cells, and metal density were not run. The chip's DRC with fill
   covers both.
 * The SRAMs are black boxes in DRC and LVS.
-* IR drop assumed ideal supplies on every TopMetal1 strap (see Supplies).
+* IR drop assumed ideal supplies on every TopMetal1 strap (see Supplies),
+  in both layouts.
 * Power leaves out glitch power.
 * The block's worst hold margin and its path are in the table of sign-off
   figures. The path lies inside the block and no port budget moves it, but

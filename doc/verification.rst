@@ -881,8 +881,10 @@ FIT_CYCLES_MAX and late coefficient writes were not tried. The cases and
 scenes keep their writes away from track boundaries and regression results
 (see `What a case relies on`_), and an APB read comes many cycles after the
 write, which is why such a delay does not reach the ports. The lockstep check therefore cannot show a gate enable that is one
-cycle late on a configuration register. The equivalence check finds the
-late write without a gate, but not with one (see the next section).
+cycle late on a configuration register. The whole-design equivalence check
+found the late write without a gate, but not with one (see the next
+section), and the unit proof of the register file finds it with C0's gate
+(see `Equivalence unit by unit`_).
 
 Equivalence with the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1064,14 +1066,24 @@ rule above, the release's controls read without a check of their form
 (``coarse_cells``), and the control rule as a best-effort guard. No unit
 needed ``clock_gates: as_enables``.
 
-``make equiv-units-bad`` runs one unit of two faulty copies made by
-``tests/own/rtl_edits.py``, and passes only when both end with a difference
+``make equiv-units-bad`` runs one unit of three faulty copies made by
+``tests/own/rtl_edits.py``, and passes only when each ends with a difference
 (exit 1). In equiv-units-01 the merge unit with its coefficient gate opened
 one core cycle after the boundary sample differed at ``s1_use_high`` in
 frame 6, and the detector with its group gates opened only when the group is
-not touched differed at ``link_entry[10]`` in frame 36. Each run leaves the
-checker's trace in ``trace.vcd`` of its unit. Unlike the whole-design proof,
-the unit proof gives an answer on a late gate enable. A proof whose budget
+not touched differed at ``link_entry[10]`` in frame 36. The third copy writes PEAK_THRESHOLD one core cycle
+after its write strobe, on C0's write gate, whose enable the late strobe
+also opens (edit ``threshold-late``), and the register file's unit differed
+at ``cfg_threshold[10]`` in frame 8 after 2 s, where the unedited unit is
+proven in 3 s (run equiv-units-02). Each run leaves the checker's trace in
+``trace.vcd`` of its unit. Unlike the whole-design proof, the unit proof
+gives an answer on a late gate enable and on a late configuration write,
+since the unit's configuration outputs are compared directly where the
+whole design shows them at a port many cycles later, if at all. Only
+PEAK_THRESHOLD was tried. The edit ``floor-late``, written for release
+1.3's register file, leaves CAL_FLOOR unwritten rather than late on C0's
+RTL, because its late strobe does not open C0's write gate; no target uses
+it. A proof whose budget
 (600 s) runs out ends with exit 2 and is reported as undecided, as a trial
 of the linker with a budget of 5 s showed.
 

@@ -100,3 +100,14 @@ clean-10,sign-off,0.154,0.000,0.058,0,0,1494665,"make signoff SIGNOFF_FLAGS=--re
 release-1.4,sign-off (release),0.154,0.000,0.058,0,0,1494665,"signoff run CONFIG --release of both configurations on the clean-10 checkout of 86b115b: SIGNOFF PASS with 31 checks each, nothing open (955 s and 972 s)"
 ci-17,continuous integration,,,,,,,".ci/run on a clean checkout of b94dd11 with an empty HOME, nothing else running: 26 of 26 steps pass in 906 s (15.1 minutes); flow to placement 177 s, to GDS 172 s, view check 489 s, sign-off function steps 238 s"
 rebuild-1.3,sign-off,0.177,0.000,0.061,0,0,1516911,"make signoff on a clean checkout of e85432f (release 1.3) with an empty HOME, then the rest of its recipe as separate commands: both grades pass every check but the record (the commit's runs/signoff.csv holds release 1.2's figures; 1.3's row for the 150 MHz grade came later), the lock compared and passing; setup +0.652 and +0.177 ns, hold +0.061 ns, 74.79 and 80.10 mW, 77,072 cells, as release 1.3; every own check passed"
+equiv-units-02,equivalence,,,,,,,"make equiv-units on the working RTL at f30d4da: all nine changed units proven in 46 s; make equiv-units-bad with the new copy threshold-late (PEAK_THRESHOLD written one cycle late on C0's write gate): exit 1 at cfg_threshold[10], frame 8, as it must, beside the two earlier copies (12 s in all)"
+cts-01,global route,0.385,0.000,0.095,1 crowded edge,,,"release 1.4's placement (kit Liberty) through the clock tree and global route with clock gate copies and the gates held while the tree is built: builder skew 304 to 186 ps, global route +0.051 to +0.385 ns; copies alone +0.379 ns, held gates alone -0.666 ns; every trial one crowded edge beside u_window3 (run record cts-01)"
+corr-01,timing read,,,,,,,"release 1.4's routed layout read by the repair stage and by sign-off's inputs: three causes (cell Liberty, corner capacitance, via resistance); the stage's WNS went from 0.106 ns above sign-off to 0.012 ns below at both grades (run record corr-01)"
+sq-01,global route,0.365,0.000,0.100,3 crowded edges,,1478172,"square layout, release 1.4's stages: placement 62.5%, plan and slice checks pass after the spares stage took a spot for a tile of fixed slice flops; three edges one track over at the west end of u_window1 (run record square-01)"
+sq-02,global route,0.178,0.000,0.100,0,,1487304,"square layout with the clock gate copies: worst group u_merge0.s5_sum, 0.022 ns short of the repair's 0.2 ns margin"
+sq-03,detailed routing,0.297,0.000,0.100,0,0,1480318,"square layout with the cell Liberty and repair of corr-01, to GDS; partial sign-off at 150 MHz (slack, clocks, electrical): setup +0.084 ns, hold +0.068 ns, skew 0.208 ns, insertion 1.80 ns; WNS column is global route"
+gc-01,global route,0.251,0.000,0.100,0,,,"twelve trials on both layouts of the straps, the thinned strip beside the window column and relief rows beyond the capture rows (run record gc-01); the committed flow reaches global route with no crowded edge on both (+0.251 and +0.244 ns)"
+try2,sign-off (partial),0.105,,0.065,0,0,1473151,"signoff run --only slack,clocks,electrical at 150 MHz on the layouts of ed714dc: 1.5 : 1 setup +0.105 ns, hold +0.065 ns, skew 0.303 ns; square setup +0.174 ns, hold +0.066 ns, skew 0.276 ns; WNS column is the 1.5 : 1 layout's"
+ci-18,continuous integration,,,,,,,".ci/run on a clean checkout of f0ab495 with an empty HOME, beside clean-11's make signoff: 29 of 29 steps pass in 1,017 s (17.0 minutes), the square's lane 84 s; a first try on b3d86e5, stopped by hand, had built the square with the 1.5 : 1 outline, which the square's plan check failed as it must"
+lock-1.4,sign-off (partial),,,,,,,"signoff run signoff/icicle_gss.toml --only lock on a clean checkout of 86b115b: the lock passes (3 of 3)"
+clean-11,sign-off,0.105,0.000,0.065,0,0,1473151,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of f0ab495 (release 1.5) with an empty HOME: both layouts built side by side; 1.5 : 1 at 140 MHz SIGNOFF PASS (setup +0.580 ns, hold +0.065 ns, 54.54 mW) and 150 MHz SIGNOFF PASS (setup +0.105 ns, 58.40 mW); square (3,063,725 um2) at 140 MHz SIGNOFF PASS (setup +0.649 ns, hold +0.066 ns, 54.68 mW) and 150 MHz SIGNOFF PASS (setup +0.174 ns, 58.55 mW); 30 checks each with the lock compared; every own check of each layout and of the RTL passed; exit 0 in 6,389 s; WNS and cell area columns are the 1.5 : 1 layout's at 150 MHz (square: +0.174 ns, 1,482,461 um2); the layouts equal those of the working build, DEF for DEF"
