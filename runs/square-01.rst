@@ -27,18 +27,18 @@ Choices made before the first run
 Runs
 ----
 
-=====  =========================================  ===========  ==========  ==============  ==================
-Run    Flow                                       Utilization  Crowded     Setup WNS at    Hold WNS at global
-                                                  at placement edges       global route    route, fast
-=====  =========================================  ===========  ==========  ==============  ==================
-sq-01  release 1.4's stages (commit 3345120)       62.5%        3           +0.365 ns       +0.100 ns
-sq-02  with the gate copies of run cts-01          not read     none        +0.178 ns       +0.100 ns
-sq-03  with the cell Liberty and repair of run     not read     none        +0.297 ns       +0.100 ns
+=====  ========================================  ============  =======  ============  ==================
+Run    Flow                                      Utilization   Crowded  Setup WNS at  Hold WNS at
+                                                 at placement  edges    global route  global route, fast
+=====  ========================================  ============  =======  ============  ==================
+sq-01  release 1.4's stages (commit 3345120)     62.5%         3        +0.365 ns     +0.100 ns
+sq-02  with the gate copies of run cts-01        not read      none     +0.178 ns     +0.100 ns
+sq-03  with the cell Liberty and repair of run   not read      none     +0.297 ns     +0.100 ns
        corr-01
-sq-04  run gc-01 e, straps off the strip, strip    not read     1           +0.460 ns       +0.100 ns
+sq-04  run gc-01 e, straps off the strip, strip  not read      1        +0.460 ns     +0.100 ns
        at 25%
-sq-05  run gc-01 l, as committed (ed714dc)         62.3%        none        +0.244 ns       +0.100 ns
-=====  =========================================  ===========  ==========  ==============  ==================
+sq-05  run gc-01 l, as committed (ed714dc)       62.3%         none     +0.244 ns     +0.100 ns
+=====  ========================================  ============  =======  ============  ==================
 
 Global route at 6.667 ns with scan flops, derates and uncertainty and no
 deliberate clock offset. The plan and slice checks ran on the placements of
