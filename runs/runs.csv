@@ -113,3 +113,4 @@ lock-1.4,sign-off (partial),,,,,,,"signoff run signoff/icicle_gss.toml --only lo
 clean-11,sign-off,0.105,0.000,0.065,0,0,1473151,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of f0ab495 (release 1.5) with an empty HOME: both layouts built side by side; 1.5 : 1 at 140 MHz SIGNOFF PASS (setup +0.580 ns, hold +0.065 ns, 54.54 mW) and 150 MHz SIGNOFF PASS (setup +0.105 ns, 58.40 mW); square (3,063,725 um2) at 140 MHz SIGNOFF PASS (setup +0.649 ns, hold +0.066 ns, 54.68 mW) and 150 MHz SIGNOFF PASS (setup +0.174 ns, 58.55 mW); 30 checks each with the lock compared; every own check of each layout and of the RTL passed; exit 0 in 6,389 s; WNS and cell area columns are the 1.5 : 1 layout's at 150 MHz (square: +0.174 ns, 1,482,461 um2); the layouts equal those of the working build, DEF for DEF"
 equiv-square-01,equivalence,,,,,,,"make LAYOUT=square equiv on the square's placed netlist (the layout of clean-11): equivalent to the RTL, exit 0, in 24 s; not part of CI or make signoff"
 release-1.5,sign-off (release),0.105,0.000,0.065,0,0,1473151,"signoff run CONFIG --release of the four configurations on the clean-11 checkout of f0ab495: SIGNOFF PASS with 31 checks each, nothing open (984 s, 1,092 s, 925 s and 807 s); WNS and cell area columns are the 1.5 : 1 layout's at 150 MHz"
+ci-19,continuous integration,,,,,,,".ci/run on a clean checkout of 327b78c with an empty HOME, nothing else running: 29 of 29 steps pass in 754 s (12.6 minutes), under the 20-minute aim"
