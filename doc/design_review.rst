@@ -516,4 +516,5 @@ assertion that covers the finding.
      - The square gets a lane of its own in CI, through placement and the
        plan check with its two bad inputs, and the total is measured on a
        clean checkout.
-     - CI run ci-18 on a clean checkout, with its time in the run table
+     - CI runs ci-18 (1,017 s beside ``make signoff``) and ci-19 (754 s
+       alone) on clean checkouts, with their times in the run table
