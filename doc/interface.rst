@@ -52,7 +52,8 @@ The merged output of a sample taken at edge k leaves the stage-7 register
 after edge k+6, so the receiver samples it at edge k+7 with ``mrg_valid`` = 1.
 The latency is exactly 7 cycles for every collector and for the position, and it
 does not depend on any other activity in the block. ``mrg_valid`` is 0 in
-every cycle that carries no sample.
+every cycle that carries no sample. In such a cycle ``mrg_pos`` carries the
+``smp_pos`` of the idle input seven cycles earlier, and ``mrg_data`` is free.
 
 For collector c with high-gain code ``hi``, low-gain code ``lo`` and the
 coefficient bank of the sample (threshold ``T``, gain ``G``, offset ``O``):
@@ -95,7 +96,8 @@ Bits       Field         Meaning
 =========  ============  ========================================================
 95:80      track         track of the event's first row
 79:64      angle         scan angle of the first row's peak (the event angle)
-63:40      amplitude     unsigned integer intensity, saturated to 2^24-1
+63:40      amplitude     unsigned integer intensity, at most 16,777,200
+                         (0xFFFFF0), the value of a fit that saturates
 39:24      centre_scan   signed Q8.8 samples, relative to the event angle
 23:12      centre_track  unsigned Q4.8 tracks, relative to the first row's track
 11:9       rows          number of rows, 1 to 5
@@ -212,6 +214,7 @@ summarised in the table below.
 Event                                           Outcome
 ==============================================  ============================================================
 ``rst_n`` rises before clk edge E0              the sample presented before edge E0+2 is the first one taken
+``rst_n`` rises before clk edge E0              STATUS ``descriptors_ready`` is 1 after edge E0+258
 ``rst_n`` rises before apb_clk edge B0          an access phase sampled at edge B0+4 or later completes
                                                 normally, and one sampled at B0+3 or earlier ends with
                                                 ``apb_pslverr`` = 1

@@ -202,9 +202,8 @@ These registers stay on the free clock:
 
 * Registers that load on every valid sample, where the value rarely moves
   but a gate would change a port: the position pipeline takes ``smp_pos``
-  on every cycle and shows 0 at ``mrg_pos`` seven cycles after an idle
-  input, and the merge stages and the detector's window do the same with the
-  samples.
+  on every cycle and passes it to ``mrg_pos`` seven cycles later, and the
+  merge stages and the detector's window do the same with the samples.
 * The SRAM capture registers ``u_fitter.capture_q`` and ``u_linker.captured``,
   which ``A_DOUT`` drives directly. On a gated branch their clock would come
   earlier against the macros' free clock, and the read path is where the
@@ -460,8 +459,9 @@ served collector                    ``cal_collector`` moves to the next collecto
 A solve is dropped when ``cal_enable`` is 0 in any cycle from the stage-1
 cycle of its 4096th sample up to edge k+128. It then loads nothing and counts
 nothing. The pulses are gated with ``cal_enable`` itself, so a disable in the
-last cycle before edge k+128 still drops it. A time-out pulse that has been
-decided is not withdrawn.
+last cycle before edge k+128 still drops it. A time-out is decided in the
+cycle before edge b+1, with ``cal_enable`` as it is in that cycle, and is
+then counted even if ``cal_enable`` falls.
 
 Sums and solver
 ~~~~~~~~~~~~~~~
@@ -538,7 +538,8 @@ For each row the detector takes the lowest-numbered free window row, writes
 the row there in one cycle (all four macros) and sends the linker the row
 pointer, the peak angle and the clipped flag. A row is dropped, and
 DROP_COUNT counts one, when no window row is free or when the linker's input
-queue has fewer than two free entries.
+queue has fewer than two free entries. The linker's input queue holds four
+entries.
 
 At every stage-5 track boundary, once ``descriptors_ready`` is 1, the
 detector sends the linker a marker with the new track number and the active
@@ -733,14 +734,15 @@ Throughput and sweep time
 A row holds the port for four of its six cycles, so with rows at the
 detector's full rate of one in 7 cycles the sweep has three port cycles in
 seven. The figures below were measured in the linker unit testbench with the
-event queues taking every event. Cycle F is the first rising edge of ``clk``
-at which the synchronized reset is released.
+event queues taking every event. Cycle F is the first ``clk`` edge at which
+the core registers run, E0+2 in the interface's reset table.
 
 ===========================================  ====================================
 Case                                         Figure
 ===========================================  ====================================
 row, load to decision                        6 cycles, up to 10 behind sweep steps
-rows that never drop for lack of room        one every 6 cycles
+rows that never drop for lack of room        one every 6 cycles, outside a gap
+                                             sweep
 sweep without rows                           256 cycles, plus one for each event
                                              closed, plus 5
 sweep under rows at one in 7 cycles          about 7/3 x (256 + events closed),
@@ -757,6 +759,10 @@ rows. With the event queues taking every event, tracks of at least 2,000
 valid samples always see their sweep end before the next boundary. Rows that
 advance by less than one bin a row cannot hold the sweep at their pace, and
 for them tracks of 1,250 valid samples are enough.
+
+While a gap sweep runs, no row of the new track is taken, so about three of
+its rows wait in the input queue and its later rows drop, counted, until the
+sweep ends: 256 cycles plus one for each event closed, plus a few.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -990,6 +996,9 @@ Result
 
 After the second step the record takes ``amplitude = min(rnd(m * 2^e, 19),
 2^24-1)``, ``centre_scan = cx``, ``centre_track = cy`` and ``fitted = 1``.
+Since m is at most 2^20-1 and e at most 23, the amplitude is at most
+16,777,200 (0xFFFFF0), the value of a fit that saturates, and 2^24-1 never
+appears.
 When the fit fails in any pass (too few samples, D <= 0, or L <= 0), the
 record takes ``fitted = 0`` and the largest unclipped sample instead: its
 intensity as amplitude, ``256 x`` as centre_scan and ``256 r`` as
@@ -1071,9 +1080,16 @@ access once it has seen ``ack`` low. ``apb_prdata``, ``apb_pready`` and
 ``apb_pslverr`` come straight from flip-flops, because the APB outputs have
 to leave 9 ns before the next ``apb_clk`` edge.
 
+A write takes effect at the third ``clk`` edge after the ``apb_clk`` edge
+that raises ``req``, and a read returns the register values of the cycle
+before that edge.
+
 At 140 MHz and 50 MHz an access that finds the bridge idle spends 5 or 6
-``apb_clk`` cycles in its access phase. An access that follows another
-closely can wait one cycle more while the previous acknowledge falls.
+``apb_clk`` cycles in its access phase. An access that starts within one
+idle ``apb_clk`` cycle of the previous one can wait up to two cycles more
+while the previous acknowledge falls: up to two with no idle cycle between
+the accesses, at most one with one idle cycle. With two or more idle cycles
+between them it finds the bridge idle.
 
 The held address, data and direction on the APB side and the held read data
 and error on the core side have no reset. Each word is loaded only at the
@@ -1085,14 +1101,14 @@ never turn it into an access with another address, direction or data.
 
 The reset sections below refer to these phases of one access:
 
-====================  =============================================================
+====================  ===============================================================================
 Phase                 State
-====================  =============================================================
-request raised        ``req`` is 1 and the core synchronizer has not taken it
-seen by the core      the core synchronizer has taken the request, not yet served
+====================  ===============================================================================
+request raised        ``req`` is 1 and the first flop of the core synchronizer has not taken it
+seen by the core      the first flop of the core synchronizer has taken the request, not yet served
 acknowledged          the access is served and ``ack`` is 1, not yet seen by the APB half
 acknowledge seen      the APB half has answered and lowered ``req``, ``ack`` is still 1
-====================  =============================================================
+====================  ===============================================================================
 
 Core-reset flag
 ~~~~~~~~~~~~~~~

@@ -129,7 +129,10 @@ Check                      Rule
                            record ``fitted`` = 0 with whole-number centres
 ``event.set``              the records that left equal the expected set
 ``apb.no_error``           no ``apb_pslverr`` where none is expected
-``apb.access_cycles``      an access phase lasts 5 to 7 ``apb_clk`` cycles
+``apb.access_cycles``      an access phase lasts 5 to 7 ``apb_clk`` cycles (the
+                           bench leaves one idle cycle between accesses, where
+                           the wait for the previous acknowledge is at most one
+                           cycle)
 ``apb.complete``           every access ends while ``apb_rst_n`` is high
 ``apb_reset.no_transfer``  no access ends while ``apb_rst_n`` is low
 ``reset_value.*``          every register reads its reset value after start-up

@@ -22,8 +22,10 @@ module icicle_gss_tb;
   localparam int CORE_FLAG_ACCESS  = 4;
 
   // An access that finds the bridge idle spends 5 or 6 apb_clk cycles in its
-  // access phase, one more when it follows another closely. Under the
-  // core-reset flag the answer comes in the next cycle.
+  // access phase, and one that starts within one idle cycle of the previous
+  // one can wait up to two more. This bench leaves one idle cycle between
+  // accesses, where the wait is at most one cycle. Under the core-reset flag
+  // the answer comes in the next cycle.
   localparam int APB_CYCLES_MIN   = 5;
   localparam int APB_CYCLES_MAX   = 7;
   localparam int APB_CYCLES_FLAG  = 2;
