@@ -268,9 +268,9 @@ sg13g2_tielo      2      ties the gate inputs low, at most eight each
 
 The farthest corner of a tile is typically 150 um from its cluster, and
 200 um at most, so a spare's output wire is longer than that of the gate
-that it patches. We therefore took drive 2 for the gates, with half the
-output resistance of drive 1 at twice its input capacitance, and drive 4 for
-the buffer, the cell for a patched net that gains loads or length.
+that it patches. The gates therefore take drive 2, with half the
+output resistance of drive 1 at twice its input capacitance, and the buffer
+drive 4, the cell for a patched net that gains loads or length.
 
 To use a spare, the ECO picks the nearest cluster, cuts the gate's inputs off
 the tie net and wires them to the new signals, and wires the output to its

@@ -370,7 +370,7 @@ boundary sample the stage-1 compare uses ``pend_threshold`` directly, and the
 pending set is loaded at the end of that cycle. A sample carries its bank bit
 to stage 4, so it never mixes coefficients of two sets.
 
-We keep two banks only for the offset. In the cycle after a boundary the
+Only the offset has two banks. In the cycle after a boundary the
 sample at stage 2 is the boundary sample itself, so no sample in flight still
 needs the old threshold or gain. The boundary therefore loads the pending
 threshold and gain into one register each (``active_threshold`` and
@@ -590,7 +590,7 @@ including the cycle in which it is sent, is dropped.
 
 The free-row map has one bit a window row, and all rows are free after reset.
 A write takes its row at the end of its cycle, and a release frees its row at
-the end of the cycle in which it is presented. We encode the lowest free row
+the end of the cycle in which it is presented. The lowest free row is encoded
 into a register every cycle to keep the 256-bit search out of the write
 cycle, so a row written in cycle t goes to the lowest row that was free at the
 start of cycle t-1. Releases presented in cycles t-1 and t are not seen by
@@ -1132,8 +1132,8 @@ has seen the request low once.
 the two ``apb_clk`` cycles before the flag arrives the APB half can still
 accept an access. With a very short pulse the core domain has already left
 reset and seen ``req`` low when that request reaches it, so it serves the
-access while the APB half ends it with an error. We reproduced this in
-simulation with a 2 ns pulse. In the worst alignment of the two clocks the
+access while the APB half ends it with an error. A simulation with a 2 ns
+pulse shows this. In the worst alignment of the two clocks the
 fault needs a pulse shorter than about 26 ns, so 80 ns leaves a wide margin.
 With a longer pulse the core synchronizer sees that request high when it
 leaves reset, waits for it to fall and never serves it.

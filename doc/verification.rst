@@ -370,8 +370,8 @@ testbench checks at every falling edge that
 Each design runs twice, once with the SRAM words unknown and once with
 random words (only the SRAM model starts from random values, seed 7). The
 second run is needed because an unknown descriptor looks invalid in the RTL,
-where an ``if`` on an unknown condition takes its else branch. We tried an
-RTL whose linker read instead of writing during the descriptor clear. It
+where an ``if`` on an unknown condition takes its else branch. An
+RTL whose linker read instead of writing during the descriptor clear was tried: it
 passed with unknown words and failed with random ones, offering 6 events
 from stale descriptors.
 
@@ -869,7 +869,7 @@ That is the kind of change C0 makes. All 24 records were equal in
 lockstep-01.
 
 A check on the bench's own stimulus sees only what the bench drives to the
-ports. We delayed nine write enables of the register file by one core
+ports. Nine write enables of the register file were delayed by one core
 cycle, one at a time, with the late strobe of ``tests/own/rtl_edits.py``
 (run lockstep-probe-01 on the RTL of commit 0bd6e07, not a make target). Only DROP_COUNT's clear
 showed at a port. A late write of CONTROL, DETECT_CONFIG, PEAK_THRESHOLD,
@@ -909,7 +909,7 @@ macros are compared at their pins.
 
 The kit's gating cell is read as what it is, a latch on the enable and the
 test enable and an AND with the clock, on both sides. Release 1.3's
-netlist already holds 57 of them. We tried the check on copies of the RTL
+netlist already holds 57 of them. The check was tried on copies of the RTL
 made by ``tests/own/rtl_edits.py`` from the RTL of commit 0bd6e07 (run
 gate-trial-01).
 
