@@ -114,3 +114,4 @@ clean-11,sign-off,0.105,0.000,0.065,0,0,1473151,"make signoff SIGNOFF_FLAGS=--re
 equiv-square-01,equivalence,,,,,,,"make LAYOUT=square equiv on the square's placed netlist (the layout of clean-11): equivalent to the RTL, exit 0, in 24 s; not part of CI or make signoff"
 release-1.5,sign-off (release),0.105,0.000,0.065,0,0,1473151,"signoff run CONFIG --release of the four configurations on the clean-11 checkout of f0ab495: SIGNOFF PASS with 31 checks each, nothing open (984 s, 1,092 s, 925 s and 807 s); WNS and cell area columns are the 1.5 : 1 layout's at 150 MHz"
 ci-19,continuous integration,,,,,,,".ci/run on a clean checkout of 327b78c with an empty HOME, nothing else running: 29 of 29 steps pass in 754 s (12.6 minutes), under the 20-minute aim"
+ci-20,continuous integration,,,,,,,".ci/run on a clean checkout of acacd3d (interface and specification statements at the ports, documents only) with an empty HOME, nothing else running: 29 of 29 steps pass in 985 s (16.4 minutes), under the 20-minute aim"
