@@ -234,3 +234,6 @@ Event                                           Outcome
 ``apb_rst_n`` falls, request taken by the core  the access is performed once as held, and is not answered
                                                 unless the answer was already on the port
 ==============================================  ============================================================
+
+A request counts as taken by the core once the first flop of the core's
+request synchronizer holds it.
