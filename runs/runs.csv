@@ -116,3 +116,4 @@ release-1.5,sign-off (release),0.105,0.000,0.065,0,0,1473151,"signoff run CONFIG
 ci-19,continuous integration,,,,,,,".ci/run on a clean checkout of 327b78c with an empty HOME, nothing else running: 29 of 29 steps pass in 754 s (12.6 minutes), under the 20-minute aim"
 ci-20,continuous integration,,,,,,,".ci/run on a clean checkout of acacd3d (interface and specification statements at the ports, documents only) with an empty HOME, nothing else running: 29 of 29 steps pass in 985 s (16.4 minutes), under the 20-minute aim"
 lock-1.6,sign-off (partial),,,,,,,"signoff run signoff/icicle_gss.toml --only lock on clean checkouts of f0ab495 (release 1.5) and cfe8ca1 (release 1.0) after revision D0's limits were locked: 1 of 2 files pass in each, the missing one being signoff/icicle_gss_d0.limits.toml; with that file committed the lock check passes (2 of 2) in the working tree"
+ci-21,continuous integration,,,,,,,".ci/run on a clean checkout of cb0c209 (revision D0's locked limits committed) with an empty HOME and the lock folder beside the checkout, so that sign-off's lock check compares (2 of 2 files for the 140 and 150 MHz configurations, 1 of 1 for the square), nothing else running: 29 of 29 steps pass in 768 s (12.8 minutes)"
